@@ -1,0 +1,87 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work started, by working concrete cases through
+it: ordinary operation, limits and mode changes, and the budgets. Each row below is a fault that the review showed with its
+failing case, the fix that went into the specification, and the test or run that covers it. The last column says where
+that test or run stands today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-1
+     - Two five-slot, one three-slot and one one-slot burst hold 125 of 128 pages. Two energy-only bursts at 2 pages each
+       make 129, so a confirmed burst is cut. With 8 descriptors five unconfirmed bursts also starve the next packet.
+     - serious
+     - 12 descriptors, at most 4 unconfirmed. An empty free list takes back the youngest unconfirmed burst (``DROPPED``).
+       The workload is two five-slot, one three-slot and one one-slot burst. 18,188 samples of two five-slot and two
+       three-slot bursts are a stated limit of the capacity.
+     - bench ``workload`` (``FIGURE lost_bursts`` 0 with energy-only bursts at the peak), bench ``overfill``
+     - open
+   * - DR-2
+     - Counting the 50 pre-trigger samples, each pass reads 5,792 samples and leaves 8 cycles for latency, CORDIC and
+       estimate.
+     - serious
+     - Both passes start at the packet start P. Bursts close 5,760 samples after P. Pass 2 reads follow pass 1's last read
+       at once.
+     - bench ``workload`` (``FIGURE reread_cycles`` at most 5,800), bench ``edr`` (3-DH5 at full length)
+     - open
+   * - DR-3
+     - The DPSK sync sequence has the same steps at 2 and 3 Mb/s, so a 3-DH5 sliced at 2 bits a symbol loses 5,468 bits.
+     - serious
+     - Every DPSK symbol is kept as a 3-bit phase step. The top maps it to bits once the header checker has TYPE.
+     - bench ``edr`` (2-DH5 and 3-DH5, bit-exact)
+     - open
+   * - DR-4
+     - ``rst_smp_n`` alone with both pointers at 6 sets the write pointer to 0, so the read side sees 10 entries and stale
+       beats. ``rst_core_n`` alone leaves the write side accepting beats.
+     - serious
+     - Each reset synchronized into the other domain, both pointers held at zero while either is asserted, beats dropped
+       until the first channel-0 beat.
+     - bench ``reset_smp`` and ``reset_core``, each with an access in the first cycle after release
+     - open
+   * - DR-5
+     - A 16-bit beat time stamps a record held from 1,000 us to 70,100 us 65,536 us late with no flag.
+     - serious
+     - 32-bit ``in_time``, 32-bit start time in the partition record, extended to 48 bits in the merger, stale flag past
+       half the 32-bit wrap.
+     - bench ``backpressure`` (wrap of the low 32 bits while records are held, and a time step of 2^31)
+     - open
+   * - DR-6
+     - At 2,480 x 1,150 um the macros take 40.3%, and 5,600 scan flops give 56 to 57% before clock and hold cells.
+     - serious
+     - Partition about 2,580 x 1,200 um, fixed from the first synthesis at RTL freeze.
+     - utilization figure of the placed partition (floorplan check in CI)
+     - open
+   * - DR-7
+     - 2.0 ns trunk plus 3.0 ns partition is 5.25 ns with the 5% late derate, over the 5.1 ns cap.
+     - serious
+     - 1.8 ns trunk and 2.8 ns partition, 4.83 ns derated.
+     - flat insertion and skew script after clock tree synthesis at both levels
+     - open
+   * - DR-8
+     - Dropping channel 79 leaves ``u_part3`` 19 beats a microsecond, so its pre-trigger copy drifts into other channels.
+     - minor
+     - Channel 79 goes to ``u_part3`` as local channel 31, is stored in the ring and never opens a burst.
+     - bench ``ring`` (triggers on channels 78 and 60 against the model)
+     - open
+   * - DR-9
+     - A 64-bit code written as two words leaves half a code in force, and queued records are checked against the new UAP.
+     - minor
+     - Shadow registers applied by one ``APPLY`` write. Each burst keeps the UAP in force when its code matched.
+     - bench ``config`` (code change during traffic)
+     - open
+   * - DR-10
+     - ``A_DIN`` and ``A_BM`` need up to 1.05 ns of hold and ``A_ADDR`` 0.85 ns, against 0.35 ns clock-to-Q of a bank
+       register, so about 700 inputs a partition need delay cells.
+     - minor
+     - SRAM clock pins lead the bank registers by about 0.5 ns; the remaining delay cells are in the cell and area budget.
+     - hold report after clock tree synthesis at both corners, with the count of delay cells
+     - open

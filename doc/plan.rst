@@ -1,0 +1,358 @@
+Roach-BTRX specification
+========================
+
+Roach-BTRX captures every hop of Classic Bluetooth traffic in the 79-channel band and demodulates each packet after it has
+been stored. It sits between the channelizer (west) and the host interface (east) of a protocol analyzer chip on IHP SG13G2
+and runs at 103 MHz. The top level ``btrx_top`` holds the ingest clock crossing, the distributor, the configuration decoder,
+the header checker, the symbol mapper and the record merger. Four copies of one hardened partition ``btrx_part``
+(``u_part0`` to ``u_part3``) each serve 20 channels. The ports, registers and record formats are in ``doc/interface.rst``.
+
+Data flow
+---------
+
+A beat is two consecutive samples of one channel. Beats cross from ``clk_smp`` to ``clk_core`` in the ingest FIFO, get a
+48-bit sample time in the distributor and go to partition ``smp_chan / 20`` as local channel ``smp_chan % 20``. In the
+partition, every beat is written to the pre-trigger ring and passes the front end, which updates the channel's energy
+detector, discriminator and sync-word correlator. Energy on a channel opens a burst. The burst gets a page of the burst
+buffer, the channel's last 25 us are copied from the ring into it, and later beats of the channel are written behind them.
+An access code within 100 us confirms the burst; otherwise it is freed. A confirmed burst closes when its energy ends or
+5,760 samples after its packet start, and waits in the demodulator queue. The demodulator reads it twice, estimates the
+frequency offset and symbol timing in the first pass and slices the symbols in the second, and the record packer sends the
+result to the top. There the merger picks one record at a time, the header checker finds the whitening seed and the
+header fields, the symbol mapper turns EDR phase steps into bits, and the record leaves on the east edge.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==========  =====================================================================================
+clock          period      domain
+=============  ==========  =====================================================================================
+``clk_core``   9.708 ns    everything but the write side of the ingest FIFO
+``clk_smp``    12.5 ns     sample port registers and the write side of the ingest FIFO, asynchronous to core
+=============  ==========  =====================================================================================
+
+There are two modes. In ``func`` both clocks run at their rates. In ``shift`` both are driven at 25 MHz (40 ns) and
+``scan_en`` is high. Scan is full scan, with two chains per partition and eight at the top. Every clock gate is the kit's
+integrated gate with its test enable on ``scan_en``. ``scan_mode`` bypasses the reset synchronizers so that the tester
+drives every reset directly.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each is also brought
+into the other domain through a synchronizer of its own, so both sides of the ingest FIFO know when either side is in reset.
+
+* ``rst_smp_n`` alone: the sample port registers and the FIFO write side clear. The core side sees the sample reset through
+  its synchronizer, holds its read pointer at zero and drops beats until both resets are released and a channel-0 beat has
+  passed. Bursts already open see no beats for that time, so their energy falls and they close. Nothing else in the core
+  domain changes.
+* ``rst_core_n`` alone: every core register returns to reset, including all four partitions (their ``rst_n`` is the
+  synchronized core reset). The write side sees the core reset through its synchronizer and holds its pointer at zero, so
+  no beat is written. ``cmd_ready`` and ``rec_valid`` are low during the reset and the first cycle after it.
+* After both are released, the first beat accepted by the core is a channel-0 beat, and it has sample time 0 unless
+  ``TIME_LO`` was written.
+
+No port accepts a transfer while the logic behind it is in reset: ``cmd_ready`` is low, and sample beats are dropped.
+
+Top units
+---------
+
+Ingest crossing
+~~~~~~~~~~~~~~~
+
+An asynchronous FIFO of 8 beats (39 bits: channel and data) with Gray-coded 4-bit pointers, each synchronized by two stages.
+The sample port is registered on ``clk_smp`` before the FIFO. The FIFO is written at most once per 12.5 ns and read every
+core cycle that it is not empty, so it never fills in normal operation. A beat that finds it full is dropped and counted in
+``OVERFLOWS`` (an 8-bit Gray counter in the sample domain, synchronized into the core domain). Both pointers are held at zero
+while either reset is asserted, as seen by each side through its synchronizer. After the release the core side drops beats
+until a channel-0 beat arrives.
+
+Distributor
+~~~~~~~~~~~
+
+Keeps the 48-bit sample time. The first channel-0 beat after the release has the time in the counter (0 after reset), and
+every later channel-0 beat adds one before it is sent. Every beat carries the time of the last channel-0 beat. Each beat goes
+to its partition through two register stages along the spine (``in_time`` is the low 32 bits). A ``TIME_LO`` write loads the
+counter; the beats after it carry the new time.
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+Takes command words while ``cmd_ready`` is high and executes one packet at a time. Writes go to the target's registers one
+per cycle; reads issue one register read and wait for ``cfg_rvalid`` before the next. The response record is built in a
+buffer of nine words and handed to the merger as its fifth input. The decoder accepts no new header until the merger has
+taken the last word of the previous response. Packets and statuses are as in ``doc/interface.rst``.
+
+Record merger
+~~~~~~~~~~~~~
+
+Five inputs (partitions 0 to 3, then responses), each behind a two-entry skid buffer. The arbiter grants one input at a time,
+round-robin from the input after the last granted one, and keeps the grant until that record's last word. The granted stream
+passes the header checker and the symbol mapper and leaves through the output register of ``rec_data``. The merger extends
+the 32-bit start time of a packet record to 48 bits against the running time T at the moment word 0 leaves the arbiter:
+``start48 = {T[47:32], t32}`` when ``t32 <= T[31:0]``, else ``{T[47:32] - 1, t32}``. The record is stale when
+``T - start48 >= 2^31``. Partition index times 20 plus the local channel gives the channel.
+
+Header checker
+~~~~~~~~~~~~~~
+
+One checker serves all records, after the arbiter. It takes the 54 header symbols of partition word 1 and the UAP of word 0,
+tries all 64 whitening seeds in parallel, and rewrites word 1 as the packet record defines it. It is pipelined in three
+stages, with its inputs registered at the east end of the spine. The algorithm is under "Header check" below. Response
+records pass unchanged.
+
+Symbol mapper
+~~~~~~~~~~~~~
+
+Once word 1 has given TYPE and the EDR flag, each 3-bit field of the DPSK words is replaced by its bits, by a table per rate
+(see "Symbol mapping"). Word 1's rate field is set from the same decision.
+
+Partition units
+---------------
+
+============================  ========================================================================================
+unit                          function
+============================  ========================================================================================
+``btrx_part_cfg``             register port, shadow and active access codes, counters
+``btrx_front``                energy detector, discriminator and correlator for 20 channels, one beat a cycle
+``btrx_ring``                 pre-trigger ring controller and copy engine, with the 256x64 SRAM
+``btrx_alloc``                region allocator: free pages, next-page table, 12 burst descriptors, burst writes
+``btrx_bank``                 one bank: write queue, bank register, SRAM, read register (four instances)
+``btrx_buffer``               the four banks, the write path and the read select
+``btrx_demod``                read sequencer, CORDIC lanes, estimator, phase accumulator
+``btrx_slicer``               GFSK and DPSK decisions, sync alignment, EDR detection
+``btrx_rec_pack``             record words and the output buffer
+============================  ========================================================================================
+
+Front end
+~~~~~~~~~
+
+A pipeline that takes one beat per cycle and keeps the state of each of the 20 channels in registers: the smoothed energy
+(13 bits), the hang counter (8 bits), the active flag, the previous beat (32 bits) and the 64-symbol correlator history. A
+channel's beats are at least a microsecond apart, so its state is never read and written in the same cycle. The front end
+passes each beat on with the events that it caused: ``open`` (energy rose), ``close`` (energy fell), and ``hit`` with the code
+index and its UAP. The top sends channel 79 to ``u_part3`` as local channel 31. Beats of local channels 20 to 31 are written
+to the ring and passed on like the others, but they have no channel state and never open a burst, so the four partitions
+stay identical.
+
+Pre-trigger ring
+~~~~~~~~~~~~~~~~
+
+Every beat that leaves the front end is written to the ring in arrival order, one beat per half word: ring beat index r
+(9 bits, wrapping) is word r/2, the low half for even r. 512 beats hold 25.6 us of all 20 channels. When a burst opens on
+the beat with ring index r_t, the copy engine reads the ring beats r_t - 20(24 - m) for m = 0 to 24, oldest first, and
+writes them as burst beats 0 to 24 of the burst's first page. The copy of one burst takes 25 ring reads; ring writes go first,
+and the engine keeps a queue of four copy requests. This arithmetic needs exactly 20 beats per microsecond in channel order,
+which is why channel 79 is sent to ``u_part3``.
+
+Region allocator
+~~~~~~~~~~~~~~~~
+
+The buffer holds 128 pages of 32 words. Burst beat i is in burst word i/2 (low half for even i), and burst word w is in word
+w mod 32 of the burst's page number w/32. The pages of a burst form a chain in the next-page table. The free pages are a
+128-bit map. A burst descriptor holds its state, channel, first page, last page, beats stored, packet start, code, UAP and
+the sample time of its beat 0.
+
+* Open: on ``open`` of a channel with capture enabled and no burst, if a descriptor is free and fewer than four bursts are
+  unconfirmed. The burst gets a first page and a copy request; the beat that opened it is burst beat 24. Otherwise
+  ``NO_DESC`` counts it.
+* Write: each later beat of the channel is burst beat i = 25, 26 and on. Beat 64k (k >= 1) first takes a new page.
+* Confirm: the first ``hit`` on the channel while its burst is unconfirmed, at burst beat i_hit, sets the packet start
+  P = 2(i_hit - 68) samples, or 0 when i_hit < 68, and takes the code and UAP of the hit. ``BURSTS`` counts it.
+* Expire: an unconfirmed burst is freed at its ``close`` or when it reaches burst beat 124 (100 us after it opened), and
+  counted in ``EXPIRED``.
+* Close: a confirmed burst closes at its ``close``, or when it stores the beat that makes its sample count reach P + 5,760.
+  It then joins the demodulator queue with N = min(2 x beats - P, 5,760) samples.
+* Page shortage: when a page is needed and the map is empty, the youngest unconfirmed burst is freed and counted in
+  ``DROPPED``; if there is none, the burst that needs the page closes, is flagged cut and counted in ``LOST``.
+* Release: when the demodulator has finished a burst, its chain of pages returns to the map, one page per cycle, and the
+  descriptor is freed.
+
+The packet start time is the time of burst beat 0 plus P/2 microseconds, where the time of beat 0 is the trigger beat's
+``in_time`` less 24.
+
+Burst buffer and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four 1024x64 banks hold 4,096 words, word address a (12 bits) in bank a mod 4 at row a/4, so that consecutive words fall in
+consecutive banks. The physical word of burst word w is 32 x page + (w mod 32). Ingest writes (copied and live beats) are half
+words with a 32-bit mask. Each bank has a four-entry write queue. In each cycle a bank either serves the demodulator read
+addressed to it or pops its queue. Demodulator reads touch a bank at most once every four cycles at 4 lanes and once every
+eight at 2 lanes, so a write waits at most three cycles and the queue never fills.
+
+The read path is fixed at 5 cycles from the request register to the demodulator's input register, with no stall:
+
+======  ==================================================================  ===================================
+edge    stage                                                               placed
+======  ==================================================================  ===================================
+0       request register (word address)                                     demodulator read sequencer
+1       bank register (row, enables, 4:1 decode of the two low bits)        at each bank's pin edge
+2       SRAM captures the address                                           macro
+3       bank read register, 64 bits per bank                                abutting each bank's DOUT pins
+4       one-hot AND-OR bank select register                                 at the demodulator
+5       demodulator input register (4 samples to the lanes)                 demodulator
+======  ==================================================================  ===================================
+
+The SRAM clock-to-DOUT is about 7.3 ns at the slow corner, so edge 2 to 3 leaves about 1.3 ns. The SRAM clock pins get the
+clock about 0.5 ns ahead of the bank registers, which helps this path and the SRAM input hold.
+
+Demodulator
+~~~~~~~~~~~
+
+``CORDIC_LANES`` (L, 1, 2 or 4) samples a cycle, one CORDIC pipeline per lane. A job is one closed burst: first page,
+packet start P, sample count N, channel, code, UAP, start time and cut flag. The read sequencer reads the burst words that
+hold samples P to P + N - 1, one word every 4/L cycles, walking the page chain through a read port of the next-page table.
+Samples outside P to P + N - 1 in the first and last word are marked invalid. Pass 2 reads start in the cycle after pass 1's
+last read, because the estimates are needed only behind the CORDIC: the pass-2 phases wait in a four-stage delay while the
+last pass-1 phases finish the estimate. Pass-2 reads pause while the record packer has fewer than four free words. When pass 2
+has left the slicer, the job's pages are released.
+
+Record packer
+~~~~~~~~~~~~~
+
+Collects the sliced GFSK bits (64 a word) and DPSK steps (21 a word) in an eight-word output buffer and sends the partition
+record. Words 0 to 2 go first; they need the alignment, the EDR decision and the symbol counts, so the first 140 symbols are
+held until those are known.
+
+Algorithms
+----------
+
+Numbers are two's complement, phases are 16-bit with 2^16 a whole turn, and additions of phases wrap. ``>>>`` is an
+arithmetic shift (a floor). |x| of an 8-bit sample is at most 128.
+
+Energy detector
+~~~~~~~~~~~~~~~
+
+For a beat with samples (I0, Q0) and (I1, Q1): e = |I0| + |Q0| + |I1| + |Q1|. The channel's energy becomes
+acc' = acc - (acc >> 3) + e (13 bits, from 0). If acc' >= ``ENERGY_ON`` the hang counter is loaded with ``HANG`` and the
+channel is active; else, if the hang counter is not zero, it counts down by one and the channel stays active; else the
+channel is inactive. ``open`` is reported when the channel turns active, ``close`` when it turns inactive.
+
+Discriminator and correlator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the channel's previous beat (I0p, Q0p, I1p, Q1p), c_a = I0p Q0 - Q0p I0 and c_b = I1p Q1 - Q1p I1. The decision is
+d = 1 when c_a + c_b > 0. The history h shifts right with d entering at bit 63, so after 64 beats bit 0 holds the oldest
+decision. Code k matches when it is enabled and popcount(h' xor code_k) is at most the largest distance of ``CODE_CFG``;
+code 0 wins when both match. History and previous beat start at zero.
+
+CORDIC
+~~~~~~
+
+Vectoring mode, 12 iterations, one per pipeline stage. For a sample (I, Q): if I < 0 then x = -I, y = -Q and z = 32768,
+else x = I, y = Q and z = 0. Then x and y are scaled by 16 (14-bit signed). Iteration i (0 to 11), with the angles
+a_i = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5: if y >= 0 then x += y >>> i, y -= x >>> i, z += a_i, else
+x -= y >>> i, y += x >>> i, z -= a_i, where both updates use the old x and y. The phase is z after iteration 11.
+
+Estimates (pass 1)
+~~~~~~~~~~~~~~~~~~
+
+Sample k (0 to N - 1) is burst sample P + k with phase phi_k. For k >= 1, delta_k = phi_k - phi_(k-1) as a signed 16-bit
+number. S is the sum of delta_k; E_p is the sum of |delta_k| over k >= 1 with k mod 2 = p (|-32768| = 32768). The timing phase
+is p* = 1 when E_1 > E_0, else 0. With R = floor(2^24 / (N - 1)), the offset is f = (S x R) >>> 24, a signed 16-bit number;
+it is 0 when N < 2.
+
+Offset removal and slicing (pass 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase accumulator starts at a_0 = 0 and adds f each sample (a_k = a_(k-1) + f). The corrected phase is
+psi_k = phi_k - a_k. Symbol j uses sample k_j = 2j + 2 - p*, for all j with k_j <= N - 1 (J symbols in all).
+
+* GFSK bit: b_j = 1 when psi_(k_j) - psi_(k_j - 1), as a signed 16-bit number, is above zero.
+* DPSK step (j >= 1): q_j = ((psi_(k_j) - psi_(k_(j-1)) + 4096) mod 2^16) >> 13, 3 bits, the phase step rounded to units
+  of pi/4. q_0 is 0.
+
+Sync alignment
+~~~~~~~~~~~~~~
+
+For o = 2 to 6, D_o = popcount(b_o ... b_(o+63) xor code), with the job's matched sync word (b_o against bit 0). The offset
+o* has the least D_o; ties go to the o nearest 4, then to the lower o. Symbols that do not exist count as mismatches. Record
+symbol r is symbol j = o* + r. The header is record symbols 68 to 121.
+
+EDR detection
+~~~~~~~~~~~~~
+
+For t in the order 127, 126, 128, the candidate reference symbol is record symbol t, and it matches when at most one of
+q(t + i), i = 1 to 10, differs from s_i of ``DPSK_SYNC``. The first match makes the record EDR, with GFSK symbols 0 to 121
+and DPSK symbols from record symbol t + 11 to the last. Without a match the record is basic rate and every record symbol is a
+GFSK symbol. The counts in words 0 and 2 follow: n_gfsk = 122 or J - o*, n_dpsk = J - o* - t - 11 or 0.
+
+Header check
+~~~~~~~~~~~~
+
+The 54 header symbols give 18 bits by majority of each group of three (bit n from symbols 3n, 3n + 1 and 3n + 2). For a seed
+c (0 to 63) the whitening register w (7 bits) starts at {1, c}, that is w[6] = 1 and w[5:0] = c. For each header bit in order
+the whitening bit is w[6], and the register steps to {w[5:4], w[3] xor w[6], w[2:0], w[6]}. De-whitened bits u_0 to u_17 are
+LT_ADDR (u_0 to u_2, u_0 its bit 0), TYPE (u_3 to u_6), FLOW (u_7), ARQN (u_8), SEQN (u_9) and the received HEC (u_10 to
+u_17, u_10 its bit 7). The HEC register r starts at the UAP; for each of u_0 to u_9 the feedback is u xor r[7], r shifts
+left by one, and r is XORed with A7 (hex) when the feedback is 1. The seed passes when r equals the received HEC. The lowest
+passing seed is reported with its fields; with none, the fields of seed 0 are reported and the HEC flag is 0.
+
+Symbol mapping
+~~~~~~~~~~~~~~
+
+An EDR record has rate 2 Mb/s for TYPE 4, 6, A, C or E, and 3 Mb/s for TYPE 7, 8, B, D or F. Any other TYPE, and a failed
+HEC, give rate 3 (unknown), and the phase steps pass unchanged. The tables map the phase step q to the field:
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+q      0       1       2       3       4       5       6       7
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+3M     000     001     011     010     110     111     101     100
+2M     000     000     001     001     011     011     010     010
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+Bits are written with the first bit on air in bit 0 of the field, so the 3 Mb/s entry 011 is the field value 6.
+
+Capacity and throughput
+-----------------------
+
+At L lanes a pass over N samples takes about N/L cycles plus at most one word. At 2 lanes a 5,742-sample packet has 1,437
+words at most, 2,874 cycles a pass. The re-read time runs from the first read request to the last record bit, and its budget
+of 5,800 cycles splits as:
+
+==========================================  ========
+part                                        cycles
+==========================================  ========
+pass 1 reads                                2,874
+pass 2 reads                                2,874
+read latency (edge 0 to edge 5)             5
+CORDIC pipeline                             14
+estimate delay                              4
+slicing and packing of the last symbol      4
+reserve                                     25
+total                                       5,800
+==========================================  ========
+
+The sustained workload is defined on every partition: four channels with traffic for at least 8 ms, two with five-slot
+packets (5,742 samples), one with three-slot and one with one-slot packets, each with its own slot phase, while other
+channels show energy without an access code. At the worst instant the stored bursts hold 46 + 46 + 26 + 7 = 125 pages,
+and unconfirmed bursts share the other 3 or are taken back. Two five-slot and two three-slot bursts that end together need
+18,188 samples, more than the 16,384 of the buffer, which is a limit of the capacity: the last burst to need a page is cut
+and flagged, or an unconfirmed one is taken back first.
+
+Sizes
+-----
+
+To be filled from the first synthesis.
+
+Floorplan
+---------
+
+To be filled from the first placement.
+
+Verification
+------------
+
+The testbench ``tb/btrx_tb.sv`` drives ``btrx_top`` from its ports only. The reference model (``model/btrx_model.py``)
+generates stimulus and expected records into ``tests/cases/``. Runs, short ones first:
+
+==============  ==============================================================================================
+run             what it checks
+==============  ==============================================================================================
+``smoke``       register access, one basic-rate packet on one channel, record against the model
+``edr``         directed 2-DH5 and 3-DH5 packets at full length, bit-exact
+``ring``        triggers on channels 78 and 60, copied pre-trigger samples against the model
+``config``      access code change during traffic, queued records keep their UAP
+``reset_smp``   ``rst_smp_n`` alone in mid-traffic, a beat in the first cycle after release
+``reset_core``  ``rst_core_n`` alone in mid-traffic, a command in the first cycle after release
+``backpressure`` long ``rec_ready`` low across a wrap of the low time bits, stamps and stale flag
+``overfill``    two five-slot and two three-slot bursts ending together, the right burst cut and flagged
+``workload``    the sustained workload for 8 ms, prints ``FIGURE reread_cycles`` and ``FIGURE lost_bursts``
+==============  ==============================================================================================
