@@ -147,7 +147,7 @@ word        bits       field
 0           [48]       HEC passed for some whitening seed
 0           [47:0]     start time: sample time of the packet start, in microseconds
 1           [63:56]    UAP in force when the access code matched
-1           [55:50]    whitening seed (clock bits 6 to 1) of the lowest seed that passes the HEC, else 0
+1           [55:50]    whitening seed (clock bits 6 to 1) chosen by the header check, else 0
 1           [49:46]    TYPE, de-whitened with that seed
 1           [45:43]    LT_ADDR, de-whitened
 1           [42]       FLOW
@@ -160,7 +160,8 @@ word        bits       field
 2           [63:48]    frequency offset estimate, signed, 2^16 per turn of phase per sample
 2           [47]       symbol timing phase (0 or 1)
 2           [46:35]    number of DPSK symbols in the record
-2           [34:0]     zero
+2           [34:23]    number of DPSK symbols with an even phase step (n_even)
+2           [22:0]     zero
 3 onwards              GFSK words: symbol r of the record in bit r mod 64 of word 3 + r/64
 after them             DPSK words: 21 symbols a word, symbol s in bits [3s+2:3s] of its word, bit 63 zero
 ==========  =========  ===================================================================================
@@ -266,7 +267,8 @@ a burst is already confirmed                  later matches on its channel are i
 record back-pressure                          records wait in the partition and the merger; bursts keep
                                               arriving and wait in the demodulator queue, and the demodulator
                                               pauses its reads while its output buffer is full
-configuration during traffic                  a new access code applies from the beat after the ``APPLY`` write;
+configuration during traffic                  a new access code applies to beats on the partition pins from the
+                                              cycle of the ``APPLY`` write on;
                                               a record keeps the UAP in force when its code matched
 ``TIME_LO`` write during traffic              records of open bursts keep the 32-bit start times taken before
 ``rst_smp_n`` alone                           the ingest FIFO is emptied and held, beats are dropped until both

@@ -41,8 +41,8 @@ into the other domain through a synchronizer of its own, so both sides of the in
 
 * ``rst_smp_n`` alone: the sample port registers and the FIFO write side clear. The core side sees the sample reset through
   its synchronizer, holds its read pointer at zero and drops beats until both resets are released and a channel-0 beat has
-  passed. Bursts already open see no beats for that time, so their energy falls and they close. Nothing else in the core
-  domain changes.
+  passed. Bursts already open see no beats for that time and go on with the beats after the release, so their stored
+  samples have a gap that the record does not flag. Nothing else in the core domain changes.
 * ``rst_core_n`` alone: every core register returns to reset, including all four partitions (their ``rst_n`` is the
   synchronized core reset). The write side sees the core reset through its synchronizer and holds its pointer at zero, so
   no beat is written. ``cmd_ready`` and ``rec_valid`` are low during the reset and the first cycle after it.
@@ -67,10 +67,10 @@ until a channel-0 beat arrives.
 Distributor
 ~~~~~~~~~~~
 
-Keeps the 48-bit sample time. The first channel-0 beat after the release has the time in the counter (0 after reset), and
-every later channel-0 beat adds one before it is sent. Every beat carries the time of the last channel-0 beat. Each beat goes
-to its partition through two register stages along the spine (``in_time`` is the low 32 bits). A ``TIME_LO`` write loads the
-counter; the beats after it carry the new time.
+Keeps the 48-bit sample time. Every channel-0 beat accepted by the core adds one to the counter before it is sent, except
+the first one after a core reset, which is sent with the counter's reset value 0. Every beat carries the time of the last
+channel-0 beat. Each beat goes to its partition through two register stages along the spine (``in_time`` is the low 32
+bits). A ``TIME_LO`` write loads the counter, and the next channel-0 beat adds one to the loaded value.
 
 Configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~
@@ -215,12 +215,12 @@ Algorithms
 ----------
 
 Numbers are two's complement, phases are 16-bit with 2^16 a whole turn, and additions of phases wrap. ``>>>`` is an
-arithmetic shift (a floor). |x| of an 8-bit sample is at most 128.
+arithmetic shift (a floor). abs(x) of an 8-bit sample is at most 128.
 
 Energy detector
 ~~~~~~~~~~~~~~~
 
-For a beat with samples (I0, Q0) and (I1, Q1): e = |I0| + |Q0| + |I1| + |Q1|. The channel's energy becomes
+For a beat with samples (I0, Q0) and (I1, Q1): e = abs(I0) + abs(Q0) + abs(I1) + abs(Q1). The channel's energy becomes
 acc' = acc - (acc >> 3) + e (13 bits, from 0). If acc' >= ``ENERGY_ON`` the hang counter is loaded with ``HANG`` and the
 channel is active; else, if the hang counter is not zero, it counts down by one and the channel stays active; else the
 channel is inactive. ``open`` is reported when the channel turns active, ``close`` when it turns inactive.
@@ -228,10 +228,14 @@ channel is inactive. ``open`` is reported when the channel turns active, ``close
 Discriminator and correlator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the channel's previous beat (I0p, Q0p, I1p, Q1p), c_a = I0p Q0 - Q0p I0 and c_b = I1p Q1 - Q1p I1. The decision is
-d = 1 when c_a + c_b > 0. The history h shifts right with d entering at bit 63, so after 64 beats bit 0 holds the oldest
-decision. Code k matches when it is enabled and popcount(h' xor code_k) is at most the largest distance of ``CODE_CFG``;
-code 0 wins when both match. History and previous beat start at zero.
+With the channel's previous beat (I0p, Q0p, I1p, Q1p), c_a = I0p Q0 - Q0p I0 and c_b = I1p Q1 - Q1p I1 are the phase
+steps over one symbol at the two sample phases. Each phase has its own decision (d_a = 1 when c_a > 0, d_b = 1 when
+c_b > 0) and its own 64-symbol history, because a single decision from c_a + c_b is blind when the samples sit a quarter
+symbol from the symbol edges. Each history shifts right with its decision entering at bit 63, so after 64 beats bit 0 holds
+the oldest decision. Code k matches when it is enabled and popcount(h' xor code_k) is at most the largest distance of
+``CODE_CFG`` in either history; code 0 wins when both codes match. Histories and previous beat start at zero.
+
+The correlator works without offset correction, which limits it to carrier offsets of about 40 kHz at every sample timing.
 
 CORDIC
 ~~~~~~
@@ -245,7 +249,7 @@ Estimates (pass 1)
 ~~~~~~~~~~~~~~~~~~
 
 Sample k (0 to N - 1) is burst sample P + k with phase phi_k. For k >= 1, delta_k = phi_k - phi_(k-1) as a signed 16-bit
-number. S is the sum of delta_k; E_p is the sum of |delta_k| over k >= 1 with k mod 2 = p (|-32768| = 32768). The timing phase
+number. S is the sum of delta_k; E_p is the sum of abs(delta_k) over k >= 1 with k mod 2 = p (abs(-32768) = 32768), taken only for k up to min(N - 1, 252) so that the access code and header alone decide it. The timing phase
 is p* = 1 when E_1 > E_0, else 0. With R = floor(2^24 / (N - 1)), the offset is f = (S x R) >>> 24, a signed 16-bit number;
 it is 0 when N < 2.
 
@@ -256,7 +260,9 @@ The phase accumulator starts at a_0 = 0 and adds f each sample (a_k = a_(k-1) + 
 psi_k = phi_k - a_k. Symbol j uses sample k_j = 2j + 2 - p*, for all j with k_j <= N - 1 (J symbols in all).
 
 * GFSK bit: b_j = 1 when psi_(k_j) - psi_(k_j - 1), as a signed 16-bit number, is above zero.
-* DPSK step (j >= 1): q_j = ((psi_(k_j) - psi_(k_(j-1)) + 4096) mod 2^16) >> 13, 3 bits, the phase step rounded to units
+* DPSK phase: theta_j = psi_(k_j - 1) + (d >>> 1) with d = psi_(k_j) - psi_(k_j - 1) as a signed 16-bit number, the phase
+  half way along the step that lies inside symbol j, which is within a quarter symbol of the symbol centre.
+* DPSK step (j >= 1): q_j = ((theta_j - theta_(j-1) + 4096) mod 2^16) >> 13, 3 bits, the phase step rounded to units
   of pi/4. q_0 is 0.
 
 Sync alignment
@@ -272,7 +278,9 @@ EDR detection
 For t in the order 127, 126, 128, the candidate reference symbol is record symbol t, and it matches when at most one of
 q(t + i), i = 1 to 10, differs from s_i of ``DPSK_SYNC``. The first match makes the record EDR, with GFSK symbols 0 to 121
 and DPSK symbols from record symbol t + 11 to the last. Without a match the record is basic rate and every record symbol is a
-GFSK symbol. The counts in words 0 and 2 follow: n_gfsk = 122 or J - o*, n_dpsk = J - o* - t - 11 or 0.
+GFSK symbol. The counts in words 0 and 2 follow: n_gfsk = 122 or J - o*, n_dpsk = J - o* - t - 11 or 0. Word 2 also
+carries n_even, the number of DPSK symbols of the record with an even q, which tells 8DPSK (about half even) from
+pi/4-DQPSK (none even) when the header alone cannot.
 
 Header check
 ~~~~~~~~~~~~
@@ -282,23 +290,29 @@ c (0 to 63) the whitening register w (7 bits) starts at {1, c}, that is w[6] = 1
 the whitening bit is w[6], and the register steps to {w[5:4], w[3] xor w[6], w[2:0], w[6]}. De-whitened bits u_0 to u_17 are
 LT_ADDR (u_0 to u_2, u_0 its bit 0), TYPE (u_3 to u_6), FLOW (u_7), ARQN (u_8), SEQN (u_9) and the received HEC (u_10 to
 u_17, u_10 its bit 7). The HEC register r starts at the UAP; for each of u_0 to u_9 the feedback is u xor r[7], r shifts
-left by one, and r is XORed with A7 (hex) when the feedback is 1. The seed passes when r equals the received HEC. The lowest
-passing seed is reported with its fields; with none, the fields of seed 0 are reported and the HEC flag is 0.
+left by one, and r is XORed with A7 (hex) when the feedback is 1. The seed passes when r equals the received HEC.
+
+Seeds c and c xor 63 always pass together, because the difference of their whitening sequences is itself a header with a
+valid HEC, and their TYPEs differ. For an EDR record the symbols settle it: the evidence is 3 Mb/s when
+4 n_even >= n_dpsk, else 2 Mb/s. The checker reports the lowest passing seed whose TYPE has the rate of the evidence, and
+when there is none, or the record is basic rate, the lowest passing seed. With no passing seed, the fields of seed 0 are
+reported and the HEC flag is 0. A basic-rate record therefore has two equally valid seeds and TYPEs, of which the host
+keeps the one that fits the clock of the link.
 
 Symbol mapping
 ~~~~~~~~~~~~~~
 
 An EDR record has rate 2 Mb/s for TYPE 4, 6, A, C or E, and 3 Mb/s for TYPE 7, 8, B, D or F. Any other TYPE, and a failed
-HEC, give rate 3 (unknown), and the phase steps pass unchanged. The tables map the phase step q to the field:
+HEC, give rate 3 (unknown), and the phase steps pass unchanged. The tables give the field value for each phase step q. The
+first bit on air is bit 0 of the field, so the 8DPSK symbol 011 (on air in that order, pi/2) is the value 6, and the
+pi/4-DQPSK symbol 01 (3 pi/4) is the value 2.
 
-=====  ======  ======  ======  ======  ======  ======  ======  ======
-q      0       1       2       3       4       5       6       7
-=====  ======  ======  ======  ======  ======  ======  ======  ======
-3M     000     001     011     010     110     111     101     100
-2M     000     000     001     001     011     011     010     010
-=====  ======  ======  ======  ======  ======  ======  ======  ======
-
-Bits are written with the first bit on air in bit 0 of the field, so the 3 Mb/s entry 011 is the field value 6.
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+q      0    1    2    3    4    5    6    7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+3M     0    4    6    2    3    7    5    1
+2M     0    0    2    2    3    3    1    1
+=====  ===  ===  ===  ===  ===  ===  ===  ===
 
 Capacity and throughput
 -----------------------
@@ -324,8 +338,9 @@ The sustained workload is defined on every partition: four channels with traffic
 packets (5,742 samples), one with three-slot and one with one-slot packets, each with its own slot phase, while other
 channels show energy without an access code. At the worst instant the stored bursts hold 46 + 46 + 26 + 7 = 125 pages,
 and unconfirmed bursts share the other 3 or are taken back. Two five-slot and two three-slot bursts that end together need
-18,188 samples, more than the 16,384 of the buffer, which is a limit of the capacity: the last burst to need a page is cut
-and flagged, or an unconfirmed one is taken back first.
+18,188 samples, more than the 16,384 of the buffer, which is a limit of the capacity. Once the map is empty and no
+unconfirmed burst is left to take back, every burst that needs a page is closed, cut and flagged when it needs it, so all
+four bursts of that case can be cut.
 
 Sizes
 -----
@@ -343,16 +358,16 @@ Verification
 The testbench ``tb/btrx_tb.sv`` drives ``btrx_top`` from its ports only. The reference model (``model/btrx_model.py``)
 generates stimulus and expected records into ``tests/cases/``. Runs, short ones first:
 
-==============  ==============================================================================================
-run             what it checks
-==============  ==============================================================================================
-``smoke``       register access, one basic-rate packet on one channel, record against the model
-``edr``         directed 2-DH5 and 3-DH5 packets at full length, bit-exact
-``ring``        triggers on channels 78 and 60, copied pre-trigger samples against the model
-``config``      access code change during traffic, queued records keep their UAP
-``reset_smp``   ``rst_smp_n`` alone in mid-traffic, a beat in the first cycle after release
-``reset_core``  ``rst_core_n`` alone in mid-traffic, a command in the first cycle after release
-``backpressure`` long ``rec_ready`` low across a wrap of the low time bits, stamps and stale flag
-``overfill``    two five-slot and two three-slot bursts ending together, the right burst cut and flagged
-``workload``    the sustained workload for 8 ms, prints ``FIGURE reread_cycles`` and ``FIGURE lost_bursts``
-==============  ==============================================================================================
+================  ============================================================================================
+run               what it checks
+================  ============================================================================================
+``smoke``         register access, one basic-rate packet on one channel, record against the model
+``edr``           directed 2-DH5 and 3-DH5 packets at full length, bit-exact
+``ring``          triggers on channels 78 and 60, copied pre-trigger samples against the model
+``config``        access code change during traffic, queued records keep their UAP
+``reset_smp``     ``rst_smp_n`` alone in mid-traffic, a beat in the first cycle after release
+``reset_core``    ``rst_core_n`` alone in mid-traffic, a command in the first cycle after release
+``backpressure``  long ``rec_ready`` low across a wrap of the low time bits, stamps and stale flag
+``overfill``      two five-slot and two three-slot bursts ending together, the right burst cut and flagged
+``workload``      the sustained workload for 8 ms, prints ``FIGURE reread_cycles`` and ``FIGURE lost_bursts``
+================  ============================================================================================

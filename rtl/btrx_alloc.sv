@@ -1,0 +1,751 @@
+// Region allocator: burst descriptors, page chains, burst writes and the demodulator job queue.
+module btrx_alloc (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        fe_valid,
+  input  logic [4:0]  fe_chan,
+  input  logic [31:0] fe_data,
+  input  logic [31:0] fe_time,
+  input  logic        fe_open,
+  input  logic        fe_close,
+  input  logic        fe_hit,
+  input  logic        fe_code,
+  input  logic [7:0]  fe_uap,
+  input  logic        capture_enable,
+  input  logic [8:0]  beat_index,
+  output logic        request_valid,
+  output logic [8:0]  request_index,
+  output logic [6:0]  request_page,
+  output logic [3:0]  request_desc,
+  output logic        cancel_valid,
+  output logic [3:0]  cancel_desc,
+  input  logic        copy_valid,
+  input  logic [11:0] copy_addr,
+  input  logic        copy_half,
+  input  logic [31:0] copy_data,
+  input  logic [11:0] copy_pending,
+  output logic        write_valid,
+  output logic [11:0] write_addr,
+  output logic        write_half,
+  output logic [31:0] write_data,
+  output logic        job_valid,
+  input  logic        job_ready,
+  output logic [3:0]  job_desc,
+  output logic [6:0]  job_page,
+  output logic [12:0] job_start,
+  output logic [12:0] job_count,
+  output logic [4:0]  job_chan,
+  output logic        job_code,
+  output logic [7:0]  job_uap,
+  output logic [31:0] job_time,
+  output logic        job_cut,
+  input  logic        done_valid,
+  input  logic [3:0]  done_desc,
+  input  logic [6:0]  np_page,
+  output logic [6:0]  np_next,
+  output logic        ev_burst,
+  output logic        ev_dropped,
+  output logic        ev_lost,
+  output logic        ev_expired,
+  output logic        ev_no_desc,
+  output logic [7:0]  free_pages
+);
+
+  localparam int DESCRIPTORS = 12;
+  localparam int UNCONFIRMED = 4;
+
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] UNCONF = 3'd1;
+  localparam logic [2:0] CONF = 3'd2;
+  localparam logic [2:0] CLOSED = 3'd3;
+  localparam logic [2:0] RELEASE = 3'd4;
+
+  // DESCRIPTORS
+  logic [DESCRIPTORS-1:0][2:0]  desc_state;
+  logic [DESCRIPTORS-1:0]       desc_skip;    // first page already handed to another burst
+  logic [DESCRIPTORS-1:0][4:0]  desc_chan;
+  logic [DESCRIPTORS-1:0][6:0]  desc_first;
+  logic [DESCRIPTORS-1:0][31:0] desc_time;    // in_time of the trigger beat, burst beat 24
+  logic [DESCRIPTORS-1:0][5:0]  desc_half;    // packet start P / 2
+  logic [DESCRIPTORS-1:0][11:0] desc_limit;   // burst beat that closes the burst
+  logic [DESCRIPTORS-1:0]       desc_code;
+  logic [DESCRIPTORS-1:0][7:0]  desc_uap;
+  logic [DESCRIPTORS-1:0][11:0] desc_beats;
+  logic [DESCRIPTORS-1:0][6:0]  desc_last;
+  logic [DESCRIPTORS-1:0]       desc_cut;
+
+  logic [DESCRIPTORS-1:0] free_vec;
+  logic [DESCRIPTORS-1:0] unconf_vec;
+  logic [DESCRIPTORS-1:0] conf_vec;
+  logic [DESCRIPTORS-1:0] release_vec;
+
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      free_vec[d] = desc_state[d] == FREE;
+      unconf_vec[d] = desc_state[d] == UNCONF;
+      conf_vec[d] = desc_state[d] == CONF;
+      release_vec[d] = desc_state[d] == RELEASE;
+    end
+  end
+
+  // FREE MAP AND NEXT-PAGE TABLE
+  logic       take;
+  logic       give_valid;
+  logic [6:0] give_page;
+  logic       page_ready;
+  logic [6:0] ready_page;
+  logic       link_valid;
+  logic [6:0] link_page;
+  logic [6:0] link_next;
+  logic [6:0] walk_page;
+  logic [6:0] walk_next;
+
+  btrx_free_map u_free_map (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .take       (take),
+    .give_valid (give_valid),
+    .give_page  (give_page),
+    .ready      (page_ready),
+    .ready_page (ready_page),
+    .free_pages (free_pages)
+  );
+
+  btrx_next_table u_next_table (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .link_valid (link_valid),
+    .link_page  (link_page),
+    .link_next  (link_next),
+    .walk_page  (walk_page),
+    .walk_next  (walk_next),
+    .np_page    (np_page),
+    .np_next    (np_next)
+  );
+
+  // STAGE 1: CHANNEL LOOKUP
+  // A channel's beats are at least 103 cycles apart, so its descriptor cannot change between
+  // the lookup and the decision except by another burst's page shortage, which stage 2 rechecks.
+  logic                   s1_valid;
+  logic                   s1_open;
+  logic                   s1_close;
+  logic                   s1_hit;
+  logic [DESCRIPTORS-1:0] s1_match;
+  logic [4:0]             s1_chan;
+  logic [31:0]            s1_data;
+  logic [31:0]            s1_time;
+  logic                   s1_code;
+  logic [7:0]             s1_uap;
+  logic [8:0]             s1_index;
+  logic [DESCRIPTORS-1:0] match;
+
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      match[d] = fe_valid && (unconf_vec[d] || conf_vec[d]) && desc_chan[d] == fe_chan;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_open <= 1'b0;
+      s1_close <= 1'b0;
+      s1_hit <= 1'b0;
+      s1_match <= '0;
+    end else begin
+      s1_valid <= fe_valid;
+      s1_open <= fe_valid && fe_open;
+      s1_close <= fe_valid && fe_close;
+      s1_hit <= fe_valid && fe_hit;
+      s1_match <= match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_chan <= fe_chan;
+    s1_data <= fe_data;
+    s1_time <= fe_time;
+    s1_code <= fe_code;
+    s1_uap <= fe_uap;
+    s1_index <= beat_index;
+  end
+
+  // STAGE 2: DESCRIPTOR READ
+  // A channel without a burst reads beat 24, the trigger beat of a burst that it may open.
+  logic [11:0] beat_read;
+  logic [11:0] limit_read;
+  logic [6:0]  last_read;
+  logic [3:0]  desc_read;
+
+  always_comb begin
+    beat_read = (|s1_match) ? 12'd0 : 12'd24;
+    limit_read = '0;
+    last_read = '0;
+    desc_read = '0;
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      if (s1_match[d]) begin
+        beat_read = beat_read | desc_beats[d];
+        limit_read = limit_read | desc_limit[d];
+        last_read = last_read | desc_last[d];
+        desc_read = desc_read | 4'(d);
+      end
+    end
+  end
+
+  logic                   s2_valid;
+  logic                   s2_open;
+  logic                   s2_close;
+  logic                   s2_hit;
+  logic [DESCRIPTORS-1:0] s2_match;
+  logic [3:0]             s2_desc;
+  logic [11:0]            s2_beat;
+  logic [6:0]             s2_last;
+  logic                   s2_cross;
+  logic                   s2_expiry;
+  logic                   s2_limit;
+  logic [4:0]             s2_chan;
+  logic [31:0]            s2_data;
+  logic [31:0]            s2_time;
+  logic                   s2_code;
+  logic [7:0]             s2_uap;
+  logic [8:0]             s2_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_open <= 1'b0;
+      s2_close <= 1'b0;
+      s2_hit <= 1'b0;
+      s2_match <= '0;
+      s2_desc <= '0;
+      s2_beat <= '0;
+      s2_last <= '0;
+      s2_cross <= 1'b0;
+      s2_expiry <= 1'b0;
+      s2_limit <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_open <= s1_open;
+      s2_close <= s1_close;
+      s2_hit <= s1_hit;
+      s2_match <= s1_match;
+      s2_desc <= desc_read;
+      s2_beat <= beat_read;
+      s2_last <= last_read;
+      s2_cross <= beat_read[5:0] == 6'd0;
+      s2_expiry <= beat_read == 12'd124;
+      s2_limit <= beat_read == limit_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_chan <= s1_chan;
+    s2_data <= s1_data;
+    s2_time <= s1_time;
+    s2_code <= s1_code;
+    s2_uap <= s1_uap;
+    s2_index <= s1_index;
+  end
+
+  // UNCONFIRMED BURSTS IN ORDER OF OPENING
+  logic [UNCONFIRMED-1:0][3:0] young_desc;
+  logic [UNCONFIRMED-1:0][6:0] young_page;
+  logic [2:0]                  young_count;
+  logic [3:0]                  youngest_desc;
+  logic [6:0]                  youngest_page;
+
+  always_comb begin
+    youngest_desc = young_desc[0];
+    youngest_page = young_page[0];
+    for (int k = 1; k < UNCONFIRMED; k++) begin
+      if (young_count == 3'(k + 1)) begin
+        youngest_desc = young_desc[k];
+        youngest_page = young_page[k];
+      end
+    end
+  end
+
+  // STAGE 2: DECISION
+  logic                   alive_unconf;
+  logic                   alive_conf;
+  logic                   has_burst;
+  logic [DESCRIPTORS-1:0] open_slot;
+  logic [3:0]             open_desc;
+  logic                   open_request;
+  logic                   room;
+  logic                   open_fire;
+  logic                   open_victim;
+  logic [6:0]             open_page;
+  logic                   open_drop;
+  logic                   no_desc;
+  logic                   expire;
+  logic                   confirm;
+  logic                   write_request;
+  logic                   need_page;
+  logic                   shortage;
+  logic                   self_youngest;
+  logic                   self_drop;
+  logic                   other_drop;
+  logic                   cut;
+  logic                   victim;
+  logic                   write_fire;
+  logic [6:0]             write_page;
+  logic                   confirmed;
+  logic                   closing;
+
+  assign alive_unconf = |(s2_match & unconf_vec);
+  assign alive_conf = |(s2_match & conf_vec);
+  assign has_burst = alive_unconf || alive_conf;
+
+  always_comb begin
+    open_slot = '0;
+    open_desc = '0;
+    for (int d = DESCRIPTORS - 1; d >= 0; d--) begin
+      if (free_vec[d]) begin
+        open_slot = '0;
+        open_slot[d] = 1'b1;
+        open_desc = 4'(d);
+      end
+    end
+  end
+
+  // Open
+  // With no free page the youngest unconfirmed burst is taken back and its first page goes to the new burst.
+  // An open with neither is counted as dropped.
+  assign open_request = s2_valid && s2_open && !has_burst && capture_enable;
+  assign room = (|free_vec) && young_count != 3'(UNCONFIRMED);
+  assign open_fire = open_request && room && (page_ready || young_count != 3'd0);
+  assign open_victim = open_fire && !page_ready;
+  assign open_drop = open_request && room && !page_ready && young_count == 3'd0;
+  assign no_desc = open_request && !room;
+  assign open_page = page_ready ? ready_page : youngest_page;
+
+  // Page shortage
+  // The page is taken before the hit is looked at, so a burst that is itself the youngest unconfirmed one is
+  // taken back even on its confirming beat.
+  assign write_request = has_burst;
+  assign need_page = write_request && s2_cross;
+  assign shortage = need_page && !page_ready;
+  assign self_youngest = young_count != 3'd0 && youngest_desc == s2_desc;
+  assign self_drop = shortage && self_youngest;
+  assign other_drop = shortage && !self_youngest && young_count != 3'd0;
+  assign cut = shortage && young_count == 3'd0;
+  assign victim = other_drop || open_victim;
+  assign write_fire = write_request && (!shortage || other_drop);
+  assign take = (open_fire || need_page) && page_ready;
+
+  always_comb begin
+    write_page = s2_last;
+    if (need_page) begin
+      write_page = page_ready ? ready_page : youngest_page;
+    end
+  end
+
+  // Confirm and expire
+  // A hit on beat 124 still confirms, and an expiring burst has already stored its beat.
+  assign confirm = alive_unconf && s2_hit && !self_drop;
+  assign expire = alive_unconf && !s2_hit && (s2_expiry || s2_close) && !self_drop;
+  assign confirmed = alive_conf || confirm;
+
+  // Close
+  assign closing = (write_fire && confirmed && (s2_close || (alive_conf && s2_limit))) || cut;
+
+  // Confirm values
+  // P / 2 is i_hit - 68, and the burst closes at beat P / 2 + 2879, where 2 x beats reaches P + 5760.
+  logic [11:0] hit_beat;
+  logic [5:0]  half_new;
+  logic [11:0] limit_new;
+
+  assign hit_beat = (s2_beat >= 12'd68) ? s2_beat : 12'd68;
+  assign half_new = 6'(hit_beat - 12'd68);
+  assign limit_new = hit_beat + 12'd2811;
+
+  // Link
+  assign link_valid = write_fire && need_page;
+  assign link_page = s2_last;
+  assign link_next = write_page;
+
+  // UNCONFIRMED LIST UPDATE
+  logic                   remove_self;
+  logic [UNCONFIRMED-1:0] young_hit;
+  logic [UNCONFIRMED-1:0] young_shift;
+  logic                   append;
+  logic [2:0]             append_slot;
+
+  assign remove_self = alive_unconf && (confirm || expire || self_drop);
+  assign append = open_fire && !s2_hit;
+  assign append_slot = young_count - 3'(open_victim);
+
+  always_comb begin
+    for (int k = 0; k < UNCONFIRMED; k++) begin
+      young_hit[k] = 3'(k) < young_count && young_desc[k] == s2_desc;
+      young_shift[k] = remove_self && young_hit[k];
+      if (k > 0) begin
+        young_shift[k] = young_shift[k] || young_shift[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      young_count <= '0;
+      young_desc <= '0;
+      young_page <= '0;
+    end else begin
+      young_count <= young_count - 3'(remove_self) - 3'(victim) + 3'(append);
+      for (int k = 0; k < UNCONFIRMED; k++) begin
+        if (append && append_slot == 3'(k)) begin
+          young_desc[k] <= open_desc;
+          young_page[k] <= open_page;
+        end else if (young_shift[k] && k < UNCONFIRMED - 1) begin
+          young_desc[k] <= young_desc[k + 1];
+          young_page[k] <= young_page[k + 1];
+        end
+      end
+    end
+  end
+
+  // RELEASE WALK
+  localparam logic [1:0] WALK_IDLE = 2'd0;
+  localparam logic [1:0] WALK_LOAD = 2'd1;
+  localparam logic [1:0] WALK_RUN = 2'd2;
+
+  logic [1:0] walk_state;
+  logic [3:0] walk_desc;
+  logic [6:0] walk_last;
+  logic       walk_skip;
+  logic       walk_finish;
+  logic [3:0] release_desc;
+
+  always_comb begin
+    release_desc = '0;
+    for (int d = DESCRIPTORS - 1; d >= 0; d--) begin
+      if (release_vec[d]) begin
+        release_desc = 4'(d);
+      end
+    end
+  end
+
+  assign walk_finish = walk_state == WALK_RUN && walk_page == walk_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+      walk_desc <= '0;
+      walk_page <= '0;
+      walk_last <= '0;
+      walk_skip <= 1'b0;
+      give_valid <= 1'b0;
+      give_page <= '0;
+    end else begin
+      give_valid <= walk_state == WALK_RUN && !walk_skip;
+      give_page <= walk_page;
+      case (walk_state)
+        WALK_IDLE: begin
+          if (|release_vec) begin
+            walk_desc <= release_desc;
+            walk_state <= WALK_LOAD;
+          end
+        end
+        WALK_LOAD: begin
+          walk_page <= desc_first[walk_desc];
+          walk_last <= desc_last[walk_desc];
+          walk_skip <= desc_skip[walk_desc];
+          walk_state <= WALK_RUN;
+        end
+        default: begin
+          walk_page <= walk_next;
+          walk_skip <= 1'b0;
+          if (walk_finish) begin
+            walk_state <= WALK_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // DESCRIPTOR UPDATE
+  for (genvar d = 0; d < DESCRIPTORS; d++) begin : gen_desc
+    logic open_here;
+    logic beat_here;
+    logic victim_here;
+    logic done_here;
+    logic walk_here;
+    logic open_clk;
+    logic confirm_clk;
+    logic beat_clk;
+
+    assign open_here = open_fire && open_slot[d];
+    assign beat_here = s2_match[d];
+    assign victim_here = victim && youngest_desc == 4'(d);
+    assign done_here = done_valid && done_desc == 4'(d) && desc_state[d] == CLOSED;
+    assign walk_here = walk_finish && walk_desc == 4'(d);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_state[d] <= FREE;
+        desc_skip[d] <= 1'b0;
+      end else begin
+        if (open_here) begin
+          desc_state[d] <= s2_hit ? CONF : UNCONF;
+        end else if (beat_here && closing) begin
+          desc_state[d] <= CLOSED;
+        end else if (beat_here && confirm) begin
+          desc_state[d] <= CONF;
+        end else if (beat_here && (expire || self_drop)) begin
+          desc_state[d] <= RELEASE;
+        end else if (victim_here || done_here) begin
+          desc_state[d] <= RELEASE;
+        end else if (walk_here) begin
+          desc_state[d] <= FREE;
+        end
+        if (open_here) begin
+          desc_skip[d] <= 1'b0;
+        end else if (victim_here) begin
+          desc_skip[d] <= 1'b1;
+        end
+      end
+    end
+
+    // Fields loaded at open
+    btrx_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (open_here),
+      .test_enable (scan_en),
+      .gated_clk   (open_clk)
+    );
+
+    logic [4:0]  chan;
+    logic [6:0]  first;
+    logic [31:0] trigger_time;
+
+    always_ff @(posedge open_clk) begin
+      chan <= s2_chan;
+      first <= open_page;
+      trigger_time <= s2_time;
+    end
+
+    assign desc_chan[d] = chan;
+    assign desc_first[d] = first;
+    assign desc_time[d] = trigger_time;
+
+    // Fields loaded at confirm
+    btrx_clock_gate u_confirm_gate (
+      .clk         (clk),
+      .enable      ((open_here && s2_hit) || (beat_here && confirm)),
+      .test_enable (scan_en),
+      .gated_clk   (confirm_clk)
+    );
+
+    logic [5:0]  half;
+    logic [11:0] limit;
+    logic        code;
+    logic [7:0]  uap;
+
+    always_ff @(posedge confirm_clk) begin
+      half <= half_new;
+      limit <= limit_new;
+      code <= s2_code;
+      uap <= s2_uap;
+    end
+
+    assign desc_half[d] = half;
+    assign desc_limit[d] = limit;
+    assign desc_code[d] = code;
+    assign desc_uap[d] = uap;
+
+    // Fields loaded on each stored beat
+    btrx_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (open_here || (beat_here && (write_fire || cut))),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    logic [11:0] beats;
+    logic [6:0]  last;
+    logic        cut_flag;
+
+    always_ff @(posedge beat_clk) begin
+      if (open_here) begin
+        beats <= 12'd25;
+        last <= open_page;
+        cut_flag <= 1'b0;
+      end else if (write_fire) begin
+        beats <= s2_beat + 12'd1;
+        last <= write_page;
+      end else begin
+        cut_flag <= 1'b1;
+      end
+    end
+
+    assign desc_beats[d] = beats;
+    assign desc_last[d] = last;
+    assign desc_cut[d] = cut_flag;
+  end
+
+  // LIVE WRITE AND EVENTS
+  logic        live_valid;
+  logic [11:0] live_addr;
+  logic        live_half;
+  logic [31:0] live_data;
+  logic        queue_push;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid <= 1'b0;
+      request_valid <= 1'b0;
+      cancel_valid <= 1'b0;
+      cancel_desc <= '0;
+      queue_push <= 1'b0;
+      ev_burst <= 1'b0;
+      ev_dropped <= 1'b0;
+      ev_lost <= 1'b0;
+      ev_expired <= 1'b0;
+      ev_no_desc <= 1'b0;
+    end else begin
+      live_valid <= write_fire;
+      request_valid <= open_fire;
+      cancel_valid <= expire || self_drop || victim;
+      cancel_desc <= victim ? youngest_desc : s2_desc;
+      queue_push <= closing;
+      ev_burst <= confirm || (open_fire && s2_hit);
+      ev_dropped <= self_drop || victim || open_drop;
+      ev_lost <= cut;
+      ev_expired <= expire;
+      ev_no_desc <= no_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    live_addr <= {write_page, s2_beat[5:1]};
+    live_half <= s2_beat[0];
+    live_data <= s2_data;
+    request_index <= s2_index;
+    request_page <= open_page;
+    request_desc <= open_desc;
+  end
+
+  // WRITE PATH
+  // Live beats and copied beats come from different ring slots, so at most one is valid.
+  assign write_valid = live_valid || copy_valid;
+  assign write_addr = live_valid ? live_addr : copy_addr;
+  assign write_half = live_valid ? live_half : copy_half;
+  assign write_data = live_valid ? live_data : copy_data;
+
+  // JOB QUEUE IN ORDER OF CLOSING
+  logic [DESCRIPTORS-1:0][3:0] queue_desc;
+  logic [3:0]                  queue_head;
+  logic [3:0]                  queue_tail;
+  logic [3:0]                  queue_count;
+  logic [3:0]                  close_desc;
+  logic                        queue_pop;
+
+  always_ff @(posedge clk) begin
+    close_desc <= s2_desc;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= (queue_tail == 4'(DESCRIPTORS - 1)) ? 4'd0 : queue_tail + 4'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= (queue_head == 4'(DESCRIPTORS - 1)) ? 4'd0 : queue_head + 4'd1;
+      end
+      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_desc[queue_tail] <= close_desc;
+    end
+  end
+
+  // JOB REGISTER
+  // The job waits until its burst's pre-trigger copy has left the ring, then takes three cycles
+  // to read the descriptor, form N and the start time, and carry the time into its upper bits.
+  localparam logic [1:0] JOB_IDLE = 2'd0;
+  localparam logic [1:0] JOB_READ = 2'd1;
+  localparam logic [1:0] JOB_SUM = 2'd2;
+  localparam logic [1:0] JOB_CARRY = 2'd3;
+
+  logic [1:0]  job_state;
+  logic [11:0] job_beats;
+  logic [5:0]  job_half;
+  logic [1:0]  job_adjust;
+  logic [6:0]  time_offset;
+  logic [9:0]  time_low;
+
+  assign queue_pop = job_state == JOB_IDLE && !job_valid && queue_count != 4'd0
+                  && !copy_pending[queue_desc[queue_head]];
+  // Start time is the trigger beat's time less 24 plus P / 2, an offset from -24 to 31.
+  assign time_offset = {1'b0, job_half} - 7'd24;
+  assign time_low = {2'b00, job_time[7:0]} + {{3{time_offset[6]}}, time_offset};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_state <= JOB_IDLE;
+      job_valid <= 1'b0;
+    end else begin
+      case (job_state)
+        JOB_IDLE: begin
+          if (queue_pop) begin
+            job_state <= JOB_READ;
+          end
+        end
+        JOB_READ: begin
+          job_state <= JOB_SUM;
+        end
+        JOB_SUM: begin
+          job_state <= JOB_CARRY;
+        end
+        default: begin
+          job_state <= JOB_IDLE;
+        end
+      endcase
+      if (job_state == JOB_CARRY) begin
+        job_valid <= 1'b1;
+      end else if (job_ready) begin
+        job_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (job_state)
+      JOB_IDLE: begin
+        if (queue_pop) begin
+          job_desc <= queue_desc[queue_head];
+        end
+      end
+      JOB_READ: begin
+        job_page <= desc_first[job_desc];
+        job_chan <= desc_chan[job_desc];
+        job_code <= desc_code[job_desc];
+        job_uap <= desc_uap[job_desc];
+        job_cut <= desc_cut[job_desc];
+        job_time <= desc_time[job_desc];
+        job_beats <= desc_beats[job_desc];
+        job_half <= desc_half[job_desc];
+      end
+      JOB_SUM: begin
+        job_start <= {6'd0, job_half, 1'b0};
+        job_count <= {job_beats, 1'b0} - {6'd0, job_half, 1'b0};
+        job_time[7:0] <= time_low[7:0];
+        job_adjust <= time_low[9:8];
+      end
+      default: begin
+        job_time[31:8] <= job_time[31:8] + {{22{job_adjust[1]}}, job_adjust};
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,350 @@
+// Batch demodulator: reads each closed burst twice and hands corrected phases to the slicer.
+module btrx_demod #(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   job_valid,
+  output logic                   job_ready,
+  input  logic [3:0]             job_desc,
+  input  logic [6:0]             job_page,
+  input  logic [12:0]            job_start,
+  input  logic [12:0]            job_count,
+  input  logic [4:0]             job_chan,
+  input  logic                   job_code,
+  input  logic [7:0]             job_uap,
+  input  logic [31:0]            job_time,
+  input  logic                   job_cut,
+  output logic                   done_valid,
+  output logic [3:0]             done_desc,
+  output logic                   rd_valid,
+  output logic [11:0]            rd_addr,
+  input  logic [63:0]            rd_data,
+  input  logic                   rd_data_valid,
+  output logic [6:0]             np_page,
+  input  logic [6:0]             np_next,
+  input  logic                   room,
+  output logic                   start,
+  output logic                   est_phase,
+  output logic [15:0]            est_freq,
+  output logic [12:0]            est_count,
+  output logic [4:0]             est_chan,
+  output logic                   est_code,
+  output logic [7:0]             est_uap,
+  output logic [31:0]            est_time,
+  output logic                   est_cut,
+  output logic [LANES-1:0]       psi_valid,
+  output logic [LANES-1:0][15:0] psi,
+  output logic                   psi_last,
+  output logic                   reread_valid,
+  output logic [15:0]            reread_cycles
+);
+
+  localparam int GROUPS = 4 / LANES;
+  localparam int CORDIC_DEPTH = 13;   // fold stage and 12 iterations
+  localparam int READ_LATENCY = 4;    // request register to bank select register
+  localparam int LANE_BITS = LANES == 4 ? 2 : LANES == 2 ? 1 : 0;
+
+  // LANE COUNT CHECK
+  // An unsupported lane count instantiates a module that does not exist, so elaboration stops.
+  if (LANES != 1 && LANES != 2 && LANES != 4) begin : g_lanes_unsupported
+    btrx_demod_lanes_must_be_1_2_or_4 u_stop ();
+  end
+
+  // JOB REGISTERS
+  logic        accept;
+  logic        job_clk;
+  logic [3:0]  desc;
+  logic [12:0] count;
+  logic [4:0]  chan;
+  logic        code;
+  logic [7:0]  uap;
+  logic [31:0] time_start;
+  logic        cut;
+  logic [1:0]  first_sample;   // P mod 4
+  logic [1:0]  last_sample;    // (P + N - 1) mod 4
+
+  assign accept = job_valid && job_ready;
+
+  btrx_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    desc <= job_desc;
+    count <= job_count;
+    chan <= job_chan;
+    code <= job_code;
+    uap <= job_uap;
+    time_start <= job_time;
+    cut <= job_cut;
+    first_sample <= job_start[1:0];
+    last_sample <= job_start[1:0] + job_count[1:0] - 2'd1;
+  end
+
+  // RECIPROCAL
+  logic [24:0] reciprocal;
+  logic        reciprocal_ready;
+
+  btrx_reciprocal u_reciprocal (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (accept),
+    .count      (count),
+    .reciprocal (reciprocal),
+    .ready      (reciprocal_ready)
+  );
+
+  // READ SEQUENCER
+  logic read_first;
+  logic read_last;
+  logic read_pass2;
+
+  btrx_read_seq #(
+    .LANES (LANES)
+  ) u_read_seq (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .job_valid        (job_valid),
+    .job_ready        (job_ready),
+    .job_page         (job_page),
+    .job_start        (job_start),
+    .job_count        (job_count),
+    .room             (room),
+    .reciprocal_ready (reciprocal_ready),
+    .finish           (psi_last),
+    .rd_valid         (rd_valid),
+    .rd_addr          (rd_addr),
+    .np_page          (np_page),
+    .np_next          (np_next),
+    .read_first       (read_first),
+    .read_last        (read_last),
+    .read_pass2       (read_pass2)
+  );
+
+  // READ FLAGS IN FLIGHT
+  logic [READ_LATENCY-1:0] flight_first;
+  logic [READ_LATENCY-1:0] flight_last;
+  logic [READ_LATENCY-1:0] flight_pass2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_first <= '0;
+      flight_last <= '0;
+      flight_pass2 <= '0;
+    end else begin
+      flight_first <= {flight_first[READ_LATENCY-2:0], read_first};
+      flight_last <= {flight_last[READ_LATENCY-2:0], read_last};
+      flight_pass2 <= {flight_pass2[READ_LATENCY-2:0], read_pass2};
+    end
+  end
+
+  // RELEASE
+  // The pages go back as soon as the last pass-2 word is in, since nothing reads them again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= rd_data_valid && flight_last[READ_LATENCY-1] && flight_pass2[READ_LATENCY-1];
+    end
+  end
+
+  assign done_desc = desc;
+
+  // INPUT REGISTER
+  logic        word_clk;
+  logic [63:0] word;
+  logic        word_first;
+  logic        word_last;
+  logic        word_pass2;
+
+  btrx_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (rd_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= rd_data;
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_first <= 1'b0;
+      word_last <= 1'b0;
+      word_pass2 <= 1'b0;
+    end else begin
+      word_first <= flight_first[READ_LATENCY-1];
+      word_last <= flight_last[READ_LATENCY-1];
+      word_pass2 <= flight_pass2[READ_LATENCY-1];
+    end
+  end
+
+  // GROUP SEQUENCE
+  // A word feeds the lanes in GROUPS consecutive cycles, LANES samples at a time.
+  logic [1:0] group;
+  logic       presenting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group <= 2'd0;
+      presenting <= 1'b0;
+    end else if (rd_data_valid) begin
+      group <= 2'd0;
+      presenting <= 1'b1;
+    end else if (group == 2'(GROUPS - 1)) begin
+      presenting <= 1'b0;
+    end else if (presenting) begin
+      group <= group + 2'd1;
+    end
+  end
+
+  // LANE SELECT
+  // The group that holds sample P shifts down by P mod LANES, so that valid lanes always start at lane 0.
+  logic [1:0]             group_shift;
+  logic [1:0]             low_bound;
+  logic [1:0]             high_bound;
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0]       lane_end;
+  logic [LANES-1:0][15:0] sample;
+
+  assign low_bound = word_first ? first_sample : 2'd0;
+
+  assign high_bound = word_last ? last_sample : 2'd3;
+
+  assign group_shift = (word_first && group == first_sample >> LANE_BITS) ? first_sample & 2'(LANES - 1) : 2'd0;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_select
+    logic [1:0] index;
+
+    assign index = 2'(3'(group) * 3'(LANES) + 3'(j) + 3'(group_shift));
+
+    assign lane_valid[j] = presenting && 3'(j) + 3'(group_shift) < 3'(LANES) && index >= low_bound && index <= high_bound;
+
+    assign lane_end[j] = lane_valid[j] && word_last && index == last_sample;
+
+    assign sample[j] = word[16 * index +: 16];
+  end
+
+  // CORDIC LANES
+  logic [LANES-1:0][15:0] phase;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    btrx_cordic u_cordic (
+      .clk    (clk),
+      .sample (sample[j]),
+      .phase  (phase[j])
+    );
+  end
+
+  // LANE TAGS
+  logic [CORDIC_DEPTH-1:0][LANES-1:0] tag_valid;
+  logic [CORDIC_DEPTH-1:0]            tag_last;
+  logic [CORDIC_DEPTH-1:0]            tag_pass2;
+  logic [LANES-1:0]                   pass1_valid;
+  logic [LANES-1:0]                   pass2_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_last <= '0;
+      tag_pass2 <= '0;
+    end else begin
+      tag_valid <= {tag_valid[CORDIC_DEPTH-2:0], lane_valid};
+      tag_last <= {tag_last[CORDIC_DEPTH-2:0], |lane_end};
+      tag_pass2 <= {tag_pass2[CORDIC_DEPTH-2:0], word_pass2};
+    end
+  end
+
+  assign pass1_valid = tag_valid[CORDIC_DEPTH-1] & {LANES{!tag_pass2[CORDIC_DEPTH-1]}};
+
+  assign pass2_valid = tag_valid[CORDIC_DEPTH-1] & {LANES{tag_pass2[CORDIC_DEPTH-1]}};
+
+  // ESTIMATOR
+  logic [15:0] offset;
+  logic        timing;
+
+  btrx_estimator #(
+    .LANES (LANES)
+  ) u_estimator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (accept),
+    .phase_valid (pass1_valid),
+    .phase       (phase),
+    .reciprocal  (reciprocal),
+    .offset      (offset),
+    .timing      (timing)
+  );
+
+  // OFFSET REMOVAL
+  logic start_next;
+
+  btrx_phase_acc #(
+    .LANES (LANES)
+  ) u_phase_acc (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (accept),
+    .phase_valid (pass2_valid),
+    .phase_last  (tag_last[CORDIC_DEPTH-1] && tag_pass2[CORDIC_DEPTH-1]),
+    .phase       (phase),
+    .offset      (est_freq),
+    .start_next  (start_next),
+    .psi_valid   (psi_valid),
+    .psi         (psi),
+    .psi_last    (psi_last)
+  );
+
+  // ESTIMATES TO THE SLICER
+  logic est_clk;
+
+  btrx_clock_gate u_est_gate (
+    .clk         (clk),
+    .enable      (start_next),
+    .test_enable (scan_en),
+    .gated_clk   (est_clk)
+  );
+
+  always_ff @(posedge est_clk) begin
+    est_phase <= timing;
+    est_freq <= offset;
+    est_count <= count;
+    est_chan <= chan;
+    est_code <= code;
+    est_uap <= uap;
+    est_time <= time_start;
+    est_cut <= cut;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= start_next;
+    end
+  end
+
+  // RE-READ TIME
+  logic [15:0] reread;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reread <= 16'd0;
+    end else if (rd_valid && read_first && !read_pass2) begin
+      reread <= 16'd1;
+    end else if (reread != 16'hFFFF) begin
+      reread <= reread + 16'd1;
+    end
+  end
+
+  assign reread_valid = psi_last;
+
+  assign reread_cycles = reread;
+
+endmodule
