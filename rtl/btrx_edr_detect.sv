@@ -1,0 +1,128 @@
+// EDR synchronization search at reference symbols 127, 126 and 128, and the record counts.
+module btrx_edr_detect (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        job_begin,
+  input  logic        aligned,
+  input  logic [11:0] n_record,
+  input  logic [35:0] steps,       // q of record symbols 127 to 138
+  input  logic [4:0]  step_fill,   // how many of them exist so far
+  input  logic        ended,
+  input  logic [29:0] dpsk_sync,
+  output logic        edr,
+  output logic [1:0]  skip,        // t - 126
+  output logic [11:0] n_gfsk,
+  output logic [11:0] n_dpsk,
+  output logic        decided
+);
+
+  // STEP COMPARISON
+  logic searched;
+  logic search;
+
+  assign search = aligned && !searched && (step_fill >= 5'd12 || ended);
+
+  logic [2:0][9:0] differ;   // per candidate t = 126, 127, 128
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      for (int i = 0; i < 10; i++) begin
+        differ[t][i] = steps[3 * (t + i) +: 3] != dpsk_sync[3 * i +: 3] || step_fill <= 5'(t + i);
+      end
+    end
+  end
+
+  logic            compare_valid;
+  logic [2:0][9:0] compare;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      searched      <= 1'b0;
+      compare_valid <= 1'b0;
+    end else if (job_begin) begin
+      searched      <= 1'b0;
+      compare_valid <= 1'b0;
+    end else begin
+      if (search) begin
+        searched <= 1'b1;
+      end
+      compare_valid <= search;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare <= differ;
+  end
+
+  // CANDIDATE ORDER
+  function automatic logic at_most_one(input logic [9:0] bits);
+    logic seen;
+    logic twice;
+    seen  = 1'b0;
+    twice = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      twice = twice || (seen && bits[i]);
+      seen  = seen || bits[i];
+    end
+    return !twice;
+  endfunction
+
+  logic match_126;
+  logic match_127;
+  logic match_128;
+
+  assign match_126 = at_most_one(compare[0]);
+  assign match_127 = at_most_one(compare[1]);
+  assign match_128 = at_most_one(compare[2]);
+
+  logic choice_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+      edr          <= 1'b0;
+      skip         <= 2'd0;
+    end else if (job_begin) begin
+      choice_valid <= 1'b0;
+      edr          <= 1'b0;
+      skip         <= 2'd0;
+    end else begin
+      choice_valid <= compare_valid;
+      if (compare_valid) begin
+        edr <= match_127 || match_126 || match_128;
+        if (match_127) begin
+          skip <= 2'd1;
+        end else if (match_126) begin
+          skip <= 2'd0;
+        end else begin
+          skip <= 2'd2;
+        end
+      end
+    end
+  end
+
+  // COUNTS
+  // A match at t = 128 with only symbol t + 10 missing would give -1 DPSK symbols, so the
+  // count is clamped to zero.
+  logic [12:0] dpsk_left;
+
+  assign dpsk_left = {1'b0, n_record} - (13'd137 + {11'd0, skip});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+    end else if (job_begin) begin
+      decided <= 1'b0;
+    end else if (choice_valid) begin
+      decided <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choice_valid) begin
+      n_gfsk <= edr ? 12'd122 : n_record;
+      n_dpsk <= (!edr || dpsk_left[12]) ? 12'd0 : dpsk_left[11:0];
+    end
+  end
+
+endmodule

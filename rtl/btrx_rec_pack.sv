@@ -1,0 +1,536 @@
+// Symbol store, record word sequencer and output buffer of the partition record.
+module btrx_rec_pack #(
+  parameter int LANES = 2,
+  localparam int SLOTS = (LANES + 1) / 2
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  job_begin,
+  output logic                  busy,
+  input  logic [4:0]            job_chan,
+  input  logic                  job_code,
+  input  logic [7:0]            job_uap,
+  input  logic [31:0]           job_time,
+  input  logic                  job_cut,
+  input  logic [15:0]           job_freq,
+  input  logic                  job_phase,
+  input  logic [SLOTS-1:0]      sym_valid,
+  input  logic [SLOTS-1:0]      sym_gfsk,
+  input  logic [SLOTS-1:0][2:0] sym_step,
+  input  logic [11:0]           sym_total,
+  input  logic [2:0]            o_star,
+  input  logic                  aligned,
+  input  logic                  decided,
+  input  logic                  edr,
+  input  logic [1:0]            edr_skip,
+  input  logic [11:0]           n_gfsk,
+  input  logic [11:0]           n_dpsk,
+  output logic [11:0]           sym_count,
+  output logic                  ended,
+  output logic [69:0]           gfsk_head,
+  output logic [35:0]           dpsk_head,
+  output logic [4:0]            dpsk_fill,
+  output logic                  room,
+  output logic                  rec_valid,
+  input  logic                  rec_ready,
+  output logic [63:0]           rec_data,
+  output logic                  rec_last,
+  output logic                  ev_record
+);
+
+  // BUFFER SIZE
+  // After room falls the demodulator may deliver 40 more cycles of samples, 20 x LANES symbols.
+  // With a DPSK word one step short of full, they complete ROOM_WORDS words at most, the last
+  // one partial. The buffer also holds the five words that wait for the EDR decision.
+  localparam int ROOM_WORDS = (20 + 20 * LANES + 20) / 21;
+  localparam int DEPTH      = (5 + ROOM_WORDS > 8) ? 5 + ROOM_WORDS : 8;
+  localparam int PTR_BITS   = (DEPTH > 8) ? 4 : 3;
+
+  // GFSK STORE
+  // Symbol j lands in bit j mod 64 of bank (j / 64) mod 3, so record words of any offset o*
+  // are a bank and the first o* bits of the next one.
+  logic [2:0][63:0] gfsk_bank;
+  logic [1:0]       gfsk_sel;     // bank of the block that sym_count points into
+  logic [5:0]       gfsk_pos;     // sym_count mod 64
+
+  assign gfsk_pos  = sym_count[5:0];
+  assign ended     = sym_count == sym_total;
+  assign gfsk_head = {gfsk_bank[1][5:0], gfsk_bank[0]};
+
+  function automatic logic [1:0] bank_after(input logic [1:0] bank);
+    return (bank == 2'd2) ? 2'd0 : bank + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] bank_before(input logic [1:0] bank);
+    return (bank == 2'd0) ? 2'd2 : bank - 2'd1;
+  endfunction
+
+  // DPSK STORE
+  // Field f of block b holds record symbol 127 + 21b + f. A DPSK word starts at field
+  // 10 + edr_skip, so it is the top of one block and the bottom of the next.
+  logic [1:0][62:0] dpsk_bank;
+  logic             dpsk_on;
+  logic             dpsk_later;   // past block 0
+  logic             dpsk_sel;
+  logic [4:0]       dpsk_field;   // next field
+  logic [4:0]       dpsk_first;   // field of the first DPSK symbol
+
+  assign dpsk_first = 5'd10 + {3'd0, edr_skip};
+  assign dpsk_head  = dpsk_bank[0][35:0];
+  assign dpsk_fill  = !dpsk_on ? 5'd0 : (dpsk_later ? 5'd21 : dpsk_field);
+
+  // SYMBOL WRITES
+  logic [11:0] origin;   // symbol index of record symbol 127
+
+  assign origin = 12'd127 + {9'd0, o_star};
+
+  logic [2:0][63:0] gfsk_next;
+  logic [1:0][62:0] dpsk_next;
+  logic [11:0]      count_next;
+  logic [1:0]       sel_next;
+  logic             on_next;
+  logic             later_next;
+  logic             dsel_next;
+  logic [4:0]       field_next;
+  logic             gfsk_hit;
+  logic [1:0]       gfsk_hit_bank;
+  logic             dpsk_hit;
+  logic             dpsk_hit_bank;
+
+  always_comb begin
+    logic [6:0] spot;
+    logic [1:0] bank;
+
+    spot          = 7'd0;
+    bank          = gfsk_sel;
+    gfsk_next     = gfsk_bank;
+    dpsk_next     = dpsk_bank;
+    count_next    = sym_count;
+    sel_next      = gfsk_sel;
+    on_next       = dpsk_on;
+    later_next    = dpsk_later;
+    dsel_next     = dpsk_sel;
+    field_next    = dpsk_field;
+    gfsk_hit      = 1'b0;
+    gfsk_hit_bank = bank_before(gfsk_sel);
+    dpsk_hit      = 1'b0;
+    dpsk_hit_bank = !dpsk_sel;
+
+    for (int m = 0; m < SLOTS; m++) begin
+      if (sym_valid[m]) begin
+        spot = {1'b0, gfsk_pos} + 7'(m);
+        bank = spot[6] ? bank_after(gfsk_sel) : gfsk_sel;
+        if (spot[5:0] == 6'd0) begin
+          gfsk_next[bank] = '0;
+        end
+        gfsk_next[bank][spot[5:0]] = sym_gfsk[m];
+
+        // A word is complete once bit o* - 1 of the following block is in.
+        if (sym_count[11:6] >= 6'd3 && spot[5:0] == {3'd0, o_star} - 6'd1) begin
+          gfsk_hit = 1'b1;
+        end
+
+        if (aligned && !on_next && sym_count == origin - 12'(m)) begin
+          on_next    = 1'b1;
+          later_next = 1'b0;
+          dsel_next  = 1'b0;
+          field_next = 5'd0;
+        end
+        if (on_next) begin
+          if (field_next == 5'd0) begin
+            dpsk_next[dsel_next] = '0;
+          end
+          dpsk_next[dsel_next][3 * field_next +: 3] = sym_step[m];
+          if (later_next && field_next == dpsk_first - 5'd1) begin
+            dpsk_hit      = 1'b1;
+            dpsk_hit_bank = !dsel_next;
+          end
+          if (field_next == 5'd20) begin
+            field_next = 5'd0;
+            dsel_next  = !dsel_next;
+            later_next = 1'b1;
+          end else begin
+            field_next = field_next + 5'd1;
+          end
+        end
+
+        count_next = count_next + 12'd1;
+        sel_next   = bank;
+      end
+    end
+
+    if (count_next[5:0] == 6'd0 && count_next != sym_count) begin
+      sel_next = bank_after(sel_next);
+    end
+
+    if (job_begin) begin
+      gfsk_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_count  <= 12'd0;
+      gfsk_sel   <= 2'd0;
+      dpsk_on    <= 1'b0;
+      dpsk_later <= 1'b0;
+      dpsk_sel   <= 1'b0;
+      dpsk_field <= 5'd0;
+    end else if (job_begin) begin
+      sym_count  <= 12'd0;
+      gfsk_sel   <= 2'd0;
+      dpsk_on    <= 1'b0;
+      dpsk_later <= 1'b0;
+      dpsk_sel   <= 1'b0;
+      dpsk_field <= 5'd0;
+    end else begin
+      sym_count  <= count_next;
+      gfsk_sel   <= sel_next;
+      dpsk_on    <= on_next;
+      dpsk_later <= later_next;
+      dpsk_sel   <= dsel_next;
+      dpsk_field <= field_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gfsk_bank <= gfsk_next;
+    dpsk_bank <= dpsk_next;
+  end
+
+  // COMPLETED BODY WORDS
+  // A completed word stays in its banks until the sequencer takes it. Its low bank is next
+  // overwritten at least 9 symbols later, which the room margin keeps clear of.
+  logic       state_body_take;
+  logic       gfsk_due;
+  logic [1:0] gfsk_due_bank;
+  logic       dpsk_due;
+  logic       dpsk_due_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gfsk_due      <= 1'b0;
+      gfsk_due_bank <= 2'd0;
+      dpsk_due      <= 1'b0;
+      dpsk_due_bank <= 1'b0;
+    end else if (job_begin) begin
+      gfsk_due      <= 1'b0;
+      dpsk_due      <= 1'b0;
+    end else begin
+      if (gfsk_hit && decided && !edr) begin
+        gfsk_due      <= 1'b1;
+        gfsk_due_bank <= gfsk_hit_bank;
+      end else if (state_body_take) begin
+        gfsk_due      <= 1'b0;
+      end
+      if (dpsk_hit && decided && edr) begin
+        dpsk_due      <= 1'b1;
+        dpsk_due_bank <= dpsk_hit_bank;
+      end else if (state_body_take) begin
+        dpsk_due      <= 1'b0;
+      end
+    end
+  end
+
+  // SEQUENCER
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    HEAD0,
+    HEAD1,
+    HEAD2,
+    GFSK0,
+    GFSK1,
+    BODY
+  } state_t;
+
+  state_t state;
+  logic   word_ready;
+  logic   word_last;
+  logic   load;
+  logic   pending_free;
+
+  // The last body word either completes on the final symbol or is flushed partial at the end.
+  logic gfsk_final;
+  logic dpsk_final;
+  logic flush;
+
+  assign gfsk_final = ended && gfsk_pos == {3'd0, o_star};
+  assign dpsk_final = ended && dpsk_field == dpsk_first;
+  assign flush      = ended && (edr ? (n_dpsk != 12'd0 && dpsk_field != dpsk_first)
+                                    : (n_gfsk > 12'd128 && gfsk_pos != {3'd0, o_star}));
+
+  always_comb begin
+    word_ready = 1'b0;
+    word_last  = 1'b0;
+    case (state)
+      HEAD0,
+      HEAD1,
+      HEAD2: begin
+        word_ready = 1'b1;
+      end
+      GFSK0: begin
+        word_ready = 1'b1;
+        word_last  = n_gfsk <= 12'd64;
+      end
+      GFSK1: begin
+        word_ready = 1'b1;
+        word_last  = n_gfsk <= 12'd128 && n_dpsk == 12'd0;
+      end
+      BODY: begin
+        if (edr) begin
+          word_ready = dpsk_due || flush;
+          word_last  = dpsk_due ? dpsk_final : 1'b1;
+        end else begin
+          word_ready = gfsk_due || flush;
+          word_last  = gfsk_due ? gfsk_final : 1'b1;
+        end
+      end
+      default: begin
+        word_ready = 1'b0;
+      end
+    endcase
+  end
+
+  assign load            = word_ready && pending_free;
+  assign state_body_take = load && state == BODY;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      busy  <= 1'b0;
+    end else if (job_begin) begin
+      state <= WAIT;
+      busy  <= 1'b1;
+    end else if (state == WAIT) begin
+      if (decided) begin
+        state <= HEAD0;
+      end
+    end else if (load) begin
+      if (word_last) begin
+        state <= IDLE;
+        busy  <= 1'b0;
+      end else begin
+        case (state)
+          HEAD0:   state <= HEAD1;
+          HEAD1:   state <= HEAD2;
+          HEAD2:   state <= GFSK0;
+          GFSK0:   state <= GFSK1;
+          default: state <= BODY;
+        endcase
+      end
+    end
+  end
+
+  // GFSK WORD
+  logic [1:0]  gfsk_low;
+  logic        gfsk_high_on;
+  logic [69:0] gfsk_source;
+  logic [63:0] gfsk_shifted;
+  logic [63:0] gfsk_word;
+
+  always_comb begin
+    if (state == GFSK0) begin
+      gfsk_low     = 2'd0;
+      gfsk_high_on = 1'b1;
+    end else if (state == GFSK1) begin
+      gfsk_low     = 2'd1;
+      gfsk_high_on = 1'b1;
+    end else if (gfsk_due) begin
+      gfsk_low     = gfsk_due_bank;
+      gfsk_high_on = 1'b1;
+    end else if (gfsk_pos == 6'd0) begin
+      gfsk_low     = bank_before(gfsk_sel);
+      gfsk_high_on = 1'b0;
+    end else if (gfsk_pos < {3'd0, o_star}) begin
+      gfsk_low     = bank_before(gfsk_sel);
+      gfsk_high_on = 1'b1;
+    end else begin
+      gfsk_low     = gfsk_sel;
+      gfsk_high_on = 1'b0;
+    end
+  end
+
+  assign gfsk_source  = {gfsk_high_on ? gfsk_bank[bank_after(gfsk_low)][5:0] : 6'd0, gfsk_bank[gfsk_low]};
+  assign gfsk_shifted = gfsk_source[{4'd0, o_star} +: 64];
+
+  // An EDR record ends its GFSK part at record symbol 121.
+  assign gfsk_word = (state == GFSK1 && edr) ? {6'd0, gfsk_shifted[57:0]} : gfsk_shifted[63:0];
+
+  // DPSK WORD
+  logic        dpsk_low;
+  logic        dpsk_high_on;
+  logic [68:0] dpsk_source;   // fields 10 to 20 of the low block, 0 to 11 of the next
+  logic [62:0] dpsk_word;
+
+  always_comb begin
+    if (dpsk_due) begin
+      dpsk_low     = dpsk_due_bank;
+      dpsk_high_on = 1'b1;
+    end else if (dpsk_field == 5'd0) begin
+      dpsk_low     = !dpsk_sel;
+      dpsk_high_on = 1'b0;
+    end else if (dpsk_field < dpsk_first) begin
+      dpsk_low     = !dpsk_sel;
+      dpsk_high_on = 1'b1;
+    end else begin
+      dpsk_low     = dpsk_sel;
+      dpsk_high_on = 1'b0;
+    end
+  end
+
+  assign dpsk_source = {dpsk_high_on ? dpsk_bank[!dpsk_low][35:0] : 36'd0, dpsk_bank[dpsk_low][62:30]};
+
+  always_comb begin
+    case (edr_skip)
+      2'd0:    dpsk_word = dpsk_source[62:0];
+      2'd1:    dpsk_word = dpsk_source[65:3];
+      default: dpsk_word = dpsk_source[68:6];
+    endcase
+  end
+
+  // HEADER WORDS
+  logic [63:0] head_word0;
+  logic [63:0] head_word1;
+  logic [63:0] head_word2;
+  logic [53:0] header_bits;
+
+  assign header_bits    = gfsk_bank[1][{3'd0, o_star} + 6'd4 +: 54];
+  assign head_word0     = {4'h1, job_code, edr, job_cut, job_chan, n_gfsk, job_uap, job_time};
+  assign head_word1     = {10'd0, header_bits};
+  assign head_word2     = {job_freq, job_phase, n_dpsk, 35'd0};
+
+  logic [63:0] word_data;
+
+  always_comb begin
+    case (state)
+      HEAD0:   word_data = head_word0;
+      HEAD1:   word_data = head_word1;
+      HEAD2:   word_data = head_word2;
+      BODY:    word_data = edr ? {1'b0, dpsk_word} : gfsk_word;
+      default: word_data = gfsk_word;
+    endcase
+  end
+
+  // PENDING WORD
+  logic        pending_valid;
+  logic [63:0] pending_data;
+  logic        pending_last;
+  logic        pending_move;
+  logic [4:0]  fifo_count;
+
+  assign pending_move = pending_valid && fifo_count != 5'(DEPTH);
+  assign pending_free = !pending_valid || pending_move;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (load) begin
+      pending_valid <= 1'b1;
+    end else if (pending_move) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      pending_data <= word_data;
+      pending_last <= word_last;
+    end
+  end
+
+  // OUTPUT BUFFER
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+  logic [64:0]         entry [DEPTH];
+  logic                out_load;
+
+  assign out_load = fifo_count != 5'd0 && (!rec_valid || rec_ready);
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic [64:0] stored;
+
+    btrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pending_move && write_ptr == PTR_BITS'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {pending_last, pending_data};
+    end
+
+    assign entry[e] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      fifo_count <= 5'd0;
+    end else begin
+      if (pending_move) begin
+        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (out_load) begin
+        read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      fifo_count <= fifo_count + 5'(pending_move) - 5'(out_load);
+    end
+  end
+
+  // OUTPUT STAGE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+      rec_last  <= 1'b0;
+      ev_record <= 1'b0;
+    end else begin
+      if (out_load) begin
+        rec_valid <= 1'b1;
+        rec_last  <= entry[read_ptr][64];
+      end else if (rec_ready) begin
+        rec_valid <= 1'b0;
+      end
+      ev_record <= rec_valid && rec_ready && rec_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      rec_data <= entry[read_ptr][63:0];
+    end
+  end
+
+  // ROOM
+  // Words owed to the buffer: the five that wait for the EDR decision, the pending word,
+  // completed body words and the final partial word after the end.
+  logic [2:0] head_owed;
+  logic [4:0] owed;
+
+  always_comb begin
+    case (state)
+      WAIT,
+      HEAD0:   head_owed = 3'd5;
+      HEAD1:   head_owed = 3'd4;
+      HEAD2:   head_owed = 3'd3;
+      GFSK0:   head_owed = 3'd2;
+      GFSK1:   head_owed = 3'd1;
+      default: head_owed = 3'd0;
+    endcase
+  end
+
+  assign owed = 5'(head_owed) + 5'(pending_valid) + 5'(gfsk_due) + 5'(dpsk_due) + 5'(busy && ended);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= 6'(fifo_count) + 6'(owed) + 6'(ROOM_WORDS) <= 6'(DEPTH);
+    end
+  end
+
+endmodule

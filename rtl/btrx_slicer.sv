@@ -1,0 +1,294 @@
+// Pass-2 symbol decisions, sync alignment and EDR detection in front of the record packer.
+module btrx_slicer #(
+  parameter int LANES = 2,
+  localparam int SLOTS = (LANES + 1) / 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   start,
+  input  logic                   est_phase,
+  input  logic [15:0]            est_freq,
+  input  logic [12:0]            est_count,
+  input  logic [4:0]             est_chan,
+  input  logic                   est_code,
+  input  logic [7:0]             est_uap,
+  input  logic [31:0]            est_time,
+  input  logic                   est_cut,
+  input  logic [LANES-1:0]       psi_valid,
+  input  logic [LANES-1:0][15:0] psi,
+  input  logic                   psi_last,
+  input  logic [63:0]            code0,
+  input  logic [63:0]            code1,
+  input  logic [29:0]            dpsk_sync,
+  output logic                   room,
+  output logic                   rec_valid,
+  input  logic                   rec_ready,
+  output logic [63:0]            rec_data,
+  output logic                   rec_last,
+  output logic                   ev_record
+);
+
+  // SAMPLE PARITY
+  logic timing_phase;   // p* of the job whose samples are arriving
+  logic sample_odd;     // parity of the next sample index k
+  logic sample_first;   // next sample is k = 0
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_phase <= 1'b0;
+      sample_odd   <= 1'b0;
+      sample_first <= 1'b0;
+    end else if (start) begin
+      timing_phase <= est_phase;
+      sample_odd   <= 1'b0;
+      sample_first <= 1'b1;
+    end else if (psi_valid[0]) begin
+      sample_odd   <= sample_odd ^ (^psi_valid);
+      sample_first <= 1'b0;
+    end
+  end
+
+  // PHASE HISTORY
+  logic [15:0]            latest_psi;
+  logic [15:0]            earlier_psi;
+  logic [LANES-1:0][15:0] previous;   // psi(k - 1)
+  logic [LANES-1:0][15:0] symbol_ago; // psi(k - 2)
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (psi_valid[i]) begin
+        latest_psi  <= psi[i];
+        earlier_psi <= previous[i];
+      end
+    end
+  end
+
+  // LANE DECISIONS
+  logic [LANES-1:0][15:0] step_one;
+  logic [LANES-1:0][15:0] step_two;
+  logic [LANES-1:0]       lane_symbol;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    localparam bit ODD = (i % 2) == 1;
+
+    if (i == 0) begin : g_first
+      assign previous[i]   = latest_psi;
+      assign symbol_ago[i] = earlier_psi;
+    end else if (i == 1) begin : g_second
+      assign previous[i]   = psi[0];
+      assign symbol_ago[i] = latest_psi;
+    end else begin : g_other
+      assign previous[i]   = psi[i - 1];
+      assign symbol_ago[i] = psi[i - 2];
+    end
+
+    assign step_one[i]    = psi[i] - previous[i];
+    assign step_two[i]    = psi[i] - symbol_ago[i];
+    assign lane_symbol[i] = psi_valid[i] && ((sample_odd ^ ODD) == timing_phase) && !(sample_first && i == 0);
+  end
+
+  logic [LANES-1:0]      lane_valid;
+  logic [LANES-1:0]      lane_gfsk;
+  logic [LANES-1:0][3:0] lane_turn;   // top of psi(k) - psi(k - 2)
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= lane_symbol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_gfsk[i] <= !step_one[i][15] && (step_one[i] != 16'd0);
+      lane_turn[i] <= step_two[i][15:12];
+    end
+  end
+
+  // SYMBOL SLOTS
+  logic                  first_symbol;   // q of symbol 0 is forced to 0
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_gfsk;
+  logic [SLOTS-1:0][2:0] slot_step;
+
+  always_comb begin
+    int n;
+    n = 0;
+    slot_valid = '0;
+    slot_gfsk  = '0;
+    slot_step  = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_valid[i] && n < SLOTS) begin
+        slot_valid[n] = 1'b1;
+        slot_gfsk[n]  = lane_gfsk[i];
+        slot_step[n]  = lane_turn[i][3:1] + {2'b00, lane_turn[i][0]};
+        n = n + 1;
+      end
+    end
+    if (first_symbol) begin
+      slot_step[0] = 3'd0;
+    end
+  end
+
+  logic [SLOTS-1:0]      sym_valid;
+  logic [SLOTS-1:0]      sym_gfsk;
+  logic [SLOTS-1:0][2:0] sym_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_symbol <= 1'b0;
+      sym_valid    <= '0;
+    end else begin
+      if (start) begin
+        first_symbol <= 1'b1;
+      end else if (slot_valid[0]) begin
+        first_symbol <= 1'b0;
+      end
+      sym_valid <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sym_gfsk <= slot_gfsk;
+    sym_step <= slot_step;
+  end
+
+  // JOB HAND-OVER
+  // The packer may still be finishing the previous record when start arrives, so the job
+  // registers load only once it is idle. est_* stay stable until the next start.
+  logic start_pending;
+  logic busy;
+  logic job_begin;
+
+  assign job_begin = start_pending && !busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (start) begin
+      start_pending <= 1'b1;
+    end else if (job_begin) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  logic job_clk;
+
+  btrx_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_begin),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  logic [4:0]  job_chan;
+  logic        job_code;
+  logic [7:0]  job_uap;
+  logic [31:0] job_time;
+  logic        job_cut;
+  logic [15:0] job_freq;
+  logic        job_phase;
+  logic [11:0] job_symbols;   // J
+
+  always_ff @(posedge job_clk) begin
+    job_chan    <= est_chan;
+    job_code    <= est_code;
+    job_uap     <= est_uap;
+    job_time    <= est_time;
+    job_cut     <= est_cut;
+    job_freq    <= est_freq;
+    job_phase   <= est_phase;
+    job_symbols <= est_count[12:1] - {11'd0, !est_phase && !est_count[0]};
+  end
+
+  // SYNC ALIGNMENT
+  logic [11:0] sym_count;
+  logic        ended;
+  logic [69:0] gfsk_head;
+  logic [2:0]  o_star;
+  logic [11:0] n_record;
+  logic        aligned;
+
+  btrx_sync_align u_align (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .job_begin (job_begin),
+    .sym_count (sym_count),
+    .ended     (ended),
+    .sym_total (job_symbols),
+    .head_bits (gfsk_head),
+    .code      (job_code ? code1 : code0),
+    .o_star    (o_star),
+    .n_record  (n_record),
+    .aligned   (aligned)
+  );
+
+  // EDR DETECTION
+  logic [35:0] dpsk_head;
+  logic [4:0]  dpsk_fill;
+  logic        edr;
+  logic [1:0]  edr_skip;
+  logic [11:0] n_gfsk;
+  logic [11:0] n_dpsk;
+  logic        decided;
+
+  btrx_edr_detect u_edr (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .job_begin (job_begin),
+    .aligned   (aligned),
+    .n_record  (n_record),
+    .steps     (dpsk_head),
+    .step_fill (dpsk_fill),
+    .ended     (ended),
+    .dpsk_sync (dpsk_sync),
+    .edr       (edr),
+    .skip      (edr_skip),
+    .n_gfsk    (n_gfsk),
+    .n_dpsk    (n_dpsk),
+    .decided   (decided)
+  );
+
+  // RECORD PACKER
+  btrx_rec_pack #(
+    .LANES (LANES)
+  ) u_pack (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .job_begin (job_begin),
+    .busy      (busy),
+    .job_chan  (job_chan),
+    .job_code  (job_code),
+    .job_uap   (job_uap),
+    .job_time  (job_time),
+    .job_cut   (job_cut),
+    .job_freq  (job_freq),
+    .job_phase (job_phase),
+    .sym_valid (sym_valid),
+    .sym_gfsk  (sym_gfsk),
+    .sym_step  (sym_step),
+    .sym_total (job_symbols),
+    .o_star    (o_star),
+    .aligned   (aligned),
+    .decided   (decided),
+    .edr       (edr),
+    .edr_skip  (edr_skip),
+    .n_gfsk    (n_gfsk),
+    .n_dpsk    (n_dpsk),
+    .sym_count (sym_count),
+    .ended     (ended),
+    .gfsk_head (gfsk_head),
+    .dpsk_head (dpsk_head),
+    .dpsk_fill (dpsk_fill),
+    .room      (room),
+    .rec_valid (rec_valid),
+    .rec_ready (rec_ready),
+    .rec_data  (rec_data),
+    .rec_last  (rec_last),
+    .ev_record (ev_record)
+  );
+
+endmodule
