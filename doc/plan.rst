@@ -209,7 +209,7 @@ Record packer
 
 Collects the sliced GFSK bits (64 a word) and DPSK steps (21 a word) in an eight-word output buffer and sends the partition
 record. Words 0 to 2 go first; they need the alignment, the EDR decision and the symbol counts, so the first 140 symbols are
-held until those are known.
+held until those are known, and for an EDR record also the first 42 DPSK symbols.
 
 Algorithms
 ----------
@@ -249,9 +249,10 @@ Estimates (pass 1)
 ~~~~~~~~~~~~~~~~~~
 
 Sample k (0 to N - 1) is burst sample P + k with phase phi_k. For k >= 1, delta_k = phi_k - phi_(k-1) as a signed 16-bit
-number. S is the sum of delta_k; E_p is the sum of abs(delta_k) over k >= 1 with k mod 2 = p (abs(-32768) = 32768), taken only for k up to min(N - 1, 252) so that the access code and header alone decide it. The timing phase
-is p* = 1 when E_1 > E_0, else 0. With R = floor(2^24 / (N - 1)), the offset is f = (S x R) >>> 24, a signed 16-bit number;
-it is 0 when N < 2.
+number. Both estimates use only k from 1 to M = min(N - 1, 252), that is the access code and the header, because the
+large phase steps of an EDR payload would pull both of them away. S is the sum of delta_k, and E_p the sum of abs(delta_k)
+over those k with k mod 2 = p (abs(-32768) = 32768). The timing phase is p* = 1 when E_1 > E_0, else 0. With
+R = floor(2^24 / M), the offset is f = (S x R) >>> 24, a signed 16-bit number. It is 0 when N < 2.
 
 Offset removal and slicing (pass 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,10 +261,12 @@ The phase accumulator starts at a_0 = 0 and adds f each sample (a_k = a_(k-1) + 
 psi_k = phi_k - a_k. Symbol j uses sample k_j = 2j + 2 - p*, for all j with k_j <= N - 1 (J symbols in all).
 
 * GFSK bit: b_j = 1 when psi_(k_j) - psi_(k_j - 1), as a signed 16-bit number, is above zero.
-* DPSK phase: theta_j = psi_(k_j - 1) + (d >>> 1) with d = psi_(k_j) - psi_(k_j - 1) as a signed 16-bit number, the phase
-  half way along the step that lies inside symbol j, which is within a quarter symbol of the symbol centre.
-* DPSK step (j >= 1): q_j = ((theta_j - theta_(j-1) + 4096) mod 2^16) >> 13, 3 bits, the phase step rounded to units
-  of pi/4. q_0 is 0.
+* DPSK phases: three candidates for the phase of symbol j, at the two ends and the middle of the step that lies inside
+  the symbol. With d = psi_(k_j) - psi_(k_j - 1) as a signed 16-bit number, they are theta0_j = psi_(k_j - 1),
+  theta1_j = psi_(k_j - 1) + (d >>> 1) and theta2_j = psi_(k_j). One of them is within an eighth of a symbol of the symbol
+  centre; EDR detection finds which.
+* DPSK steps (j >= 1): qc_j = ((thetac_j - thetac_(j-1) + 4096) mod 2^16) >> 13 for c = 0, 1, 2, 3 bits each, the phase
+  step rounded to units of pi/4. qc_0 is 0.
 
 Sync alignment
 ~~~~~~~~~~~~~~
@@ -275,12 +278,14 @@ symbol r is symbol j = o* + r. The header is record symbols 68 to 121.
 EDR detection
 ~~~~~~~~~~~~~
 
-For t in the order 127, 126, 128, the candidate reference symbol is record symbol t, and it matches when at most one of
-q(t + i), i = 1 to 10, differs from s_i of ``DPSK_SYNC``. The first match makes the record EDR, with GFSK symbols 0 to 121
-and DPSK symbols from record symbol t + 11 to the last. Without a match the record is basic rate and every record symbol is a
+For t in the order 127, 126, 128, the candidate reference symbol is record symbol t. For each phase candidate c, m_c
+counts the i from 1 to 10 for which qc(t + i) differs from s_i of ``DPSK_SYNC``. The position t matches when the least m_c
+is at most one, and the candidate c* is the one with the least m_c (ties go to c = 1, then 0, then 2). The first t that
+matches makes the record EDR, with GFSK symbols 0 to 121 and DPSK symbols q = qc*(r) for record symbols r from t + 11 to the
+last. Without a match the record is basic rate and every record symbol is a
 GFSK symbol. The counts in words 0 and 2 follow: n_gfsk = 122 or J - o*, n_dpsk = J - o* - t - 11 or 0. Word 2 also
-carries n_even, the number of DPSK symbols of the record with an even q, which tells 8DPSK (about half even) from
-pi/4-DQPSK (none even) when the header alone cannot.
+carries n_even, the number of even q among the first min(n_dpsk, 42) DPSK symbols of the record, which tells 8DPSK (about
+half even) from pi/4-DQPSK (none even) when the header alone cannot. Words 0 to 2 wait until those symbols are decided.
 
 Header check
 ~~~~~~~~~~~~
@@ -294,7 +299,7 @@ left by one, and r is XORed with A7 (hex) when the feedback is 1. The seed passe
 
 Seeds c and c xor 63 always pass together, because the difference of their whitening sequences is itself a header with a
 valid HEC, and their TYPEs differ. For an EDR record the symbols settle it: the evidence is 3 Mb/s when
-4 n_even >= n_dpsk, else 2 Mb/s. The checker reports the lowest passing seed whose TYPE has the rate of the evidence, and
+4 n_even >= min(n_dpsk, 42), else 2 Mb/s. The checker reports the lowest passing seed whose TYPE has the rate of the evidence, and
 when there is none, or the record is basic rate, the lowest passing seed. With no passing seed, the fields of seed 0 are
 reported and the HEC flag is 0. A basic-rate record therefore has two equally valid seeds and TYPEs, of which the host
 keeps the one that fits the clock of the link.

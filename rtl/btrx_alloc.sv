@@ -103,7 +103,7 @@ module btrx_alloc (
 
   btrx_free_map u_free_map (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n       (rst_n),
     .take       (take),
     .give_valid (give_valid),
     .give_page  (give_page),
@@ -114,7 +114,7 @@ module btrx_alloc (
 
   btrx_next_table u_next_table (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n       (rst_n),
     .scan_en    (scan_en),
     .link_valid (link_valid),
     .link_page  (link_page),
@@ -512,6 +512,7 @@ module btrx_alloc (
     // Fields loaded at open
     btrx_clock_gate u_open_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (open_here),
       .test_enable (scan_en),
       .gated_clk   (open_clk)
@@ -534,6 +535,7 @@ module btrx_alloc (
     // Fields loaded at confirm
     btrx_clock_gate u_confirm_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      ((open_here && s2_hit) || (beat_here && confirm)),
       .test_enable (scan_en),
       .gated_clk   (confirm_clk)
@@ -559,6 +561,7 @@ module btrx_alloc (
     // Fields loaded on each stored beat
     btrx_clock_gate u_beat_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (open_here || (beat_here && (write_fire || cut))),
       .test_enable (scan_en),
       .gated_clk   (beat_clk)

@@ -214,6 +214,7 @@ module btrx_cfg_dec (
 
     btrx_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (slot_write && offset[3:0] == 4'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)

@@ -69,6 +69,7 @@ module btrx_demod #(
 
   btrx_clock_gate u_job_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (job_clk)
@@ -92,7 +93,7 @@ module btrx_demod #(
 
   btrx_reciprocal u_reciprocal (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n       (rst_n),
     .start      (accept),
     .count      (count),
     .reciprocal (reciprocal),
@@ -108,7 +109,7 @@ module btrx_demod #(
     .LANES (LANES)
   ) u_read_seq (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n       (rst_n),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .job_page         (job_page),
@@ -164,6 +165,7 @@ module btrx_demod #(
 
   btrx_clock_gate u_word_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (rd_data_valid),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
@@ -306,6 +308,7 @@ module btrx_demod #(
 
   btrx_clock_gate u_est_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (start_next),
     .test_enable (scan_en),
     .gated_clk   (est_clk)

@@ -47,6 +47,7 @@ module btrx_dist (
 
   btrx_clock_gate u_time_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (time_enable),
     .test_enable (scan_en),
     .gated_clk   (time_clk)

@@ -76,6 +76,7 @@ module btrx_front
 
     btrx_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_select[k]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)

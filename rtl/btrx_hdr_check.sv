@@ -9,7 +9,7 @@ module btrx_hdr_check (
   input  logic        in_valid,     // rate evidence valid, starts the check
   input  logic        in_edr,
   input  logic [11:0] in_dpsk,      // DPSK symbols of the record
-  input  logic [11:0] in_even,      // DPSK symbols with an even phase step
+  input  logic [11:0] in_even,      // even phase steps among the first 42 DPSK symbols
   output logic        out_valid,
   output logic        out_pass,
   output logic [5:0]  out_seed,
@@ -73,6 +73,7 @@ module btrx_hdr_check (
 
   btrx_clock_gate u_header_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (in_header),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
@@ -80,6 +81,7 @@ module btrx_hdr_check (
 
   btrx_clock_gate u_evidence_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (evidence_clk)
@@ -92,7 +94,7 @@ module btrx_hdr_check (
 
   always_ff @(posedge evidence_clk) begin
     edr0  <= in_edr;
-    dpsk0 <= in_dpsk;
+    dpsk0 <= (in_dpsk > 12'd42) ? 12'd42 : in_dpsk;
     even0 <= in_even;
   end
 
@@ -186,6 +188,7 @@ module btrx_hdr_check (
 
   btrx_clock_gate u_output_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid2),
     .test_enable (scan_en),
     .gated_clk   (output_clk)

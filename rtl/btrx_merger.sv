@@ -49,7 +49,7 @@ module btrx_merger (
       .WIDTH (65)
     ) u_skid (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n       (rst_n),
       .scan_en    (scan_en),
       .up_valid   (in_valid[i]),
       .up_ready   (in_ready[i]),
@@ -113,6 +113,7 @@ module btrx_merger (
 
   btrx_clock_gate u_head_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (take_head && state == HEAD0),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
@@ -157,7 +158,7 @@ module btrx_merger (
 
   btrx_hdr_check u_hdr_check (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n       (rst_n),
     .scan_en    (scan_en),
     .in_header  (take_head && state == HEAD1),
     .in_symbols (sel_data[53:0]),
@@ -239,6 +240,7 @@ module btrx_merger (
 
   btrx_clock_gate u_stage_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (stage_load),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
@@ -354,7 +356,7 @@ module btrx_merger (
 
   btrx_sym_map u_sym_map (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n       (rst_n),
     .scan_en   (scan_en),
     .in_valid  (stage_valid),
     .in_ready  (map_ready),
@@ -373,7 +375,7 @@ module btrx_merger (
     .WIDTH (65)
   ) u_rec_out (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n       (rst_n),
     .scan_en    (scan_en),
     .up_valid   (map_valid),
     .up_ready   (out_ready),

@@ -41,6 +41,7 @@ module btrx_next_table (
 
     btrx_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_valid && write_page == 7'(p)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

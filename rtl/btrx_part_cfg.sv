@@ -105,6 +105,7 @@ module btrx_part_cfg (
 
   btrx_clock_gate u_gate_dpsk (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_strobe & (pin_addr == ADDR_DPSK_SYNC)),
     .test_enable (scan_en),
     .gated_clk   (dpsk_clk)
@@ -127,6 +128,7 @@ module btrx_part_cfg (
 
     btrx_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_strobe & (pin_addr == ADDR_CODE0_LO + 8'(w))),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
@@ -153,6 +155,7 @@ module btrx_part_cfg (
 
   btrx_clock_gate u_gate_code_cfg (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_strobe & (pin_addr == ADDR_CODE_CFG)),
     .test_enable (scan_en),
     .gated_clk   (code_cfg_clk)
@@ -179,6 +182,7 @@ module btrx_part_cfg (
 
   btrx_clock_gate u_gate_apply (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_strobe & (pin_addr == ADDR_APPLY)),
     .test_enable (scan_en),
     .gated_clk   (apply_clk)

@@ -43,6 +43,7 @@ module btrx_skid #(
   // DATA REGISTERS
   btrx_clock_gate u_main_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (main_load),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
@@ -50,6 +51,7 @@ module btrx_skid #(
 
   btrx_clock_gate u_spare_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (spare_load),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)

@@ -77,6 +77,7 @@ module btrx_sym_map (
 
   btrx_clock_gate u_data_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
