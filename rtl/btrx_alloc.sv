@@ -103,7 +103,7 @@ module btrx_alloc (
 
   btrx_free_map u_free_map (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .take       (take),
     .give_valid (give_valid),
     .give_page  (give_page),
@@ -114,7 +114,7 @@ module btrx_alloc (
 
   btrx_next_table u_next_table (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .link_valid (link_valid),
     .link_page  (link_page),

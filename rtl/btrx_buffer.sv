@@ -56,7 +56,7 @@ module btrx_buffer (
 
   btrx_ring u_ring (
     .clk           (clk),
-    .rst_n       (rst_n),
+    .rst_n         (rst_n),
     .beat_valid    (fe_valid),
     .beat_data     (fe_data),
     .beat_index    (beat_index),
@@ -81,7 +81,7 @@ module btrx_buffer (
 
   btrx_alloc u_alloc (
     .clk            (clk),
-    .rst_n       (rst_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .fe_valid       (fe_valid),
     .fe_chan        (fe_chan),
@@ -140,7 +140,7 @@ module btrx_buffer (
     .BANK (2'd0)
   ) u_bank0 (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .read_valid (rd_valid),
     .read_addr  (rd_addr),
     .push_valid (write_valid),
@@ -155,7 +155,7 @@ module btrx_buffer (
     .BANK (2'd1)
   ) u_bank1 (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .read_valid (rd_valid),
     .read_addr  (rd_addr),
     .push_valid (write_valid),
@@ -170,7 +170,7 @@ module btrx_buffer (
     .BANK (2'd2)
   ) u_bank2 (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .read_valid (rd_valid),
     .read_addr  (rd_addr),
     .push_valid (write_valid),
@@ -185,7 +185,7 @@ module btrx_buffer (
     .BANK (2'd3)
   ) u_bank3 (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .read_valid (rd_valid),
     .read_addr  (rd_addr),
     .push_valid (write_valid),

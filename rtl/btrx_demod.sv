@@ -93,7 +93,7 @@ module btrx_demod #(
 
   btrx_reciprocal u_reciprocal (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .start      (accept),
     .count      (count),
     .reciprocal (reciprocal),
@@ -109,7 +109,7 @@ module btrx_demod #(
     .LANES (LANES)
   ) u_read_seq (
     .clk              (clk),
-    .rst_n       (rst_n),
+    .rst_n            (rst_n),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .job_page         (job_page),

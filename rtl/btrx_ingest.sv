@@ -59,7 +59,7 @@ module btrx_ingest (
 
   btrx_sync u_core_alive_sync (
     .clk      (clk_smp),
-    .rst_n       (smp_reset_n),
+    .rst_n    (smp_reset_n),
     .data_in  (core_reset_n),
     .data_out (core_alive)
   );
@@ -84,7 +84,7 @@ module btrx_ingest (
   for (genvar i = 0; i < 4; i++) begin : g_rd_gray
     btrx_sync u_sync (
       .clk      (clk_smp),
-      .rst_n       (smp_reset_n),
+      .rst_n    (smp_reset_n),
       .data_in  (rd_gray[i]),
       .data_out (rd_gray_sync[i])
     );

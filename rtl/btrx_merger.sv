@@ -49,7 +49,7 @@ module btrx_merger (
       .WIDTH (65)
     ) u_skid (
       .clk        (clk),
-      .rst_n       (rst_n),
+      .rst_n      (rst_n),
       .scan_en    (scan_en),
       .up_valid   (in_valid[i]),
       .up_ready   (in_ready[i]),
@@ -158,7 +158,7 @@ module btrx_merger (
 
   btrx_hdr_check u_hdr_check (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_header  (take_head && state == HEAD1),
     .in_symbols (sel_data[53:0]),
@@ -356,7 +356,7 @@ module btrx_merger (
 
   btrx_sym_map u_sym_map (
     .clk       (clk),
-    .rst_n       (rst_n),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (stage_valid),
     .in_ready  (map_ready),
@@ -375,7 +375,7 @@ module btrx_merger (
     .WIDTH (65)
   ) u_rec_out (
     .clk        (clk),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .up_valid   (map_valid),
     .up_ready   (out_ready),

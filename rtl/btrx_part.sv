@@ -71,7 +71,7 @@ module btrx_part #(
 
   btrx_part_cfg u_cfg (
     .clk            (clk_core),
-    .rst_n       (rst_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
@@ -161,7 +161,7 @@ module btrx_part #(
 
   btrx_buffer u_buffer (
     .clk            (clk_core),
-    .rst_n       (rst_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .fe_valid       (fe_valid),
     .fe_chan        (fe_chan),
@@ -219,7 +219,7 @@ module btrx_part #(
     .LANES (CORDIC_LANES)
   ) u_demod (
     .clk           (clk_core),
-    .rst_n       (rst_n),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
@@ -262,7 +262,7 @@ module btrx_part #(
     .LANES (CORDIC_LANES)
   ) u_slicer (
     .clk        (clk_core),
-    .rst_n       (rst_n),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .start      (start),
     .est_phase  (est_phase),
