@@ -57,6 +57,7 @@ module btrx_demod #(
   logic        job_clk;
   logic [3:0]  desc;
   logic [12:0] count;
+  logic [7:0]  span;           // M = min(N - 1, 252)
   logic [4:0]  chan;
   logic        code;
   logic [7:0]  uap;
@@ -78,6 +79,7 @@ module btrx_demod #(
   always_ff @(posedge job_clk) begin
     desc <= job_desc;
     count <= job_count;
+    span <= job_count > 13'd253 ? 8'd252 : job_count[7:0] - 8'd1;
     chan <= job_chan;
     code <= job_code;
     uap <= job_uap;
@@ -95,7 +97,7 @@ module btrx_demod #(
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (accept),
-    .count      (count),
+    .span       (span),
     .reciprocal (reciprocal),
     .ready      (reciprocal_ready)
   );

@@ -15,12 +15,11 @@ module btrx_estimator #(
   // STEP STAGE
   logic [15:0]            last_phase;
   logic                   have_last;
-  logic [8:0]             sample_index;  // k of lane 0, exact up to the energy window
+  logic [8:0]             sample_index;  // k of lane 0, exact up to the estimate window
   logic [2:0]             arriving;
   logic [15:0]            newest;
   logic [LANES-1:0][15:0] step;
-  logic [LANES-1:0]       step_valid;
-  logic [LANES-1:0]       energy_valid;
+  logic [LANES-1:0]       step_valid;    // k from 1 to M
   logic                   step_parity;   // k mod 2 of lane 0
 
   always_comb begin
@@ -34,13 +33,12 @@ module btrx_estimator #(
     end
   end
 
-  // The energies take only k up to 252, so the index may stop counting once it is past.
+  // The estimates take only k up to 252, so the index may stop counting once it is past.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       have_last <= 1'b0;
       sample_index <= 9'd0;
       step_valid <= '0;
-      energy_valid <= '0;
       step_parity <= 1'b0;
     end else begin
       if (clear) begin
@@ -53,9 +51,8 @@ module btrx_estimator #(
         end
       end
 
-      step_valid <= phase_valid & ~LANES'(!have_last);
       for (int j = 0; j < LANES; j++) begin
-        energy_valid[j] <= phase_valid[j] && (j > 0 || have_last) && sample_index + 9'(j) <= 9'd252;
+        step_valid[j] <= phase_valid[j] && (j > 0 || have_last) && sample_index + 9'(j) <= 9'd252;
       end
       step_parity <= sample_index[0];
     end
@@ -97,9 +94,9 @@ module btrx_estimator #(
     odd_total = 18'd0;
     for (int j = 0; j < LANES; j++) begin
       if (j % 2 == 0) begin
-        even_total = even_total + {2'b00, {16{energy_valid[j]}} & (step[j] ^ {16{step[j][15]}})} + 18'(energy_valid[j] & step[j][15]);
+        even_total = even_total + {2'b00, {16{step_valid[j]}} & (step[j] ^ {16{step[j][15]}})} + 18'(step_valid[j] & step[j][15]);
       end else begin
-        odd_total = odd_total + {2'b00, {16{energy_valid[j]}} & (step[j] ^ {16{step[j][15]}})} + 18'(energy_valid[j] & step[j][15]);
+        odd_total = odd_total + {2'b00, {16{step_valid[j]}} & (step[j] ^ {16{step[j][15]}})} + 18'(step_valid[j] & step[j][15]);
       end
       step_total = step_total + ({18{step_valid[j]}} & {{2{step[j][15]}}, step[j]});
     end
@@ -120,17 +117,17 @@ module btrx_estimator #(
   end
 
   // ACCUMULATORS
-  logic [28:0] total;     // S
+  logic [23:0] total;     // S, at most 252 steps
   logic [21:0] energy0;   // E_0, at most 126 steps
   logic [21:0] energy1;   // E_1
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      total <= 29'd0;
+      total <= 24'd0;
       energy0 <= 22'd0;
       energy1 <= 22'd0;
     end else begin
-      total <= total + {{11{step_sum[17]}}, step_sum};
+      total <= total + {{6{step_sum[17]}}, step_sum};
       energy0 <= energy0 + {4'd0, sum_parity ? odd_energy : even_energy};
       energy1 <= energy1 + {4'd0, sum_parity ? even_energy : odd_energy};
     end
@@ -140,17 +137,17 @@ module btrx_estimator #(
 
   // OFFSET PRODUCT
   // R is split in three so that each partial product is a short tree. Only product bits 39 to 24 are used.
-  logic [37:0] product_low;    // S x R[8:0]
+  logic [32:0] product_low;    // S x R[8:0]
   logic [30:0] product_mid;    // S x R[16:9], bits 30 to 0
   logic [22:0] product_high;   // S x R[24:17], bits 22 to 0
 
   // Operands are widened to the kept width, so each product is exact modulo its width.
   always_ff @(posedge clk) begin
-    product_low <= {{9{total[28]}}, total} * {29'd0, reciprocal[8:0]};
-    product_mid <= {{2{total[28]}}, total} * {23'd0, reciprocal[16:9]};
+    product_low <= {{9{total[23]}}, total} * {24'd0, reciprocal[8:0]};
+    product_mid <= {{7{total[23]}}, total} * {23'd0, reciprocal[16:9]};
     product_high <= total[22:0] * {15'd0, reciprocal[24:17]};
   end
 
-  assign offset = 16'(({{2{product_low[37]}}, product_low} + {product_mid, 9'd0} + {product_high, 17'd0}) >> 24);
+  assign offset = 16'(({{7{product_low[32]}}, product_low} + {product_mid, 9'd0} + {product_high, 17'd0}) >> 24);
 
 endmodule

@@ -1,23 +1,23 @@
-// Restoring divider for the reciprocal floor(2^24 / (N - 1)), one quotient bit a cycle.
+// Restoring divider for the reciprocal floor(2^24 / M), one quotient bit a cycle.
 module btrx_reciprocal (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [12:0] count,        // N, held for the whole division
+  input  logic [7:0]  span,         // M, held for the whole division
   output logic [24:0] reciprocal,
   output logic        ready
 );
 
-  logic [13:0] remainder;   // partial remainder, already shifted for the next bit
+  logic [8:0]  remainder;   // partial remainder, already shifted for the next bit
   logic [25:0] quotient;    // a marker bit runs ahead of the quotient bits
-  logic [13:0] trial;
+  logic [7:0]  trial;
   logic        fits;
 
   // TRIAL SUBTRACTION
-  // The remainder stays below twice the divisor, so 14 bits hold the signed difference.
-  assign trial = remainder + 14'd1 - {1'b0, count};
+  // A difference that fits is below M, so its low byte is all that is kept.
+  assign fits = remainder >= {1'b0, span};
 
-  assign fits = ~trial[13];
+  assign trial = remainder[7:0] - span;
 
   // QUOTIENT
   // The marker starts in bit 0 and reaches bit 25 with the last of the 25 quotient bits.
@@ -35,9 +35,9 @@ module btrx_reciprocal (
   // The dividend has a single one, which enters with the start value.
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= 14'd1;
+      remainder <= 9'd1;
     end else if (!quotient[25]) begin
-      remainder <= {fits ? trial[12:0] : remainder[12:0], 1'b0};
+      remainder <= {fits ? trial : remainder[7:0], 1'b0};
     end
   end
 
