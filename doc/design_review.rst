@@ -85,3 +85,59 @@ that test or run stands today.
      - SRAM clock pins lead the bank registers by about 0.5 ns; the remaining delay cells are in the cell and area budget.
      - hold report after clock tree synthesis at both corners, with the count of delay cells
      - open
+
+Findings from the reference model
+---------------------------------
+
+The reference model was run on packets at carrier offsets up to 75 kHz and at every eighth of a symbol of sample timing
+before the RTL was integrated. These faults of the first specification showed up there, and the fixes changed the
+architecture, so they are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-11
+     - One correlator decision from c_a + c_b weighs two symbols equally when the samples sit a quarter symbol from the
+       symbol edges: at 0 Hz and 0.75 us timing the sync word arrives with 8 errors, with 16 at 25 kHz.
+     - serious
+     - Two decisions and two 64-symbol histories per channel, one per sample phase, and a match in either.
+     - model self-check over timing and offset; bench ``workload`` and ``ring`` at several timings
+     - open
+   * - DR-12
+     - The timing phase and the offset taken over the whole packet follow the DPSK payload of an EDR packet: a 3-DH5 at
+       +20 kHz gives f = 91 instead of about 655 and 70 bit errors.
+     - serious
+     - Both estimates use the access code and header only (the first 252 phase steps), the part of every packet with
+       known modulation. This departs from the requirement's "over the whole packet" for that reason.
+     - bench ``edr``
+     - open
+   * - DR-13
+     - The DPSK phase taken at one end of the step inside a symbol can lie a quarter symbol from the centre: a 2-DH5 at
+       0 Hz and 0.125 us timing loses all 5,464 payload bits because the sync steps of 3 pi/4 read as pi/2.
+     - serious
+     - Three phase candidates per symbol (both ends and the middle of that step); EDR detection keeps the one that fits
+       the DPSK synchronization sequence best.
+     - bench ``edr``; model self-check over timing
+     - open
+   * - DR-14
+     - Whitening seeds c and c xor 63 always both pass the HEC and give TYPEs of different rate, so a 2-DH5 sent with
+       seed 60 is reported as seed 3, TYPE F and mapped at 3 Mb/s.
+     - serious
+     - The partition counts even phase steps over the first 42 DPSK symbols, and the header checker keeps the passing
+       seed whose rate agrees. A basic-rate record keeps the lowest seed and the host resolves the pair.
+     - bench ``edr`` with seeds 41 and 54
+     - open
+   * - DR-15
+     - With the map empty and no unconfirmed burst left, every burst that needs a page is cut, not only the last: in the
+       overfill case all four bursts are cut.
+     - minor
+     - The specification states the rule as it is; the capacity limit is listed.
+     - bench ``overfill``
+     - open

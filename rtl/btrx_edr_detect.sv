@@ -1,19 +1,20 @@
-// EDR synchronization search at reference symbols 127, 126 and 128, and the record counts.
+// EDR synchronization search over three reference symbols and three DPSK phase candidates.
 module btrx_edr_detect (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        job_begin,
-  input  logic        aligned,
-  input  logic [11:0] n_record,
-  input  logic [35:0] steps,       // q of record symbols 127 to 138
-  input  logic [4:0]  step_fill,   // how many of them exist so far
-  input  logic        ended,
-  input  logic [29:0] dpsk_sync,
-  output logic        edr,
-  output logic [1:0]  skip,        // t - 126
-  output logic [11:0] n_gfsk,
-  output logic [11:0] n_dpsk,
-  output logic        decided
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             job_begin,
+  input  logic             aligned,
+  input  logic [11:0]      n_record,
+  input  logic [2:0][35:0] steps,       // qc of record symbols 127 to 138 for c = 0, 1, 2
+  input  logic [4:0]       step_fill,   // how many of them exist so far
+  input  logic             ended,
+  input  logic [29:0]      dpsk_sync,
+  output logic             edr,
+  output logic [1:0]       skip,        // t - 126
+  output logic [1:0]       phase,       // c*
+  output logic [11:0]      n_gfsk,
+  output logic [11:0]      n_dpsk,
+  output logic             decided
 );
 
   // STEP COMPARISON
@@ -22,18 +23,20 @@ module btrx_edr_detect (
 
   assign search = aligned && !searched && (step_fill >= 5'd12 || ended);
 
-  logic [2:0][9:0] differ;   // per candidate t = 126, 127, 128
+  logic [2:0][2:0][9:0] differ;   // [t - 126][c][i - 1]
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      for (int i = 0; i < 10; i++) begin
-        differ[t][i] = steps[3 * (t + i) +: 3] != dpsk_sync[3 * i +: 3] || step_fill <= 5'(t + i);
+      for (int c = 0; c < 3; c++) begin
+        for (int i = 0; i < 10; i++) begin
+          differ[t][c][i] = steps[c][3 * (t + i) +: 3] != dpsk_sync[3 * i +: 3] || step_fill <= 5'(t + i);
+        end
       end
     end
   end
 
-  logic            compare_valid;
-  logic [2:0][9:0] compare;
+  logic                 compare_valid;
+  logic [2:0][2:0][9:0] compare;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,7 +57,7 @@ module btrx_edr_detect (
     compare <= differ;
   end
 
-  // CANDIDATE ORDER
+  // MISMATCH CLASSES
   function automatic logic at_most_one(input logic [9:0] bits);
     logic seen;
     logic twice;
@@ -67,13 +70,47 @@ module btrx_edr_detect (
     return !twice;
   endfunction
 
-  logic match_126;
-  logic match_127;
-  logic match_128;
+  logic [2:0][2:0] none;   // m_c = 0
+  logic [2:0][2:0] few;    // m_c <= 1
 
-  assign match_126 = at_most_one(compare[0]);
-  assign match_127 = at_most_one(compare[1]);
-  assign match_128 = at_most_one(compare[2]);
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      for (int c = 0; c < 3; c++) begin
+        none[t][c] = compare[t][c] == 10'd0;
+        few[t][c]  = at_most_one(compare[t][c]);
+      end
+    end
+  end
+
+  // CANDIDATE CHOICE
+  // Ties prefer the midpoint phase, then the early end of the step.
+  logic [2:0][1:0] best;   // c* per position t
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      if (none[t][1]) begin
+        best[t] = 2'd1;
+      end else if (none[t][0]) begin
+        best[t] = 2'd0;
+      end else if (none[t][2]) begin
+        best[t] = 2'd2;
+      end else if (few[t][1]) begin
+        best[t] = 2'd1;
+      end else if (few[t][0]) begin
+        best[t] = 2'd0;
+      end else begin
+        best[t] = 2'd2;
+      end
+    end
+  end
+
+  logic [2:0] match;   // per t = 126, 127, 128
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      match[t] = |few[t];
+    end
+  end
 
   logic choice_valid;
 
@@ -82,20 +119,28 @@ module btrx_edr_detect (
       choice_valid <= 1'b0;
       edr          <= 1'b0;
       skip         <= 2'd0;
+      phase        <= 2'd1;
     end else if (job_begin) begin
       choice_valid <= 1'b0;
       edr          <= 1'b0;
       skip         <= 2'd0;
+      phase        <= 2'd1;
     end else begin
       choice_valid <= compare_valid;
       if (compare_valid) begin
-        edr <= match_127 || match_126 || match_128;
-        if (match_127) begin
-          skip <= 2'd1;
-        end else if (match_126) begin
-          skip <= 2'd0;
+        edr <= |match;
+        if (match[1]) begin
+          skip  <= 2'd1;
+          phase <= best[1];
+        end else if (match[0]) begin
+          skip  <= 2'd0;
+          phase <= best[0];
+        end else if (match[2]) begin
+          skip  <= 2'd2;
+          phase <= best[2];
         end else begin
-          skip <= 2'd2;
+          skip  <= 2'd2;
+          phase <= 2'd1;
         end
       end
     end

@@ -17,19 +17,20 @@ module btrx_rec_pack #(
   input  logic                  job_phase,
   input  logic [SLOTS-1:0]      sym_valid,
   input  logic [SLOTS-1:0]      sym_gfsk,
-  input  logic [SLOTS-1:0][2:0] sym_step,
+  input  logic [SLOTS-1:0][2:0][2:0] sym_step,   // [slot][candidate]
   input  logic [11:0]           sym_total,
   input  logic [2:0]            o_star,
   input  logic                  aligned,
   input  logic                  decided,
   input  logic                  edr,
   input  logic [1:0]            edr_skip,
+  input  logic [1:0]            edr_phase,
   input  logic [11:0]           n_gfsk,
   input  logic [11:0]           n_dpsk,
   output logic [11:0]           sym_count,
   output logic                  ended,
   output logic [69:0]           gfsk_head,
-  output logic [35:0]           dpsk_head,
+  output logic [2:0][35:0]      dpsk_head,
   output logic [4:0]            dpsk_fill,
   output logic                  room,
   output logic                  rec_valid,
@@ -42,9 +43,10 @@ module btrx_rec_pack #(
   // BUFFER SIZE
   // After room falls the demodulator may deliver 40 more cycles of samples, 20 x LANES symbols.
   // With a DPSK word one step short of full, they complete ROOM_WORDS words at most, the last
-  // one partial. The buffer also holds the five words that wait for the EDR decision.
+  // one partial. An EDR record also holds back seven words (words 0 to 2, two GFSK words and
+  // the first two DPSK words) until its 42nd DPSK symbol is in.
   localparam int ROOM_WORDS = (20 + 20 * LANES + 20) / 21;
-  localparam int DEPTH      = (5 + ROOM_WORDS > 8) ? 5 + ROOM_WORDS : 8;
+  localparam int DEPTH      = 7 + ROOM_WORDS;
   localparam int PTR_BITS   = (DEPTH > 8) ? 4 : 3;
 
   // GFSK STORE
@@ -67,64 +69,91 @@ module btrx_rec_pack #(
   endfunction
 
   // DPSK STORE
-  // Field f of block b holds record symbol 127 + 21b + f. A DPSK word starts at field
-  // 10 + edr_skip, so it is the top of one block and the bottom of the next.
-  logic [1:0][62:0] dpsk_bank;
+  // Field f of block b holds record symbol 127 + 21b + f, in a ring of four blocks. A DPSK word
+  // starts at field 10 + edr_skip, so it is the top of one block and the bottom of the next.
+  // Block 0 keeps all three phase candidates because c* is decided while it fills; the other
+  // blocks are written after the decision and keep only qc*.
+  logic [2:0][62:0] dpsk_lead;
+  logic [3:1][62:0] dpsk_bank;
   logic             dpsk_on;
   logic             dpsk_later;   // past block 0
-  logic             dpsk_sel;
+  logic             dpsk_wrapped; // back in block 0
+  logic [1:0]       dpsk_sel;
   logic [4:0]       dpsk_field;   // next field
   logic [4:0]       dpsk_first;   // field of the first DPSK symbol
+  logic [1:0]       dpsk_ready;   // completed words not yet taken
+  logic [1:0]       dpsk_read;    // block holding the top of the next word
 
   assign dpsk_first = 5'd10 + {3'd0, edr_skip};
-  assign dpsk_head  = dpsk_bank[0][35:0];
   assign dpsk_fill  = !dpsk_on ? 5'd0 : (dpsk_later ? 5'd21 : dpsk_field);
+
+  for (genvar c = 0; c < 3; c++) begin : g_head
+    assign dpsk_head[c] = dpsk_lead[c][35:0];
+  end
 
   // SYMBOL WRITES
   logic [11:0] origin;   // symbol index of record symbol 127
 
   assign origin = 12'd127 + {9'd0, o_star};
 
-  logic [2:0][63:0] gfsk_next;
-  logic [1:0][62:0] dpsk_next;
-  logic [11:0]      count_next;
-  logic [1:0]       sel_next;
-  logic             on_next;
-  logic             later_next;
-  logic             dsel_next;
-  logic [4:0]       field_next;
-  logic             gfsk_hit;
-  logic [1:0]       gfsk_hit_bank;
-  logic             dpsk_hit;
-  logic             dpsk_hit_bank;
+  logic [2:0][63:0]      gfsk_next;
+  logic [2:0][62:0]      lead_next;
+  logic [3:1][62:0]      bank_next;
+  logic [11:0]           count_next;
+  logic [1:0]            sel_next;
+  logic                  on_next;
+  logic                  later_next;
+  logic                  wrapped_next;
+  logic [1:0]            dsel_next;
+  logic [4:0]            field_next;
+  logic                  gfsk_hit;
+  logic [1:0]            gfsk_hit_bank;
+  logic                  dpsk_hit;
+  logic [2:0][3:0]       lead_even;   // even qc in fields 12 to 20 of block 0
+  logic [5:0]            body_even;   // even q of words 0 and 1 in blocks 1 and 2
+  logic [2:0][3:0]       lead_even_next;
+  logic [5:0]            body_even_next;
+  logic [SLOTS-1:0][2:0] chosen;
+
+  for (genvar m = 0; m < SLOTS; m++) begin : g_chosen
+    assign chosen[m] = sym_step[m][edr_phase];
+  end
 
   always_comb begin
     logic [6:0] spot;
     logic [1:0] bank;
 
-    spot          = 7'd0;
-    bank          = gfsk_sel;
-    gfsk_next     = gfsk_bank;
-    dpsk_next     = dpsk_bank;
-    count_next    = sym_count;
-    sel_next      = gfsk_sel;
-    on_next       = dpsk_on;
-    later_next    = dpsk_later;
-    dsel_next     = dpsk_sel;
-    field_next    = dpsk_field;
-    gfsk_hit      = 1'b0;
-    gfsk_hit_bank = bank_before(gfsk_sel);
-    dpsk_hit      = 1'b0;
-    dpsk_hit_bank = !dpsk_sel;
+    spot           = 7'd0;
+    bank           = gfsk_sel;
+    gfsk_next      = gfsk_bank;
+    lead_next      = dpsk_lead;
+    bank_next      = dpsk_bank;
+    count_next     = sym_count;
+    sel_next       = gfsk_sel;
+    on_next        = dpsk_on;
+    later_next     = dpsk_later;
+    wrapped_next   = dpsk_wrapped;
+    dsel_next      = dpsk_sel;
+    field_next     = dpsk_field;
+    gfsk_hit       = 1'b0;
+    gfsk_hit_bank  = bank_before(gfsk_sel);
+    dpsk_hit       = 1'b0;
+    lead_even_next = lead_even;
+    body_even_next = body_even;
 
     for (int m = 0; m < SLOTS; m++) begin
       if (sym_valid[m]) begin
         spot = {1'b0, gfsk_pos} + 7'(m);
         bank = spot[6] ? bank_after(gfsk_sel) : gfsk_sel;
-        if (spot[5:0] == 6'd0) begin
-          gfsk_next[bank] = '0;
+
+        // An EDR record needs no GFSK bits past the header, so its banks stay as they are
+        // and words 0 and 1 survive the wait for the DPSK symbols.
+        if (!edr) begin
+          if (spot[5:0] == 6'd0) begin
+            gfsk_next[bank] = '0;
+          end
+          gfsk_next[bank][spot[5:0]] = sym_gfsk[m];
         end
-        gfsk_next[bank][spot[5:0]] = sym_gfsk[m];
 
         // A word is complete once bit o* - 1 of the following block is in.
         if (sym_count[11:6] >= 6'd3 && spot[5:0] == {3'd0, o_star} - 6'd1) begin
@@ -132,24 +161,45 @@ module btrx_rec_pack #(
         end
 
         if (aligned && !on_next && sym_count == origin - 12'(m)) begin
-          on_next    = 1'b1;
-          later_next = 1'b0;
-          dsel_next  = 1'b0;
-          field_next = 5'd0;
+          on_next      = 1'b1;
+          later_next   = 1'b0;
+          wrapped_next = 1'b0;
+          dsel_next    = 2'd0;
+          field_next   = 5'd0;
         end
         if (on_next) begin
-          if (field_next == 5'd0) begin
-            dpsk_next[dsel_next] = '0;
+          if (dsel_next == 2'd0) begin
+            if (field_next == 5'd0) begin
+              lead_next = '0;
+            end
+            for (int c = 0; c < 3; c++) begin
+              lead_next[c][3 * field_next +: 3] = sym_step[m][c];
+              if (!later_next && field_next >= 5'd12 && !sym_step[m][c][0]) begin
+                lead_even_next[c] = lead_even_next[c] + 4'd1;
+              end
+            end
+          end else begin
+            if (field_next == 5'd0) begin
+              bank_next[dsel_next] = '0;
+            end
+            bank_next[dsel_next][3 * field_next +: 3] = chosen[m];
+            if (!wrapped_next && !chosen[m][0] &&
+                (dsel_next == 2'd1 || (dsel_next == 2'd2 && field_next < dpsk_first))) begin
+              body_even_next = body_even_next + 6'd1;
+            end
           end
-          dpsk_next[dsel_next][3 * field_next +: 3] = sym_step[m];
+
           if (later_next && field_next == dpsk_first - 5'd1) begin
-            dpsk_hit      = 1'b1;
-            dpsk_hit_bank = !dsel_next;
+            dpsk_hit = 1'b1;
           end
+
           if (field_next == 5'd20) begin
             field_next = 5'd0;
-            dsel_next  = !dsel_next;
+            dsel_next  = dsel_next + 2'd1;
             later_next = 1'b1;
+            if (dsel_next == 2'd0) begin
+              wrapped_next = 1'b1;
+            end
           end else begin
             field_next = field_next + 5'd1;
           end
@@ -171,52 +221,63 @@ module btrx_rec_pack #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_count  <= 12'd0;
-      gfsk_sel   <= 2'd0;
-      dpsk_on    <= 1'b0;
-      dpsk_later <= 1'b0;
-      dpsk_sel   <= 1'b0;
-      dpsk_field <= 5'd0;
+      sym_count    <= 12'd0;
+      gfsk_sel     <= 2'd0;
+      dpsk_on      <= 1'b0;
+      dpsk_later   <= 1'b0;
+      dpsk_wrapped <= 1'b0;
+      dpsk_sel     <= 2'd0;
+      dpsk_field   <= 5'd0;
+      lead_even    <= '0;
+      body_even    <= 6'd0;
     end else if (job_begin) begin
-      sym_count  <= 12'd0;
-      gfsk_sel   <= 2'd0;
-      dpsk_on    <= 1'b0;
-      dpsk_later <= 1'b0;
-      dpsk_sel   <= 1'b0;
-      dpsk_field <= 5'd0;
+      sym_count    <= 12'd0;
+      gfsk_sel     <= 2'd0;
+      dpsk_on      <= 1'b0;
+      dpsk_later   <= 1'b0;
+      dpsk_wrapped <= 1'b0;
+      dpsk_sel     <= 2'd0;
+      dpsk_field   <= 5'd0;
+      lead_even    <= '0;
+      body_even    <= 6'd0;
     end else begin
-      sym_count  <= count_next;
-      gfsk_sel   <= sel_next;
-      dpsk_on    <= on_next;
-      dpsk_later <= later_next;
-      dpsk_sel   <= dsel_next;
-      dpsk_field <= field_next;
+      sym_count    <= count_next;
+      gfsk_sel     <= sel_next;
+      dpsk_on      <= on_next;
+      dpsk_later   <= later_next;
+      dpsk_wrapped <= wrapped_next;
+      dpsk_sel     <= dsel_next;
+      dpsk_field   <= field_next;
+      lead_even    <= lead_even_next;
+      body_even    <= body_even_next;
     end
   end
 
   always_ff @(posedge clk) begin
     gfsk_bank <= gfsk_next;
-    dpsk_bank <= dpsk_next;
+    dpsk_lead <= lead_next;
+    dpsk_bank <= bank_next;
   end
 
   // COMPLETED BODY WORDS
-  // A completed word stays in its banks until the sequencer takes it. Its low bank is next
-  // overwritten at least 9 symbols later, which the room margin keeps clear of.
+  // A completed GFSK word stays in its banks until the sequencer takes it. Its low bank is next
+  // overwritten at least 9 symbols later, which the room margin keeps clear of. Completed DPSK
+  // words queue in the ring; the oldest is overwritten 21 symbols after word 1 completes,
+  // later than the seventh load after the release of words 0 to 2.
   logic       state_body_take;
   logic       gfsk_due;
   logic [1:0] gfsk_due_bank;
-  logic       dpsk_due;
-  logic       dpsk_due_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gfsk_due      <= 1'b0;
       gfsk_due_bank <= 2'd0;
-      dpsk_due      <= 1'b0;
-      dpsk_due_bank <= 1'b0;
+      dpsk_ready    <= 2'd0;
+      dpsk_read     <= 2'd0;
     end else if (job_begin) begin
       gfsk_due      <= 1'b0;
-      dpsk_due      <= 1'b0;
+      dpsk_ready    <= 2'd0;
+      dpsk_read     <= 2'd0;
     end else begin
       if (gfsk_hit && decided && !edr) begin
         gfsk_due      <= 1'b1;
@@ -224,11 +285,9 @@ module btrx_rec_pack #(
       end else if (state_body_take) begin
         gfsk_due      <= 1'b0;
       end
-      if (dpsk_hit && decided && edr) begin
-        dpsk_due      <= 1'b1;
-        dpsk_due_bank <= dpsk_hit_bank;
-      end else if (state_body_take) begin
-        dpsk_due      <= 1'b0;
+      dpsk_ready <= dpsk_ready + 2'(dpsk_hit && edr) - 2'(state_body_take && edr && dpsk_ready != 2'd0);
+      if (state_body_take && edr) begin
+        dpsk_read <= dpsk_read + 2'd1;
       end
     end
   end
@@ -257,7 +316,7 @@ module btrx_rec_pack #(
   logic flush;
 
   assign gfsk_final = ended && gfsk_pos == {3'd0, o_star};
-  assign dpsk_final = ended && dpsk_field == dpsk_first;
+  assign dpsk_final = ended && dpsk_field == dpsk_first && dpsk_ready == 2'd1;
   assign flush      = ended && (edr ? (n_dpsk != 12'd0 && dpsk_field != dpsk_first)
                                     : (n_gfsk > 12'd128 && gfsk_pos != {3'd0, o_star}));
 
@@ -280,8 +339,8 @@ module btrx_rec_pack #(
       end
       BODY: begin
         if (edr) begin
-          word_ready = dpsk_due || flush;
-          word_last  = dpsk_due ? dpsk_final : 1'b1;
+          word_ready = dpsk_ready != 2'd0 || flush;
+          word_last  = dpsk_ready != 2'd0 ? dpsk_final : 1'b1;
         end else begin
           word_ready = gfsk_due || flush;
           word_last  = gfsk_due ? gfsk_final : 1'b1;
@@ -296,6 +355,12 @@ module btrx_rec_pack #(
   assign load            = word_ready && pending_free;
   assign state_body_take = load && state == BODY;
 
+  // An EDR record releases words 0 to 2 once DPSK words 0 and 1 are complete, which is when
+  // its first 42 DPSK symbols are in, or at the end of the record.
+  logic release_head;
+
+  assign release_head = decided && (!edr || dpsk_ready[1] || ended);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -304,7 +369,7 @@ module btrx_rec_pack #(
       state <= WAIT;
       busy  <= 1'b1;
     end else if (state == WAIT) begin
-      if (decided) begin
+      if (release_head) begin
         state <= HEAD0;
       end
     end else if (load) begin
@@ -320,6 +385,22 @@ module btrx_rec_pack #(
           default: state <= BODY;
         endcase
       end
+    end
+  end
+
+  // N_EVEN
+  // Fields 10 and 11 of block 0 are DPSK symbols only for some t, so they are added once t
+  // and c* are known. The sum is frozen when words 0 to 2 are released.
+  logic [5:0] n_even;
+  logic       lead_ten;
+  logic       lead_eleven;
+
+  assign lead_ten    = edr_skip == 2'd0 && (dpsk_later || dpsk_field > 5'd10) && !dpsk_lead[edr_phase][30];
+  assign lead_eleven = edr_skip != 2'd2 && (dpsk_later || dpsk_field > 5'd11) && !dpsk_lead[edr_phase][33];
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT) begin
+      n_even <= edr ? 6'(lead_even[edr_phase]) + body_even + 6'(lead_ten) + 6'(lead_eleven) : 6'd0;
     end
   end
 
@@ -359,28 +440,16 @@ module btrx_rec_pack #(
   assign gfsk_word = (state == GFSK1 && edr) ? {6'd0, gfsk_shifted[57:0]} : gfsk_shifted[63:0];
 
   // DPSK WORD
-  logic        dpsk_low;
-  logic        dpsk_high_on;
-  logic [68:0] dpsk_source;   // fields 10 to 20 of the low block, 0 to 11 of the next
-  logic [62:0] dpsk_word;
+  logic [3:0][62:0] dpsk_view;   // block 0 through c*
+  logic [1:0]       dpsk_high;
+  logic             dpsk_high_on;
+  logic [68:0]      dpsk_source;   // fields 10 to 20 of the low block, 0 to 11 of the next
+  logic [62:0]      dpsk_word;
 
-  always_comb begin
-    if (dpsk_due) begin
-      dpsk_low     = dpsk_due_bank;
-      dpsk_high_on = 1'b1;
-    end else if (dpsk_field == 5'd0) begin
-      dpsk_low     = !dpsk_sel;
-      dpsk_high_on = 1'b0;
-    end else if (dpsk_field < dpsk_first) begin
-      dpsk_low     = !dpsk_sel;
-      dpsk_high_on = 1'b1;
-    end else begin
-      dpsk_low     = dpsk_sel;
-      dpsk_high_on = 1'b0;
-    end
-  end
-
-  assign dpsk_source = {dpsk_high_on ? dpsk_bank[!dpsk_low][35:0] : 36'd0, dpsk_bank[dpsk_low][62:30]};
+  assign dpsk_view    = {dpsk_bank, dpsk_lead[edr_phase]};
+  assign dpsk_high    = dpsk_read + 2'd1;
+  assign dpsk_high_on = dpsk_ready != 2'd0 || (dpsk_sel != dpsk_read && dpsk_field != 5'd0);
+  assign dpsk_source  = {dpsk_high_on ? dpsk_view[dpsk_high][35:0] : 36'd0, dpsk_view[dpsk_read][62:30]};
 
   always_comb begin
     case (edr_skip)
@@ -399,7 +468,7 @@ module btrx_rec_pack #(
   assign header_bits    = gfsk_bank[1][{3'd0, o_star} + 6'd4 +: 54];
   assign head_word0     = {4'h1, job_code, edr, job_cut, job_chan, n_gfsk, job_uap, job_time};
   assign head_word1     = {10'd0, header_bits};
-  assign head_word2     = {job_freq, job_phase, n_dpsk, 35'd0};
+  assign head_word2     = {job_freq, job_phase, n_dpsk, 6'd0, n_even, 23'd0};
 
   logic [63:0] word_data;
 
@@ -454,6 +523,7 @@ module btrx_rec_pack #(
 
     btrx_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (pending_move && write_ptr == PTR_BITS'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -506,8 +576,8 @@ module btrx_rec_pack #(
   end
 
   // ROOM
-  // Words owed to the buffer: the five that wait for the EDR decision, the pending word,
-  // completed body words and the final partial word after the end.
+  // Words owed to the buffer: those of words 0 to 2 and the two GFSK words not yet loaded, the
+  // pending word, completed body words and the final partial word after the end.
   logic [2:0] head_owed;
   logic [4:0] owed;
 
@@ -523,7 +593,7 @@ module btrx_rec_pack #(
     endcase
   end
 
-  assign owed = 5'(head_owed) + 5'(pending_valid) + 5'(gfsk_due) + 5'(dpsk_due) + 5'(busy && ended);
+  assign owed = 5'(head_owed) + 5'(pending_valid) + 5'(gfsk_due) + 5'(dpsk_ready) + 5'(busy && decided && flush);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

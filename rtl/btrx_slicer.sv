@@ -64,9 +64,12 @@ module btrx_slicer #(
     end
   end
 
-  // LANE DECISIONS
+  // LANE STEPS
   logic [LANES-1:0][15:0] step_one;
   logic [LANES-1:0][15:0] step_two;
+  logic [LANES-1:0][16:0] step_wide;
+  logic [LANES-1:0][16:0] pair_sum;
+  logic [LANES-1:0][15:0] middle;
   logic [LANES-1:0]       lane_symbol;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -86,32 +89,103 @@ module btrx_slicer #(
     assign step_one[i]    = psi[i] - previous[i];
     assign step_two[i]    = psi[i] - symbol_ago[i];
     assign lane_symbol[i] = psi_valid[i] && ((sample_odd ^ ODD) == timing_phase) && !(sample_first && i == 0);
+
+    // theta1 is the mean of psi(k - 1) and psi(k) with its top bit flipped when their signed
+    // difference wraps, which equals psi(k - 1) + (d >>> 1) without a second adder in series.
+    assign step_wide[i] = {1'b0, psi[i]} - {1'b0, previous[i]};
+    assign pair_sum[i]  = {1'b0, psi[i]} + {1'b0, previous[i]};
+    assign middle[i]    = pair_sum[i][16:1] ^ {step_wide[i][16] ^ step_wide[i][15], 15'd0};
   end
 
-  logic [LANES-1:0]      lane_valid;
-  logic [LANES-1:0]      lane_gfsk;
-  logic [LANES-1:0][3:0] lane_turn;   // top of psi(k) - psi(k - 2)
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0]       lane_decide;   // sample k is some k_j
+  logic [LANES-1:0]       lane_gfsk;
+  logic [LANES-1:0][15:0] lane_middle;   // theta1 at sample k
+  logic [LANES-1:0][3:0]  lane_turn;     // top of psi(k) - psi(k - 2)
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_valid <= '0;
+      lane_valid  <= '0;
+      lane_decide <= '0;
     end else begin
-      lane_valid <= lane_symbol;
+      lane_valid  <= psi_valid;
+      lane_decide <= lane_symbol;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      lane_gfsk[i] <= !step_one[i][15] && (step_one[i] != 16'd0);
-      lane_turn[i] <= step_two[i][15:12];
+      lane_gfsk[i]   <= !step_one[i][15] && (step_one[i] != 16'd0);
+      lane_middle[i] <= middle[i];
+      lane_turn[i]   <= step_two[i][15:12];
+    end
+  end
+
+  // CANDIDATE STEPS
+  // Candidate 0 of symbol j is the psi(k - 1) - psi(k - 3) turn, which is the candidate 2 turn
+  // of the sample before.
+  logic [15:0]            latest_middle;
+  logic [15:0]            earlier_middle;
+  logic [3:0]             latest_turn;
+  logic [LANES-1:0][15:0] middle_before;   // theta1 at sample k - 1
+  logic [LANES-1:0][15:0] middle_ago;      // theta1 at sample k - 2
+  logic [LANES-1:0][3:0]  turn_before;
+  logic [LANES-1:0][15:0] middle_step;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_valid[i]) begin
+        latest_middle  <= lane_middle[i];
+        earlier_middle <= middle_before[i];
+        latest_turn    <= lane_turn[i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_candidate
+    if (i == 0) begin : g_first
+      assign middle_before[i] = latest_middle;
+      assign middle_ago[i]    = earlier_middle;
+      assign turn_before[i]   = latest_turn;
+    end else if (i == 1) begin : g_second
+      assign middle_before[i] = lane_middle[0];
+      assign middle_ago[i]    = latest_middle;
+      assign turn_before[i]   = lane_turn[0];
+    end else begin : g_other
+      assign middle_before[i] = lane_middle[i - 1];
+      assign middle_ago[i]    = lane_middle[i - 2];
+      assign turn_before[i]   = lane_turn[i - 1];
+    end
+
+    assign middle_step[i] = lane_middle[i] - middle_ago[i];
+  end
+
+  logic [LANES-1:0]           cand_valid;
+  logic [LANES-1:0]           cand_gfsk;
+  logic [LANES-1:0][2:0][3:0] cand_turn;   // turns of candidates 0, 1 and 2
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid <= '0;
+    end else begin
+      cand_valid <= lane_decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      cand_gfsk[i]    <= lane_gfsk[i];
+      cand_turn[i][0] <= turn_before[i];
+      cand_turn[i][1] <= middle_step[i][15:12];
+      cand_turn[i][2] <= lane_turn[i];
     end
   end
 
   // SYMBOL SLOTS
-  logic                  first_symbol;   // q of symbol 0 is forced to 0
-  logic [SLOTS-1:0]      slot_valid;
-  logic [SLOTS-1:0]      slot_gfsk;
-  logic [SLOTS-1:0][2:0] slot_step;
+  logic                       first_symbol;   // every q of symbol 0 is forced to 0
+  logic [SLOTS-1:0]           slot_valid;
+  logic [SLOTS-1:0]           slot_gfsk;
+  logic [SLOTS-1:0][2:0][2:0] slot_step;
 
   always_comb begin
     int n;
@@ -120,21 +194,23 @@ module btrx_slicer #(
     slot_gfsk  = '0;
     slot_step  = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (lane_valid[i] && n < SLOTS) begin
+      if (cand_valid[i] && n < SLOTS) begin
         slot_valid[n] = 1'b1;
-        slot_gfsk[n]  = lane_gfsk[i];
-        slot_step[n]  = lane_turn[i][3:1] + {2'b00, lane_turn[i][0]};
+        slot_gfsk[n]  = cand_gfsk[i];
+        for (int c = 0; c < 3; c++) begin
+          slot_step[n][c] = cand_turn[i][c][3:1] + {2'b00, cand_turn[i][c][0]};
+        end
         n = n + 1;
       end
     end
     if (first_symbol) begin
-      slot_step[0] = 3'd0;
+      slot_step[0] = '0;
     end
   end
 
-  logic [SLOTS-1:0]      sym_valid;
-  logic [SLOTS-1:0]      sym_gfsk;
-  logic [SLOTS-1:0][2:0] sym_step;
+  logic [SLOTS-1:0]           sym_valid;
+  logic [SLOTS-1:0]           sym_gfsk;
+  logic [SLOTS-1:0][2:0][2:0] sym_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,6 +254,7 @@ module btrx_slicer #(
 
   btrx_clock_gate u_job_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (job_begin),
     .test_enable (scan_en),
     .gated_clk   (job_clk)
@@ -226,10 +303,11 @@ module btrx_slicer #(
   );
 
   // EDR DETECTION
-  logic [35:0] dpsk_head;
-  logic [4:0]  dpsk_fill;
-  logic        edr;
-  logic [1:0]  edr_skip;
+  logic [2:0][35:0] dpsk_head;   // candidate steps of record symbols 127 to 138
+  logic [4:0]       dpsk_fill;
+  logic             edr;
+  logic [1:0]       edr_skip;
+  logic [1:0]       edr_phase;     // c*
   logic [11:0] n_gfsk;
   logic [11:0] n_dpsk;
   logic        decided;
@@ -246,6 +324,7 @@ module btrx_slicer #(
     .dpsk_sync (dpsk_sync),
     .edr       (edr),
     .skip      (edr_skip),
+    .phase     (edr_phase),
     .n_gfsk    (n_gfsk),
     .n_dpsk    (n_dpsk),
     .decided   (decided)
@@ -276,6 +355,7 @@ module btrx_slicer #(
     .decided   (decided),
     .edr       (edr),
     .edr_skip  (edr_skip),
+    .edr_phase (edr_phase),
     .n_gfsk    (n_gfsk),
     .n_dpsk    (n_dpsk),
     .sym_count (sym_count),
