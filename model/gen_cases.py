@@ -1,0 +1,559 @@
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import btrx_model as m
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+COMMAND = "python3 model/gen_cases.py"
+
+LAP0 = 0x9E8B33
+LAP1 = 0x5A31C7
+UAP0 = 0x47
+UAP1 = 0x9C
+DISTANCE = 6
+SYNC0 = m.sync_word(LAP0)
+SYNC1 = m.sync_word(LAP1)
+SYNC2 = m.sync_word(0x2C6D15)
+FIVE_SLOT_US = 2871
+THREE_SLOT_US = 1626
+ONE_SLOT_US = 366
+EDR2_US = 2876
+EDR3_US = 2878
+FIGURE_TAG = 0xF0
+
+EVENT_WAVE = 1
+EVENT_COMMAND = 2
+EVENT_SMP_RESET = 3
+EVENT_SMP_RELEASE = 4
+EVENT_CORE_RESET = 5
+EVENT_CORE_RELEASE = 6
+EVENT_STALL = 7
+EVENT_UNSTALL = 8
+EVENT_END = 9
+
+
+class Scenario:
+    def __init__(self, name, microseconds, seed):
+        self.name = name
+        self.microseconds = microseconds
+        self.rng = np.random.default_rng(seed)
+        self.data = np.zeros((80, microseconds, 4), np.int16)
+        self.waves = []
+        self.wave_offsets = {}
+        self.events = []
+        self.commands = []
+        self.writes = []
+        self.time_writes = []
+        self.stalls = []
+        self.gaps = []
+        self.core_resets = []
+        self.open_stall = None
+        self.open_gap = None
+        self.open_core = None
+
+    # STIMULUS
+    def place(self, channel, us, beats):
+        key = id(beats)
+        if key not in self.wave_offsets:
+            self.wave_offsets[key] = sum(len(w) for w in self.waves)
+            self.waves.append(beats)
+        end = us + len(beats)
+        assert end <= self.microseconds, f"wave on channel {channel} runs past the end"
+        assert not np.any(self.data[channel, us:end]), f"waves overlap on channel {channel} at {us}"
+        self.data[channel, us:end] = beats
+        self.events.append((us, channel, EVENT_WAVE, (self.wave_offsets[key] << 13) | len(beats)))
+
+    def packet(self, code=0, packet_type=0x4, length=ONE_SLOT_US, edr_rate=0, offset=10e3, timing=0.125,
+               amplitude=100, seed=None, sync=None, uap=None):
+        sync = (SYNC0, SYNC1)[code] if sync is None else sync
+        uap = (UAP0, UAP1)[code] if uap is None else uap
+        packet = m.build_packet(sync, uap, packet_type, length, self.rng, seed=seed, edr_rate=edr_rate)
+        beats = m.transmit(packet, offset, timing, amplitude, 1.5, phase=self.rng.uniform(0, 2 * np.pi),
+                           rng=self.rng)
+        return packet, beats
+
+    def energy_only(self, length, amplitude=100):
+        bits = [int(v) for v in self.rng.integers(2, size=length)]
+        packet = dict(gfsk_bits=bits, dpsk_steps=[])
+        return m.transmit(packet, 15e3, 0.3, amplitude, 1.5, phase=self.rng.uniform(0, 2 * np.pi), rng=self.rng)
+
+    # CONTROL
+    def command(self, us, slot, opcode, target, tag, address, length=None, data=(), final=False):
+        length = len(data) if length is None else length
+        header = (opcode << 28) | (target << 24) | (tag << 16) | (address << 8) | length
+        words = [header] + list(data)
+        # commands at one slot run in order, so each write is keyed by its command as well
+        key = (us, slot, len(self.commands))
+        self.commands.append(dict(us=us, slot=slot, key=key, words=words, opcode=opcode, target=target, tag=tag,
+                                  address=address, length=length, data=list(data), final=final))
+        status = m.command_status(opcode, target, length)
+        if status == 0 and opcode == 1:
+            for n, value in enumerate(data):
+                register = (address + n) & 0xFF
+                if target < 4:
+                    self.writes.append((key, target, register, value))
+                else:
+                    self.top_write(key, register, value)
+
+    def top_write(self, key, register, value):
+        if register == 0x03:
+            self.time_high = value & 0xFFFF
+        elif register == 0x02:
+            self.time_writes.append((key, (getattr(self, "time_high", 0) << 32) | (value & 0xFFFFFFFF)))
+
+    def configure(self, us, partitions=range(4), slot=70, ctrl=1):
+        cfg = UAP0 | (UAP1 << 8) | (DISTANCE << 16) | (3 << 24)
+        for p in partitions:
+            data = [ctrl, 0x400, 8, SYNC0 & 0xFFFFFFFF, SYNC0 >> 32, SYNC1 & 0xFFFFFFFF, SYNC1 >> 32, cfg, 0]
+            self.command(us, slot, 1, p, 0x10 + p, 0x01, data=data)
+
+    def control(self, us, slot, kind):
+        self.events.append((us, slot, kind, 0))
+        if kind == EVENT_STALL:
+            self.open_stall = us
+        elif kind == EVENT_UNSTALL:
+            self.stalls.append((self.open_stall, us + 1))
+            self.open_stall = None
+        elif kind == EVENT_SMP_RESET:
+            self.open_gap = (us, max(0, slot - 6))
+        elif kind == EVENT_SMP_RELEASE:
+            self.gaps.append((self.open_gap, (us + 1, 0)))
+            self.open_gap = None
+        elif kind == EVENT_CORE_RESET:
+            self.open_core = (us, max(0, slot - 6))
+            self.core_resets.append(self.open_core)
+        elif kind == EVENT_CORE_RELEASE:
+            self.gaps.append((self.open_core, (us + 1, 0)))
+            self.open_core = None
+
+
+def response_for(command, registers, top):
+    status = m.command_status(command["opcode"], command["target"], command["length"])
+    data = []
+    mask = []
+    if status == 0 and command["opcode"] == 2:
+        for n in range(command["length"]):
+            address = (command["address"] + n) & 0xFF
+            value, exact = registers(command["target"], address) if command["target"] < 4 else top(address)
+            data.append(value)
+            mask.append(exact)
+    words = m.response_record(command["opcode"], command["target"], command["tag"], command["address"],
+                              command["length"], status, data)
+    masks = [(1 << 64) - 1]
+    for n in range(0, len(mask), 2):
+        low = 0xFFFFFFFF if mask[n] else 0
+        high = (0xFFFFFFFF if mask[n + 1] else 0) if n + 1 < len(mask) else 0xFFFFFFFF
+        masks.append((high << 32) | low)
+    return words, masks
+
+
+# EXPECTATIONS
+VARIANTS = (2, None, 1, 4)
+
+
+def solve(scenario):
+    stream, running = m.deliver(scenario.data, scenario.microseconds, scenario.gaps, scenario.time_writes,
+                                scenario.core_resets)
+    captures = [m.Capture(stream, scenario.writes, rate, scenario.stalls, scenario.core_resets, scenario.gaps).run()
+                for rate in VARIANTS]
+    nominal = captures[0]
+    signature = lambda c: [[(b.channel, b.trigger_time, b.start, b.samples, b.cut, b.code, b.uap, b.epoch)
+                            for b in part] for part in c.closed]
+    for other in captures[1:]:
+        assert signature(other) == signature(nominal), f"{scenario.name}: records depend on demodulator speed"
+
+    # A register write reaches the partition pins some cycles after its command, so records must not depend on
+    # where within a microsecond of either side of its slot it lands.
+    for shift in (-1, 1):
+        moved = [((key[0] + shift,) + key[1:], target, address, value)
+                 for key, target, address, value in scenario.writes]
+        other = m.Capture(stream, moved, VARIANTS[0], scenario.stalls, scenario.core_resets, scenario.gaps).run()
+        assert signature(other) == signature(nominal), f"{scenario.name}: records depend on when a write lands"
+
+    latest = {}
+    for capture in captures:
+        for part in capture.closed:
+            for b in part:
+                key = (b.channel, b.trigger_time, b.epoch)
+                latest[key] = max(latest.get(key, 0), b.finish)
+    records = []
+    for partition, part in enumerate(nominal.closed):
+        for burst in part:
+            if scenario.core_resets and any(burst.epoch == e and burst.finish + 60 >= reset[0]
+                                            for e, reset in enumerate(scenario.core_resets)):
+                assert latest[(burst.channel, burst.trigger_time, burst.epoch)] + 30 < scenario.core_resets[
+                    burst.epoch][0], f"{scenario.name}: record of channel {burst.channel} meets a core reset"
+            first = burst.close_key[0] + 1
+            last = min(int(latest[(burst.channel, burst.trigger_time, burst.epoch)]) + 40, scenario.microseconds - 1)
+            # Word 0 may leave the arbiter into the merger's pipeline while rec_ready is low, so every microsecond
+            # from the close to the latest departure counts, stalled or not.
+            outcomes = set()
+            for us in range(first, last + 1):
+                words, stale, result, t32 = m.burst_record(stream, burst, int(running[us]))
+                outcomes.add((words[0], stale))
+            assert len(outcomes) == 1, f"{scenario.name}: start time or stale flag of channel {burst.channel} " \
+                                       f"depends on when the record leaves"
+            records.append(dict(partition=partition, words=words, stale=stale, burst=burst, result=result,
+                                finish=latest[(burst.channel, burst.trigger_time, burst.epoch)]))
+    counters = []
+    for partition in range(4):
+        values = {}
+        for name in nominal.counters[partition]:
+            same = all(c.counters[partition][name] == nominal.counters[partition][name] for c in captures)
+            values[name] = (nominal.counters[partition][name], same)
+        counters.append(values)
+    return stream, running, records, counters, captures
+
+
+def build_expectations(scenario, records, counters):
+    last_finish = max([r["finish"] for r in records], default=0)
+    writes = sorted(scenario.writes, key=lambda w: w[0])
+    responses = []
+    for command in sorted(scenario.commands, key=lambda c: c["key"]):
+        key = command["key"]
+        registers = [m.partition_reset_registers() for _ in range(4)]
+        epoch_start = max([r for r in scenario.core_resets if r <= key], default=None)
+
+        # records since the last core reset
+        epoch = sum(1 for r in scenario.core_resets if r <= key)
+        sent = [r for r in records if r["burst"].epoch == epoch]
+        for write_key, target, address, value in writes:
+            if write_key >= key:
+                break
+            if epoch_start is not None and write_key < epoch_start:
+                continue
+            m.partition_write(registers[target], address, value)
+        late = command["us"] > last_finish + 20
+        assert late or not command["final"], f"{scenario.name}: counters read at {command['us']} us, before the " \
+                                             f"last record can leave at {last_finish:.0f} us"
+
+        def partition_value(target, address):
+            counter_names = {0x10: "bursts", 0x11: "dropped", 0x12: "lost", 0x13: "expired", 0x14: "no_desc",
+                             0x15: "free_pages", 0x16: "records"}
+            if address in counter_names:
+                value, exact = counters[target][counter_names[address]]
+                return value, exact and late
+            if address in (0x17, 0x18):
+                return 0, False
+            return m.partition_read(registers[target], {}, address), True
+
+        def top_value(address):
+            if address == 0x00:
+                return m.TOP_ID, True
+            if address == 0x01:
+                return 0, True
+            if address in (0x02, 0x03):
+                return 0, False
+            if address == 0x04:
+                return sum(1 for r in sent if r["stale"]), late
+            if address == 0x05:
+                return len(sent), late
+            return 0, True
+
+        words, masks = response_for(command, partition_value, top_value)
+        responses.append((words, masks))
+    return responses
+
+
+def write_hex(path, values, width, note):
+    digits = width // 4
+    with open(path, "w") as handle:
+        handle.write(f"// {note}\n")
+        for value in values:
+            handle.write(f"{value & ((1 << width) - 1):0{digits}x}\n")
+
+
+def emit(scenario, records, responses, end_us, watchdog_us):
+    folder = ROOT / "tests" / "cases" / scenario.name
+    folder.mkdir(parents=True, exist_ok=True)
+    note = f"generated by {COMMAND}, do not edit"
+    waves = [m.beat_word(b) for wave in scenario.waves for b in wave]
+    events = list(scenario.events)
+    for index, command in enumerate(scenario.commands):
+        events.append((command["us"], command["slot"], EVENT_COMMAND, index))
+    events.append((end_us, 0, EVENT_END, 0))
+    events.sort(key=lambda e: (e[0], e[1], e[2]))
+    words = []
+    for command in scenario.commands:
+        command["offset"] = len(words)
+        words += command["words"]
+    event_words = []
+    for us, slot, kind, argument in events:
+        if kind == EVENT_COMMAND:
+            command = scenario.commands[argument]
+            argument = (command["offset"] << 13) | len(command["words"])
+        event_words.append((kind << 60) | (us << 40) | (slot << 33) | argument)
+    expect = []
+    for record in records:
+        words64 = record["words"]
+        expect.append((0xE << 60) | (record["partition"] << 56) | (len(words64) << 44))
+        expect += words64
+        expect += [(1 << 64) - 1] * len(words64)
+    for words64, masks in responses:
+        expect.append((0xE << 60) | (4 << 56) | (len(words64) << 44))
+        expect += words64
+        expect += masks
+    meta = [len(event_words), len(records) + len(responses), len(expect), watchdog_us, len(waves), len(words)]
+    write_hex(folder / "waves.hex", waves or [0], 32, note)
+    write_hex(folder / "events.hex", event_words, 64, note)
+    write_hex(folder / "commands.hex", words or [0], 32, note)
+    write_hex(folder / "expect.hex", expect, 64, note)
+    write_hex(folder / "meta.hex", meta, 32, note)
+    return dict(name=scenario.name, microseconds=end_us, records=len(records), responses=len(responses),
+                beats=len(waves))
+
+
+def finish(scenario, end_us, extra=None):
+    stream, running, records, counters, captures = solve(scenario)
+    if extra:
+        extra(records, counters, captures)
+    responses = build_expectations(scenario, records, counters)
+    last = max([r["finish"] for r in records], default=0)
+    watchdog = int(max(end_us, last) + 400)
+    summary = emit(scenario, records, responses, end_us, watchdog)
+    summary["counters"] = [{k: v[0] for k, v in c.items()} for c in counters]
+    return summary, records
+
+
+# RUNS
+def final_reads(scenario, us, partitions=range(4), tag_base=0x80):
+    for p in partitions:
+        scenario.command(us, 70, 2, p, tag_base + p, 0x10, length=7, final=True)
+    scenario.command(us, 70, 2, 4, tag_base + 4, 0x01, length=5, final=True)
+
+
+def smoke():
+    s = Scenario("smoke", 700, 11)
+    s.command(2, 70, 2, 4, 0x01, 0x00, length=1)
+    s.configure(2)
+    s.command(3, 10, 2, 2, 0x02, 0x00, length=9)
+    s.command(3, 10, 2, 0, 0x03, 0x0A, length=1)
+    s.command(3, 10, 2, 3, 0x04, 0x10, length=7)
+    s.command(3, 10, 2, 1, 0x05, 0xFF, length=2)
+    s.command(3, 10, 3, 1, 0x06, 0x00, length=1)
+    s.command(3, 10, 1, 6, 0x07, 0x01, data=[0x5, 0x6])
+    s.command(3, 10, 2, 0, 0x08, 0x00, length=0)
+    s.command(3, 10, 2, 4, 0x09, 0x00, length=17)
+    s.command(3, 10, 1, 0, 0x0A, 0x02, data=[0x3FF])
+    s.command(3, 10, 2, 0, 0x0B, 0x02, length=2)
+    s.command(3, 10, 1, 0, 0x0C, 0x02, data=[0x400])
+    s.command(3, 10, 2, 4, 0x0D, 0x00, length=6)
+    _, beats = s.packet(code=0, packet_type=0x4, seed=21, offset=-20e3, timing=0.1875)
+    s.place(33, 60, beats)
+    final_reads(s, 485)
+    return finish(s, 505)
+
+
+def edr():
+    s = Scenario("edr", 3080, 12)
+    s.configure(2)
+
+    # Both seeds are above 31, so their lower twins carry TYPE F and E and only the rate evidence picks them.
+    # The long packets have a sample within a sixteenth of a symbol of each centre, where the 8DPSK payload still
+    # decodes without error. The short one sits a quarter symbol off and takes the midpoint candidate.
+    packet2, edr2 = s.packet(code=0, packet_type=0xE, length=EDR2_US, edr_rate=2, seed=41, offset=15e3,
+                             timing=0.0625)
+    packet3, edr3 = s.packet(code=1, packet_type=0xF, length=EDR3_US, edr_rate=3, seed=54, offset=-15e3, timing=0.5)
+    _, alias = s.packet(code=0, packet_type=0x4, length=260, edr_rate=2, seed=45, offset=5e3, timing=0.25)
+    s.place(12, 40, edr2)
+    s.place(47, 45, edr3)
+    s.place(70, 50, alias)
+    final_reads(s, 3060)
+
+    def error_free(records, counters, captures):
+        for channel, packet in ((12, packet2), (47, packet3)):
+            result = next(r["result"] for r in records if r["burst"].channel == channel)
+            header = result["header"]
+            assert m.decode_errors(packet, result) == 0, f"edr: packet on channel {channel} has bit errors"
+            assert (header["seed"], header["type"]) == (packet["seed"], packet["type"]), \
+                f"edr: header of channel {channel} took seed {header['seed']}"
+
+    return finish(s, 3080, error_free)
+
+
+def ring():
+    s = Scenario("ring", 560, 13)
+    s.configure(2)
+    for channel, start in ((78, 40), (60, 44)):
+        _, beats = s.packet(code=channel % 2, packet_type=0x3, seed=channel % 32, offset=12e3, timing=0.125)
+        beats = beats.copy()
+        beats[:44] = np.round(beats[:44] * 0.2).astype(beats.dtype)
+        s.place(channel, start, beats)
+    for channel in (59, 61, 77, 79):
+        faint = s.energy_only(300, amplitude=22)
+        s.place(channel, 30 + channel % 7, faint)
+    _, loud = s.packet(code=0, packet_type=0x4, seed=3)
+    s.place(79, 380, loud[:150])
+    final_reads(s, 480, partitions=(2, 3))
+    return finish(s, 500)
+
+
+def config():
+    s = Scenario("config", 1500, 14)
+    s.configure(2)
+    _, a = s.packet(code=1, packet_type=0x4, seed=5)
+    s.place(25, 40, a)
+    s.control(30, 0, EVENT_STALL)
+    _, b = s.packet(code=0, packet_type=0x3, seed=6, offset=-15e3)
+    s.place(30, 300, b)
+    new_cfg = UAP0 | (0x5E << 8) | (DISTANCE << 16) | (3 << 24)
+    s.command(500, 50, 1, 1, 0x21, 0x08, data=[new_cfg, 0])
+    s.command(600, 50, 1, 1, 0x22, 0x06, data=[SYNC2 & 0xFFFFFFFF])
+    _, c = s.packet(code=1, packet_type=0x4, seed=7, uap=0x5E)
+    s.place(35, 620, c)
+    s.command(640, 50, 2, 1, 0x23, 0x04, length=5)
+    s.control(700, 0, EVENT_UNSTALL)
+    s.command(1000, 50, 1, 1, 0x24, 0x07, data=[SYNC2 >> 32, new_cfg, 0])
+    _, d = s.packet(code=1, packet_type=0x4, seed=8, sync=SYNC2, uap=0x5E)
+    s.place(38, 1020, d)
+    _, e = s.packet(code=1, packet_type=0x4, seed=9, uap=0x5E)
+    s.place(22, 1030, e)
+    final_reads(s, 1440, partitions=(1,))
+    return finish(s, 1460)
+
+
+def reset_smp():
+    s = Scenario("reset_smp", 1050, 15)
+    s.configure(2)
+    _, a = s.packet(code=0, packet_type=0x4, seed=10)
+    s.place(5, 40, a)
+    _, b = s.packet(code=1, packet_type=0x4, seed=11)
+    s.place(45, 300, b)
+    s.control(500, 30, EVENT_SMP_RESET)
+    s.control(520, 60, EVENT_SMP_RELEASE)
+    _, c = s.packet(code=0, packet_type=0x4, seed=12)
+    s.place(10, 560, c)
+    final_reads(s, 980)
+    return finish(s, 1000)
+
+
+def reset_core():
+    s = Scenario("reset_core", 1120, 16)
+    s.configure(2)
+    _, a = s.packet(code=0, packet_type=0x4, seed=13)
+    s.place(5, 40, a)
+    _, b = s.packet(code=1, packet_type=0x4, seed=14)
+    s.place(50, 450, b)
+    s.control(600, 30, EVENT_CORE_RESET)
+    s.control(620, 50, EVENT_CORE_RELEASE)
+    s.configure(620, slot=50)
+    _, c = s.packet(code=0, packet_type=0x4, seed=15)
+    s.place(15, 660, c)
+    final_reads(s, 1080)
+    return finish(s, 1100)
+
+
+def backpressure():
+    s = Scenario("backpressure", 2150, 17)
+    s.configure(2)
+    s.command(20, 70, 1, 4, 0x30, 0x02, data=[0xFFFFFE00])
+    s.control(60, 0, EVENT_STALL)
+    for channel, start in ((3, 100), (27, 150), (44, 200), (66, 250), (8, 480), (50, 560)):
+        _, beats = s.packet(code=channel % 2, packet_type=0x4, seed=channel)
+        s.place(channel, start, beats)
+    s.control(800, 0, EVENT_UNSTALL)
+
+    # The burst on channel 30 is open across the time step, so its record is stale wherever it is stamped.
+    s.control(1000, 0, EVENT_STALL)
+    _, held = s.packet(code=0, packet_type=0x4, seed=30)
+    s.place(30, 1250, held)
+    s.command(1350, 40, 1, 4, 0x31, 0x03, data=[0x1])
+    s.command(1350, 40, 1, 4, 0x32, 0x02, data=[0x80001000])
+    s.control(1800, 0, EVENT_UNSTALL)
+    _, after = s.packet(code=1, packet_type=0x4, seed=31)
+    s.place(70, 1550, after)
+    s.command(1970, 70, 2, 4, 0x33, 0x02, length=4, final=True)
+    return finish(s, 1990)
+
+
+def overfill():
+    s = Scenario("overfill", 3360, 18)
+    s.configure(2)
+    end = 30 + FIVE_SLOT_US
+    for channel, length, seed in ((2, FIVE_SLOT_US, 1), (6, FIVE_SLOT_US, 2), (11, THREE_SLOT_US, 3),
+                                  (15, THREE_SLOT_US, 4)):
+        _, beats = s.packet(code=channel % 2, packet_type=0xF if length == FIVE_SLOT_US else 0xB, length=length,
+                            seed=seed)
+        s.place(channel, end - length, beats)
+    s.place(18, 2590, s.energy_only(120))
+    s.control(1000, 0, EVENT_STALL)
+    s.control(3000, 0, EVENT_UNSTALL)
+    final_reads(s, 3320, partitions=(0,))
+    return finish(s, 3340)
+
+
+def workload(length_us=8300):
+    s = Scenario("workload", length_us + 300, 19)
+    s.configure(2)
+    waves = dict(five=[], three=[], one=[], energy=[])
+    for n in range(8):
+        waves["five"].append(s.packet(code=n % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=n * 5 % 64,
+                                      offset=(n - 4) * 8e3, timing=(0.0, 0.125, 0.25, 0.4)[n % 4])[1])
+    for n in range(4):
+        waves["three"].append(s.packet(code=n % 2, packet_type=0xB, length=THREE_SLOT_US, seed=n * 7 + 1,
+                                       offset=(n - 2) * 10e3, timing=0.1 + 0.1 * n)[1])
+    for n in range(6):
+        waves["one"].append(s.packet(code=(n + 1) % 2, packet_type=0x4, length=ONE_SLOT_US, seed=n * 11 + 2,
+                                     offset=(n - 3) * 9e3, timing=0.05 * n)[1])
+    for n in range(6):
+        waves["energy"].append(s.energy_only((90, 130, 160, 60, 200, 110)[n]))
+    counter = dict(five=0, three=0, one=0, energy=0)
+
+    def take(kind):
+        wave = waves[kind][counter[kind] % len(waves[kind])]
+        counter[kind] += 1
+        return wave
+
+    for p in range(4):
+        peak = 3000 + 900 * p
+        base = 20 * p
+        plan = ((base + 1, "five", FIVE_SLOT_US, 3750), (base + 6, "five", FIVE_SLOT_US, 4375),
+                (base + 11, "three", THREE_SLOT_US, 2500), (base + 16, "one", ONE_SLOT_US, 1250))
+        for channel, kind, length, period in plan:
+            start = peak - length
+            while start - period >= 40:
+                start -= period
+            while start + length + 30 <= length_us:
+                s.place(channel, start, take(kind))
+                start += period
+        for channel, offset in ((base + 3, 90), (base + 8, 60), (base + 13, 35)):
+            s.place(channel, peak - offset, take("energy"))
+        for start in range(200 + 37 * p, length_us - 300, 410):
+            channel = base + (4, 9, 14, 19)[(start // 410) % 4]
+            if channel == 79:
+                channel = 78
+            if abs(start - peak) > 500:
+                s.place(channel, start, take("energy"))
+    for p in range(4):
+        s.command(length_us + 20, 70, 2, p, FIGURE_TAG + p, 0x11, length=8, final=True)
+    return finish(s, length_us + 40)
+
+
+RUNS = dict(smoke=smoke, edr=edr, ring=ring, config=config, reset_smp=reset_smp, reset_core=reset_core,
+            backpressure=backpressure, overfill=overfill, workload=workload)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    args = parser.parse_args()
+    for name in args.runs:
+        summary, records = RUNS[name]()
+        flags = [(r["burst"].channel, r["burst"].start, r["burst"].samples, "cut" if r["burst"].cut else "",
+                  "stale" if r["stale"] else "", "edr" if r["result"]["edr"] else "",
+                  "hec" if r["result"]["header"]["passed"] else "nohec") for r in records]
+        print(f"{name}: {summary['microseconds']} us, {summary['beats']} wave beats, {summary['records']} records, "
+              f"{summary['responses']} responses")
+        for flag in flags:
+            print("   ", *flag)
+        for p, c in enumerate(summary["counters"]):
+            if any(c[k] for k in ("bursts", "dropped", "lost", "expired", "no_desc")):
+                print("    partition", p, c)
+
+
+if __name__ == "__main__":
+    main()
