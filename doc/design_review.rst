@@ -141,3 +141,12 @@ architecture, so they are kept in the same form.
      - The specification states the rule as it is; the capacity limit is listed.
      - bench ``overfill``
      - open
+   * - DR-16
+     - The step clusters of the offset estimate take both sample phases. A quarter symbol off, the steps that straddle
+       symbol edges sit near the offset and drag one cluster mean towards it: a 2-DH5 at +20 kHz and 0.25 us gives
+       f = -84 instead of about +655 and loses its payload.
+     - serious
+     - Not fixed yet. A model probe that forms the clusters from the steps of the slicer's sample phase p* only decoded
+       2-DH5 error-free up to 60 kHz at every timing.
+     - bench ``edr`` at quarter-symbol timing once fixed
+     - open

@@ -251,8 +251,13 @@ Estimates (pass 1)
 Sample k (0 to N - 1) is burst sample P + k with phase phi_k. For k >= 1, delta_k = phi_k - phi_(k-1) as a signed 16-bit
 number. Both estimates use only k from 1 to M = min(N - 1, 252), that is the access code and the header, because the
 large phase steps of an EDR payload would pull both of them away. S is the sum of delta_k, and E_p the sum of abs(delta_k)
-over those k with k mod 2 = p (abs(-32768) = 32768). The timing phase is p* = 1 when E_1 > E_0, else 0. With
-R = floor(2^24 / M), the offset is f = (S x R) >>> 24, a signed 16-bit number. It is 0 when N < 2.
+over those k with k mod 2 = p (abs(-32768) = 32768). The timing phase is p* = 1 when E_1 > E_0, else 0.
+
+The access code and header do not have as many ones as zeros, so a plain mean of the steps is pulled towards the more
+frequent frequency by up to about 17 kHz. The offset is therefore the midpoint of the two step clusters. S_pos and n_pos are
+the sum and count of the delta_k above zero, S_neg and n_neg those of the others, over the same k. With
+R_pos = floor(2^24 / n_pos) and R_neg = floor(2^24 / n_neg), the offset is f = (S_pos x R_pos + S_neg x R_neg) >>> 25, a signed
+16-bit number. When n_pos or n_neg is zero, f = (S x R) >>> 24 with R = floor(2^24 / M). f is 0 when N < 2.
 
 Offset removal and slicing (pass 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -300,8 +300,15 @@ def estimate(phase):
     energy0 = int(np.abs(delta[k % 2 == 0]).sum())
     energy1 = int(np.abs(delta[k % 2 == 1]).sum())
     timing = 1 if energy1 > energy0 else 0
-    reciprocal = (1 << 24) // last
-    offset = s16((total * reciprocal) >> 24)
+
+    rising = delta > 0
+    count_pos = int(rising.sum())
+    count_neg = last - count_pos
+    if count_pos == 0 or count_neg == 0:
+        return s16((total * ((1 << 24) // last)) >> 24), timing
+    sum_pos = int(delta[rising].sum())
+    sum_neg = total - sum_pos
+    offset = s16((sum_pos * ((1 << 24) // count_pos) + sum_neg * ((1 << 24) // count_neg)) >> 25)
     return offset, timing
 
 

@@ -353,24 +353,29 @@ def edr():
     s.configure(2)
 
     # Both seeds are above 31, so their lower twins carry TYPE F and E and only the rate evidence picks them.
-    # The long packets have a sample within a sixteenth of a symbol of each centre, where the 8DPSK payload still
-    # decodes without error. The short one sits a quarter symbol off and takes the midpoint candidate.
-    packet2, edr2 = s.packet(code=0, packet_type=0xE, length=EDR2_US, edr_rate=2, seed=41, offset=15e3,
-                             timing=0.0625)
-    packet3, edr3 = s.packet(code=1, packet_type=0xF, length=EDR3_US, edr_rate=3, seed=54, offset=-15e3, timing=0.5)
-    _, alias = s.packet(code=0, packet_type=0x4, length=260, edr_rate=2, seed=45, offset=5e3, timing=0.25)
+    # The long packets sit a sixteenth of a symbol off either side of a candidate, the most at which the 8DPSK
+    # payload still decodes without error. A quarter symbol off, the steps across the symbol edges read as the
+    # offset itself and pull the estimate, so only the short packet at a small offset is placed there.
+    packet2, edr2 = s.packet(code=0, packet_type=0xE, length=EDR2_US, edr_rate=2, seed=41, offset=20e3,
+                             timing=0.5625)
+    packet3, edr3 = s.packet(code=1, packet_type=0xF, length=EDR3_US, edr_rate=3, seed=54, offset=-20e3,
+                             timing=0.4375)
+    alias, edr_alias = s.packet(code=0, packet_type=0x4, length=260, edr_rate=2, seed=45, offset=5e3, timing=0.25)
     s.place(12, 40, edr2)
     s.place(47, 45, edr3)
-    s.place(70, 50, alias)
+    s.place(70, 50, edr_alias)
     final_reads(s, 3060)
 
     def error_free(records, counters, captures):
-        for channel, packet in ((12, packet2), (47, packet3)):
+        candidates = set()
+        for channel, packet in ((12, packet2), (47, packet3), (70, alias)):
             result = next(r["result"] for r in records if r["burst"].channel == channel)
             header = result["header"]
             assert m.decode_errors(packet, result) == 0, f"edr: packet on channel {channel} has bit errors"
             assert (header["seed"], header["type"]) == (packet["seed"], packet["type"]), \
                 f"edr: header of channel {channel} took seed {header['seed']}"
+            candidates.add(result["candidate"])
+        assert candidates == {0, 1, 2}, f"edr: phase candidates {sorted(candidates)} taken"
 
     return finish(s, 3080, error_free)
 

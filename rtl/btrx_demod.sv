@@ -57,7 +57,6 @@ module btrx_demod #(
   logic        job_clk;
   logic [3:0]  desc;
   logic [12:0] count;
-  logic [7:0]  span;           // M = min(N - 1, 252)
   logic [4:0]  chan;
   logic        code;
   logic [7:0]  uap;
@@ -79,7 +78,6 @@ module btrx_demod #(
   always_ff @(posedge job_clk) begin
     desc <= job_desc;
     count <= job_count;
-    span <= job_count > 13'd253 ? 8'd252 : job_count[7:0] - 8'd1;
     chan <= job_chan;
     code <= job_code;
     uap <= job_uap;
@@ -89,20 +87,8 @@ module btrx_demod #(
     last_sample <= job_start[1:0] + job_count[1:0] - 2'd1;
   end
 
-  // RECIPROCAL
-  logic [24:0] reciprocal;
-  logic        reciprocal_ready;
-
-  btrx_reciprocal u_reciprocal (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (accept),
-    .span       (span),
-    .reciprocal (reciprocal),
-    .ready      (reciprocal_ready)
-  );
-
   // READ SEQUENCER
+  logic estimate_ready;
   logic read_first;
   logic read_last;
   logic read_pass2;
@@ -118,7 +104,7 @@ module btrx_demod #(
     .job_start        (job_start),
     .job_count        (job_count),
     .room             (room),
-    .reciprocal_ready (reciprocal_ready),
+    .estimate_ready   (estimate_ready),
     .finish           (psi_last),
     .rd_valid         (rd_valid),
     .rd_addr          (rd_addr),
@@ -280,10 +266,11 @@ module btrx_demod #(
     .rst_n       (rst_n),
     .clear       (accept),
     .phase_valid (pass1_valid),
+    .phase_last  (tag_last[CORDIC_DEPTH-1] && !tag_pass2[CORDIC_DEPTH-1]),
     .phase       (phase),
-    .reciprocal  (reciprocal),
     .offset      (offset),
-    .timing      (timing)
+    .timing      (timing),
+    .ready       (estimate_ready)
   );
 
   // OFFSET REMOVAL

@@ -18,7 +18,6 @@ module btrx_phase_acc #(
   localparam int DELAY = 4;
 
   // PHASE DELAY
-  // Pass-2 phases wait here while the last pass-1 phases finish the estimate.
   logic [DELAY-1:0][LANES-1:0][15:0] delay_phase;
   logic [DELAY-1:0][LANES-1:0]       delay_valid;
   logic [DELAY-1:0]                  delay_last;

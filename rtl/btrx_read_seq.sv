@@ -10,7 +10,7 @@ module btrx_read_seq #(
   input  logic [12:0] job_start,
   input  logic [12:0] job_count,
   input  logic        room,
-  input  logic        reciprocal_ready,
+  input  logic        estimate_ready,
   input  logic        finish,         // last corrected phase of the job
   output logic        rd_valid,
   output logic [11:0] rd_addr,
@@ -55,7 +55,7 @@ module btrx_read_seq #(
   // READ SLOTS
   assign due = spacing == 2'(GROUPS - 1);
 
-  assign go = (state == READ) && due && (!pass2 || (room && reciprocal_ready));
+  assign go = (state == READ) && due && (!pass2 || (room && estimate_ready));
 
   // NEXT ADDRESS
   assign np_page = rd_addr[11:5];
