@@ -1,0 +1,188 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES ?= 4
+BUILD ?= build
+
+include flow/common/macros.mk
+
+LEVELS := btrx_part btrx_top
+STAGES := synth floorplan gpl place cts route eco finish abstract
+
+# SOURCES
+# Each level reads its own design description; DESIGN_JSON replaces both.
+design_json.btrx_part = $(or $(DESIGN_JSON),designs/btrx_part.json)
+design_json.btrx_top = $(or $(DESIGN_JSON),design.json)
+design_sources = $(if $(wildcard $(design_json.$(1))),$(shell $(PYTHON_EXE) -c \
+  'import json; print(" ".join(json.load(open("$(design_json.$(1))"))["files"]))'))
+
+# ORFS
+# Every stage calls ORFS's do- targets, which run unconditionally. Whether a stage runs
+# at all is decided here from the content of its inputs.
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  FLOW_ROOT=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+  LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+  PART_RESULTS=$(CURDIR)/$(BUILD)/btrx_part/results \
+  KIT_VIEWS=$(CURDIR)/$(KIT_VIEWS) \
+  DESIGN_FILES="$(abspath $(call design_sources,$(1)))" \
+  NUM_CORES=$(NUM_CORES)
+
+results = $(BUILD)/$(1)/results
+
+# KIT VIEWS
+KIT_VIEWS = $(BUILD)/kit
+KIT_LIBS = $(foreach macro,$(KIT_MACROS),$(foreach corner,$(KIT_CORNERS),$(KIT_VIEWS)/$(macro)_$(corner).lib))
+
+$(KIT_VIEWS)/%.lib: $(KIT_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -E 's/max_capacitance *: *"6\.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# HASH STAMPS
+# A stage's stamp is the hash of the stage before it, of its own input files and of the
+# tool versions. The build folder outlives the checkout, so file dates mean nothing here.
+TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
+
+stage_inputs.synth = $(design_json.$(1)) $(call design_sources,$(1)) flow/common/kit.mk flow/common/macros.mk flow/common/sizes.mk $(KIT_LIBS) \
+  flow/$(1)/config.mk flow/$(1)/$(1).sdc \
+  $(if $(filter btrx_top,$(1)),$(BUILD)/btrx_part/stamps/abstract)
+stage_inputs.floorplan = flow/common/setup.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
+  flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+stage_inputs.gpl = flow/common/scan_stitch.tcl
+stage_inputs.place =
+stage_inputs.cts = flow/$(1)/clock.tcl flow/$(1)/$(1).sdc $(wildcard flow/$(1)/trunk.tcl)
+stage_inputs.route =
+stage_inputs.eco = flow/$(1)/eco.tcl
+stage_inputs.finish =
+stage_inputs.abstract =
+
+stage_before.floorplan = synth
+stage_before.gpl = floorplan
+stage_before.place = gpl
+stage_before.cts = place
+stage_before.route = cts
+stage_before.eco = route
+stage_before.finish = eco
+stage_before.abstract = finish
+
+stage_output.synth = 1_synth.odb
+stage_output.floorplan = 2_floorplan.odb
+stage_output.gpl = 3_3_place_gp.odb
+stage_output.place = 3_place.odb
+stage_output.cts = 4_cts.odb
+stage_output.route = 5_3_fillcell.odb
+stage_output.eco = 5_route.odb
+stage_output.finish = 6_final.gds
+stage_output.abstract = $(1)_typ.lib
+
+orfs_targets.synth = do-yosys-canonicalize do-yosys do-1_synth
+orfs_targets.gpl = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+orfs_targets.place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+orfs_targets.cts = do-cts
+orfs_targets.route = do-5_1_grt do-5_2_route do-5_3_fillcell
+orfs_targets.finish = do-finish do-gds
+
+# Macros are placed by the level's floorplan script, so ORFS's macro placer is left out.
+run_stage.floorplan = $(call orfs,$(1)) do-2_1_floorplan && \
+  cp $(call results,$(1))/2_1_floorplan.odb $(call results,$(1))/2_2_floorplan_macro.odb && \
+  $(call orfs,$(1)) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# The ECO round reads the routed database and writes the one that finishing reads.
+run_stage.eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Each timing view is written in a session of its own: with several corners loaded, the
+# fast view gets the slow clock-to-output and hides hold misses at the top.
+run_stage.abstract = $(foreach corner,slow fast typ,$(call orfs,$(1)) do-generate_abstract CORNERS=$(corner) &&) true
+
+run_stage = $(if $(run_stage.$(2)),$(call run_stage.$(2),$(1)),$(call orfs,$(1)) $(orfs_targets.$(2)))
+
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $(stage_before.$(2)),$(1)-$(stage_before.$(2)),$(KIT_LIBS))
+	@mkdir -p $(BUILD)/$(1)/stamps
+	@stamp=$$$$( { cat $(if $(stage_before.$(2)),$(BUILD)/$(1)/stamps/$(stage_before.$(2))) /dev/null; \
+	  sha256sum $(call stage_inputs.$(2),$(1)) /dev/null; echo '$(TOOLS) $(NUM_CORES) $(MAKEOVERRIDES)'; } | sha256sum | cut -c1-16 ); \
+	if [ -e $(call results,$(1))/$(call stage_output.$(2),$(1)) ] && \
+	   [ "$$$$stamp" = "$$$$(cat $(BUILD)/$(1)/stamps/$(2) 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): inputs unchanged ($$$$stamp)"; \
+	else \
+	  rm -f $(BUILD)/$(1)/stamps/$(2); \
+	  start=$$$$(date +%s); \
+	  $(call run_stage,$(1),$(2)); \
+	  echo $$$$stamp > $(BUILD)/$(1)/stamps/$(2); \
+	  echo "$(1) $(2): done in $$$$(( $$$$(date +%s) - start )) s"; \
+	fi
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+# The top reads the partition's abstract and timing views.
+btrx_top-synth: btrx_part-abstract
+
+.PHONY: $(LEVELS) $(addsuffix -gds,$(LEVELS))
+$(LEVELS): %: %-abstract
+$(addsuffix -gds,$(LEVELS)): %-gds: %-finish
+
+# CHECKS AFTER GLOBAL PLACEMENT
+.PHONY: btrx_part-checks
+btrx_part-checks: btrx_part-gpl
+	$(call orfs,btrx_part) run RUN_SCRIPT=$(CURDIR)/flow/common/checks.tcl RUN_LOG_NAME_STEM=3_9_checks \
+	  CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/flow/btrx_part/btrx_part.sdc CHECK_MODES="func shift flow"
+	$(call orfs,btrx_part) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_floorplan \
+	  CHECK_ODB=3_3_place_gp.odb
+
+.PHONY: ci-flow
+ci-flow: btrx_part-checks
+
+# The top's netlist for early constraint checks, with the partition as a black box. The
+# black box keeps the partition's default parameter, which the netlist readers refuse, so
+# it is taken out.
+.PHONY: btrx_top-early-synth
+btrx_top-early-synth: $(KIT_LIBS)
+	$(call orfs,btrx_top) do-yosys-canonicalize do-yosys PART_VIEWS=none \
+	  RESULTS_DIR=$(CURDIR)/$(BUILD)/btrx_top-early LOG_DIR=$(CURDIR)/$(BUILD)/btrx_top-early/logs \
+	  REPORTS_DIR=$(CURDIR)/$(BUILD)/btrx_top-early/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/btrx_top-early/objects
+	$(PYTHON_EXE) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  open(path, "w").write(re.sub(r"btrx_part #\(\s*\.CORDIC_LANES\([^)]*\)\s*\)", "btrx_part", text))' \
+	  $(BUILD)/btrx_top-early/1_2_yosys.v
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: ci-flow btrx_top-early-synth
+	signoff run signoff/btrx_part.toml --only lock,design,bench
+	signoff run signoff/btrx_top.toml --only lock,design,bench
+	signoff run signoff/btrx_part.toml --early $(call results,btrx_part)/3_3_place_gp.odb
+	signoff run signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v
+
+# HAND-OFF VIEWS
+VIEWS = $(BUILD)/views
+
+.PHONY: views
+views: $(addprefix views-,$(LEVELS))
+
+views-%: %-abstract
+	mkdir -p $(VIEWS)/$*
+	cp $(call results,$*)/6_final.gds $(VIEWS)/$*/$*.gds
+	cp $(call results,$*)/6_final.v $(VIEWS)/$*/$*.v
+	cp $(call results,$*)/6_final.spef $(VIEWS)/$*/$*.spef
+	cp $(call results,$*)/$*.lef $(VIEWS)/$*/$*.lef
+	cp $(call results,$*)/$*_slow.lib $(call results,$*)/$*_typ.lib $(call results,$*)/$*_fast.lib $(VIEWS)/$*/
+	cp flow/$*/$*.sdc $(VIEWS)/$*/$*.sdc
+
+# SIGN-OFF
+.PHONY: signoff
+signoff: views
+	$(call orfs,btrx_part) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_floorplan \
+	  CHECK_ODB=3_place.odb
+	signoff run signoff/btrx_part.toml
+	signoff run signoff/btrx_top.toml
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views)

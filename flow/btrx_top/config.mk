@@ -1,0 +1,56 @@
+export DESIGN_NAME = btrx_top
+export DESIGN_NICKNAME = btrx_top
+LEVEL_DIR = $(FLOW_ROOT)/flow/btrx_top
+
+include $(FLOW_ROOT)/flow/common/kit.mk
+
+# PARTITION VIEWS
+# The partition is read from its Liberty view, without its RTL, which would give slang a
+# parameter that the view lacks. Before the partition has views (PART_VIEWS=none), the
+# top's netlist for early constraint checks keeps the partition as a black box.
+ifneq ($(PART_VIEWS),none)
+export ADDITIONAL_LEFS += $(PART_RESULTS)/btrx_part.lef
+export ADDITIONAL_GDS += $(PART_RESULTS)/6_final.gds
+export ADDITIONAL_SLOW_LIBS += $(PART_RESULTS)/btrx_part_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PART_RESULTS)/btrx_part_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PART_RESULTS)/btrx_part_typ.lib
+export VERILOG_FILES = $(filter-out %/btrx_part.sv,$(DESIGN_FILES))
+else
+export SYNTH_BLACKBOXES = btrx_part
+export VERILOG_FILES = $(DESIGN_FILES)
+endif
+
+# SOURCES
+export SDC_FILE = $(LEVEL_DIR)/btrx_top.sdc
+export BTRX_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+
+# FLOORPLAN
+# Four partitions in two rows, a spine between the rows, a channel between the columns and
+# a margin all round, each a whole number of sites (0.48 um) and rows (3.78 um) wide.
+include $(FLOW_ROOT)/flow/common/sizes.mk
+export PART_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 7.68 + $(PART_SITES) * 0.48 }')
+export PART_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 7.56 + $(PART_ROWS) * 3.78 }')
+export TOP_MARGIN_X = 19.20
+export TOP_MARGIN_Y = 18.90
+export TOP_CHANNEL = 48.00
+export TOP_SPINE = 200.34
+TOP_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * ($(TOP_MARGIN_X) + $(PART_WIDTH)) + $(TOP_CHANNEL) }')
+TOP_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * ($(TOP_MARGIN_Y) + $(PART_HEIGHT)) + $(TOP_SPINE) }')
+export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := $(shell awk 'BEGIN { printf "3.84 3.78 %.2f %.2f", $(TOP_WIDTH) - 3.84, $(TOP_HEIGHT) - 3.78 }')
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/setup.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PIN_PITCH_SIDE = 1.68
+export PIN_PITCH_SOUTH = 2.40
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(LEVEL_DIR)/trunk.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+
+# ROUTING
+export MAX_ROUTING_LAYER = TopMetal2

@@ -1,0 +1,166 @@
+# Chains are stitched by location once global placement has spread the flops: a serpentine
+# over bands of rows, cut into as many chains as there are scan_in ports. A clock with few
+# flops gets a chain of its own, so that no shift path crosses between clocks inside a chain.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {40 * $dbu}]
+
+set scan_masters {}
+foreach pair $::env(SCAN_CELL_MAP) {
+  lappend scan_masters [lindex [split $pair :] 1]
+}
+
+# Returns the output pin that drives a net, or NULL.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Returns the output net of the buffer behind an input port. A missing buffer is added, and
+# the port's loads move behind it.
+proc scan_input_net {bterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+      return [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [[$bterm getBBox] xMin] [expr {[[$bterm getBBox] yMin] + 4 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Returns the port of the clock that reaches a flop, through buffers and clock gates.
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set source [[$driver getInst] findITerm CLK]
+    if {$source eq "NULL"} { set source [[$driver getInst] findITerm A] }
+    if {$source eq "NULL"} break
+    set net [$source getNet]
+  }
+  return ""
+}
+
+# Returns flops in serpentine order over bands of rows.
+proc serpentine {flops band} {
+  set placed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend placed [list [expr {$y / $band}] $x $inst]
+  }
+  set ordered {}
+  foreach row [lsort -unique -integer [lmap flop $placed {lindex $flop 0}]] {
+    set members [lsearch -all -inline -index 0 -integer $placed $row]
+    set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+    foreach flop [lsort -integer -index 1 $direction $members] {
+      lappend ordered [lindex $flop 2]
+    }
+  }
+  return $ordered
+}
+
+# FLOPS
+set domains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  dict lappend domains [clock_port_of $inst] $inst
+}
+set sizes [lsort -integer -index 1 [lmap {port flops} $domains {list $port [llength $flops]}]]
+set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+set segments {}
+foreach pair [lrange $sizes 0 end-1] {
+  lappend segments [serpentine [dict get $domains [lindex $pair 0]] $band]
+}
+utl::info FLW 23 "Scan flops by clock: [join [lmap pair $sizes {join $pair { }}] {, }]."
+set main [serpentine [dict get $domains [lindex $sizes end 0]] $band]
+set count [expr {$chains - [llength $segments]}]
+set length [expr {int(ceil([llength $main] / double($count)))}]
+for {set index 0} {$index < $count} {incr index} {
+  lappend segments [lrange $main [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+}
+
+# Ends no chain on a synchronizer's first stage: its output may feed the next stage only.
+set first_stage $::env(SYNC_FIRST_STAGE)
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $segments $chain]
+  set last [lindex $members end]
+  if {[string match $first_stage [$last getName]]} {
+    set members [lreplace $members end-1 end $last [lindex $members end-1]]
+  }
+
+  # Scan input
+  set first_net [scan_input_net [$block findBTerm "scan_in\[$chain\]"]]
+  set previous $first_net
+  foreach flop $members {
+    set data [$flop findITerm SCD]
+    $data disconnect
+    $data connect $previous
+    set output [$flop findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+    }
+    set previous [$output getNet]
+  }
+
+  # A chain that feeds a partition ends on the partition's scan input.
+  set partition_pin NULL
+  foreach iterm [$first_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set partition_pin $iterm }
+  }
+  if {$partition_pin ne "NULL"} {
+    $partition_pin disconnect
+    $partition_pin connect $previous
+    utl::info FLW 22 "Scan chain $chain: [llength $members] flops ahead of [[$partition_pin getInst] getName]."
+    continue
+  }
+
+  # Scan output
+  # The RTL ties scan_out low. The tie is replaced by a buffer from the chain's last flop.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set driver [driver_of $port_net]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set tie_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+  } else {
+    set tie_net $port_net
+    if {$driver ne "NULL"} { $driver disconnect }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_${chain}_buffer"]
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation [[$port getBBox] xMin] [expr {[[$port getBBox] yMin] + 4 * $dbu}]
+    $buffer setPlacementStatus PLACED
+  }
+  [$buffer findITerm A] connect $previous
+
+  # Ties left without a load are removed.
+  if {$tie_net ne "NULL" && $tie_net ne $port_net} {
+    set tie [driver_of $tie_net]
+    if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  utl::info FLW 21 "Scan chain $chain: [llength $members] flops."
+}
