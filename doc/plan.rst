@@ -199,10 +199,10 @@ Demodulator
 ``CORDIC_LANES`` (L, 1, 2 or 4) samples a cycle, one CORDIC pipeline per lane. A job is one closed burst: first page,
 packet start P, sample count N, channel, code, UAP, start time and cut flag. The read sequencer reads the burst words that
 hold samples P to P + N - 1, one word every 4/L cycles, walking the page chain through a read port of the next-page table.
-Samples outside P to P + N - 1 in the first and last word are marked invalid. Pass 2 reads start in the cycle after pass 1's
-last read, because the estimates are needed only behind the CORDIC: the pass-2 phases wait in a four-stage delay while the
-last pass-1 phases finish the estimate. Pass-2 reads pause while the record packer has fewer than four free words. When pass 2
-has left the slicer, the job's pages are released.
+Samples outside P to P + N - 1 in the first and last word are marked invalid. Pass 2 reads start in the read slot after
+pass 1's last read once the estimate is ready. For jobs of more than about 480 samples it always is, and shorter jobs wait
+for it. Pass-2 reads pause while the record packer has fewer than four free words. When pass 2 has left the slicer, the
+job's pages are released.
 
 Record packer
 ~~~~~~~~~~~~~
@@ -338,9 +338,8 @@ pass 1 reads                                2,874
 pass 2 reads                                2,874
 read latency (edge 0 to edge 5)             5
 CORDIC pipeline                             14
-estimate delay                              4
 slicing and packing of the last symbol      4
-reserve                                     25
+reserve                                     29
 total                                       5,800
 ==========================================  ========
 
@@ -355,12 +354,41 @@ four bursts of that case can be cut.
 Sizes
 -----
 
-To be filled from the first synthesis.
+The first synthesis of ``btrx_part`` at 2 lanes (run ``part-1`` in ``runs/``) gives 54,229 cells besides buffers and ties,
+13,136 of them flip-flops and 205 clock gates, against the 18,000 cells of the architecture estimate and the 36,000 of
+the planned size. Synthesis of each unit alone with the kit's Liberty and the default
+mapping of Yosys, which gives fewer cells than the flow's script, breaks it down as follows.
+
+======================================  ==========  ==========  ============================================
+unit                                    cells       flops       main cost
+======================================  ==========  ==========  ============================================
+front end (``btrx_front``)              9,700       4,580       two 64-symbol histories for each channel
+burst buffer (``btrx_buffer``)          12,565      4,301       next-page table, 12 descriptors, bank queues
+demodulator core (``btrx_demod``)       8,626       1,570       two CORDIC lanes, estimator, read sequencer
+slicer and record packer                9,671       1,950       symbol store, three DPSK candidates, buffer
+registers (``btrx_part_cfg``)           1,306       559         shadow and active access codes, counters
+======================================  ==========  ==========  ============================================
+
+The design is over the estimate mainly in flip-flops: the architecture counted about 5,600, and the units hold 13,136.
+The two correlator histories, the three DPSK candidates and the rate evidence came from the design review and were not
+in the estimate. ``CORDIC_LANES`` stays at 2. One lane would save about 3,200 cells but needs about 11,500 cycles for the
+re-read of a 5,742-sample packet, over the 5,800 allowed. Four lanes add about 6,800 cells. The synthesized count is 0.4%
+over the 1.5 times the planned size that the sign-off size check allows, and that miss is listed as open.
 
 Floorplan
 ---------
 
-To be filled from the first placement.
+The partition outline follows from 53% utilization of (standard cells + macros) over the core. Standard cells take
+1.34 mm2 after global placement (scan flops, clock gates and placement buffers included) and the five macros 1.149 mm2,
+so the core must hold at least 4.69 mm2. The partition is 3,218.9 x 1,512.0 um, with a core of 6,690 sites of 0.48 um by
+398 rows of 3.78 um (4.83 mm2), where the placed design reaches 51.5%. The die follows as two partitions, a 48 um channel
+and 19.2 um margins east-west (6,524.2 um), and two partitions, the 200.3 um spine and 18.9 um margins north-south
+(3,262.1 um), which is 2.00 to 1.
+
+Inside ``btrx_part`` (R0 view), banks 0 to 2 sit along the north edge with their pins facing south, and bank 3 and the ring
+sit along the south (spine) edge at the west end, mirrored so that their pins face north. The logic band between the
+strips is about 830 um high. Every partition pin lies on the south edge east of the ring, so the four partitions' pins meet
+near the die centre. Keep-outs of 20 um surround each macro, 10 um on its pin edge where the bank registers sit.
 
 Verification
 ------------

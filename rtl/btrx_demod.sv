@@ -275,6 +275,9 @@ module btrx_demod #(
 
   // OFFSET REMOVAL
   logic start_next;
+  logic pass2_next;
+
+  assign pass2_next = |tag_valid[CORDIC_DEPTH-2] && tag_pass2[CORDIC_DEPTH-2];
 
   btrx_phase_acc #(
     .LANES (LANES)
@@ -282,6 +285,7 @@ module btrx_demod #(
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (accept),
+    .phase_next  (pass2_next),
     .phase_valid (pass2_valid),
     .phase_last  (tag_last[CORDIC_DEPTH-1] && tag_pass2[CORDIC_DEPTH-1]),
     .phase       (phase),

@@ -1,45 +1,25 @@
-// Offset removal for pass 2: phase delay, phase ramp and corrected phases.
+// Offset removal for pass 2: phase ramp and corrected phases.
 module btrx_phase_acc #(
   parameter int LANES = 2
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   clear,         // job taken
+  input  logic                   phase_next,    // pass-2 samples in the next cycle
   input  logic [LANES-1:0]       phase_valid,   // pass-2 samples, contiguous from lane 0
   input  logic                   phase_last,    // carries sample N - 1
   input  logic [LANES-1:0][15:0] phase,
   input  logic [15:0]            offset,        // f, loaded with start
-  output logic                   start_next,    // the first pass-2 phases enter the last delay stage
+  output logic                   start_next,    // the first pass-2 phases arrive in the next cycle
   output logic [LANES-1:0]       psi_valid,
   output logic [LANES-1:0][15:0] psi,
   output logic                   psi_last
 );
 
-  localparam int DELAY = 4;
-
-  // PHASE DELAY
-  logic [DELAY-1:0][LANES-1:0][15:0] delay_phase;
-  logic [DELAY-1:0][LANES-1:0]       delay_valid;
-  logic [DELAY-1:0]                  delay_last;
-
-  always_ff @(posedge clk) begin
-    delay_phase <= {delay_phase[DELAY-2:0], phase};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay_valid <= '0;
-      delay_last <= '0;
-    end else begin
-      delay_valid <= {delay_valid[DELAY-2:0], phase_valid};
-      delay_last <= {delay_last[DELAY-2:0], phase_last};
-    end
-  end
-
   // START
   logic started;
 
-  assign start_next = |delay_valid[DELAY-2] && !started;
+  assign start_next = phase_next && !started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,14 +39,14 @@ module btrx_phase_acc #(
   always_comb begin
     leaving = 3'd0;
     for (int j = 0; j < LANES; j++) begin
-      leaving = leaving + {2'b00, delay_valid[DELAY-1][j]};
+      leaving = leaving + {2'b00, phase_valid[j]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_next) begin
       ramp <= 16'd0;
-    end else if (|delay_valid[DELAY-1]) begin
+    end else if (|phase_valid) begin
       ramp <= ramp + ({16{leaving[0]}} & offset) + ({16{leaving[1]}} & {offset[14:0], 1'b0}) + ({16{leaving[2]}} & {offset[13:0], 2'b00});
     end
   end
@@ -86,7 +66,7 @@ module btrx_phase_acc #(
     end
 
     always_ff @(posedge clk) begin
-      psi[j] <= delay_phase[DELAY-1][j] - ramp - lane_ramp;
+      psi[j] <= phase[j] - ramp - lane_ramp;
     end
   end
 
@@ -95,8 +75,8 @@ module btrx_phase_acc #(
       psi_valid <= '0;
       psi_last <= 1'b0;
     end else begin
-      psi_valid <= delay_valid[DELAY-1];
-      psi_last <= delay_last[DELAY-1];
+      psi_valid <= phase_valid;
+      psi_last <= phase_last;
     end
   end
 

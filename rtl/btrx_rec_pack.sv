@@ -116,7 +116,7 @@ module btrx_rec_pack #(
   logic [SLOTS-1:0][2:0] chosen;
 
   for (genvar m = 0; m < SLOTS; m++) begin : g_chosen
-    assign chosen[m] = sym_step[m][edr_phase];
+    assign chosen[m] = edr_phase[1] ? sym_step[m][2] : sym_step[m][edr_phase[0]];
   end
 
   always_comb begin
@@ -172,8 +172,14 @@ module btrx_rec_pack #(
             if (field_next == 5'd0) begin
               lead_next = '0;
             end
+            // Write each field through a constant part-select. Yosys writes a variable one out as a
+            // part-select of the 3-bit symbol at a negative base, which Verilator evaluates wrongly.
             for (int c = 0; c < 3; c++) begin
-              lead_next[c][3 * field_next +: 3] = sym_step[m][c];
+              for (int f = 0; f < 21; f++) begin
+                if (field_next == 5'(f)) begin
+                  lead_next[c][3 * f +: 3] = sym_step[m][c];
+                end
+              end
               if (!later_next && field_next >= 5'd12 && !sym_step[m][c][0]) begin
                 lead_even_next[c] = lead_even_next[c] + 4'd1;
               end
@@ -182,7 +188,11 @@ module btrx_rec_pack #(
             if (field_next == 5'd0) begin
               bank_next[dsel_next] = '0;
             end
-            bank_next[dsel_next][3 * field_next +: 3] = chosen[m];
+            for (int f = 0; f < 21; f++) begin
+              if (field_next == 5'(f)) begin
+                bank_next[dsel_next][3 * f +: 3] = chosen[m];
+              end
+            end
             if (!wrapped_next && !chosen[m][0] &&
                 (dsel_next == 2'd1 || (dsel_next == 2'd2 && field_next < dpsk_first))) begin
               body_even_next = body_even_next + 6'd1;
@@ -391,16 +401,20 @@ module btrx_rec_pack #(
   // N_EVEN
   // Fields 10 and 11 of block 0 are DPSK symbols only for some t, so they are added once t
   // and c* are known. The sum is frozen when words 0 to 2 are released.
-  logic [5:0] n_even;
-  logic       lead_ten;
-  logic       lead_eleven;
+  logic [5:0]  n_even;
+  logic [62:0] lead_chosen;   // block 0 of c*
+  logic [3:0]  lead_even_chosen;
+  logic        lead_ten;
+  logic        lead_eleven;
 
-  assign lead_ten    = edr_skip == 2'd0 && (dpsk_later || dpsk_field > 5'd10) && !dpsk_lead[edr_phase][30];
-  assign lead_eleven = edr_skip != 2'd2 && (dpsk_later || dpsk_field > 5'd11) && !dpsk_lead[edr_phase][33];
+  assign lead_chosen      = edr_phase[1] ? dpsk_lead[2] : dpsk_lead[edr_phase[0]];
+  assign lead_even_chosen = edr_phase[1] ? lead_even[2] : lead_even[edr_phase[0]];
+  assign lead_ten         = edr_skip == 2'd0 && (dpsk_later || dpsk_field > 5'd10) && !lead_chosen[30];
+  assign lead_eleven      = edr_skip != 2'd2 && (dpsk_later || dpsk_field > 5'd11) && !lead_chosen[33];
 
   always_ff @(posedge clk) begin
     if (state == WAIT) begin
-      n_even <= edr ? 6'(lead_even[edr_phase]) + body_even + 6'(lead_ten) + 6'(lead_eleven) : 6'd0;
+      n_even <= edr ? 6'(lead_even_chosen) + body_even + 6'(lead_ten) + 6'(lead_eleven) : 6'd0;
     end
   end
 
@@ -446,7 +460,7 @@ module btrx_rec_pack #(
   logic [68:0]      dpsk_source;   // fields 10 to 20 of the low block, 0 to 11 of the next
   logic [62:0]      dpsk_word;
 
-  assign dpsk_view    = {dpsk_bank, dpsk_lead[edr_phase]};
+  assign dpsk_view    = {dpsk_bank, lead_chosen};
   assign dpsk_high    = dpsk_read + 2'd1;
   assign dpsk_high_on = dpsk_ready != 2'd0 || (dpsk_sel != dpsk_read && dpsk_field != 5'd0);
   assign dpsk_source  = {dpsk_high_on ? dpsk_view[dpsk_high][35:0] : 36'd0, dpsk_view[dpsk_read][62:30]};
