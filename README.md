@@ -1,0 +1,60 @@
+# Roach-BTRX
+
+Roach-BTRX is an all-hop Classic Bluetooth capture receiver with retrospective demodulation, built as one block of a
+protocol analyzer chip on IHP SG13G2 at 103 MHz. It takes the 80 one-megahertz channels of the channelizer, stores every
+burst that shows energy and a configured access code in one of four identical partitions (20 channels each, five SRAMs
+each), demodulates each stored packet in two passes after it ends (GFSK, and EDR at 2 and 3 Mb/s), checks its header
+against all 64 whitening seeds and sends a time-stamped packet record to the host interface. The 2048x64 SRAM of the
+first architecture is withdrawn; each partition holds four 1024x64 banks and one 256x64 pre-trigger ring.
+
+![btrx_part after placement](runs/btrx_part_place.png)
+
+The design is **not signed off**. The RTL, testbench, constraints and flow are at full size; the partition is placed
+and its clock tree built, the top is placed on a trial view of the partition, and nothing has passed a whole sign-off
+run yet. Open items are in `signoff/pending`.
+
+## Targets
+
+Figures are from the runs named in `runs/`, on the commit given there.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition WNS 0.00 ns after placement (ideal clock), -0.92 ns after the clock tree | part-1 |
+| ingest clock | 12.5 ns, asynchronous | constrained; not yet timed on a placed top | -- |
+| hold, slow and fast corners | 50 ps uncertainty | -3.31 ns after the partition's clock tree (port budgets not yet on the built tree) | part-1 |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 cycles (`FIGURE reread_cycles`) | bench, workload |
+| sustained workload | no burst lost | 0 (`FIGURE lost_bursts`) | bench, workload |
+| partition utilization | 53% | 51.5% after global placement | part-1 |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 54,221 | part-1 |
+| channel between partitions | at most 50 um | 48 um in the floorplan | top-1 |
+| core clock insertion, skew | 5.1 ns, 0.7 ns | partition alone 3.57 ns insertion (2.8 ns budget) | part-1 |
+| static IR drop | 3% (2% partition, 1% top) | not run | -- |
+| coverage (lines, branches) | 90% | passed | bench |
+| mutants | 26 of 30, 14 of 20 | not yet drawn | bench-1 |
+
+## Use
+
+The test command, which CI runs, is
+
+    bash .ci/run
+
+It checks the sources and the bench at both levels with the sign-off command, runs the partition through global
+placement with the constraint, macro and supply checks and the floorplan check, and runs the early sign-off on both
+levels. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS,
+LEF, Liberty, netlist, SPEF, SDC) and `make signoff` the whole sign-off. `python3 model/gen_cases.py` regenerates the
+bench's cases from the reference model. `build/` is a link to a cache folder, made by hand.
+
+Tools: the machine's `signoff` command, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
+Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, and the ihp-sg13g2 kit in `$PDK_ROOT`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `btrx_top.sv` and the partition `btrx_part.sv` |
+| `tb/`, `model/`, `tests/cases/` | the testbench, the reference model with the case generator, and the generated cases |
+| `flow/` | the flow library: `common/` and per level `setup.tcl`, `floorplan.tcl`, `pdn.tcl`, `clock.tcl`, `eco.tcl`, the SDC |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `scripts/` | the floorplan check and the layout picture |
+| `doc/` | the specification (`plan.rst`), the interface, and the design review table |
+| `runs/` | the table of runs, their records and layout pictures |
