@@ -96,9 +96,10 @@ with an illegal opcode, an illegal target, or a length of 0 or above 16 is answe
 touched. Its data words are still consumed, as many as its length field gives when the opcode is 1, and none otherwise.
 The address wraps from 255 to 0. Addresses with no register read as zero and ignore writes.
 
-Packets are executed one at a time, in arrival order. A read of a partition register takes a few cycles, during which
-``cmd_ready`` stays low, so a host can never overrun the decoder. ``cmd_ready`` is also low while the response of the
-previous packet waits for the merger, so every response record leaves in the order of its packets.
+Packets are executed one at a time, in arrival order. The port takes words into a two-word input buffer, and
+``cmd_ready`` falls when that buffer is full. The decoder stops taking words from the buffer while a partition register
+read is under way and while the response of the previous packet waits for the merger, so a host can never overrun it and
+every response record leaves in the order of its packets.
 
 Records
 -------

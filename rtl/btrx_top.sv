@@ -98,13 +98,46 @@ module btrx_top (
   logic [15:0]      stale_count;
   logic [31:0]      record_count;
 
+  // COMMAND PORT REGISTERS
+  // The port takes words into a skid buffer, so the decoder's logic sees only registers. The
+  // buffer stays closed in reset and in the first cycle after it.
+  logic        command_open;
+  logic        command_ready;
+  logic        command_valid;
+  logic        decoder_ready;
+  logic [31:0] command_data;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      command_open <= 1'b0;
+    end else begin
+      command_open <= 1'b1;
+    end
+  end
+
+  assign cmd_ready = command_ready && command_open;
+
+  btrx_skid #(
+    .WIDTH (32)
+  ) u_cmd_skid (
+    .clk        (clk_core),
+    .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
+    .up_valid   (cmd_valid && command_open),
+    .up_ready   (command_ready),
+    .up_data    (cmd_data),
+    .down_valid (command_valid),
+    .down_ready (decoder_ready),
+    .down_data  (command_data)
+  );
+
   btrx_cfg_dec u_cfg_dec (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .cmd_valid       (cmd_valid),
-    .cmd_ready       (cmd_ready),
-    .cmd_data        (cmd_data),
+    .cmd_valid       (command_valid),
+    .cmd_ready       (decoder_ready),
+    .cmd_data        (command_data),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
