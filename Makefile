@@ -29,7 +29,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
-  PART_RESULTS=$(CURDIR)/$(BUILD)/btrx_part/results \
+  PART_RESULTS=$(CURDIR)/$(PART_VIEWS) \
   KIT_VIEWS=$(CURDIR)/$(KIT_VIEWS) \
   DESIGN_FILES="$(abspath $(call design_sources,$(1)))" \
   NUM_CORES=$(NUM_CORES)
@@ -51,7 +51,7 @@ TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 
 stage_inputs.synth = $(design_json.$(1)) $(call design_sources,$(1)) flow/common/kit.mk flow/common/macros.mk flow/common/sizes.mk $(KIT_LIBS) \
   flow/$(1)/config.mk flow/$(1)/$(1).sdc \
-  $(if $(filter btrx_top,$(1)),$(BUILD)/btrx_part/stamps/abstract)
+  $(if $(filter btrx_top,$(1)),$(PART_STAMP))
 stage_inputs.floorplan = flow/common/setup.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 stage_inputs.gpl = flow/common/scan_stitch.tcl
@@ -122,8 +122,35 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
-# The top reads the partition's abstract and timing views.
+# PARTITION VIEWS FOR THE TOP
+# The top reads the partition's abstract and timing views, normally those of the finished
+# partition. With PART_VIEWS_STAGE=cts it reads views written from the partition's clock-tree
+# database, so that the top can be placed before the partition is routed.
+PART_VIEWS_STAGE ?= finish
+ifeq ($(PART_VIEWS_STAGE),cts)
+PART_VIEWS = $(BUILD)/btrx_part/cts_views
+PART_STAMP = $(BUILD)/btrx_part/stamps/cts_views
+btrx_top-synth: btrx_part-cts-views
+else
+PART_VIEWS = $(BUILD)/btrx_part/results
+PART_STAMP = $(BUILD)/btrx_part/stamps/abstract
 btrx_top-synth: btrx_part-abstract
+endif
+
+.PHONY: btrx_part-cts-views
+btrx_part-cts-views: btrx_part-cts
+	@stamp=$$(cat $(BUILD)/btrx_part/stamps/cts); \
+	if [ -e $(PART_VIEWS)/btrx_part_typ.lib ] && [ "$$stamp" = "$$(cat $(PART_STAMP) 2>/dev/null)" ]; then \
+	  echo "btrx_part cts views: inputs unchanged ($$stamp)"; \
+	else \
+	  mkdir -p $(PART_VIEWS); \
+	  cp $(call results,btrx_part)/4_cts.odb $(call results,btrx_part)/4_cts.sdc $(PART_VIEWS)/; \
+	  for corner in slow fast typ; do \
+	    $(call orfs,btrx_part) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner \
+	      RESULTS_DIR=$(CURDIR)/$(PART_VIEWS) LOG_DIR=$(CURDIR)/$(PART_VIEWS)/logs || exit 1; \
+	  done; \
+	  echo $$stamp > $(PART_STAMP); \
+	fi
 
 .PHONY: $(LEVELS) $(addsuffix -gds,$(LEVELS))
 $(LEVELS): %: %-abstract
@@ -156,7 +183,7 @@ btrx_top-early-synth: $(KIT_LIBS)
 .PHONY: ci
 ci: ci-flow btrx_top-early-synth
 	signoff run signoff/btrx_part.toml --only lock,design,bench
-	signoff run signoff/btrx_top.toml --only lock,design,bench
+	signoff run signoff/btrx_top.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/btrx_part.toml --early $(call results,btrx_part)/3_3_place_gp.odb
 	signoff run signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v
 

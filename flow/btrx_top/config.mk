@@ -47,6 +47,9 @@ export PIN_PITCH_SOUTH = 2.40
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Repair buffers that land in the blocked channel between the columns are taken to the
+# nearest free rows, which can be several hundred microns away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(LEVEL_DIR)/trunk.tcl

@@ -29,17 +29,17 @@ foreach {name x y orient} $placements {
 
 # KEEP-OUTS
 # The channel between the columns carries wires and the grid only. Cells sit in the spine
-# and the margins.
+# and the margins, which stay open below and above the channel for the scan port buffers.
 set halo [expr {round(2.0 * $dbu)}]
 foreach {name x y orient} $placements {
   set box [[$block findInst $name] getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
-odb::dbBlockage_create $block [expr {round(($margin_x + $width) * $dbu)}] [$die yMin] \
+odb::dbBlockage_create $block [expr {round(($margin_x + $width) * $dbu)}] [expr {round($margin_y * $dbu)}] \
   [expr {round($east_x * $dbu)}] [expr {round($spine_y0 * $dbu)}]
 odb::dbBlockage_create $block [expr {round(($margin_x + $width) * $dbu)}] [expr {round($spine_y1 * $dbu)}] \
-  [expr {round($east_x * $dbu)}] [$die yMax]
+  [expr {round($east_x * $dbu)}] [expr {round(($north_y + $height) * $dbu)}]
 
 # Returns the port names that match a list of patterns, in that order.
 proc ports_of {patterns} {

@@ -1,0 +1,17 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty; WNS and TNS are setup figures in ns, hold the worst hold slack in ns. A record of each run is
+in the file of its name.
+
+=========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
+run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
+=========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
+model-1    b12afc2  model      self-check             --      --       --      --        --     --
+bench-1    b12afc2  btrx_top   bench, coverage        --      --       --      --        --     --
+part-1     9c0c997  btrx_part  detailed placement     0.00    0.00     -0.62   --        --     51.5% of 4.83 mm2
+part-1     9c0c997  btrx_part  clock tree             -0.92   -1.77    -3.31   --        --     --
+part-1     9c0c997  btrx_part  global route           --      --       --      0         --     --
+top-1      d7b68c9  btrx_top   detailed placement     0.00    0.00     +0.19   --        --     7,697 cells
+=========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -9,9 +9,13 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 ![btrx_part after placement](runs/btrx_part_place.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and flow are at full size; the partition is placed
-and its clock tree built, the top is placed on a trial view of the partition, and nothing has passed a whole sign-off
-run yet. Open items are in `signoff/pending`.
+`btrx_part` after placement (run part-1): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at
+the west end, pins on the spine edge at the east end. The top's floorplan is in `runs/btrx_top_place.png`.
+
+The design is **not signed off**. The RTL, testbench, constraints and flow are at full size. The partition is placed,
+its clock tree is built and it is being routed; the top is placed on views of the partition taken from its clock tree.
+No level has had a whole sign-off run yet. Open items are in `signoff/pending`, and the open faults of the design
+review (DR-16 among them) in `doc/design_review.rst`.
 
 ## Targets
 
@@ -19,18 +23,19 @@ Figures are from the runs named in `runs/`, on the commit given there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition WNS 0.00 ns after placement (ideal clock), -0.92 ns after the clock tree | part-1 |
-| ingest clock | 12.5 ns, asynchronous | constrained; not yet timed on a placed top | -- |
-| hold, slow and fast corners | 50 ps uncertainty | -3.31 ns after the partition's clock tree (port budgets not yet on the built tree) | part-1 |
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | after placement (ideal clock): partition WNS 0.00 ns, top WNS 0.00 ns; partition after its clock tree -0.92 ns | part-1, top-1 |
+| ingest clock | 12.5 ns, asynchronous | met in the top's placement (func mode) | top-1 |
+| hold, slow and fast corners | 50 ps uncertainty | slow corner only so far: partition -0.62 ns at the SRAM inputs before the tree, -3.31 ns after it (port budgets not yet on the built tree); top +0.19 ns after placement | part-1, top-1 |
 | re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 cycles (`FIGURE reread_cycles`) | bench, workload |
 | sustained workload | no burst lost | 0 (`FIGURE lost_bursts`) | bench, workload |
 | partition utilization | 53% | 51.5% after global placement | part-1 |
-| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 54,221 | part-1 |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 54,221 (54,091 after later RTL changes, not yet rerun) | part-1 |
+| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 7,697 | top-1 |
 | channel between partitions | at most 50 um | 48 um in the floorplan | top-1 |
 | core clock insertion, skew | 5.1 ns, 0.7 ns | partition alone 3.57 ns insertion (2.8 ns budget) | part-1 |
 | static IR drop | 3% (2% partition, 1% top) | not run | -- |
 | coverage (lines, branches) | 90% | passed | bench |
-| mutants | 26 of 30, 14 of 20 | not yet drawn | bench-1 |
+| mutants | 26 of 30, 14 of 20 | 21 of 30, 13 of 20 | bench-1 |
 
 ## Use
 
@@ -38,9 +43,11 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It checks the sources and the bench at both levels with the sign-off command, runs the partition through global
-placement with the constraint, macro and supply checks and the floorplan check, and runs the early sign-off on both
-levels. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS,
+It checks the sources and the bench at both levels with the sign-off command, with coverage and mutants on the top
+(whose bench runs every module), runs the partition through global placement with the constraint, macro and supply
+checks and the floorplan check, and runs the early sign-off on both levels. The nine bench runs take about 120 s of
+processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic. `make btrx_part-finish` and `make btrx_top-finish` build the layouts (`PART_VIEWS_STAGE=cts` places the top on views
+of the partition's clock tree, before the partition is routed), `make views` the hand-off views (GDS,
 LEF, Liberty, netlist, SPEF, SDC) and `make signoff` the whole sign-off. `python3 model/gen_cases.py` regenerates the
 bench's cases from the reference model. `build/` is a link to a cache folder, made by hand.
 
