@@ -24,7 +24,7 @@ that test or run stands today.
        The workload is two five-slot, one three-slot and one one-slot burst. 18,188 samples of two five-slot and two
        three-slot bursts are a stated limit of the capacity.
      - bench ``workload`` (``FIGURE lost_bursts`` 0 with energy-only bursts at the peak), bench ``overfill``
-     - open
+     - passed (workload lost_bursts 0, overfill)
    * - DR-2
      - Counting the 50 pre-trigger samples, each pass reads 5,792 samples and leaves 8 cycles for latency, CORDIC and
        estimate.
@@ -32,13 +32,13 @@ that test or run stands today.
      - Both passes start at the packet start P. Bursts close 5,760 samples after P. Pass 2 reads follow pass 1's last read
        at once.
      - bench ``workload`` (``FIGURE reread_cycles`` at most 5,800), bench ``edr`` (3-DH5 at full length)
-     - open
+     - passed (reread_cycles 5,781)
    * - DR-3
      - The DPSK sync sequence has the same steps at 2 and 3 Mb/s, so a 3-DH5 sliced at 2 bits a symbol loses 5,468 bits.
      - serious
      - Every DPSK symbol is kept as a 3-bit phase step. The top maps it to bits once the header checker has TYPE.
      - bench ``edr`` (2-DH5 and 3-DH5, bit-exact)
-     - open
+     - passed
    * - DR-4
      - ``rst_smp_n`` alone with both pointers at 6 sets the write pointer to 0, so the read side sees 10 entries and stale
        beats. ``rst_core_n`` alone leaves the write side accepting beats.
@@ -46,45 +46,45 @@ that test or run stands today.
      - Each reset synchronized into the other domain, both pointers held at zero while either is asserted, beats dropped
        until the first channel-0 beat.
      - bench ``reset_smp`` and ``reset_core``, each with an access in the first cycle after release
-     - open
+     - passed
    * - DR-5
      - A 16-bit beat time stamps a record held from 1,000 us to 70,100 us 65,536 us late with no flag.
      - serious
      - 32-bit ``in_time``, 32-bit start time in the partition record, extended to 48 bits in the merger, stale flag past
        half the 32-bit wrap.
      - bench ``backpressure`` (wrap of the low 32 bits while records are held, and a time step of 2^31)
-     - open
+     - passed
    * - DR-6
      - At 2,480 x 1,150 um the macros take 40.3%, and 5,600 scan flops give 56 to 57% before clock and hold cells.
      - serious
      - Partition about 2,580 x 1,200 um, fixed from the first synthesis at RTL freeze.
      - utilization figure of the placed partition (floorplan check in CI)
-     - open
+     - passed at placement (51.5%, part-1)
    * - DR-7
      - 2.0 ns trunk plus 3.0 ns partition is 5.25 ns with the 5% late derate, over the 5.1 ns cap.
      - serious
      - 1.8 ns trunk and 2.8 ns partition, 4.83 ns derated.
      - flat insertion and skew script after clock tree synthesis at both levels
-     - open
+     - open: partition insertion 3.57 ns (part-1)
    * - DR-8
      - Dropping channel 79 leaves ``u_part3`` 19 beats a microsecond, so its pre-trigger copy drifts into other channels.
      - minor
      - Channel 79 goes to ``u_part3`` as local channel 31, is stored in the ring and never opens a burst.
      - bench ``ring`` (triggers on channels 78 and 60 against the model)
-     - open
+     - passed
    * - DR-9
      - A 64-bit code written as two words leaves half a code in force, and queued records are checked against the new UAP.
      - minor
      - Shadow registers applied by one ``APPLY`` write. Each burst keeps the UAP in force when its code matched.
      - bench ``config`` (code change during traffic)
-     - open
+     - passed
    * - DR-10
      - ``A_DIN`` and ``A_BM`` need up to 1.05 ns of hold and ``A_ADDR`` 0.85 ns, against 0.35 ns clock-to-Q of a bank
        register, so about 700 inputs a partition need delay cells.
      - minor
      - SRAM clock pins lead the bank registers by about 0.5 ns; the remaining delay cells are in the cell and area budget.
      - hold report after clock tree synthesis at both corners, with the count of delay cells
-     - open
+     - open: hold after the tree not yet repaired
 
 Findings from the reference model
 ---------------------------------
@@ -109,7 +109,7 @@ architecture, so they are kept in the same form.
      - serious
      - Two decisions and two 64-symbol histories per channel, one per sample phase, and a match in either.
      - model self-check over timing and offset; bench ``workload`` and ``ring`` at several timings
-     - open
+     - passed
    * - DR-12
      - The timing phase and the offset taken over the whole packet follow the DPSK payload of an EDR packet: a 3-DH5 at
        +20 kHz gives f = 91 instead of about 655 and 70 bit errors.
@@ -117,7 +117,7 @@ architecture, so they are kept in the same form.
      - Both estimates use the access code and header only (the first 252 phase steps), the part of every packet with
        known modulation. This departs from the requirement's "over the whole packet" for that reason.
      - bench ``edr``
-     - open
+     - passed
    * - DR-13
      - The DPSK phase taken at one end of the step inside a symbol can lie a quarter symbol from the centre: a 2-DH5 at
        0 Hz and 0.125 us timing loses all 5,464 payload bits because the sync steps of 3 pi/4 read as pi/2.
@@ -125,7 +125,7 @@ architecture, so they are kept in the same form.
      - Three phase candidates per symbol (both ends and the middle of that step); EDR detection keeps the one that fits
        the DPSK synchronization sequence best.
      - bench ``edr``; model self-check over timing
-     - open
+     - passed
    * - DR-14
      - Whitening seeds c and c xor 63 always both pass the HEC and give TYPEs of different rate, so a 2-DH5 sent with
        seed 60 is reported as seed 3, TYPE F and mapped at 3 Mb/s.
@@ -133,14 +133,14 @@ architecture, so they are kept in the same form.
      - The partition counts even phase steps over the first 42 DPSK symbols, and the header checker keeps the passing
        seed whose rate agrees. A basic-rate record keeps the lowest seed and the host resolves the pair.
      - bench ``edr`` with seeds 41 and 54
-     - open
+     - passed
    * - DR-15
      - With the map empty and no unconfirmed burst left, every burst that needs a page is cut, not only the last: in the
        overfill case all four bursts are cut.
      - minor
      - The specification states the rule as it is; the capacity limit is listed.
      - bench ``overfill``
-     - open
+     - passed
    * - DR-16
      - The step clusters of the offset estimate take both sample phases. A quarter symbol off, the steps that straddle
        symbol edges sit near the offset and drag one cluster mean towards it: a 2-DH5 at +20 kHz and 0.25 us gives
