@@ -58,7 +58,7 @@ stage_inputs.gpl = flow/common/scan_stitch.tcl
 stage_inputs.place =
 stage_inputs.cts = flow/$(1)/clock.tcl flow/$(1)/$(1).sdc $(wildcard flow/$(1)/trunk.tcl)
 stage_inputs.route =
-stage_inputs.eco = flow/$(1)/eco.tcl
+stage_inputs.eco = flow/$(1)/eco.tcl flow/common/eco_round.tcl
 stage_inputs.finish =
 stage_inputs.abstract =
 
