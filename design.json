@@ -84,7 +84,8 @@
       "+test=reset_core",
       "+test=backpressure",
       "+test=overfill",
-      "+test=workload"
+      "+test=workload",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

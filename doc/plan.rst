@@ -406,6 +406,9 @@ run               what it checks
 ``reset_smp``     ``rst_smp_n`` alone in mid-traffic, a beat in the first cycle after release
 ``reset_core``    ``rst_core_n`` alone in mid-traffic, a command in the first cycle after release
 ``backpressure``  long ``rec_ready`` low across a wrap of the low time bits, stamps and stale flag
-``overfill``      two five-slot and two three-slot bursts ending together, the right burst cut and flagged
+``overfill``      two five-slot and two three-slot bursts ending together in partitions 0 and 1, the right burst
+                  cut and flagged
 ``workload``      the sustained workload for 8 ms, prints ``FIGURE reread_cycles`` and ``FIGURE lost_bursts``
+``directed``      a sync word one error past the distance, an EDR sync one step off, ten open descriptors,
+                  a record shorter than the estimator window, an unmodulated tail, a record held by the stall
 ================  ============================================================================================

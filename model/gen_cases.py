@@ -81,6 +81,19 @@ class Scenario:
         packet = dict(gfsk_bits=bits, dpsk_steps=[])
         return m.transmit(packet, 15e3, 0.3, amplitude, 1.5, phase=self.rng.uniform(0, 2 * np.pi), rng=self.rng)
 
+    def header_then_tone(self, offset, tone, length):
+        packet = m.build_packet(SYNC0, UAP0, 0x4, 200, self.rng, seed=9)
+        packet["gfsk_bits"] = packet["gfsk_bits"][:len(m.access_code_bits(SYNC0)) + m.HEADER_SYMBOLS]
+        head = m.transmit(packet, offset, 0.25, 100, 1.5, phase=0.3, rng=self.rng)[:-3]
+        t = np.arange(2 * length) * 0.5
+        theta = np.angle(head[-1, 2] + 1j * head[-1, 3])
+        samples = 100 * np.exp(1j * (theta + 2 * np.pi * tone * 1e-6 * (t + 0.5)))
+        samples += 1.5 * (self.rng.standard_normal(len(t)) + 1j * self.rng.standard_normal(len(t)))
+        i = np.clip(np.round(samples.real), -128, 127).astype(int)
+        q = np.clip(np.round(samples.imag), -128, 127).astype(int)
+        tail = np.stack([i[0::2], q[0::2], i[1::2], q[1::2]], axis=1)
+        return np.concatenate([head, tail]).astype(np.int16)
+
     # CONTROL
     def command(self, us, slot, opcode, target, tag, address, length=None, data=(), final=False):
         length = len(data) if length is None else length
@@ -393,7 +406,7 @@ def ring():
         s.place(channel, 30 + channel % 7, faint)
     _, loud = s.packet(code=0, packet_type=0x4, seed=3)
     s.place(79, 380, loud[:150])
-    final_reads(s, 480, partitions=(2, 3))
+    final_reads(s, 480)
     return finish(s, 500)
 
 
@@ -417,7 +430,7 @@ def config():
     s.place(38, 1020, d)
     _, e = s.packet(code=1, packet_type=0x4, seed=9, uap=0x5E)
     s.place(22, 1030, e)
-    final_reads(s, 1440, partitions=(1,))
+    final_reads(s, 1440)
     return finish(s, 1460)
 
 
@@ -472,6 +485,7 @@ def backpressure():
     _, after = s.packet(code=1, packet_type=0x4, seed=31)
     s.place(70, 1550, after)
     s.command(1970, 70, 2, 4, 0x33, 0x02, length=4, final=True)
+    final_reads(s, 1970)
     return finish(s, 1990)
 
 
@@ -479,15 +493,16 @@ def overfill():
     s = Scenario("overfill", 3360, 18)
     s.configure(2)
     end = 30 + FIVE_SLOT_US
-    for channel, length, seed in ((2, FIVE_SLOT_US, 1), (6, FIVE_SLOT_US, 2), (11, THREE_SLOT_US, 3),
-                                  (15, THREE_SLOT_US, 4)):
-        _, beats = s.packet(code=channel % 2, packet_type=0xF if length == FIVE_SLOT_US else 0xB, length=length,
-                            seed=seed)
-        s.place(channel, end - length, beats)
-    s.place(18, 2590, s.energy_only(120))
+    for base in (0, 20):
+        for channel, length, seed in ((2, FIVE_SLOT_US, 1), (6, FIVE_SLOT_US, 2), (11, THREE_SLOT_US, 3),
+                                      (15, THREE_SLOT_US, 4)):
+            _, beats = s.packet(code=channel % 2, packet_type=0xF if length == FIVE_SLOT_US else 0xB, length=length,
+                                seed=seed + base)
+            s.place(base + channel, end - length, beats)
+        s.place(base + 18, 2590, s.energy_only(120))
     s.control(1000, 0, EVENT_STALL)
     s.control(3000, 0, EVENT_UNSTALL)
-    final_reads(s, 3320, partitions=(0,))
+    final_reads(s, 3320)
     return finish(s, 3340)
 
 
@@ -535,11 +550,68 @@ def workload(length_us=8300):
                 s.place(channel, start, take("energy"))
     for p in range(4):
         s.command(length_us + 20, 70, 2, p, FIGURE_TAG + p, 0x11, length=8, final=True)
+    final_reads(s, length_us + 20)
     return finish(s, length_us + 40)
 
 
+def directed():
+    s = Scenario("directed", 1000, 20)
+    s.configure(2)
+
+    # Seven sync bits are wrong, one of them bit 53, so the burst on channel 65 opens but never confirms.
+    wrong = sum(1 << b for b in (10, 20, 30, 40, 45, 53, 60))
+    _, near = s.packet(code=0, packet_type=0x4, seed=7, sync=SYNC0 ^ wrong, offset=10e3, timing=0.125)
+    s.place(65, 40, near)
+
+    # The DPSK sync of this packet differs from the register in step 3 and starts a symbol early, so every
+    # candidate misses one step at t = 126 and only the tie order picks the midpoint.
+    rng = np.random.default_rng(3)
+    altered = m.DPSK_SYNC_RESET ^ (5 << 9)
+    packet = m.build_packet(SYNC0, UAP0, 0x4, 300, rng, seed=45, edr_rate=2, dpsk_sync=altered)
+    packet["gfsk_bits"] = packet["gfsk_bits"][:-1]
+    early = m.transmit(packet, 0.0, 0.309375, 100, 1.5, phase=rng.uniform(0, 2 * np.pi), rng=rng)
+    s.place(72, 60, early)
+
+    # The tail is an unmodulated tone near the offset that the header gives the estimator, so its pass-2 steps
+    # lie within noise of zero and a small ramp error flips symbols.
+    s.place(58, 60, s.header_then_tone(10e3, -7111, 250))
+
+    # A packet cut off after its sync word gives a record shorter than the estimator window.
+    _, whole = s.packet(code=0, packet_type=0x4, seed=56, offset=-12e3, timing=0.125)
+    s.place(56, 700, whole[:110])
+
+    # pre-trigger copies queued together
+    for channel in (1, 4, 7, 10):
+        _, beats = s.packet(code=channel % 2, packet_type=0x4, seed=channel + 32, offset=-8e3, timing=0.25)
+        s.place(channel, 120, beats)
+
+    # ten descriptors open at once
+    clusters = ((range(40, 50), 100), ((60, 61, 62, 63, 64, 66, 67, 68, 69, 70), 180))
+    for channels, first in clusters:
+        for n, channel in enumerate(channels):
+            _, beats = s.packet(code=n % 2, packet_type=0x4, seed=channel % 64, offset=(n - 5) * 4e3,
+                                timing=0.0625 * n)
+            s.place(channel, first + 20 * n, beats)
+
+    # record held behind rec_ready
+    s.control(30, 0, EVENT_STALL)
+    _, held = s.packet(code=1, packet_type=0x4, length=620, seed=25, offset=6e3, timing=0.375)
+    s.place(25, 50, held)
+    s.control(760, 0, EVENT_UNSTALL)
+
+    final_reads(s, 960)
+
+    def taken_as_planned(records, counters, captures):
+        assert not any(r["burst"].channel == 65 for r in records), "directed: channel 65 confirmed"
+        result = next(r["result"] for r in records if r["burst"].channel == 72)
+        assert (result["reference"], result["candidate"]) == (126, 1), \
+            f"directed: EDR sync taken at {result['reference']} with candidate {result['candidate']}"
+
+    return finish(s, 980, taken_as_planned)
+
+
 RUNS = dict(smoke=smoke, edr=edr, ring=ring, config=config, reset_smp=reset_smp, reset_core=reset_core,
-            backpressure=backpressure, overfill=overfill, workload=workload)
+            backpressure=backpressure, overfill=overfill, workload=workload, directed=directed)
 
 
 def main():
