@@ -2,8 +2,8 @@ part-1: first full-size partition run
 =====================================
 
 ``make btrx_part-finish`` at commit 9c0c997 (RTL of b12afc2), four threads, slow corner (1.08 V, 125 C) with 5% derates
-and 0.3 ns setup uncertainty. The run went through synthesis, floorplan, scan insertion, placement, clock tree and
-global route; detailed routing was still running when this record was written.
+and 0.3 ns setup uncertainty. The run went through synthesis, floorplan, scan insertion, placement, clock tree, routing,
+the ECO round and GDS in about 95 minutes. No sign-off run has been made on it.
 
 Synthesis gave 112,306 cells, of which 58,077 are buffers and ties, and 13,136 flip-flops. Sign-off's size check on that
 netlist reads::
@@ -43,6 +43,17 @@ setup TNS (ns)            0.00              -1.77
 worst hold (ns)           -0.62             -3.31
 utilization               51.5%             --
 ========================  ================  ================
+
+Detailed routing ended with no violation, and antenna repair (46 diodes) and the ECO round ended clean too::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO FLW-0070] ECO round: 7 nets to route again.
+
+The flow's own final report, with extracted parasitics and the port budgets read against the built tree, gives setup
++0.51 ns and hold +0.03 ns, with the clock skew at 1.92 ns. The tree and repair added 4,354 clock buffers and 10,425
+repair buffers; standard cells then take 1.575 mm2, which is 56.4% of the core with the macros. These are the flow's
+figures, not sign-off's.
 
 Next: the clock tree of the partition has to come down to its 2.8 ns budget (the per-channel clock gates of the front end
 sit deep in the tree), and the port budgets must be read against the built tree before timing repair.

@@ -7,13 +7,14 @@ each), demodulates each stored packet in two passes after it ends (GFSK, and EDR
 against all 64 whitening seeds and sends a time-stamped packet record to the host interface. The 2048x64 SRAM of the
 first architecture is withdrawn; each partition holds four 1024x64 banks and one 256x64 pre-trigger ring.
 
-![btrx_part after placement](runs/btrx_part_place.png)
+![btrx_part routed](runs/btrx_part_final.png)
 
-`btrx_part` after placement (run part-1): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at
-the west end, pins on the spine edge at the east end. The top's floorplan is in `runs/btrx_top_place.png`.
+`btrx_part` routed (run part-1): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
+end, pins on the spine edge at the east end. The top's floorplan is in `runs/btrx_top_place.png`.
 
-The design is **not signed off**. The RTL, testbench, constraints and flow are at full size. The partition is placed,
-its clock tree is built and it is being routed; the top is placed on views of the partition taken from its clock tree.
+The design is **not signed off**. The RTL, testbench, constraints and flow are at full size. The partition has been
+through routing to GDS with no routing violation (run part-1, on RTL older than the head by a few fixes), and the top is
+placed on views of the partition taken from its clock tree.
 No level has had a whole sign-off run yet. Open items are in `signoff/pending`, and the open faults of the design
 review (DR-16 among them) in `doc/design_review.rst`.
 
@@ -23,16 +24,17 @@ Figures are from the runs named in `runs/`, on the commit given there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | after placement (ideal clock): partition WNS 0.00 ns, top WNS 0.00 ns; partition after its clock tree -0.92 ns | part-1, top-1 |
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | after placement (ideal clock): partition WNS 0.00 ns, top WNS 0.00 ns; routed partition +0.51 ns in the flow's report | part-1, top-1 |
 | ingest clock | 12.5 ns, asynchronous | met in the top's placement (func mode) | top-1 |
-| hold, slow and fast corners | 50 ps uncertainty | slow corner only so far: partition -0.62 ns at the SRAM inputs before the tree, -3.31 ns after it (port budgets not yet on the built tree); top +0.19 ns after placement | part-1, top-1 |
+| hold, slow and fast corners | 50 ps uncertainty | routed partition +0.03 ns in the flow's report; top +0.19 ns after placement (ideal clock) | part-1, top-1 |
 | re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 cycles (`FIGURE reread_cycles`) | bench, workload |
 | sustained workload | no burst lost | 0 (`FIGURE lost_bursts`) | bench, workload |
-| partition utilization | 53% | 51.5% after global placement | part-1 |
+| partition utilization | 53% | 51.5% after global placement, 56.4% after routing with the clock and repair buffers | part-1 |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 54,221 (54,091 after later RTL changes, not yet rerun) | part-1 |
 | top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 7,697 | top-1 |
 | channel between partitions | at most 50 um | 48 um in the floorplan | top-1 |
-| core clock insertion, skew | 5.1 ns, 0.7 ns | partition alone 3.57 ns insertion (2.8 ns budget) | part-1 |
+| core clock insertion, skew | 5.1 ns, 0.7 ns | partition alone 3.18 ns insertion (2.8 ns budget) and 1.92 ns skew after routing | part-1 |
+| routing | no DRC, no antenna violation | partition 0 and 0 (router's checker) | part-1 |
 | static IR drop | 3% (2% partition, 1% top) | not run | -- |
 | coverage (lines, branches) | 90% | passed | bench |
 | mutants | 26 of 30, 14 of 20 | 21 of 30, 13 of 20 | bench-1 |
