@@ -10,6 +10,7 @@ run        commit   level      stage reached          WNS     TNS      hold    o
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 model-1    b12afc2  model      self-check             --      --       --      --        --     --
 bench-1    b12afc2  btrx_top   bench, coverage        --      --       --      --        --     --
+bench-2    3ba4e53  btrx_top   bench, mutants         --      --       --      --        --     --
 part-1     9c0c997  btrx_part  detailed placement     0.00    0.00     -0.62   --        --     51.5% of 4.83 mm2
 part-1     9c0c997  btrx_part  clock tree             -0.92   -1.77    -3.31   --        --     --
 part-1     9c0c997  btrx_part  global route           --      --       --      0         --     --

@@ -16,7 +16,9 @@ The design is **not signed off**. The RTL, testbench, constraints and flow are a
 through routing to GDS with no routing violation (run part-1, on RTL older than the head by a few fixes), and the top is
 placed on views of the partition taken from its clock tree.
 No level has had a whole sign-off run yet. Open items are in `signoff/pending`, and the open faults of the design
-review (DR-16 among them) in `doc/design_review.rst`.
+review (DR-7, DR-10 and DR-16) in `doc/design_review.rst`. One disagreement between the RTL and the model is open: when a
+burst expires just before the pages run out, the two cut two other bursts one page apart (run bench-2); that case is not
+in the bench yet.
 
 ## Targets
 
@@ -37,7 +39,7 @@ Figures are from the runs named in `runs/`, on the commit given there.
 | routing | no DRC, no antenna violation | partition 0 and 0 (router's checker) | part-1 |
 | static IR drop | 3% (2% partition, 1% top) | not run | -- |
 | coverage (lines, branches) | 90% | passed | bench |
-| mutants | 26 of 30, 14 of 20 | 21 of 30, 13 of 20 | bench-1 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | bench-2 |
 
 ## Use
 
