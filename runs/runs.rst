@@ -16,4 +16,5 @@ part-1     9c0c997  btrx_part  clock tree             -0.92   -1.77    -3.31   -
 part-1     9c0c997  btrx_part  global route           --      --       --      0         --     --
 part-1     9c0c997  btrx_part  GDS, flow's report     0.00    0.00     +0.03   0         0      56.4% of 4.83 mm2
 top-1      d7b68c9  btrx_top   detailed placement     0.00    0.00     +0.19   --        --     7,697 cells
+top-2      897b93a  btrx_top   detailed placement     0.00    0.00     +0.18   --        --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -30,3 +30,7 @@ worst hold slack (ns)     +0.19       +0.45
 Timing is with ideal clocks and placement parasitics, read by ``scripts/placed_timing.tcl`` on the placed database in
 each sign-off mode. The worst func path ends in the merger's output stage. The top holds 7,697 cells besides
 buffers and ties, 2,780 of them flip-flops. The channel between the partition columns is 48 um.
+
+top-2 repeated the placement at commit 897b93a on views written from part-1's routed database (extracted parasitics
+inside the partition) in place of its clock tree. Func and shift setup WNS stayed 0.00 ns, and the worst hold slack was
++0.18 ns in func mode and +0.42 ns in shift mode.

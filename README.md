@@ -27,7 +27,7 @@ Figures are from the runs named in `runs/`, on the commit given there.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | after placement (ideal clock): partition WNS 0.00 ns, top WNS 0.00 ns; routed partition +0.51 ns in the flow's report | part-1, top-1 |
-| ingest clock | 12.5 ns, asynchronous | met in the top's placement (func mode) | top-1 |
+| ingest clock | 12.5 ns, asynchronous | met in the top's placement (func mode) | top-1, top-2 |
 | hold, slow and fast corners | 50 ps uncertainty | routed partition +0.03 ns in the flow's report; top +0.19 ns after placement (ideal clock) | part-1, top-1 |
 | re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 cycles (`FIGURE reread_cycles`) | bench, workload |
 | sustained workload | no burst lost | 0 (`FIGURE lost_bursts`) | bench, workload |
