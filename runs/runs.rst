@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
 specification's uncertainty; WNS and TNS are setup figures in ns, hold the worst hold slack in ns. A record of each run is
-in the file of its name.
+in the file of its name (top-2 in that of top-1, which it repeats).
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
