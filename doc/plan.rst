@@ -34,7 +34,9 @@ clock          period      domain
 There are two modes. In ``func`` both clocks run at their rates. In ``shift`` both are driven at 25 MHz (40 ns) and
 ``scan_en`` is high. Scan is full scan, with two chains per partition and eight at the top. Every clock gate is the kit's
 integrated gate with its test enable on ``scan_en``. ``scan_mode`` bypasses the reset synchronizers so that the tester
-drives every reset directly.
+drives every reset directly. The tester must change ``scan_en`` at least four core periods ahead of the
+next capture edge. The layout flow's own timing mode relies on that with a multicycle path from ``scan_en``; the sign-off
+modes hold ``scan_en`` constant and do not use it, and no testbench assertion covers the tester's side.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each is also brought
 into the other domain through a synchronizer of its own, so both sides of the ingest FIFO know when either side is in reset.
