@@ -22,24 +22,25 @@ in the bench yet.
 
 ## Targets
 
-Figures are from the runs named in `runs/`, on the commit given there.
+Figures are from the runs named in `runs/`, built from the commit given. Nothing here is signed off; "met" means the
+flow's or the bench's own figure meets the target.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | after placement (ideal clock): partition WNS 0.00 ns, top WNS 0.00 ns; routed partition +0.51 ns in the flow's report | part-1, top-1 |
-| ingest clock | 12.5 ns, asynchronous | met in the top's placement (func mode) | top-1, top-2 |
-| hold, slow and fast corners | 50 ps uncertainty | routed partition +0.03 ns in the flow's report; top +0.19 ns after placement (ideal clock) | part-1, top-1 |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 cycles (`FIGURE reread_cycles`) | bench, workload |
-| sustained workload | no burst lost | 0 (`FIGURE lost_bursts`) | bench, workload |
-| partition utilization | 53% | 51.5% after global placement, 56.4% after routing with the clock and repair buffers | part-1 |
-| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 54,221 (54,091 after later RTL changes, not yet rerun) | part-1 |
-| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 7,697 | top-1 |
-| channel between partitions | at most 50 um | 48 um in the floorplan | top-1 |
-| core clock insertion, skew | 5.1 ns, 0.7 ns | partition alone 3.18 ns insertion (2.8 ns budget) and 1.92 ns skew after routing | part-1 |
-| routing | no DRC, no antenna violation | partition 0 and 0 (router's checker) | part-1 |
-| static IR drop | 3% (2% partition, 1% top) | not run | -- |
-| coverage (lines, branches) | 90% | passed | bench |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | bench-2 |
+| target | specification | measured | run | commit | status |
+|---|---|---|---|---|---|
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | after placement (ideal clock): partition WNS 0.00 ns, top WNS 0.00 ns; routed partition +0.51 ns in the flow's report | part-1, top-1 | 9c0c997, d7b68c9 | met |
+| ingest clock | 12.5 ns, asynchronous | met in the top's placement (func mode) | top-1, top-2 | d7b68c9, 897b93a | met |
+| hold, slow and fast corners | 50 ps uncertainty | routed partition +0.03 ns in the flow's report; top +0.19 ns after placement (ideal clock) | part-1, top-1 | 9c0c997, d7b68c9 | open (fast corner and signed-off hold not run) |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 cycles (`FIGURE reread_cycles`) | bench-2 | 3ba4e53 | met |
+| sustained workload | no burst lost | 0 (`FIGURE lost_bursts`) | bench-2 | 3ba4e53 | met |
+| partition utilization | 53% | 51.5% after global placement, 56.4% after routing with the clock and repair buffers | part-1 | 9c0c997 | met at placement |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 54,221 (54,091 after later RTL changes, not yet rerun) | part-1 | 9c0c997 | open |
+| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 7,697 | top-1 | d7b68c9 | met |
+| channel between partitions | at most 50 um | 48 um in the floorplan | top-1 | d7b68c9 | met |
+| core clock insertion, skew | 5.1 ns, 0.7 ns | partition alone 3.18 ns insertion (2.8 ns budget) and 1.92 ns skew after routing | part-1 | 9c0c997 | open |
+| routing | no DRC, no antenna violation | partition 0 and 0 (router's checker) | part-1 | 9c0c997 | met |
+| static IR drop | 3% (2% partition, 1% top) | not run | -- | -- | not run |
+| coverage (lines, branches) | 90% | passed | bench-2 | 3ba4e53 | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | bench-2 | 3ba4e53 | met |
 
 ## Use
 
