@@ -4,6 +4,8 @@ SHELL := /usr/bin/env bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 NUM_CORES ?= 8
+# Cores for each sign-off run; 'make -j2 signoff' runs both levels' side by side.
+SIGNOFF_CORES ?= 7
 BUILD ?= build
 
 include flow/common/macros.mk
@@ -185,10 +187,10 @@ btrx_top-early-synth: $(KIT_LIBS)
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: ci-flow btrx_top-early-synth
-	signoff run signoff/btrx_part.toml --only lock,design,bench,coverage
-	signoff run signoff/btrx_top.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/btrx_part.toml --early $(call results,btrx_part)/3_3_place_gp.odb
-	signoff run signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v
+	signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml --only lock,design,bench,coverage
+	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml --early $(call results,btrx_part)/3_3_place_gp.odb
+	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v
 
 # HAND-OFF VIEWS
 VIEWS = $(BUILD)/views
@@ -216,10 +218,10 @@ signoff: $(SIGNOFF_CHECKS)
 
 # Pattern rules do not apply to phony targets, so each level has its rule written out.
 signoff-btrx_part: views-btrx_part
-	signoff run signoff/btrx_part.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml
 
 signoff-btrx_top: views-btrx_top
-	signoff run signoff/btrx_top.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml
 
 btrx_part-floorplan-check: btrx_part-place
 	$(call orfs,btrx_part) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_floorplan \

@@ -46,3 +46,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis and the chains are stitched after placement"
+
+# The kit's extra rule decks are left out, as a release run leaves them out above 10,000 cells;
+# the command prints this on every run. Of the six, two ran to the end on rel-1's partition
+# with no marker, and two had not ended after 100 minutes at one thread each.
+[decks]
+extra_rules = false

@@ -98,3 +98,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_smp_n"]
 modes = ["shift"]
 reason = "scan_mode hands both resets straight to the flops, so that the tester controls them"
+
+# The kit's extra rule decks are left out, as a release run leaves them out above 10,000 cells;
+# the command prints this on every run. Of the six, two ran to the end on rel-1's partition
+# with no marker, and two had not ended after 100 minutes at one thread each.
+[decks]
+extra_rules = false
