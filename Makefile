@@ -62,9 +62,9 @@ stage_inputs.gpl = flow/common/scan_stitch.tcl
 stage_inputs.place =
 stage_inputs.cts = flow/common/cts.mk flow/common/clock_wires.tcl flow/common/clock_fanout.tcl flow/$(1)/clock.tcl flow/$(1)/$(1).sdc $(wildcard flow/$(1)/trunk.tcl)
 stage_inputs.route = $(wildcard flow/$(1)/pre_route.tcl)
-stage_inputs.eco = flow/$(1)/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl
+stage_inputs.eco = flow/$(1)/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl $(wildcard flow/$(1)/clock_balance.tcl)
 stage_inputs.finish =
-stage_inputs.abstract = flow/common/clock_latency.tcl
+stage_inputs.abstract = flow/common/abstract.tcl flow/common/clock_latency.tcl
 
 stage_before.floorplan = synth
 stage_before.gpl = floorplan
@@ -102,7 +102,8 @@ run_stage.eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN
 
 # Each timing view is written in a session of its own: with several corners loaded, the
 # fast view gets the slow clock-to-output and hides hold misses at the top.
-run_stage.abstract = $(foreach corner,slow fast typ,$(call orfs,$(1)) do-generate_abstract CORNERS=$(corner) &&) \
+run_stage.abstract = $(foreach corner,slow fast typ,$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+  RUN_LOG_NAME_STEM=7_abstract_$(corner) CORNERS=$(corner) &&) \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=7_latency CORNERS=slow
 
 run_stage = $(if $(run_stage.$(2)),$(call run_stage.$(2),$(1)),$(call orfs,$(1)) $(orfs_targets.$(2)))

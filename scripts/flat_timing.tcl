@@ -46,9 +46,16 @@ if {[llength $partitions] != 4} {
 }
 
 # PARASITICS
-read_spef $::env(TOP_SPEF)
+# The slow corner takes maximum and the fast corner minimum RC, as sign-off does: the nominal
+# extraction with 12% more or less capacitance.
+set scale [dict get {slow 1.12 fast 0.88} $corner]
+foreach level {TOP PART} {
+  set spef($level) $report_dir/[string tolower $level]_$corner.spef
+  exec sed "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $::env(${level}_SPEF) > $spef($level)
+}
+read_spef $spef(TOP)
 foreach partition $partitions {
-  read_spef -path $partition $::env(PART_SPEF)
+  read_spef -path $partition $spef(PART)
 }
 
 # Drivers without parasitics are allowed only where nothing loads them (spare outputs,

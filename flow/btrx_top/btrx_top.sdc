@@ -52,9 +52,11 @@ if {$mode eq "shift"} {
 
 # In the flow's own mode the scan enable is free but, as in shift mode, changes only once
 # in four core periods, so that its wide fanout is not held to one period.
+# Both sign-off modes hold them constant, so the flow checks no hold on them: into the sample
+# clock's flops the multicycle would put the hold edge 8.4 ns late and draw chains of delay cells.
 if {$mode eq "flow"} {
   set_multicycle_path 4 -setup -from [get_ports {scan_en scan_mode}]
-  set_multicycle_path 3 -hold -from [get_ports {scan_en scan_mode}]
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
 # DRIVERS AND LOADS

@@ -59,4 +59,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ECO
+export ECO_CLOCK_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export MAX_ROUTING_LAYER = TopMetal2

@@ -1,29 +1,37 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final_slow.spef
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 
 # REGISTER CLOCK ARRIVALS
 # The top balances its own registers against the partition's, so it reads the spread of
 # clk_core arrivals at the partition's flip-flops and SRAMs, counted from the clock port.
-set arrivals {}
+# The first line counts both, the second the flip-flops alone.
+proc arrival_summary {arrivals} {
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [format "%.3f %.3f %.3f %d" [lindex $arrivals 0] $mean [lindex $arrivals end] [llength $arrivals]]
+}
+
+set flops {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_property [$pin instance] ref_name]
   if {![string match sg13g2_*df* $cell]} continue
-  lappend arrivals [get_property $pin arrival_max_rise]
+  lappend flops [get_property $pin arrival_max_rise]
 }
+set macros {}
 foreach pin [get_pins -hierarchical */A_CLK] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+  lappend macros [get_property $pin arrival_max_rise]
 }
-if {[llength $arrivals] == 0} {
+if {[llength $flops] == 0} {
   utl::error FLW 70 "No register clock pins found."
 }
-set arrivals [lsort -real $arrivals]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set report [format "%.3f %.3f %.3f %d" [lindex $arrivals 0] $mean [lindex $arrivals end] [llength $arrivals]]
-utl::info FLW 71 "clk_core arrival at [llength $arrivals] register pins (min mean max, ns): $report"
+set all [arrival_summary [concat $flops $macros]]
+set flop [arrival_summary $flops]
+utl::info FLW 71 "clk_core arrival at register pins (min mean max count, ns): $all, flip-flops alone $flop"
 
 set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_latency.txt w]
-puts $file $report
+puts $file $all
+puts $file $flop
 close $file

@@ -32,7 +32,12 @@ global_route -start_incremental
 # in a session of its own, since the detailed router refuses the wires of an extracted
 # database (DRT-1010).
 exec openroad -no_splash -exit $::env(FLOW_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
-read_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_$corner.spef
+}
+if {[info exists ::env(ECO_CLOCK_TCL)]} {
+  source $::env(ECO_CLOCK_TCL)
+}
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.02
