@@ -62,4 +62,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ECO
 export ECO_CLOCK_TCL = $(LEVEL_DIR)/clock_balance.tcl
+# Rerouting the repaired nets of the configuration decoder cost 0.16 ns of setup in a trial.
+export ECO_SETUP_MARGIN = 0.2
 export MAX_ROUTING_LAYER = TopMetal2

@@ -39,7 +39,9 @@ if {[info exists ::env(ECO_CLOCK_TCL)]} {
   source $::env(ECO_CLOCK_TCL)
 }
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin 0.0
+# Wires rerouted after repair come out longer than estimated, so a level can ask for a margin.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
