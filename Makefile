@@ -214,15 +214,24 @@ views-%: %-abstract
 SIGNOFF_CHECKS = signoff-btrx_part signoff-btrx_top btrx_part-floorplan-check btrx_part-outline btrx_top-outline \
   btrx_part-ir btrx_top-ir btrx_top-flat-timing btrx_part-scan btrx_top-scan xprop-rtl xprop-netlist
 
+SIGNOFF_STATUS = $(BUILD)/signoff/status
+
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff: $(SIGNOFF_CHECKS)
+	@for level in $(LEVELS); do echo "$$level: sign-off exit status $$(cat $(SIGNOFF_STATUS)/$$level)"; done
+	@! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
 
+# The top's LVS takes the partition macro as clean only from a finished partition run that
+# passed DRC and LVS, so the top's run waits for it. Each run's exit status is kept, so that
+# the top runs whatever the partition's verdict, and 'make signoff' fails on either.
 # Pattern rules do not apply to phony targets, so each level has its rule written out.
 signoff-btrx_part: views-btrx_part
-	signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_part
 
-signoff-btrx_top: views-btrx_top
-	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml
+signoff-btrx_top: views-btrx_top signoff-btrx_part
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_top
 
 btrx_part-floorplan-check: btrx_part-place
 	$(call orfs,btrx_part) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_floorplan \
