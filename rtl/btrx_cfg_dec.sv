@@ -137,7 +137,6 @@ module btrx_cfg_dec (
   logic [7:0] reg_addr;
   logic       offset_last;
 
-  assign reg_addr    = base_addr + offset;
   assign offset_last = offset == length - 8'd1;
 
   // TOP REGISTER READ
@@ -172,6 +171,18 @@ module btrx_cfg_dec (
   assign part_read  = state == READ_ISSUE && !to_top;
   assign read_back  = state == READ_WAIT && cfg_rvalid[part_index];
   assign slot_write = top_read || read_back;
+
+  // The register address steps with the offset, so that no adder sits ahead of the wide
+  // read multiplexer and the slots, which span the spine.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_addr <= '0;
+    end else if (header_now) begin
+      reg_addr <= word_data[15:8];
+    end else if (data_word || top_read || read_back) begin
+      reg_addr <= reg_addr + 8'd1;
+    end
+  end
 
   // TOP REGISTER WRITE
   assign time_load       = do_write && to_top && reg_addr == ADDR_TIME_LO;
