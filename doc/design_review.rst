@@ -178,10 +178,13 @@ other four held and are listed here. Each has a bench case that checks the recor
      - Partitions that close five-slot bursts in the same microsecond finish pass 2 together, but the merger sends one
        record at a time and the others' output buffers fill, so their pass 2 stalls and their pages stay taken.
      - serious
-     - Not fixed. The fix in view writes pass-2 words into the burst's pages already read and sends the whole record
-       at one word a cycle once it is complete.
+     - The packer writes record word k into burst word k of the job, which pass 2 has already read, through the bank
+       write queues in cycles without an ingest write to that bank. Once the record is complete the read sequencer
+       reads it back at one word a cycle, restarting from a word that found the output register held, and the pages
+       are released after the last word has left. Pass 2 no longer waits for the merger.
      - bench ``case_merge`` (two and then four partitions, longest re-read at most 5,800 cycles)
-     - open: 8,126 cycles with two partitions, 12,820 with four
+     - passed: 5,781 cycles over both cases, the same as a partition alone (8,126 with two and 12,820 with four
+       before)
    * - DR-18
      - Energy without an access code on four channels takes all four unconfirmed descriptors, so a real packet that
        starts next cannot open a burst. The loss was not counted anywhere.

@@ -213,6 +213,10 @@ words with a 32-bit mask. Each bank has a four-entry write queue. In each cycle 
 addressed to it or pops its queue. Demodulator reads touch a bank at most once every four cycles at 4 lanes and once every
 eight at 2 lanes, so a write waits at most three cycles and the queue never fills.
 
+The record packer writes its words into the same banks, as two half words each. A record write enters a bank's queue only
+in a cycle without an ingest write to that bank and only while the queue holds at most two entries, so it never takes the
+last entry from an ingest write.
+
 The read path is fixed at 5 cycles from the request register to the demodulator's input register, with no stall:
 
 ======  ==================================================================  ===================================
@@ -238,18 +242,32 @@ hold samples P to P + N - 1, one word every 4/L cycles, walking the page chain t
 Samples outside P to P + N - 1 in the first and last word are marked invalid. Pass 2 reads start in the read slot after
 pass 1's last read once the estimate is ready. For jobs of more than about 480 samples it always is, and shorter jobs wait
 for it. Pass-2 reads pause while the record packer has fewer than four free words. When pass 2 has left the slicer, the
-job's pages are released.
+sequencer stays with the job and reads its record back from the pages for the packer, one word a cycle. The job's pages
+are released when the last record word has left the partition, and only then does the sequencer take the next job.
 
 Record packer
 ~~~~~~~~~~~~~
 
-Collects the sliced GFSK bits (64 a word) and DPSK steps (21 a word) in an eight-word output buffer and sends the partition
-record. Words 0 to 2 go first; they need the alignment, the EDR decision and the symbol counts, so the first 140 symbols are
-held until those are known, and for an EDR record also the first 42 DPSK symbols. Each held DPSK step keeps one bit more
-than qc*, which is set when the step was rounded up onto a quadrant edge (its 4-bit sector of pi/8 ends in 11). Its
-quadrant follows from the two, so when the evidence is 2 Mb/s the held steps are turned into quadrants as their words
-leave. The few symbols that arrive before the evidence is registered are held the same way, and the rest are stored at
-its rate.
+Collects the sliced GFSK bits (64 a word) and DPSK steps (21 a word), writes the record words into the job's own pages
+and sends the partition record from there once it is complete. Words 0 to 2 are written first; they need the alignment,
+the EDR decision and the symbol counts, so the first 140 symbols are held until those are known, and for an EDR record also
+the first 42 DPSK symbols. Each held DPSK step keeps one bit more than qc*, which is set when the step was rounded up onto
+a quadrant edge (its 4-bit sector of pi/8 ends in 11). Its quadrant follows from the two, so when the evidence is 2 Mb/s
+the held steps are turned into quadrants as their words leave. The few symbols that arrive before the evidence is
+registered are held the same way, and the rest are stored at its rate.
+
+Finished words wait in a ten-word store buffer and are written as two half words each. Record word k goes to burst word k
+of the job, which pass 2 has read long before, because a record word holds at least 21 symbols and a burst word at most
+two. A record has at most 136 words (EDR, 5,760 samples), so it lies in the first five pages of the chain. The read
+sequencer notes the numbers of pages 1 to 4 as pass 1 walks into them.
+
+Once the last word is written, the sequencer reads the record back at one word a cycle into the output register while
+``rec_ready`` is high. The last write entered a queue of at most two other entries, its read reaches the bank at least
+four cycles later, and the read-back hits each bank only in every fourth cycle, so the queue has written the word by then.
+A word that arrives while the
+output register is still held is dropped, and the reads start again from that word once the reads behind it have come
+back. The merger's grant therefore lasts about as long as the record has words, and pass 2 never waits for the records of
+other partitions.
 
 Algorithms
 ----------
@@ -386,8 +404,8 @@ Capacity and throughput
 -----------------------
 
 At L lanes a pass over N samples takes about N/L cycles plus at most one word. At 2 lanes a 5,742-sample packet has 1,437
-words at most, 2,874 cycles a pass. The re-read time runs from the first read request to the last record bit, and its budget
-of 5,800 cycles splits as:
+words at most, 2,874 cycles a pass. The re-read time runs from the first read request to the job's last corrected phase,
+as the ``REREAD`` register counts it, and its budget of 5,800 cycles splits as:
 
 ==========================================  ========
 part                                        cycles
@@ -400,6 +418,11 @@ slicing and packing of the last symbol      4
 reserve                                     29
 total                                       5,800
 ==========================================  ========
+
+The record leaves after the re-read. A 136-word record took 154 cycles from its last write to its last word in bench
+run ``edr``, including one restart while the merger checked the header, and records of partitions that finish together
+leave one after another through the merger. The
+demodulator takes its next job only once its record has left, which holds that job's start but not its re-read time.
 
 The sustained workload is defined on every partition: four channels with traffic for at least 8 ms, two with five-slot
 packets (5,742 samples), one with three-slot and one with one-slot packets, each with its own slot phase, while other

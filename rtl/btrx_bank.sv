@@ -10,6 +10,11 @@ module btrx_bank #(
   input  logic [11:0] push_addr,
   input  logic        push_half,
   input  logic [31:0] push_data,
+  input  logic        store_valid,
+  input  logic [11:0] store_addr,
+  input  logic        store_half,
+  input  logic [31:0] store_data,
+  output logic        store_take,
   output logic [63:0] read_data,
   output logic        read_done
 );
@@ -37,6 +42,9 @@ module btrx_bank #(
   // A push into a full queue that does not pop is dropped.
   assign accept = push_hit && (count != 3'(DEPTH) || pop);
 
+  // Record words take a cycle without an ingest push and leave one entry free for the next one.
+  assign store_take = store_valid && store_addr[1:0] == BANK && !push_hit && count < 3'(DEPTH - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
@@ -44,16 +52,16 @@ module btrx_bank #(
       count <= '0;
     end else begin
       head <= head + 2'(pop);
-      tail <= tail + 2'(accept);
-      count <= count + 3'(accept) - 3'(pop);
+      tail <= tail + 2'(accept || store_take);
+      count <= count + 3'(accept || store_take) - 3'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      queue_row[tail] <= push_addr[11:2];
-      queue_half[tail] <= push_half;
-      queue_data[tail] <= push_data;
+    if (accept || store_take) begin
+      queue_row[tail] <= push_hit ? push_addr[11:2] : store_addr[11:2];
+      queue_half[tail] <= push_hit ? push_half : store_half;
+      queue_data[tail] <= push_hit ? push_data : store_data;
     end
   end
 

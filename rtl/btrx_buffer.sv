@@ -30,6 +30,11 @@ module btrx_buffer (
   input  logic [11:0] rd_addr,
   output logic [63:0] rd_data,
   output logic        rd_data_valid,
+  input  logic        store_valid,
+  input  logic [11:0] store_addr,
+  input  logic        store_half,
+  input  logic [31:0] store_data,
+  output logic        store_ready,
   input  logic [6:0]  np_page,
   output logic [6:0]  np_next,
   output logic        ev_burst,
@@ -137,6 +142,7 @@ module btrx_buffer (
   // BANKS
   logic [3:0][63:0] bank_data;
   logic [3:0]       bank_done;
+  logic [3:0]       bank_store;
 
   btrx_bank #(
     .BANK (2'd0)
@@ -149,6 +155,11 @@ module btrx_buffer (
     .push_addr  (write_addr),
     .push_half  (write_half),
     .push_data  (write_data),
+    .store_valid(store_valid),
+    .store_addr (store_addr),
+    .store_half (store_half),
+    .store_data (store_data),
+    .store_take (bank_store[0]),
     .read_data  (bank_data[0]),
     .read_done  (bank_done[0])
   );
@@ -164,6 +175,11 @@ module btrx_buffer (
     .push_addr  (write_addr),
     .push_half  (write_half),
     .push_data  (write_data),
+    .store_valid(store_valid),
+    .store_addr (store_addr),
+    .store_half (store_half),
+    .store_data (store_data),
+    .store_take (bank_store[1]),
     .read_data  (bank_data[1]),
     .read_done  (bank_done[1])
   );
@@ -179,6 +195,11 @@ module btrx_buffer (
     .push_addr  (write_addr),
     .push_half  (write_half),
     .push_data  (write_data),
+    .store_valid(store_valid),
+    .store_addr (store_addr),
+    .store_half (store_half),
+    .store_data (store_data),
+    .store_take (bank_store[2]),
     .read_data  (bank_data[2]),
     .read_done  (bank_done[2])
   );
@@ -194,9 +215,16 @@ module btrx_buffer (
     .push_addr  (write_addr),
     .push_half  (write_half),
     .push_data  (write_data),
+    .store_valid(store_valid),
+    .store_addr (store_addr),
+    .store_half (store_half),
+    .store_data (store_data),
+    .store_take (bank_store[3]),
     .read_data  (bank_data[3]),
     .read_done  (bank_done[3])
   );
+
+  assign store_ready = |bank_store;
 
   // BANK SELECT REGISTER
   logic [63:0] selected;

@@ -25,6 +25,13 @@ module btrx_demod #(
   output logic [6:0]             np_page,
   input  logic [6:0]             np_next,
   input  logic                   room,
+  input  logic                   fetch,
+  input  logic [7:0]             fetch_index,
+  input  logic                   sent,
+  input  logic [7:0]             store_index,
+  output logic [11:0]            store_addr,
+  output logic                   record_word,    // rd_data holds a record word
+  output logic                   record_busy,    // record reads in flight
   output logic                   start,
   output logic                   est_phase,
   output logic [15:0]            est_freq,
@@ -92,6 +99,7 @@ module btrx_demod #(
   logic read_first;
   logic read_last;
   logic read_pass2;
+  logic read_record;
 
   btrx_read_seq #(
     .LANES (LANES)
@@ -106,55 +114,71 @@ module btrx_demod #(
     .room             (room),
     .estimate_ready   (estimate_ready),
     .finish           (psi_last),
+    .fetch            (fetch),
+    .fetch_index      (fetch_index),
+    .sent             (sent),
+    .store_index      (store_index),
+    .store_addr       (store_addr),
     .rd_valid         (rd_valid),
     .rd_addr          (rd_addr),
     .np_page          (np_page),
     .np_next          (np_next),
     .read_first       (read_first),
     .read_last        (read_last),
-    .read_pass2       (read_pass2)
+    .read_pass2       (read_pass2),
+    .read_record      (read_record)
   );
 
   // READ FLAGS IN FLIGHT
   logic [READ_LATENCY-1:0] flight_first;
   logic [READ_LATENCY-1:0] flight_last;
   logic [READ_LATENCY-1:0] flight_pass2;
+  logic [READ_LATENCY-1:0] flight_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight_first <= '0;
       flight_last <= '0;
       flight_pass2 <= '0;
+      flight_record <= '0;
     end else begin
       flight_first <= {flight_first[READ_LATENCY-2:0], read_first};
       flight_last <= {flight_last[READ_LATENCY-2:0], read_last};
       flight_pass2 <= {flight_pass2[READ_LATENCY-2:0], read_pass2};
+      flight_record <= {flight_record[READ_LATENCY-2:0], read_record};
     end
   end
 
+  assign record_word = rd_data_valid && flight_record[READ_LATENCY-1];
+
+  assign record_busy = read_record || |flight_record;
+
   // RELEASE
-  // The pages go back as soon as the last pass-2 word is in, since nothing reads them again.
+  // The record is kept in the job's pages until its last word has left the partition.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= rd_data_valid && flight_last[READ_LATENCY-1] && flight_pass2[READ_LATENCY-1];
+      done_valid <= sent;
     end
   end
 
   assign done_desc = desc;
 
   // INPUT REGISTER
+  logic        word_take;
   logic        word_clk;
   logic [63:0] word;
   logic        word_first;
   logic        word_last;
   logic        word_pass2;
 
+  assign word_take = rd_data_valid && !flight_record[READ_LATENCY-1];
+
   btrx_clock_gate u_word_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (rd_data_valid),
+    .enable      (word_take),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -184,7 +208,7 @@ module btrx_demod #(
     if (!rst_n) begin
       group <= 2'd0;
       presenting <= 1'b0;
-    end else if (rd_data_valid) begin
+    end else if (word_take) begin
       group <= 2'd0;
       presenting <= 1'b1;
     end else if (group == 2'(GROUPS - 1)) begin

@@ -160,6 +160,12 @@ module btrx_part #(
   logic        rd_data_valid;
   logic [6:0]  np_page;
   logic [6:0]  np_next;
+  logic        store_valid;
+  logic [7:0]  store_index;
+  logic [11:0] store_addr;
+  logic        store_half;
+  logic [31:0] store_data;
+  logic        store_ready;
 
   btrx_buffer u_buffer (
     .clk            (clk_core),
@@ -192,6 +198,11 @@ module btrx_part #(
     .rd_addr        (rd_addr),
     .rd_data        (rd_data),
     .rd_data_valid  (rd_data_valid),
+    .store_valid    (store_valid),
+    .store_addr     (store_addr),
+    .store_half     (store_half),
+    .store_data     (store_data),
+    .store_ready    (store_ready),
     .np_page        (np_page),
     .np_next        (np_next),
     .ev_burst       (ev_burst),
@@ -217,6 +228,10 @@ module btrx_part #(
   logic [CORDIC_LANES-1:0][15:0] psi;
   logic                          psi_last;
   logic                          room;
+  logic                          fetch;
+  logic [7:0]                    fetch_index;
+  logic                          record_word;
+  logic                          record_busy;
 
   btrx_demod #(
     .LANES (CORDIC_LANES)
@@ -244,6 +259,13 @@ module btrx_part #(
     .np_page       (np_page),
     .np_next       (np_next),
     .room          (room),
+    .fetch         (fetch),
+    .fetch_index   (fetch_index),
+    .sent          (ev_record),
+    .store_index   (store_index),
+    .store_addr    (store_addr),
+    .record_word   (record_word),
+    .record_busy   (record_busy),
     .start         (start),
     .est_phase     (est_phase),
     .est_freq      (est_freq),
@@ -282,7 +304,17 @@ module btrx_part #(
     .code0      (code0),
     .code1      (code1),
     .dpsk_sync  (dpsk_sync),
-    .room       (room),
+    .room        (room),
+    .store_valid (store_valid),
+    .store_index (store_index),
+    .store_half  (store_half),
+    .store_data  (store_data),
+    .store_ready (store_ready),
+    .fetch       (fetch),
+    .fetch_index (fetch_index),
+    .record_word (record_word),
+    .record_busy (record_busy),
+    .record_data (rd_data),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),
     .rec_data   (rec_data),

@@ -1,4 +1,4 @@
-// Read sequencer of the demodulator: two passes over a burst's words along its page chain.
+// Read sequencer of the demodulator: two passes over a burst's words, then the stored record.
 module btrx_read_seq #(
   parameter int LANES = 2
 ) (
@@ -12,13 +12,19 @@ module btrx_read_seq #(
   input  logic        room,
   input  logic        estimate_ready,
   input  logic        finish,         // last corrected phase of the job
+  input  logic        fetch,          // read record word fetch_index
+  input  logic [7:0]  fetch_index,
+  input  logic        sent,           // last record word taken
+  input  logic [7:0]  store_index,
+  output logic [11:0] store_addr,
   output logic        rd_valid,
   output logic [11:0] rd_addr,
   output logic [6:0]  np_page,
   input  logic [6:0]  np_next,
   output logic        read_first,     // first word of a pass, with rd_valid
   output logic        read_last,      // last word of a pass, with rd_valid
-  output logic        read_pass2      // with rd_valid
+  output logic        read_pass2,     // with rd_valid
+  output logic        read_record     // with rd_valid
 );
 
   localparam int GROUPS = 4 / LANES;
@@ -26,6 +32,7 @@ module btrx_read_seq #(
   localparam logic [1:0] IDLE  = 2'd0;
   localparam logic [1:0] READ  = 2'd1;
   localparam logic [1:0] DRAIN = 2'd2;
+  localparam logic [1:0] SEND  = 2'd3;
 
   logic [1:0]  state;
   logic [6:0]  first_page;
@@ -37,6 +44,7 @@ module btrx_read_seq #(
   logic [1:0]  spacing;     // cycles since the last read, up to GROUPS - 1
   logic        due;
   logic        go;
+  logic        go_record;
   logic [11:0] next_addr;
   logic [10:0] word_count;
 
@@ -56,6 +64,38 @@ module btrx_read_seq #(
   assign due = spacing == 2'(GROUPS - 1);
 
   assign go = (state == READ) && due && (!pass2 || (room && estimate_ready));
+
+  assign go_record = (state == SEND) && fetch;
+
+  // RECORD PAGES
+  // Record word k is stored in burst word k, which pass 2 has read long before. The record has
+  // at most 136 words, so it lies in the first five pages of the chain, noted during pass 1.
+  logic [3:0][6:0] later_page;
+  logic [2:0]      pages_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pages_seen <= 3'd0;
+    end else if (state == IDLE) begin
+      pages_seen <= 3'd0;
+    end else if (go && !pass2 && !fresh && &rd_addr[4:0] && !pages_seen[2]) begin
+      pages_seen <= pages_seen + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && !pass2 && !fresh && &rd_addr[4:0] && !pages_seen[2]) begin
+      later_page[pages_seen[1:0]] <= np_next;
+    end
+  end
+
+  function automatic logic [11:0] record_addr(input logic [7:0] index);
+    logic [6:0] page;
+    page = (index[7:5] == 3'd0) ? first_page : later_page[2'(index[7:5] - 3'd1)];
+    return {page, index[4:0]};
+  endfunction
+
+  assign store_addr = record_addr(store_index);
 
   // NEXT ADDRESS
   assign np_page = rd_addr[11:5];
@@ -94,6 +134,10 @@ module btrx_read_seq #(
       end
 
       if (state == DRAIN && finish) begin
+        state <= SEND;
+      end
+
+      if (state == SEND && sent) begin
         state <= IDLE;
       end
 
@@ -114,11 +158,13 @@ module btrx_read_seq #(
       read_first <= 1'b0;
       read_last <= 1'b0;
       read_pass2 <= 1'b0;
+      read_record <= 1'b0;
     end else begin
-      rd_valid <= go;
+      rd_valid <= go || go_record;
       read_first <= go && fresh;
       read_last <= go && remaining == 11'd1;
       read_pass2 <= go && pass2;
+      read_record <= go_record;
     end
   end
 
@@ -126,6 +172,8 @@ module btrx_read_seq #(
   always_ff @(posedge clk) begin
     if (go) begin
       rd_addr <= fresh ? {first_page, first_word} : next_addr;
+    end else if (go_record) begin
+      rd_addr <= record_addr(fetch_index);
     end
   end
 

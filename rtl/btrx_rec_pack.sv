@@ -1,4 +1,4 @@
-// Symbol store, record word sequencer and output buffer of the partition record.
+// Symbol store, record word sequencer, record store in the burst pages and record output.
 module btrx_rec_pack #(
   parameter int LANES = 2,
   localparam int SLOTS = (LANES + 1) / 2
@@ -34,6 +34,16 @@ module btrx_rec_pack #(
   output logic [2:0][35:0]      dpsk_head,
   output logic [4:0]            dpsk_fill,
   output logic                  room,
+  output logic                  store_valid,
+  output logic [7:0]            store_index,
+  output logic                  store_half,
+  output logic [31:0]           store_data,
+  input  logic                  store_ready,
+  output logic                  fetch,
+  output logic [7:0]            fetch_index,
+  input  logic                  record_word,
+  input  logic                  record_busy,
+  input  logic [63:0]           record_data,
   output logic                  rec_valid,
   input  logic                  rec_ready,
   output logic [63:0]           rec_data,
@@ -608,13 +618,14 @@ module btrx_rec_pack #(
     end
   end
 
-  // OUTPUT BUFFER
+  // STORE BUFFER
+  // Words wait here to be written into the burst pages, as two half words each.
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [64:0]         entry [DEPTH];
-  logic                out_load;
+  logic                store_done;
 
-  assign out_load = fifo_count != 5'd0 && (!rec_valid || rec_ready);
+  assign store_done = store_ready && store_half;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        entry_clk;
@@ -644,23 +655,92 @@ module btrx_rec_pack #(
       if (pending_move) begin
         write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
-      if (out_load) begin
+      if (store_done) begin
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      fifo_count <= fifo_count + 5'(pending_move) - 5'(out_load);
+      fifo_count <= fifo_count + 5'(pending_move) - 5'(store_done);
     end
   end
 
-  // OUTPUT STAGE
+  // RECORD STORE
+  // Record word k goes to burst word k. The index stops at the last word, which marks the end
+  // of the record for the output.
+  logic sending;
+
+  assign store_valid = fifo_count != 5'd0;
+  assign store_data  = store_half ? entry[read_ptr][63:32] : entry[read_ptr][31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_half  <= 1'b0;
+      store_index <= 8'd0;
+      sending     <= 1'b0;
+    end else if (job_begin) begin
+      store_half  <= 1'b0;
+      store_index <= 8'd0;
+      sending     <= 1'b0;
+    end else begin
+      if (store_ready) begin
+        store_half <= !store_half;
+      end
+      if (store_done && entry[read_ptr][64]) begin
+        sending <= 1'b1;
+      end else if (store_done) begin
+        store_index <= store_index + 8'd1;
+      end
+      if (rec_valid && rec_ready && rec_last) begin
+        sending <= 1'b0;
+      end
+    end
+  end
+
+  // RECORD OUTPUT
+  // Stored words are read back at one a cycle into the output register. A word that arrives
+  // while the register is held is dropped, and the reads start again from it once the words
+  // behind it have drained.
+  logic       replay;
+  logic       out_free;
+  logic       arrive_take;
+  logic [7:0] arrive_index;
+
+  assign out_free    = !rec_valid || rec_ready;
+  assign arrive_take = record_word && !replay && out_free;
+  assign fetch       = sending && !replay && rec_ready && fetch_index <= store_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index  <= 8'd0;
+      arrive_index <= 8'd0;
+      replay       <= 1'b0;
+    end else if (job_begin) begin
+      fetch_index  <= 8'd0;
+      arrive_index <= 8'd0;
+      replay       <= 1'b0;
+    end else begin
+      if (fetch) begin
+        fetch_index <= fetch_index + 8'd1;
+      end
+      if (arrive_take) begin
+        arrive_index <= arrive_index + 8'd1;
+      end
+      if (record_word && !replay && !out_free) begin
+        replay      <= 1'b1;
+        fetch_index <= arrive_index;
+      end else if (replay && !record_busy) begin
+        replay      <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
       rec_last  <= 1'b0;
       ev_record <= 1'b0;
     end else begin
-      if (out_load) begin
+      if (arrive_take) begin
         rec_valid <= 1'b1;
-        rec_last  <= entry[read_ptr][64];
+        rec_last  <= arrive_index == store_index;
       end else if (rec_ready) begin
         rec_valid <= 1'b0;
       end
@@ -669,8 +749,8 @@ module btrx_rec_pack #(
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      rec_data <= entry[read_ptr][63:0];
+    if (arrive_take) begin
+      rec_data <= record_data;
     end
   end
 
