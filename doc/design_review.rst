@@ -186,10 +186,15 @@ other four held and are listed here. Each has a bench case that checks the recor
      - Energy without an access code on four channels takes all four unconfirmed descriptors, so a real packet that
        starts next cannot open a burst. The loss was not counted anywhere.
      - serious
-     - Counted: an access-code hit on a channel with capture enabled and no burst adds one to ``NO_BURST``. The packet
-       is still lost. The fix in view opens a confirmed burst on such a hit from the ring.
+     - An access-code hit on a channel with capture enabled and no burst adds one to ``NO_BURST``. An open that finds
+       four unconfirmed bursts frees the oldest once it has reached burst beat 96, counts it in ``EXPIRED`` and gives
+       its first page to the new burst. A packet that opened its own burst ends its sync word by beat 92. A burst
+       opened on the hit itself would start 24 us before it, after the access code had begun, and in ``case_noise``
+       such records differ from the transmitted packets.
      - bench ``case_noise`` (four noise bursts, then an empty free list)
-     - open: the loss is counted, the packet is not kept
+     - passed: the packet behind the noise bursts is kept (partition 0 ``BURSTS`` 1, ``NO_DESC`` 0, ``NO_BURST`` 0),
+       but the bench still accepts it as counted lost. The packet behind the empty free list stays lost, because
+       confirmed bursts keep their pages.
    * - DR-19
      - Rounding every DPSK step to pi/4 puts the 2 Mb/s decision edges 22.5 degrees from the symbols instead of 45: a
        45-degree step received at 70 degrees and a 135-degree step at 110 degrees give the same code.

@@ -179,13 +179,15 @@ w mod 32 of the burst's page number w/32. The pages of a burst form a chain in t
 the sample time of its beat 0.
 
 * Open: on ``open`` of a channel with capture enabled and no burst, if a descriptor is free and fewer than four bursts are
-  unconfirmed. The burst gets a first page and a copy request; the beat that opened it is burst beat 24. Otherwise
-  ``NO_DESC`` counts it.
+  unconfirmed. The burst gets a first page and a copy request; the beat that opened it is burst beat 24. When four bursts
+  are unconfirmed and the oldest of them has reached burst beat 96, that one is freed and counted in ``EXPIRED``, and the
+  new burst opens with its first page. Otherwise ``NO_DESC`` counts the open.
 * Write: each later beat of the channel is burst beat i = 25, 26 and on. Beat 64k (k >= 1) first takes a new page.
 * Confirm: the first ``hit`` on the channel while its burst is unconfirmed, at burst beat i_hit, sets the packet start
   P = 2(i_hit - 68) samples, or 0 when i_hit < 68, and takes the code and UAP of the hit. ``BURSTS`` counts it.
 * Expire: an unconfirmed burst is freed at its ``close`` or when it reaches burst beat 124 (100 us after it opened), and
-  counted in ``EXPIRED``.
+  counted in ``EXPIRED``. A packet whose own energy opened the burst ends its sync word by burst beat 92, so a burst that
+  is still unconfirmed at beat 96 holds energy without an access code and gives way to a new burst.
 * Hit without a burst: a ``hit`` on a channel with capture enabled that has no burst, and does not open one on the same
   beat, is counted in ``NO_BURST``. Its packet is not stored, because its burst could not open or ended before the access
   code arrived.

@@ -288,9 +288,14 @@ module btrx_alloc (
   logic [DESCRIPTORS-1:0] open_slot;
   logic [3:0]             open_desc;
   logic                   open_request;
+  logic [DESCRIPTORS-1:0] late_vec;
+  logic                   late;
   logic                   room;
+  logic                   reclaim;
   logic                   open_fire;
   logic                   open_victim;
+  logic [3:0]             victim_desc;
+  logic [6:0]             victim_page;
   logic [6:0]             open_page;
   logic                   open_drop;
   logic                   no_desc;
@@ -326,16 +331,31 @@ module btrx_alloc (
     end
   end
 
+  // Late unconfirmed bursts
+  // A packet whose own energy opened the burst ends its sync word by burst beat 92, so a burst still unconfirmed
+  // at beat 96 holds energy without an access code. Unconfirmed bursts stay below beat 128, so bits 6 and 5 tell it.
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      late_vec[d] = unconf_vec[d] && desc_beats[d][6:5] == 2'b11;
+    end
+  end
+
+  assign late = |late_vec;
+
   // Open
-  // With no free page the youngest unconfirmed burst is taken back and its first page goes to the new burst.
+  // With four unconfirmed bursts the oldest one is taken back once it is late, and it hands its first page to
+  // the new burst. Otherwise, with no free page, the youngest unconfirmed burst is taken back for its first page.
   // An open with neither is counted as dropped.
   assign open_request = s2_valid && s2_open && !has_burst && capture_enable;
-  assign room = (|free_vec) && young_count != 3'(UNCONFIRMED);
+  assign room = (|free_vec) && (young_count != 3'(UNCONFIRMED) || late);
+  assign reclaim = open_request && (|free_vec) && young_count == 3'(UNCONFIRMED) && late;
   assign open_fire = open_request && room && (page_ready || young_count != 3'd0);
-  assign open_victim = open_fire && !page_ready;
+  assign open_victim = reclaim || (open_fire && !page_ready);
   assign open_drop = open_request && room && !page_ready && young_count == 3'd0;
   assign no_desc = open_request && !room;
-  assign open_page = page_ready ? ready_page : youngest_page;
+  assign victim_desc = reclaim ? young_desc[0] : youngest_desc;
+  assign victim_page = reclaim ? young_page[0] : youngest_page;
+  assign open_page = (page_ready && !reclaim) ? ready_page : victim_page;
 
   // Hit without a burst
   // A hit that neither finds a burst nor opens one is a packet that is not stored.
@@ -353,7 +373,7 @@ module btrx_alloc (
   assign cut = shortage && young_count == 3'd0;
   assign victim = other_drop || open_victim;
   assign write_fire = write_request && (!shortage || other_drop);
-  assign take = (open_fire || need_page) && page_ready;
+  assign take = ((open_fire && !reclaim) || need_page) && page_ready;
 
   always_comb begin
     write_page = s2_last;
@@ -400,7 +420,7 @@ module btrx_alloc (
   always_comb begin
     for (int k = 0; k < UNCONFIRMED; k++) begin
       young_hit[k] = 3'(k) < young_count && young_desc[k] == s2_desc;
-      young_shift[k] = remove_self && young_hit[k];
+      young_shift[k] = (remove_self && young_hit[k]) || (reclaim && k == 0);
       if (k > 0) begin
         young_shift[k] = young_shift[k] || young_shift[k - 1];
       end
@@ -536,7 +556,7 @@ module btrx_alloc (
 
     assign open_here = open_fire && open_slot[d];
     assign beat_here = s2_match[d];
-    assign victim_here = victim && youngest_desc == 4'(d);
+    assign victim_here = victim && victim_desc == 4'(d);
     assign done_here = done_valid && done_desc == 4'(d) && desc_state[d] == CLOSED;
     assign walk_here = walk_finish && walk_desc == 4'(d);
     assign stop_here = s2_gap && (unconf_vec[d] || conf_vec[d]);
@@ -675,12 +695,12 @@ module btrx_alloc (
       live_valid <= write_fire;
       request_valid <= open_fire;
       cancel_valid <= expire || self_drop || victim || sweep_drop;
-      cancel_desc <= victim ? youngest_desc : (sweep_drop ? sweep_desc : s2_desc);
+      cancel_desc <= victim ? victim_desc : (sweep_drop ? sweep_desc : s2_desc);
       queue_push <= closing || sweep_close;
       ev_burst <= confirm || (open_fire && s2_hit);
-      ev_dropped <= self_drop || victim || open_drop;
+      ev_dropped <= self_drop || (victim && !reclaim) || open_drop;
       ev_lost <= cut;
-      ev_expired <= expire || sweep_drop;
+      ev_expired <= expire || sweep_drop || reclaim;
       ev_no_desc <= no_desc;
       ev_no_burst <= no_burst;
     end
