@@ -10,6 +10,11 @@ export SDC_FILE = $(LEVEL_DIR)/btrx_part.sdc
 export BTRX_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 9708
 
+# SYNTHESIS
+# ABC's default script maps the partition into 43,710 cells besides buffers and ties, against
+# 56,073 with the kit's delay script, at the same placed slack (+0.70 ns against +0.74 ns).
+export ABC_AREA = 0
+
 # FLOORPLAN
 # The core is counted in sites (0.48 um) and rows (3.78 um), inside a margin of eight
 # sites and one row, so that rows and routing tracks share one grid.

@@ -82,16 +82,18 @@ set_output_delay {*}$core_outside -max 5.3 [get_ports {cmd_ready rec_valid rec_d
 set_output_delay {*}$core_outside -min 0.0 [get_ports {cmd_ready rec_valid rec_data* rec_last}]
 
 # SCAN PORTS
-# The tester's scan pins get half of the period on each side. scan_in[0] feeds the sample
-# clock's segment of chain 0, so its budget counts from clk_smp.
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# The tester's scan pins get half of the period on each side. Every chain enters its partition
+# first. scan_out[0] leaves the sample clock's segment of chain 0, so its budget counts from
+# clk_smp.
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set smp_outside [at_mean_arrival clk_smp]
-set_input_delay {*}$smp_outside -max [expr {0.5 * $smp_period}] [get_ports {scan_in[0]}]
-set_input_delay {*}$smp_outside -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$smp_outside -max [expr {0.5 * $smp_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$smp_outside -min 0.0 [get_ports {scan_out[0]}]
 
 # RESET PORTS
 # Both resets are asserted asynchronously and released through a synchronizer in their own
@@ -122,10 +124,10 @@ set_max_delay -ignore_clock_latency 9.708 -from $fifo_rows
 set_false_path -hold -from $fifo_rows
 
 # SCAN JUNCTION
-# The sample clock's flops form the top's segment ahead of u_part0's first chain. Outside
-# shift mode that one shift path joins two unrelated clocks, so it is bounded like the other
+# The sample clock's flops form the top's segment after u_part0's first chain. Outside shift
+# mode that one shift path joins two unrelated clocks, so it is bounded like the other
 # crossings. Shift mode runs both clocks from the tester and times it in full.
 if {$mode ne "shift"} {
-  set_max_delay -ignore_clock_latency 9.708 -to [get_pins {u_part0/scan_in[0]}]
-  set_false_path -hold -to [get_pins {u_part0/scan_in[0]}]
+  set_max_delay -ignore_clock_latency 9.708 -through [get_pins {u_part0/scan_out[0]}]
+  set_false_path -hold -through [get_pins {u_part0/scan_out[0]}]
 }

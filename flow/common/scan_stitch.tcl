@@ -129,8 +129,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Scan input
+  # A chain that feeds a partition enters it straight from the port, as the RTL connects them,
+  # so that the partition's inputs keep their synthesized drivers. The top's flops follow the
+  # partition's scan output.
   set first_net [scan_input_net [$block findBTerm "scan_in\[$chain\]"]]
   set previous $first_net
+  set partition_pin [partition_load $first_net]
+  if {$partition_pin ne "NULL"} {
+    set index [string range [[$partition_pin getMTerm] getName] 8 end-1]
+    set previous [[[$partition_pin getInst] findITerm "scan_out\[$index\]"] getNet]
+  } elseif {$partitions > 0} {
+    utl::error FLW 24 "Scan chain $chain reaches no partition."
+  }
   foreach flop $members {
     set data [$flop findITerm SCD]
     $data disconnect
@@ -142,38 +152,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [$output getNet]
   }
 
-  # A chain that feeds a partition ends on the partition's scan input. Placement may have
-  # buffered the port's net on its way there, and buffers left without a load are removed.
-  set partition_pin [partition_load $first_net]
-  if {$partition_pin ne "NULL"} {
-    set old_net [$partition_pin getNet]
-    $partition_pin disconnect
-    $partition_pin connect $previous
-    while {$old_net ne $first_net && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set buffer [[driver_of $old_net] getInst]
-      set input_net [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old_net
-      set old_net $input_net
-    }
-    utl::info FLW 22 "Scan chain $chain: [llength $members] flops ahead of [[$partition_pin getInst] getName]."
-    continue
-  }
-  if {$partitions > 0} {
-    utl::error FLW 24 "Scan chain $chain reaches no partition."
-  }
-
   # Scan output
-  # The RTL ties scan_out low. The tie is replaced by a buffer from the chain's last flop.
+  # The RTL ties scan_out low or drives it from a partition. That driver is replaced by a
+  # buffer from the chain's last flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   set driver [driver_of $port_net]
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set buffer [$driver getInst]
-    set tie_net [[$buffer findITerm A] getNet]
+    set old_net [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
   } else {
-    set tie_net $port_net
+    set old_net $port_net
     if {$driver ne "NULL"} { $driver disconnect }
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_${chain}_buffer"]
     [$buffer findITerm X] connect $port_net
@@ -182,13 +172,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   [$buffer findITerm A] connect $previous
 
-  # Ties left without a load are removed.
-  if {$tie_net ne "NULL" && $tie_net ne $port_net} {
-    set tie [driver_of $tie_net]
-    if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-      odb::dbInst_destroy [$tie getInst]
-      odb::dbNet_destroy $tie_net
-    }
+  # Ties and buffers left without a load are removed, back to the first cell with another load.
+  set net $old_net
+  while {$net ne "NULL" && $net ne $port_net && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} break
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $next
   }
-  utl::info FLW 21 "Scan chain $chain: [llength $members] flops."
+  if {$partition_pin ne "NULL"} {
+    utl::info FLW 22 "Scan chain $chain: [llength $members] flops after [[$partition_pin getInst] getName]."
+  } else {
+    utl::info FLW 21 "Scan chain $chain: [llength $members] flops."
+  }
 }
