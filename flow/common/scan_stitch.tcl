@@ -137,7 +137,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set partition_pin [partition_load $first_net]
   if {$partition_pin ne "NULL"} {
     set index [string range [[$partition_pin getMTerm] getName] 8 end-1]
-    set previous [[[$partition_pin getInst] findITerm "scan_out\[$index\]"] getNet]
+    set scan_out [[$partition_pin getInst] findITerm "scan_out\[$index\]"]
+    set previous [odb::dbNet_create $block "[[$partition_pin getInst] getName]_scan_out_$index"]
+    $scan_out disconnect
+    $scan_out connect $previous
   } elseif {$partitions > 0} {
     utl::error FLW 24 "Scan chain $chain reaches no partition."
   }
@@ -172,15 +175,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   [$buffer findITerm A] connect $previous
 
-  # Ties and buffers left without a load are removed, back to the first cell with another load.
+  # Ties, buffers and nets left without a load are removed, back to the first net with one.
   set net $old_net
-  while {$net ne "NULL" && $net ne $port_net && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  while {$net ne "NULL" && $net ne $port_net && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 0} break
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} break
-    set cell [$driver getInst]
-    set input [$cell findITerm A]
-    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $cell
+    set next NULL
+    if {$driver ne "NULL"} {
+      set cell [$driver getInst]
+      if {[[$cell getMaster] isBlock]} break
+      set input [$cell findITerm A]
+      if {$input ne "NULL"} { set next [$input getNet] }
+      odb::dbInst_destroy $cell
+    }
     odb::dbNet_destroy $net
     set net $next
   }
