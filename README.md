@@ -72,6 +72,12 @@ project's own checks, each a target of its own:
 | `btrx_part-scan`, `btrx_top-scan` | a pattern shifted through every scan chain of the final netlists |
 | `xprop-rtl`, `xprop-netlist` | a four-state run in Icarus in which no control output is unknown after reset |
 
+The top's sign-off run waits for the partition's, because the top's LVS takes the partition macro as clean only from a
+partition run whose DRC and LVS passed on the same GDS. Both runs leave out the kit's extra DRC decks, as a release run
+of a design over 10,000 cells does (`[decks]` in each configuration). The flow's ECO round, the partition's timing
+views and flat timing read the extracted parasitics with the capacitance scaled as the sign-off command scales it at
+each corner (1.12 slow, 0.88 fast).
+
 Each own check fails on the planted fault that its target's variable names (`tests/cases/`). `python3 model/gen_cases.py` regenerates the
 bench's cases from the reference model. `build/` is a link to a cache folder, made by hand.
 
