@@ -12,6 +12,7 @@ MAX_UNCONFIRMED = 4
 PRETRIGGER_BEATS = 25
 CLOSE_SAMPLES = 5760
 CONFIRM_BEATS = 100
+GIVE_WAY_BEAT = 96
 HOLD_ROUNDS = 24
 SYNC_END_BEATS = 68
 CORE_MHZ = 1000.0 / 9.708
@@ -863,8 +864,13 @@ class Capture:
                 continue
             if channel in open_bursts or not event["capture"]:
                 continue
-            unconfirmed = sum(1 for b in open_bursts.values() if not b.confirmed)
-            if state["descriptors"] >= DESCRIPTORS or unconfirmed >= MAX_UNCONFIRMED:
+            unconfirmed = [b for b in open_bursts.values() if not b.confirmed]
+            if len(unconfirmed) >= MAX_UNCONFIRMED:
+                oldest = min(unconfirmed, key=lambda b: b.sequence)
+                if oldest.beats > GIVE_WAY_BEAT:
+                    free(oldest, "expired")
+                    unconfirmed.remove(oldest)
+            if state["descriptors"] >= DESCRIPTORS or len(unconfirmed) >= MAX_UNCONFIRMED:
                 counters["no_desc"] += 1
                 continue
             if counters["free_pages"] == 0:
