@@ -506,7 +506,9 @@ run               what it checks
                   a record shorter than the estimator window, an unmodulated tail, a record held by the stall
 ``case_merge``,   chained cases of the second reading of the plan, each checked against the transmitted packet:
 ``case_noise``,   bursts closing together in two and four partitions (re-read at most 5,800 cycles), a packet
-``case_gap``      behind four noise bursts, a sample reset in the middle of a five-slot burst
+``case_gap``      behind four noise bursts that must be stored as the oldest burst gives way, a fifth noise burst
+                  that finds no descriptor before the oldest reaches burst beat 96, the allocator counters of those
+                  partitions, a sample reset in the middle of a five-slot burst
 ``case_timing``,  one-slot packets with symbol edges in the middle of either phase's steps, 2 Mb/s steps off by up
 ``case_dqpsk``,   to 25 degrees, a 2-DH5 at +20 kHz and quarter-symbol timing
 ``case_quarter``

@@ -246,7 +246,7 @@ def build_expectations(scenario, records, counters):
 
         def partition_value(target, address):
             counter_names = {0x10: "bursts", 0x11: "dropped", 0x12: "lost", 0x13: "expired", 0x14: "no_desc",
-                             0x15: "free_pages", 0x16: "records"}
+                             0x15: "free_pages", 0x16: "records", 0x19: "no_burst"}
             if address in counter_names:
                 value, exact = counters[target][counter_names[address]]
                 return value, exact and late
@@ -770,7 +770,8 @@ def case_noise():
     s = Scenario("case_noise", 1600, 33)
     s.configure(2)
 
-    # partition 0: four energy-only bursts hold every unconfirmed descriptor when the packet starts
+    # Partition 0: four energy-only bursts hold every unconfirmed descriptor when the packet opens. The oldest is
+    # at burst beat 105 by then, so it gives way to the packet.
     for n, channel in enumerate((2, 6, 10, 14)):
         s.place(channel, 40 + 20 * n, s.energy_only(140))
     wanted0, beats = s.packet(code=0, packet_type=0x4, seed=12, offset=5e3, timing=0.3)
@@ -788,26 +789,49 @@ def case_noise():
         s.place(channel, opens - lead, s.energy_only(140))
     wanted1, beats = s.packet(code=0, packet_type=0x4, seed=5, offset=5e3, timing=0.3)
     s.place(39, opens, beats)
+
+    # Partition 2: a fifth energy-only burst opens while the oldest of four is at burst beat 84, short of 96,
+    # so it finds no descriptor.
+    for channel, start in ((42, 40), (46, 50), (50, 60), (54, 70), (58, 100)):
+        s.place(channel, start, s.energy_only(140))
     final_reads(s, 1560)
 
     # The bench takes a missing packet as counted when LOST or NO_BURST of its partition has risen.
-    for p in (0, 1):
+    for p in (0, 1, 2):
         s.command(1560, 70, 2, p, LOSS_TAG + p, 0x10, length=10, final=True)
+
+    # BURSTS, DROPPED, LOST, EXPIRED, NO_DESC, RECORDS and NO_BURST
+    names = ("bursts", "dropped", "lost", "expired", "no_desc", "records", "no_burst")
+    registers = (0x10, 0x11, 0x12, 0x13, 0x14, 0x16, 0x19)
+    totals = {0: (1, 0, 0, 4, 0, 1, 0), 1: (8, 3, 0, 0, 0, 8, 1), 2: (0, 0, 0, 4, 1, 0, 0)}
+
+    def as_planned(records, counters, captures):
+        for p, values in totals.items():
+            model = tuple(counters[p][name][0] for name in names)
+            assert model == values, f"case_noise: partition {p} counts {model} in the model, {values} planned"
+            assert all(counters[p][name][1] for name in names), f"case_noise: partition {p} counts vary"
 
     def from_air(records, responses):
         model_errors("case_noise", records, ((17, wanted0), (39, wanted1)))
-        for p in (0, 1):
-            for register in (0x10, 0x11, 0x12, 0x13, 0x14, 0x16):
-                register_field(responses, 0x80 + p, register)
+        for p, values in totals.items():
             for register in range(0x10, 0x1A):
                 register_field(responses, LOSS_TAG + p, register)
-        register_field(responses, 0x84, 0x05)
-        wanted = [truth_record(0, 17, 0, wanted0, 120 + 460), truth_record(1, 39, 0, wanted1, opens + 460)]
-        for record in wanted:
-            record["flags"] |= COUNTED
-        return [r for r in records if r["burst"].channel not in (17, 39)] + wanted
+            for register, value in zip(registers, values):
+                register_field(responses, LOSS_TAG + p, register, value)
+                if register < 0x17:
+                    register_field(responses, 0x80 + p, register, value)
+        register_field(responses, 0x84, 0x05, 9)
 
-    return finish(s, 1580, amend=from_air)
+        # The packet behind the noise bursts is held to its start time. The one behind the empty free list may
+        # stay missing, since LOST and NO_BURST of partition 1 are read back.
+        model = next(r for r in records if r["burst"].channel == 17)
+        start = model["words"][0] & ((1 << 48) - 1)
+        kept = truth_record(0, 17, 0, wanted0, 120 + 460, start=start)
+        lost = truth_record(1, 39, 0, wanted1, opens + 460)
+        lost["flags"] |= COUNTED
+        return [r for r in records if r["burst"].channel not in (17, 39)] + [kept, lost]
+
+    return finish(s, 1580, as_planned, from_air)
 
 
 def step_errors(packet, rng, degrees):
