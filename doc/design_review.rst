@@ -184,7 +184,9 @@ other four held and are listed here. Each has a bench case that checks the recor
        are released after the last word has left. Pass 2 no longer waits for the merger.
      - bench ``case_merge`` (two and then four partitions, longest re-read at most 5,800 cycles)
      - passed: 5,781 cycles over both cases, the same as a partition alone (8,126 with two and 12,820 with four
-       before)
+       before). The re-read is now counted to the job's last corrected phase, as the ``REREAD`` register counts it,
+       and the record leaves after it (154 cycles for a 136-word record in run ``edr``). Open: that a record word is
+       written before it is read back rests on an argument in the plan, with no assertion.
    * - DR-18
      - Energy without an access code on four channels takes all four unconfirmed descriptors, so a real packet that
        starts next cannot open a burst. The loss was not counted anywhere.
@@ -195,9 +197,11 @@ other four held and are listed here. Each has a bench case that checks the recor
        opened on the hit itself would start 24 us before it, after the access code had begun, and in ``case_noise``
        such records differ from the transmitted packets.
      - bench ``case_noise`` (four noise bursts, then an empty free list)
-     - passed: the packet behind the noise bursts is kept (partition 0 ``BURSTS`` 1, ``NO_DESC`` 0, ``NO_BURST`` 0),
-       but the bench still accepts it as counted lost. The packet behind the empty free list stays lost, because
-       confirmed bursts keep their pages.
+     - passed: the packet behind the noise bursts is kept and checked against the transmitted packet, with partition
+       0's counters (``BURSTS`` 1, ``EXPIRED`` 4, ``NO_DESC`` 0, ``NO_BURST`` 0). A fifth noise burst that opens
+       while the oldest is at beat 84 still counts in ``NO_DESC``. The run fails on the allocator before the fix.
+       Open: the packet behind the empty free list stays lost, because confirmed bursts keep their pages, and a
+       packet that starts inside a noise burst later than beat 96 can lose that burst to a new one.
    * - DR-19
      - Rounding every DPSK step to pi/4 puts the 2 Mb/s decision edges 22.5 degrees from the symbols instead of 45: a
        45-degree step received at 70 degrees and a 135-degree step at 110 degrees give the same code.
