@@ -119,9 +119,10 @@ if {$mode eq "flow"} {
 
 # FIFO words are read by the core only after their write pointer has crossed, two core
 # cycles later at least, so the path from the storage rows is bounded to one core period.
+# Their shift paths stay in the sample clock's domain and are timed in full.
 set fifo_rows [get_cells -hierarchical u_ingest.g_row*row_word*]
-set_max_delay -ignore_clock_latency 9.708 -from $fifo_rows
-set_false_path -hold -from $fifo_rows
+set_max_delay -ignore_clock_latency 9.708 -from $fifo_rows -to [get_clocks clk_core]
+set_false_path -hold -from $fifo_rows -to [get_clocks clk_core]
 
 # SCAN JUNCTION
 # The sample clock's flops form the top's segment after u_part0's first chain. Outside shift

@@ -13,7 +13,9 @@ exec sed "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $::env(RESULTS_DIR)
 read_spef $spef
 set_propagated_clock [all_clocks]
 
-# The model counts source latency into its arcs, and the top supplies its own.
+# The model counts source latency and the input drivers into its arcs, and the top supplies
+# its own. Its drivers are taken as a buf_16, as the top's clock buffer beside the pin is.
 set_clock_latency -source 0 [all_clocks]
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [all_inputs]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 read_spef $::env(RESULTS_DIR)/6_final_slow.spef
 set_propagated_clock [all_clocks]
+
+# The top drives the clock pin from a buf_16 beside it. With the SDC's buf_4 the tree read
+# 0.16 ns late against flat timing.
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk_core]
 report_worst_slack -max
 
 # REGISTER CLOCK ARRIVALS
