@@ -483,6 +483,25 @@ sit along the south (spine) edge at the west end, mirrored so that their pins fa
 strips is about 830 um high. Every partition pin lies on the south edge east of the ring, so the four partitions' pins meet
 near the die centre. Keep-outs of 20 um surround each macro, 10 um on its pin edge where the bank registers sit.
 
+Clocks
+------
+
+Both levels build their trees with repeaters every 250 um, clusters of at most 8 sinks (the kit's fanout limit) and
+clock wires on Metal4 and above. Inside ``btrx_part`` each SRAM's clock pin is moved up its own branch of the tree to
+the net that comes nearest 0.5 ns ahead of its bank registers. The partition's flip-flops are clocked 1.85 to 2.38 ns after its clock pin at the slow corner
+(run ``rel-3``), inside the budget of 2.8 ns.
+
+At the top, ``clk_core`` enters at the northwest corner and a trunk of seven buf_16 every 800 um takes it down the west
+margin and along the spine to the die centre. There each partition pin gets its own buffer beside the pin, and the
+top's registers hang on a root of their own behind a chain of delay buffers. The flat budget is 5.1 ns of insertion and
+0.7 ns of spread over every flip-flop at the slow corner, so the top's registers must be clocked inside the partitions'
+window of about 0.54 ns.
+
+The tree step sizes the chain on placement estimates. The ECO round then reads the extracted wires at the sign-off
+corners, delays each gated branch of the top to within 50 ps of the top's free registers, and cuts or grows the chain
+until the top's window is centred on the partitions', which it takes from the pin arrivals and the partition's latency
+file. The partition's views and latency file are written with a buf_16 on its inputs, as the top drives the clock pin.
+
 Verification
 ------------
 
