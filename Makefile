@@ -216,6 +216,10 @@ SIGNOFF_CHECKS = signoff-btrx_part signoff-btrx_top btrx_part-floorplan-check bt
 
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 
+# A release run writes its figures to runs/signoff.csv, which later runs must match within
+# 2%: SIGNOFF_RECORD=--record in the environment, so that the stage stamps stay the same.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff: $(SIGNOFF_CHECKS)
 	@for level in $(LEVELS); do echo "$$level: sign-off exit status $$(cat $(SIGNOFF_STATUS)/$$level)"; done
@@ -227,11 +231,11 @@ signoff: $(SIGNOFF_CHECKS)
 # Pattern rules do not apply to phony targets, so each level has its rule written out.
 signoff-btrx_part: views-btrx_part
 	@mkdir -p $(SIGNOFF_STATUS)
-	status=0; signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_part
+	status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) signoff/btrx_part.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_part
 
 signoff-btrx_top: views-btrx_top signoff-btrx_part
 	@mkdir -p $(SIGNOFF_STATUS)
-	status=0; signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_top
+	status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) signoff/btrx_top.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_top
 
 btrx_part-floorplan-check: btrx_part-place
 	$(call orfs,btrx_part) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_floorplan \
