@@ -61,7 +61,7 @@ proc buffer_ahead {iterm master name} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_clock"]
   $output setSigType CLOCK
   $iterm disconnect
   [$buffer findITerm A] connect $net
