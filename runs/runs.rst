@@ -4,7 +4,9 @@ Runs
 Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
 specification's uncertainty; WNS and TNS are setup figures in ns, hold the worst hold slack in ns. A record of each run is
 in the file of its name (top-2 in that of top-1, which it repeats). part-2 and top-3 were built from the working
-tree of their day and are trials, not the frozen design; so-1 is their sign-off run with the own checks.
+tree of their day and are trials, not the frozen design; so-1 is their sign-off run with the own checks. eco-1 holds
+trials on copies of rel-1's databases. rel-3 builds the RTL with the fixes of DR-17 and DR-18 (rel-2, of the frozen RTL, was stopped in
+the partition's ECO round when those fixes came in).
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -24,4 +26,7 @@ top-3      ac939b8  btrx_top   GDS, flow's report     -0.21   -8.19    >=0     0
 so-1       3a85319  both       sign-off, own checks   -0.87   --       -0.21   --        --     --
 rel-1      616c1db  btrx_part  GDS, sign-off          0.00    0.00     -0.005  0         --     52.0% of 4.83 mm2
 rel-1      616c1db  btrx_top   GDS, sign-off          -0.72   -95.24   -0.38   0         --     --
+eco-1      683883d  btrx_top   ECO round on rel-1     -0.14   -1.00    +0.03   --        --     --
+rel-3      2690f1c  btrx_part  GDS, sign-off          +0.475  0.00     +0.039  0         0      51.8% of 4.83 mm2
+rel-3      2690f1c  btrx_top   GDS, sign-off          -0.132  -0.13    +0.015  0         --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

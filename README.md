@@ -9,45 +9,42 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 ![btrx_part routed](runs/btrx_part_final.png)
 
-`btrx_part` routed (run rel-1, frozen RTL): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
-end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run top-3).
+`btrx_part` routed (run rel-3): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
+end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run rel-3).
 
-The design is **not signed off**. The RTL is frozen (see "Floorplan" in `doc/plan.rst`), with the outline that 53%
-partition utilization gives: partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um. Both levels have been routed
-to GDS and had a whole run of the sign-off command and of the own checks on trial layouts (runs part-2, top-3 and
-so-1), and the frozen RTL has been built through both levels in a clean checkout (run rel-1), whose sign-off runs had
-not finished when this was written. The
-faults they showed are fixed in the flow or listed in `signoff/pending`, which is the list of what is open. The main
-ones: records of partitions that close together stall at the merger (DR-17, re-read 12,820 cycles against 5,800), a
-packet that finds all unconfirmed descriptors taken is lost though now counted (DR-18), the top's registers are clocked
-0.6 ns after the partitions' (flat spread 1.30 ns against 0.7 ns), and the top misses setup at the slow corner. While
-a bench run fails, the sign-off command measures neither coverage nor mutants at the top.
+The design is **not signed off**. The RTL was frozen at ec530b4 (see "Floorplan" in `doc/plan.rst`), with the outline
+that 53% partition utilization gives: partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um. Three changes
+followed, each for a failing test or report: DR-17 and DR-18 of the design review, and the configuration decoder's
+registered address for a setup miss. Run rel-3 built that RTL through both levels with `make -k signoff` in a clean
+checkout (`runs/rel-3.rst`). The partition's sign-off run passes every check but `rtl` (not diagnosed, while `equiv` and
+`gatesim` pass). The top's sign-off run misses setup by 0.13 ns at one endpoint, the slew and load of nine spine nets and the clock slew at one register, all of the kind that a repair on the routed database mends; its rtl, gatesim, DRC and LVS checks had not reported when this was written. Every own check passes except flat setup, which misses by 0.13 ns on one path of the
+merger. `signoff/pending` lists what is open.
 
 ## Targets
 
 Figures are from the runs named in `runs/`, built from the commit given. Nothing here is signed off; "met" means the
-flow's or the bench's own figure meets the target.
+check named met the target.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition met at every corner in sign-off; top -0.72 ns in sign-off (333 endpoints, clock-gate enables), -0.10 ns flat | rel-1 | 616c1db | open |
-| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-1 | 616c1db | met |
-| hold, slow and fast corners | 50 ps uncertainty | partition -5 ps at the fast corner (one SRAM input); top met in sign-off; flat -0.38 ns on top scan paths | rel-1 | 616c1db | open |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run; 12,820 when four partitions close together (`case_merge`, DR-17) | bench-3 | ec530b4 | open |
-| sustained workload | no burst lost | 0 in the workload run; a packet behind four noise bursts is lost and counted in `NO_BURST` (DR-18) | bench-3 | ec530b4 | open |
-| partition utilization | 53% after placement | 52.0% (own check) | rel-1 | 616c1db | met |
-| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 56,065 | rel-1 | 616c1db | open |
-| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | passed in sign-off | rel-1 | 616c1db | met |
-| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-1 | 616c1db | met |
-| core clock insertion, flat with derates | 5.1 ns | 4.73 ns at the slow corner (partition alone 2.59 ns) | rel-1 | 616c1db | met |
-| core clock skew over every flip-flop, flat | 0.7 ns | 1.30 ns at the slow corner, top registers 0.6 ns late | rel-1 | 616c1db | open |
-| static IR drop per rail | 2% partition, 1% top | partition VDD 0.37%, VSS 0.90% (so-1); top VDD 0.21%, VSS 0.20% (rel-1) | so-1, rel-1 | e266534, 616c1db | met |
-| routing, antennas | no DRC, no antenna violation | router clean and no antenna violation at both levels | rel-1 | 616c1db | met (router's checks) |
-| DRC, LVS | clean, no waiver | partition LVS clean (so-1); DRC runs of the kit's main and latch-up decks did not finish within the session | so-1 | e266534 | not run to the end |
-| scan | every chain shifts | partition's two chains (so-1) and the top's eight through the partitions (rel-1) pass | so-1, rel-1 | e266534, 616c1db | met |
-| control outputs after reset, four-state | never unknown | RTL and the top's netlist pass (601 cycles) | rel-1 | 616c1db | met |
-| coverage (lines, branches) | 90% | partition passed; top not measured while `case_merge` fails | rel-1 | 616c1db | open |
-| mutants | 26 of 30, 14 of 20 | partition 24 of 30 in so-1 (cases for four survivors added since); top not judged while `case_merge` fails | so-1 | e266534 | open |
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition +0.475 ns in sign-off; top -0.132 ns at one endpoint in sign-off; flat -0.132 ns at one merger endpoint | rel-3 | 2690f1c | open |
+| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-3 | 2690f1c | met |
+| hold, slow and fast corners | 50 ps uncertainty | partition +0.039 ns in sign-off; top met at every corner in sign-off; flat +0.015 ns | rel-3 | 2690f1c | met |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase | rel-3 | 2690f1c | met |
+| sustained workload | no burst lost | 0 in the workload run; a packet behind four noise bursts is kept (`case_noise`) | rel-3 | 2690f1c | met |
+| partition utilization | 53% after placement | 51.8% (own check) | rel-3 | 2690f1c | met |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 43,657 | rel-3 | 2690f1c | met |
+| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | passed in sign-off | rel-3 | 2690f1c | met |
+| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-3 | 2690f1c | met |
+| core clock insertion, flat with derates | 5.1 ns | 3.975 ns at the slow corner (partition alone 2.38 ns) | rel-3 | 2690f1c | met |
+| core clock skew over every flip-flop, flat | 0.7 ns | 0.571 ns at the slow corner | rel-3 | 2690f1c | met |
+| static IR drop per rail | 2% partition, 1% top | partition VDD 0.26%, VSS 0.28%; top VDD 0.24%, VSS 0.39% (own check) | rel-3 | 2690f1c | met |
+| routing, antennas | no DRC, no antenna violation | partition clean in sign-off; top routing and antenna checks passed in sign-off | rel-3 | 2690f1c | met |
+| DRC, LVS | clean, no waiver | partition DRC (kit's decks, extra ones left out as at a release) and LVS clean; the top's DRC and LVS had not ended when this was written | rel-3 | 2690f1c | open |
+| scan | every chain shifts | partition's two chains and the top's eight through the partitions (own check) | rel-3 | 2690f1c | met |
+| control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-3 | 2690f1c | met |
+| coverage (lines, branches) | 90% | partition 99.2%, 98.2% (rel-3); top 99.4%, 98.2% (CI's run of `bash .ci/run` at fbe44b1) | rel-3, CI | 2690f1c, fbe44b1 | met |
+| mutants | the bars of each level's limits | partition 28 of 30 and 8 of 10 (rel-3); top 26 of 30 and 14 of 20 (CI's run at fbe44b1) | rel-3, CI | 2690f1c, fbe44b1 | met |
 
 ## Use
 
@@ -57,8 +54,7 @@ The test command, which CI runs, is
 
 It checks the sources and the bench at both levels with the sign-off command, with coverage and mutants on the top
 (whose bench runs every module), runs the partition through global placement with the constraint, macro and supply
-checks and the floorplan check, and runs the early sign-off on both levels. The nine bench runs take about 120 s of
-processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
+checks and the floorplan check, and runs the early sign-off on both levels. The twelve bench runs take about 200 s of processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic, and the top's mutants about 40 minutes at seven cores; CI's run at fbe44b1 took under an hour. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist, SPEF, SDC), and `make -k signoff` rebuilds both levels and runs the sign-off command on each with the
 project's own checks, each a target of its own:
 
