@@ -17,8 +17,10 @@ that 53% partition utilization gives: partition 3,218.88 x 1,512.00 um, die 6,52
 followed, each for a failing test or report: DR-17 and DR-18 of the design review, and the configuration decoder's
 registered address for a setup miss. Run rel-3 built that RTL through both levels with `make -k signoff` in a clean
 checkout (`runs/rel-3.rst`). The partition's sign-off run passes every check but `rtl` (not diagnosed, while `equiv` and
-`gatesim` pass). The top's sign-off run misses setup by 0.13 ns at one endpoint, the slew and load of nine spine nets and the clock slew at one register, all of the kind that a repair on the routed database mends; its rtl, gatesim, DRC and LVS checks had not reported when this was written. Every own check passes except flat setup, which misses by 0.13 ns on one path of the
-merger. `signoff/pending` lists what is open.
+`gatesim` pass). The top's sign-off run misses setup by 0.13 ns at one endpoint, the load or slew of nine spine nets
+and the clock slew at one register, which a repair round on the routed database is meant to mend. Its rtl, gatesim,
+DRC and LVS checks had not reported when this was written. Every own check passes except flat setup, which misses by
+0.13 ns on the same merger path. `signoff/pending` lists what is open.
 
 ## Targets
 
@@ -30,7 +32,8 @@ check named met the target.
 | core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition +0.475 ns in sign-off; top -0.132 ns at one endpoint in sign-off; flat -0.132 ns at one merger endpoint | rel-3 | 2690f1c | open |
 | ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-3 | 2690f1c | met |
 | hold, slow and fast corners | 50 ps uncertainty | partition +0.039 ns in sign-off; top met at every corner in sign-off; flat +0.015 ns | rel-3 | 2690f1c | met |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase | rel-3 | 2690f1c | met |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase; the record leaves after it (154 cycles for a 136-word record), a reading of the target that awaits confirmation | rel-3 | 2690f1c | met, reading open |
+| slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | partition met in sign-off; top: six spine buffers up to 365 fF (300 fF), three pins at 2.64 ns (2.51 ns), one clock pin at 272.6 ps | rel-3 | 2690f1c | open |
 | sustained workload | no burst lost | 0 in the workload run; a packet behind four noise bursts is kept (`case_noise`) | rel-3 | 2690f1c | met |
 | partition utilization | 53% after placement | 51.8% (own check) | rel-3 | 2690f1c | met |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 43,657 | rel-3 | 2690f1c | met |
