@@ -72,6 +72,60 @@ proc buffer_ahead {iterm master name} {
   return $buffer
 }
 
+# STRAY SINKS
+# The tree step leaves a few flip-flops at the end of a long wire, such as
+# u_merger.u_sym_map.out_valid, 1.1 mm from a max-length buffer with 272 ps of clock slew in
+# rel-3. Each flip-flop over 450 um from its clock driver moves to the nearest leaf buffer of
+# its own tree that has room under the fanout limit of 8.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+    dict lappend leaves $tree $inst
+  }
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {hypot($ax - $bx, $ay - $by) / 1000.0}]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {[distance $driver $inst] < 450} continue
+
+  # The tree is named by the first clock buffer of the tree step up the chain of buffers.
+  set ancestor $driver
+  for {set level 0} {$level < 4 && ![string match clkbuf_* [$ancestor getName]]} {incr level} {
+    if {![string match sg13g2_buf_* [[$ancestor getMaster] getName]]} break
+    set feed [[[$ancestor findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL"} break
+    set ancestor [$feed getInst]
+  }
+  set best ""
+  dict for {tree candidates} $leaves {
+    if {![string match *_$tree [$ancestor getName]]} continue
+    foreach leaf $candidates {
+      set output [[$leaf findITerm X] getNet]
+      if {$leaf eq $driver || [llength [$output getITerms]] > 8} continue
+      if {$best eq "" || [distance $leaf $inst] < [distance $best $inst]} { set best $leaf }
+    }
+  }
+  if {$best eq ""} continue
+
+  utl::info FLW 103 [format "%s: clock from %s (%.0f um) to %s (%.0f um)" [$inst getName] \
+    [$driver getName] [distance $driver $inst] [$best getName] [distance $best $inst]]
+  $clock_pin disconnect
+  $clock_pin connect [[$best findITerm X] getNet]
+  incr moved
+}
+utl::info FLW 104 "$moved flip-flops moved to a nearer leaf buffer."
+
 # SINK GROUPS
 set top_net [$block findNet clk_core_top]
 lassign [clock_sinks $top_net] free_flops gates

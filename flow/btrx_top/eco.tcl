@@ -1,5 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] .. common eco_round.tcl]
+
+# LATER ROUNDS
+# Spine nets rerouted by a round come out longer than their estimates. In rel-3 one round
+# left a merger endpoint 0.13 ns short and six long-wire buffers up to 365 fF. In a trial, a
+# second round met setup by 0.50 ns and left one new buffer at 310 fF. Each later round repairs
+# on the wires of the round before it.
+foreach round {1 2} {
+  write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+  set eco_start 5_4_eco_$round.odb
+  source [file join [file dirname [info script]] .. common eco_round.tcl]
+}
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

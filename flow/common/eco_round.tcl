@@ -30,12 +30,14 @@ global_route -start_incremental
 # The round reads extracted parasitics, as sign-off does: SRAM outputs over their load limit
 # and hold misses of a few picoseconds at the fast corner appear only there. Extraction runs
 # in a session of its own, since the detailed router refuses the wires of an extracted
-# database (DRT-1010).
+# database (DRT-1010). A later round extracts the database that the round before it wrote.
+if {![info exists eco_start]} { set eco_start 5_3_fillcell.odb }
+set ::env(EXTRACT_ODB) $eco_start
 exec openroad -no_splash -exit $::env(FLOW_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $eco_start]_$corner.spef
 }
-if {[info exists ::env(ECO_CLOCK_TCL)]} {
+if {[info exists ::env(ECO_CLOCK_TCL)] && $eco_start eq "5_3_fillcell.odb"} {
   source $::env(ECO_CLOCK_TCL)
 }
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)

@@ -1,9 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set odb [expr {[info exists ::env(EXTRACT_ODB)] ? $::env(EXTRACT_ODB) : "5_3_fillcell.odb"}]
+load_design $odb 5_1_grt.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+set spef $::env(RESULTS_DIR)/[file rootname $odb].spef
 write_spef $spef
 
 # CORNER COPIES
