@@ -91,7 +91,16 @@ module btrx_demod #(
     time_start <= job_time;
     cut <= job_cut;
     first_sample <= job_start[1:0];
-    last_sample <= job_start[1:0] + job_count[1:0] - 2'd1;
+  end
+
+  // Bit 0 is 1 after every job because P and N are even. Without a reset, synthesis ties it
+  // off as a constant that the RTL reaches only after the first job.
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_sample <= 2'd0;
+    end else begin
+      last_sample <= job_start[1:0] + job_count[1:0] - 2'd1;
+    end
   end
 
   // READ SEQUENCER

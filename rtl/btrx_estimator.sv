@@ -65,8 +65,12 @@ module btrx_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_valid[0]) begin
+  // The phase's bit 0 is always 1. Without a reset, synthesis ties it off as a constant that
+  // the RTL reaches only after the first sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_phase <= '0;
+    end else if (phase_valid[0]) begin
       last_phase <= newest;
     end
   end
