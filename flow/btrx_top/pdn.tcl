@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 32.8
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6
+# TopMetal2 straps stay under 5.0 um wide. The kit's rule TM2.bR asks 5.0 um of space
+# beside a wider line over a parallel run of 50 um, which the router's spacing of 2.0 um
+# does not know.
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.8 -pitch 75.6 -offset 14.2
 
 # MARGIN STRAPS
 # The margins west and east of the partitions are narrower than the strap pitch, so each
