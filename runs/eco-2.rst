@@ -78,3 +78,12 @@ passing DRC and LVS. A run of ``--only drc``, alone but for the partition's flow
 command's own process for about 48 minutes before the kit's decks started; the machine has 47 GB. rel-3's whole top run
 and a run of drc and lvs together had been stopped by the kernel for memory at 46.7 and 43.7 GB, both beside other runs.
 A whole top run must therefore have the machine to itself.
+
+That drc run ended after 3,567 s with five markers of one rule::
+
+    fail rule/TM2.bR: 5 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one line is wider than 2.5 µm
+    and the parallel run is more than 50.0 µm is 5.0 um' at (3258.44, 1723.19) in btrx_top, (3106.82, 1713.19) ...
+
+Each marker pairs a 6.0 um TopMetal2 strap of the top's grid with a spine wire 3.6 um away over 1 to 2.3 mm. The rule
+takes lines of 5.0 um and wider as wide, and the technology LEF gives the router only the plain spacing of 2.0 um. The
+straps are now 4.8 um wide, centred where they were, so that no line on TopMetal2 is wide.
