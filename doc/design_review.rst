@@ -59,13 +59,14 @@ that test or run stands today.
      - serious
      - Partition about 2,580 x 1,200 um, fixed from the first synthesis at RTL freeze.
      - utilization figure of the placed partition (floorplan check in CI, ``btrx_part-outline``)
-     - passed at placement (51.7%, so-1)
+     - passed at placement (51.8%, rel-4)
    * - DR-7
      - 2.0 ns trunk plus 3.0 ns partition is 5.25 ns with the 5% late derate, over the 5.1 ns cap.
      - serious
      - 1.8 ns trunk and 2.8 ns partition, 4.83 ns derated.
      - flat insertion and skew script after routing at both levels (``btrx_top-flat-timing``)
-     - open: insertion 3.95 ns flat (partition alone 2.48 ns); spread 1.19 ns, top registers late (so-1)
+     - passed (rel-4): insertion 3.966 ns flat at the slow corner with derates, spread 0.655 ns over every
+       flip-flop of both levels (limit 0.7 ns)
    * - DR-8
      - Dropping channel 79 leaves ``u_part3`` 19 beats a microsecond, so its pre-trigger copy drifts into other channels.
      - minor
@@ -84,8 +85,9 @@ that test or run stands today.
      - minor
      - SRAM clock pins lead the bank registers by about 0.5 ns; the remaining delay cells are in the cell and area budget.
      - hold report after clock tree synthesis at both corners, with the count of delay cells
-     - open: after the tree 1,558 endpoints and 1,443 hold buffers in the partition (part-2), 1,334 and 754 at the top
-       (top-3); after routing -3 ps at the fast corner in the partition (so-1)
+     - passed (rel-4): after the tree 1,269 endpoints under the 0.1 ns margin and 1,043 hold buffers in the partition,
+       1,314 and 1,199 at the top, both levels inside their size limits; after routing hold +0.062 ns in the
+       partition's sign-off run and met at every corner in the top's
 
 Findings from the reference model
 ---------------------------------

@@ -6,7 +6,9 @@ specification's uncertainty; WNS and TNS are setup figures in ns, hold the worst
 in the file of its name (top-2 in that of top-1, which it repeats). part-2 and top-3 were built from the working
 tree of their day and are trials, not the frozen design; so-1 is their sign-off run with the own checks. eco-1 holds
 trials on copies of rel-1's databases. rel-3 builds the RTL with the fixes of DR-17 and DR-18 (rel-2, of the frozen RTL, was stopped in
-the partition's ECO round when those fixes came in).
+the partition's ECO round when those fixes came in). eco-2 holds trials on a copy of rel-3's routed top and the top's
+decks on rel-3 (5 TM2.bR markers, which the narrower straps answer). rel-4 builds the fixes of eco-2 from an empty
+build folder, and both levels pass sign-off.
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -29,4 +31,7 @@ rel-1      616c1db  btrx_top   GDS, sign-off          -0.72   -95.24   -0.38   0
 eco-1      683883d  btrx_top   ECO round on rel-1     -0.14   -1.00    +0.03   --        --     --
 rel-3      2690f1c  btrx_part  GDS, sign-off          +0.475  0.00     +0.039  0         0      51.8% of 4.83 mm2
 rel-3      2690f1c  btrx_top   GDS, sign-off          -0.132  -0.13    +0.015  0         --     --
+eco-2      ecafb3e  btrx_top   ECO rounds on rel-3    +0.398  0.00     +0.020  --        --     --
+rel-4      f4911ec  btrx_part  GDS, SIGNOFF PASS      +0.336  0.00     +0.062  0         0      51.8% of 4.83 mm2
+rel-4      f4911ec  btrx_top   GDS, SIGNOFF PASS      +0.042  0.00     +0.051  0         0      --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -1,15 +1,30 @@
 name,figure,value
 btrx_part,bench_lost_bursts,0
 btrx_part,bench_reread_cycles,5781
-btrx_part,cell_area_um2,1.5353e+06
+btrx_part,cell_area_um2,1.5436e+06
 btrx_part,core_area_um2,4.83106e+06
 btrx_part,die_area_um2,4.86695e+06
 btrx_part,excepted_endpoints,0
 btrx_part,exceptions,4
-btrx_part,hold_slack_ns,0.039198
+btrx_part,hold_slack_ns,0.062425
 btrx_part,period_ns,9.708
-btrx_part,power_mw,66.4352
-btrx_part,setup_slack_ns,0.47548
-btrx_part,synth_cells,91859
-btrx_part,timed_endpoints,65368
-btrx_part,wire_length_um,3.77786e+06
+btrx_part,power_mw,67.2669
+btrx_part,setup_slack_ns,0.336132
+btrx_part,synth_cells,92309
+btrx_part,timed_endpoints,65538
+btrx_part,wire_length_um,3.80392e+06
+btrx_top,bench_lost_bursts,0
+btrx_top,bench_reread_cycles,5781
+btrx_top,cell_area_um2,323733
+btrx_top,core_area_um2,2.12084e+07
+btrx_top,die_area_um2,2.12827e+07
+btrx_top,excepted_endpoints,1108
+btrx_top,exceptions,12
+btrx_top,hold_slack_ns,0.050808
+btrx_top,max_delays_ns,9.708
+btrx_top,period_ns,9.708
+btrx_top,power_mw,278.889
+btrx_top,setup_slack_ns,0.041507
+btrx_top,synth_cells,8486
+btrx_top,timed_endpoints,13264
+btrx_top,wire_length_um,1.72206e+06

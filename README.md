@@ -9,45 +9,46 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 ![btrx_part routed](runs/btrx_part_final.png)
 
-`btrx_part` routed (run rel-3): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
-end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run rel-3).
+`btrx_part` routed (run rel-4): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
+end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run rel-4).
 
-The design is **not signed off**. The RTL was frozen at ec530b4 (see "Floorplan" in `doc/plan.rst`), with the outline
-that 53% partition utilization gives: partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um. Three changes
-followed, each for a failing test or report: DR-17 and DR-18 of the design review, and the configuration decoder's
-registered address for a setup miss. Run rel-3 built that RTL through both levels with `make -k signoff` in a clean
-checkout (`runs/rel-3.rst`). The partition's sign-off run passes every check but `rtl` (not diagnosed, while `equiv` and
-`gatesim` pass). The top's sign-off run misses setup by 0.13 ns at one endpoint, the load or slew of nine spine nets
-and the clock slew at one register, which a repair round on the routed database is meant to mend. Its rtl, gatesim,
-DRC and LVS checks had not reported when this was written. Every own check passes except flat setup, which misses by
-0.13 ns on the same merger path. `signoff/pending` lists what is open.
+**Both levels pass the sign-off command** (SIGNOFF PASS btrx_part and SIGNOFF PASS btrx_top, run rel-4 at f4911ec,
+built from an empty build folder; `runs/rel-4.rst`), and every own check passes. The RTL was frozen at ec530b4 (see
+"Floorplan" in `doc/plan.rst`), with the outline that 53% partition utilization gives: partition 3,218.88 x 1,512.00
+um, die 6,524.16 x 3,262.14 um. Four changes followed, each for a failing test or report: DR-17 and DR-18 of the design
+review, the configuration decoder's registered address for a setup miss, and a reset on two registers
+(`u_demod.last_sample`, `u_demod.u_estimator.last_phase`) for the partition's rtl check of rel-3 (`runs/eco-2.rst`).
+The thinnest margins of rel-4 are the top's setup slack (+0.042 ns, a clock gate's enable in the configuration
+decoder), the flat clock spread (0.655 ns against 0.7 ns) and the top's mutants, which sit on the sign-off command's
+bars (26 of 30 and 14 of 20); ten mutants at the top and six in the partition survive and are listed in
+`runs/rel-4.rst` as weaknesses of the bench. `signoff/pending` is empty.
 
 ## Targets
 
-Figures are from the runs named in `runs/`, built from the commit given. Nothing here is signed off; "met" means the
-check named met the target.
+Figures are from the runs named in `runs/`, built from the commit given. Run rel-4 signs off both levels; "met" means
+the check named met the target.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition +0.475 ns in sign-off; top -0.132 ns at one endpoint in sign-off; flat -0.132 ns at one merger endpoint | rel-3 | 2690f1c | open |
-| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-3 | 2690f1c | met |
-| hold, slow and fast corners | 50 ps uncertainty | partition +0.039 ns in sign-off; top met at every corner in sign-off; flat +0.015 ns | rel-3 | 2690f1c | met |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase; the record leaves after it (154 cycles for a 136-word record), a reading of the target that awaits confirmation | rel-3 | 2690f1c | met, reading open |
-| slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | partition met in sign-off; top: six spine buffers up to 365 fF (300 fF), three pins at 2.64 ns (2.51 ns), one clock pin at 272.6 ps | rel-3 | 2690f1c | open |
-| sustained workload | no burst lost | 0 in the workload run; a packet behind four noise bursts is kept (`case_noise`) | rel-3 | 2690f1c | met |
-| partition utilization | 53% after placement | 51.8% (own check) | rel-3 | 2690f1c | met |
-| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 43,657 | rel-3 | 2690f1c | met |
-| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | passed in sign-off | rel-3 | 2690f1c | met |
-| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-3 | 2690f1c | met |
-| core clock insertion, flat with derates | 5.1 ns | 3.975 ns at the slow corner (partition alone 2.38 ns) | rel-3 | 2690f1c | met |
-| core clock skew over every flip-flop, flat | 0.7 ns | 0.571 ns at the slow corner | rel-3 | 2690f1c | met |
-| static IR drop per rail | 2% partition, 1% top | partition VDD 0.26%, VSS 0.28%; top VDD 0.24%, VSS 0.39% (own check) | rel-3 | 2690f1c | met |
-| routing, antennas | no DRC, no antenna violation | partition clean in sign-off; top routing and antenna checks passed in sign-off | rel-3 | 2690f1c | met |
-| DRC, LVS | clean, no waiver | partition DRC (kit's decks, extra ones left out as at a release) and LVS clean; the top's DRC and LVS had not ended when this was written | rel-3 | 2690f1c | open |
-| scan | every chain shifts | partition's two chains and the top's eight through the partitions (own check) | rel-3 | 2690f1c | met |
-| control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-3 | 2690f1c | met |
-| coverage (lines, branches) | 90% | partition 99.2%, 98.2% (rel-3); top 99.4%, 98.2% (CI's run of `bash .ci/run` at fbe44b1) | rel-3, CI | 2690f1c, fbe44b1 | met |
-| mutants | the bars of each level's limits | partition 28 of 30 and 8 of 10 (rel-3); top 26 of 30 and 14 of 20 (CI's run at fbe44b1) | rel-3, CI | 2690f1c, fbe44b1 | met |
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition +0.336 ns, top +0.042 ns in sign-off; flat +0.042 ns at a clock gate's enable in the configuration decoder | rel-4 | f4911ec | met |
+| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-4 | f4911ec | met |
+| hold, slow and fast corners | 50 ps uncertainty | partition +0.062 ns, top +0.051 ns in sign-off; flat +0.239 ns slow, +0.037 ns fast | rel-4 | f4911ec | met |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase; the record leaves after it (154 cycles for a 136-word record), a reading of the target that awaits confirmation | rel-4 | f4911ec | met, reading open |
+| slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | met at both levels in sign-off; the top's clock slew at most 112.4 ps | rel-4 | f4911ec | met |
+| sustained workload | no burst lost | 0 in the workload run; a packet behind four noise bursts is kept (`case_noise`) | rel-4 | f4911ec | met |
+| partition utilization | 53% after placement | 51.8% (own check) | rel-4 | f4911ec | met |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 43,881 | rel-4 | f4911ec | met |
+| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 7,880 of the top's own, passed in sign-off | rel-4 | f4911ec | met |
+| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-4 | f4911ec | met |
+| core clock insertion, flat with derates | 5.1 ns | 3.966 ns at the slow corner | rel-4 | f4911ec | met |
+| core clock skew over every flip-flop, flat | 0.7 ns | 0.655 ns at the slow corner | rel-4 | f4911ec | met |
+| static IR drop per rail | 2% partition, 1% top | partition VDD 0.22%, VSS 0.32%; top VDD 0.24%, VSS 0.25% (own check) | rel-4 | f4911ec | met |
+| routing, antennas | no DRC, no antenna violation | clean at both levels in sign-off | rel-4 | f4911ec | met |
+| DRC, LVS | clean, no waiver | clean at both levels in sign-off (kit's decks, extra ones left out as at a release) | rel-4 | f4911ec | met |
+| scan | every chain shifts | partition's two chains and the top's eight through the partitions (own check) | rel-4 | f4911ec | met |
+| control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-4 | f4911ec | met |
+| coverage (lines, branches) | 90% | partition 99.2%, 98.2%; top 99.4%, 98.2% | rel-4 | f4911ec | met |
+| mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 28 of 30 and 16 of 20; top 26 of 30 and 14 of 20, on the bars | rel-4 | f4911ec | met |
 
 ## Use
 
@@ -57,7 +58,7 @@ The test command, which CI runs, is
 
 It checks the sources and the bench at both levels with the sign-off command, with coverage and mutants on the top
 (whose bench runs every module), runs the partition through global placement with the constraint, macro and supply
-checks and the floorplan check, and runs the early sign-off on both levels. The twelve bench runs take about 200 s of processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic, and the top's mutants about 40 minutes at seven cores; CI's run at fbe44b1 took under an hour. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
+checks and the floorplan check, and runs the early sign-off on both levels. The twelve bench runs take about 200 s of processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic, and the top's mutants take most of the 3,537 s that rel-4's run of the CI checks on the top took at four threads; CI's run at fbe44b1 took under an hour. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist, SPEF, SDC), and `make -k signoff` rebuilds both levels and runs the sign-off command on each with the
 project's own checks, each a target of its own:
 
