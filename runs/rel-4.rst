@@ -167,4 +167,7 @@ What was not run
 
 * The kit's extra DRC decks, left out at both levels as the configurations' ``[decks]`` say, and the stricter antenna
   deck of the sign-off command's notes for an abstract's edge.
-* No test was added for the six partition mutants above in this run.
+* No test was added for the mutants that survived at either level in this run.
+
+After rel-4 was recorded (86d524d), ``bash .ci/run`` ran in a clean clone of that commit with an empty HOME and passed
+in 44 minutes (exit 0; the top's mutants 2 of 2 items passed, at 2,496 s into its run).

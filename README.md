@@ -58,7 +58,7 @@ The test command, which CI runs, is
 
 It checks the sources and the bench at both levels with the sign-off command, with coverage and mutants on the top
 (whose bench runs every module), runs the partition through global placement with the constraint, macro and supply
-checks and the floorplan check, and runs the early sign-off on both levels. The twelve bench runs take about 200 s of processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic, and the top's mutants take most of the 3,537 s that rel-4's run of the CI checks on the top took at four threads; CI's run at fbe44b1 took under an hour. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
+checks and the floorplan check, and runs the early sign-off on both levels. The twelve bench runs take about 200 s of processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic, and the top's mutants take most of the 3,537 s that rel-4's run of the CI checks on the top took at four threads; a run of `bash .ci/run` in a clean clone of 86d524d, with an empty HOME, passed in 44 minutes. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist, SPEF, SDC), and `make -k signoff` rebuilds both levels and runs the sign-off command on each with the
 project's own checks, each a target of its own:
 
