@@ -162,6 +162,12 @@ sees the clock at 2.60 ns, the launching register's at 3.61 ns, and the path's 8
 at 1.2 ns of slew (``slow-func-setup.rpt`` of the flat run). The top's own sign-off run times that path as met too
 (slack check above); the margin is thin and is the first place to look at if the partition or the top changes.
 
+Layout pictures
+---------------
+
+``btrx_part_place.png`` and ``btrx_top_place.png`` (placed databases, ``3_place.odb``) and ``btrx_part_final.png`` and
+``btrx_top_final.png`` (``6_final.odb``) in ``runs/`` are from rel-4's build, written by ``scripts/layout_picture.tcl``.
+
 What was not run
 ----------------
 
