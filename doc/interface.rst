@@ -271,15 +271,23 @@ case                                          outcome
 demodulator read and ingest write on a bank   the read goes first; the write waits in its bank's queue
 four writes queued on one bank                the write is dropped and the ``LOST`` counter is not touched; the
                                               plan shows this cannot happen, and the testbench asserts it never does
-free list empty, a page is needed             the youngest unconfirmed burst is freed and counted in ``DROPPED``;
-                                              with no unconfirmed burst the burst that needs the page is closed,
-                                              flagged cut and counted in ``LOST``
-all 12 descriptors used, or 4 unconfirmed     the new burst is not opened and is counted in ``NO_DESC``
+free list empty, a page is needed             the oldest spent unconfirmed burst (past burst beat 96, or carried
+                                              over a gap) other than the one that needs the page is freed and
+                                              counted in ``EXPIRED``; with none, the youngest other unconfirmed
+                                              burst is freed and counted in ``DROPPED``; with no other unconfirmed
+                                              burst an unconfirmed requester is freed (``DROPPED``) and a confirmed
+                                              one is closed, flagged cut and counted in ``LOST``
+all 12 descriptors used, or 4 unconfirmed     the oldest spent unconfirmed burst is freed and counted in
+                                              ``EXPIRED``, and the new burst opens in its place; with no spent
+                                              burst the new burst is not opened and is counted in ``NO_DESC``
 two access codes match in one beat            code 0 is taken
 a burst is already confirmed                  later matches on its channel are ignored
 record back-pressure                          records wait in the partition and the merger; bursts keep
-                                              arriving and wait in the demodulator queue, and the demodulator
-                                              pauses its reads while its output buffer is full
+                                              arriving and wait in the demodulator queue; the job in the
+                                              demodulator runs pass 2 to its end and writes its record into its
+                                              pages, and the record's read-back waits, holding the job's pages and
+                                              descriptor, so the next job starts only after the last record word
+                                              has left the partition
 configuration during traffic                  a new access code applies to beats on the partition pins from the
                                               cycle of the ``APPLY`` write on;
                                               a record keeps the UAP in force when its code matched

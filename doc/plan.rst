@@ -156,6 +156,18 @@ For the first 24 rounds (24 us) after a marker, every channel is kept inactive w
 ``open`` is reported. A channel with energy opens on its first beat after that, so a packet that starts during those 24 us
 is still captured, and one that was on air across the gap opens a new, unconfirmed burst.
 
+A channel whose smoothed energy reaches the threshold in any of rounds 0 to 7 after the marker carries energy across the
+gap (DR-21). Its ``open`` after the hold is reported with ``carried`` set, and its burst is carried over: the energy
+began before the gap, and the correlator, whose history starts at the marker, cannot see an access code that began
+before it. A carried-over burst is spent from its first beat and gives way to other bursts (Region allocator). The flag
+is cleared when the channel's ``open`` is reported or when its smoothed energy is below the threshold in a round after
+round 7, so a channel whose energy falls during the hold and rises again opens without it, and only an ``open`` in round
+24 can carry it. A packet that starts in round 8 or later
+opens without the flag. One that starts in the first rounds, or a weak signal across the gap whose energy takes more than
+eight rounds to reach the threshold, is judged by its energy alone: a strong packet that starts in rounds 0 to about 5
+opens carried over and is captured unless another burst needs its place; a weak one across the gap opens as an ordinary
+unconfirmed burst and expires at beat 124.
+
 Pre-trigger ring
 ~~~~~~~~~~~~~~~~
 
@@ -178,23 +190,31 @@ w mod 32 of the burst's page number w/32. The pages of a burst form a chain in t
 128-bit map. A burst descriptor holds its state, channel, first page, last page, beats stored, packet start, code, UAP and
 the sample time of its beat 0.
 
+* Spent bursts: an unconfirmed burst is spent once it has reached burst beat 96, or from its first beat when it is carried
+  over. Wherever an unconfirmed burst must give way, the oldest spent one (the first opened) goes first and is counted in
+  ``EXPIRED``, and the burst that asks never gives way while another unconfirmed burst exists (DR-22).
 * Open: on ``open`` of a channel with capture enabled and no burst, if a descriptor is free and fewer than four bursts are
-  unconfirmed. The burst gets a first page and a copy request; the beat that opened it is burst beat 24. When four bursts
-  are unconfirmed and the oldest of them has reached burst beat 96, that one is freed and counted in ``EXPIRED``, and the
-  new burst opens with its first page. Otherwise ``NO_DESC`` counts the open.
+  unconfirmed. The burst gets a first page and a copy request; the beat that opened it is burst beat 24. When all 12
+  descriptors are used or four bursts are unconfirmed, and a spent burst exists, the oldest spent burst is freed and
+  counted in ``EXPIRED``, and the new burst opens with its descriptor and first page. Otherwise ``NO_DESC`` counts the
+  open.
 * Write: each later beat of the channel is burst beat i = 25, 26 and on. Beat 64k (k >= 1) first takes a new page.
 * Confirm: the first ``hit`` on the channel while its burst is unconfirmed, at burst beat i_hit, sets the packet start
   P = 2(i_hit - 68) samples, or 0 when i_hit < 68, and takes the code and UAP of the hit. ``BURSTS`` counts it.
 * Expire: an unconfirmed burst is freed at its ``close`` or when it reaches burst beat 124 (100 us after it opened), and
   counted in ``EXPIRED``. A packet whose own energy opened the burst ends its sync word by burst beat 92, so a burst that
-  is still unconfirmed at beat 96 holds energy without an access code and gives way to a new burst.
+  is still unconfirmed at beat 96 holds energy without an access code and is spent.
 * Hit without a burst: a ``hit`` on a channel with capture enabled that has no burst, and does not open one on the same
   beat, is counted in ``NO_BURST``. Its packet is not stored, because its burst could not open or ended before the access
   code arrived.
 * Close: a confirmed burst closes at its ``close``, or when it stores the beat that makes its sample count reach P + 5,760.
   It then joins the demodulator queue with N = min(2 x beats - P, 5,760) samples.
-* Page shortage: when a page is needed and the map is empty, the youngest unconfirmed burst is freed and counted in
-  ``DROPPED``; if there is none, the burst that needs the page closes, is flagged cut and counted in ``LOST``.
+* Page shortage: when a page is needed and the map is empty, the oldest spent burst other than the one that needs the
+  page is freed, counted in ``EXPIRED``, and its first page goes to the burst that needs it. With no such spent burst,
+  the youngest unconfirmed burst other than the one that needs the page is freed and counted in ``DROPPED``. With no
+  other unconfirmed burst, an unconfirmed burst that needs the page is itself freed and counted in ``DROPPED`` (a new
+  burst that finds no page is not opened and counts in ``DROPPED``), and a confirmed one closes, is flagged cut and is
+  counted in ``LOST``.
 * Gap: the gap marker stops every open burst in the cycle that it reaches the decision stage. A sweep then takes the 20
   channels in order, one a cycle. A confirmed burst closes, flagged cut, and joins the demodulator queue with the beats
   stored before the gap, and an unconfirmed one is freed and counted in ``EXPIRED``. Records of the bursts stopped by one
