@@ -185,6 +185,18 @@ btrx_top-early-synth: $(KIT_LIBS)
 	  open(path, "w").write(re.sub(r"btrx_part #\(\s*\.CORDIC_LANES\([^)]*\)\s*\)", "btrx_part", text))' \
 	  $(BUILD)/btrx_top-early/1_2_yosys.v
 
+# DECODER SELECT PROOF
+# The configuration decoder's registered selects match the offset and target that they stand
+# for, by induction. FORMAL_FAULT names a patch to a copy of the RTL (tests/formal/*.patch).
+FORMAL_DIR = $(BUILD)/formal/cfg_dec
+
+.PHONY: formal-cfg-dec
+formal-cfg-dec:
+	rm -rf $(FORMAL_DIR) && mkdir -p $(FORMAL_DIR)
+	cp -r rtl tests $(FORMAL_DIR)/
+	$(if $(FORMAL_FAULT),patch -d $(FORMAL_DIR) -p1 < $(FORMAL_FAULT))
+	cd $(FORMAL_DIR) && timeout 600 sby -f tests/formal/cfg_dec_select.sby
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: ci-flow btrx_top-early-synth

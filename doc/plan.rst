@@ -426,25 +426,27 @@ Capacity and throughput
 -----------------------
 
 At L lanes a pass over N samples takes about N/L cycles plus at most one word. At 2 lanes a 5,742-sample packet has 1,437
-words at most, 2,874 cycles a pass. The re-read time runs from the first read request to the job's last corrected phase,
-as the ``REREAD`` register counts it, and its budget of 5,800 cycles splits as:
+words at most, 2,874 cycles a pass, and the longest job that the allocator closes (N = 5,760) has 1,441 words, 2,882
+cycles a pass. The re-read is the two passes over the burst. Its time runs from the first read request to the job's last
+corrected phase, as the ``REREAD`` register counts it, and the record's transfer to the merger comes after it and is not
+part of it. The budget of 5,800 cycles splits as follows for the longest job:
 
 ==========================================  ========
 part                                        cycles
 ==========================================  ========
-pass 1 reads                                2,874
-pass 2 reads                                2,874
+pass 1 reads                                2,882
+pass 2 reads                                2,882
 read latency (edge 0 to edge 5)             5
 CORDIC pipeline                             14
 slicing and packing of the last symbol      4
-reserve                                     29
+reserve                                     13
 total                                       5,800
 ==========================================  ========
 
-The record leaves after the re-read. A 136-word record took 154 cycles from its last write to its last word in bench
-run ``edr``, including one restart while the merger checked the header, and records of partitions that finish together
-leave one after another through the merger. The
-demodulator takes its next job only once its record has left, which holds that job's start but not its re-read time.
+The workload run of rel-4 measured 5,781 cycles for its five-slot packets. A 136-word record took 154 cycles from its last
+write to its last word in bench run ``edr``, including one restart while the merger checked the header, and records of
+partitions that finish together leave one after another through the merger. The demodulator takes its next job only
+once its record has left, which holds that job's start but not its re-read time.
 
 The sustained workload is defined on every partition: four channels with traffic for at least 8 ms, two with five-slot
 packets (5,742 samples), one with three-slot and one with one-slot packets, each with its own slot phase, while other
@@ -457,9 +459,31 @@ four bursts of that case can be cut.
 Sizes
 -----
 
-The first synthesis of ``btrx_part`` at 2 lanes (run ``part-1`` in ``runs/``) gave 54,229 cells besides buffers and ties,
-13,136 of them flip-flops and 205 clock gates, against the 18,000 cells of the architecture estimate and the 36,000 of
-the planned size. The frozen RTL, with the fixes of DR-16 and DR-19 to DR-20, gives 56,065 (run ``rel-1``).
+The architecture estimated 18,000 cells for a partition and 14,000 for the top, about 86,000 in all. The design as built
+in run ``rel-4`` (commit f4911ec) is larger in the partitions and smaller at the top. Cells are counted in the final
+netlists, in the classes that the flow gives them:
+
+==========================================  ==============  ==============  ==============
+cells                                       ``btrx_part``   ``btrx_top``    all levels
+==========================================  ==============  ==============  ==============
+logic, buffers and ties aside (synthesis)   43,881          7,880           183,404
+flip-flops among them                       13,346          2,838           56,222
+placement and timing buffers                7,518           1,791           31,863
+clock buffers and clock-tree delay cells    4,485           998             18,938
+hold buffers                                1,118           1,205           5,677
+tie cells                                   8,999           2,471           38,467
+placed standard cells in all                66,001          14,345          278,349
+SRAMs                                       5               none            20
+==========================================  ==============  ==============  ==============
+
+We therefore plan each partition at 44,000 cells and the top at 8,000, about 184,000 in all, against the architecture's
+86,000. The partitions account for the difference. A partition holds 13,346 flip-flops where the architecture counted
+about 5,600, and the unit breakdown below shows where: the two correlator histories of each channel, the three DPSK
+candidates and the rate evidence came from the design review and were not in the estimate. The top's own units
+synthesize to 7,880 cells, below their estimate of 14,000, which gave no split by unit to compare with. The
+specification's planned sizes (36,000 and 28,000 cells, at most 1.5 times that) are kept, and both levels are inside
+them at rel-4.
+
 Synthesis of each unit alone with the kit's Liberty and the default
 mapping of Yosys, which gives fewer cells than the flow's script, breaks it down as follows.
 
@@ -473,12 +497,8 @@ slicer and record packer                9,671       1,950       symbol store, th
 registers (``btrx_part_cfg``)           1,306       559         shadow and active access codes, counters
 ======================================  ==========  ==========  ============================================
 
-The design is over the estimate mainly in flip-flops: the architecture counted about 5,600, and the units hold 13,136.
-The two correlator histories, the three DPSK candidates and the rate evidence came from the design review and were not
-in the estimate. ``CORDIC_LANES`` stays at 2. One lane would save about 3,200 cells but needs about 11,500 cycles for the
-re-read of a 5,742-sample packet, over the 5,800 allowed. Four lanes add about 6,800 cells. The synthesized count is 0.4%
-over the 1.5 times the planned size that the sign-off size check allows at part-1 and 3.8% over it at the freeze, and
-that miss is listed as open.
+``CORDIC_LANES`` stays at 2. One lane would save about 3,200 cells but needs about 11,500 cycles for the re-read of a
+5,742-sample packet, over the 5,800 allowed. Four lanes add about 6,800 cells.
 
 Floorplan
 ---------

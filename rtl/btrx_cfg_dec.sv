@@ -129,8 +129,22 @@ module btrx_cfg_dec (
   end
 
   assign packet_ok  = status == STATUS_DONE;
-  assign to_top     = target == TARGET_TOP;
   assign part_index = target[1:0];
+
+  // TARGET SELECT
+  // The response slots' clock gates span the spine and get their clock about 1 ns ahead of
+  // the registers, so their enables are built from registered selects, not from the target.
+  logic [3:0] rvalid_select;   // one-hot of target[1:0]
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      to_top        <= 1'b0;
+      rvalid_select <= 4'b0001;
+    end else if (header_now) begin
+      to_top        <= head_target == TARGET_TOP;
+      rvalid_select <= 4'b0001 << head_target[1:0];
+    end
+  end
 
   // REGISTER SEQUENCE
   logic [7:0] offset;
@@ -169,7 +183,7 @@ module btrx_cfg_dec (
   assign do_write   = data_word && packet_ok;
   assign top_read   = state == READ_ISSUE && to_top;
   assign part_read  = state == READ_ISSUE && !to_top;
-  assign read_back  = state == READ_WAIT && cfg_rvalid[part_index];
+  assign read_back  = state == READ_WAIT && |(cfg_rvalid & rvalid_select);
   assign slot_write = top_read || read_back;
 
   // The register address steps with the offset, so that no adder sits ahead of the wide
@@ -220,8 +234,19 @@ module btrx_cfg_dec (
   end
 
   // RESPONSE SLOTS
-  logic [31:0] slot_data;
-  logic [31:0] slot_word [MAX_LENGTH];
+  logic [31:0]           slot_data;
+  logic [31:0]           slot_word [MAX_LENGTH];
+  logic [MAX_LENGTH-1:0] slot_select;   // one-hot of offset[3:0]
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_select <= MAX_LENGTH'(1);
+    end else if (header_now) begin
+      slot_select <= MAX_LENGTH'(1);
+    end else if (data_word || top_read || read_back) begin
+      slot_select <= {slot_select[MAX_LENGTH-2:0], slot_select[MAX_LENGTH-1]};
+    end
+  end
 
   assign slot_data = to_top ? top_rdata : cfg_rdata[part_index];
 
@@ -232,7 +257,7 @@ module btrx_cfg_dec (
     btrx_clock_gate u_gate (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (slot_write && offset[3:0] == 4'(slot)),
+      .enable      (slot_write && slot_select[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -350,5 +375,23 @@ module btrx_cfg_dec (
       endcase
     end
   end
+
+`ifdef FORMAL
+  // SELECT INVARIANTS
+  logic formal_started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    formal_started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!formal_started) begin
+      assume (!rst_n);
+    end
+    assert (slot_select == MAX_LENGTH'(1) << offset[3:0]);
+    assert (rvalid_select == 4'b0001 << target[1:0]);
+    assert (to_top == (target == TARGET_TOP));
+  end
+`endif
 
 endmodule
