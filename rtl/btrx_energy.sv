@@ -10,6 +10,7 @@ module btrx_energy (
   output logic [12:0] energy_next,
   output logic [7:0]  hang_next,
   output logic        active_next,
+  output logic        above_next,    // smoothed energy at or over the threshold
   output logic        open,
   output logic        close
 );
@@ -66,6 +67,7 @@ module btrx_energy (
     energy_next <= energy_3;
     hang_next   <= hang_new;
     active_next <= active_new;
+    above_next  <= above;
     open        <= active_new & ~active_3;
     close       <= ~active_new & active_3;
   end

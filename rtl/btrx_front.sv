@@ -22,6 +22,7 @@ module btrx_front
   output logic [31:0] fe_data,
   output logic [31:0] fe_time,
   output logic        fe_open,
+  output logic        fe_carried,
   output logic        fe_close,
   output logic        fe_hit,
   output logic        fe_code,
@@ -34,9 +35,11 @@ module btrx_front
   logic             gap_marker;
   logic             round_last;
   logic             held;
+  logic             early;
   logic [4:1]       stage_valid;     // stage 1 still includes the marker
   logic [4:2]       stage_gap;
   logic [4:2]       stage_held;
+  logic [4:2]       stage_early;
   logic [4:1][4:0]  stage_chan;
   logic [4:1][31:0] stage_data;
   logic [4:1][31:0] stage_time;
@@ -49,9 +52,11 @@ module btrx_front
     if (!rst_n) begin
       stage_valid <= '0;
       stage_gap   <= '0;
+      stage_early <= '0;
     end else begin
       stage_valid <= {stage_valid[3:2], stage_valid[1] && !gap_marker, beat_valid};
       stage_gap   <= {stage_gap[3:2], gap_marker};
+      stage_early <= {stage_early[3:2], early};
     end
   end
 
@@ -64,9 +69,9 @@ module btrx_front
 
   // ROUNDS AFTER A GAP
   // The state of every channel dates from before the marker until the channel's first beat after it, which is in the
-  // first round. That round reads the energy, hang, active flag and previous beat as reset. A history gains one fresh
-  // decision a round, and the mask hides the older ones until they have shifted out. Clearing the stored state instead
-  // would put a gate on every state flop.
+  // first round. That round reads the energy, hang, active flag, previous beat and carried flag as reset. A history
+  // gains one fresh decision a round, and the mask hides the older ones until they have shifted out. Clearing the
+  // stored state instead would put a gate on every state flop.
   logic        first_round;
   logic        cleared;
   logic        mask_clk;
@@ -77,6 +82,10 @@ module btrx_front
   // Every channel is held inactive for the first 24 rounds, so that a burst's pre-trigger copy holds only beats from
   // after the gap. Bit 40 of the mask is set by the 24th round.
   assign held = !history_mask[40];
+
+  // Energy that reaches the threshold in rounds 0 to 7 began before the gap, and the channel's open after the hold
+  // is flagged as carried. Bit 56 of the mask is set by the 8th round.
+  assign early = !history_mask[56];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,6 +123,7 @@ module btrx_front
     logic [31:0] previous;
     logic [63:1] history_a;     // h[0] leaves before the next compare and is not stored
     logic [63:1] history_b;
+    logic        carried;       // energy carried across the last gap, until its open
   } channel_t;
 
   logic [PART_CHANNELS-1:0] write_select;
@@ -123,6 +133,10 @@ module btrx_front
   logic        active_next;
   logic [7:0]  hang_kept;
   logic        active_kept;
+  logic        above;
+  logic        reported;
+  logic        carried_next;
+  logic [4:2]  stage_carried;
   logic        decision_a;
   logic        decision_b;
 
@@ -155,6 +169,7 @@ module btrx_front
         channel.previous   <= stage_data[4];
         channel.history_a  <= {decision_a, channel.history_a[63:2]};
         channel.history_b  <= {decision_b, channel.history_b[63:2]};
+        channel.carried    <= carried_next;
       end
     end
 
@@ -172,6 +187,16 @@ module btrx_front
       current.hang_count <= '0;
       current.active     <= 1'b0;
       current.previous   <= '0;
+      current.carried    <= 1'b0;
+    end
+  end
+
+  // The flag waits beside the energy pipeline until stage 4.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_carried <= '0;
+    end else begin
+      stage_carried <= {stage_carried[3:2], current.carried};
     end
   end
 
@@ -190,9 +215,15 @@ module btrx_front
     .energy_next (energy_next),
     .hang_next   (hang_next),
     .active_next (active_next),
+    .above_next  (above),
     .open        (open),
     .close       (close)
   );
+
+  // The carried flag is set at the threshold in rounds 0 to 7 and cleared by the open or by energy under the
+  // threshold after round 7.
+  assign reported     = open && !stage_held[4];
+  assign carried_next = stage_early[4] ? (stage_carried[4] || above) : (stage_carried[4] && above && !reported);
 
   // DISCRIMINATOR
   btrx_discriminator u_discriminator (
@@ -233,15 +264,17 @@ module btrx_front
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fe_valid <= 1'b0;
-      fe_open  <= 1'b0;
-      fe_close <= 1'b0;
-      fe_hit   <= 1'b0;
+      fe_valid   <= 1'b0;
+      fe_open    <= 1'b0;
+      fe_carried <= 1'b0;
+      fe_close   <= 1'b0;
+      fe_hit     <= 1'b0;
     end else begin
-      fe_valid <= stage_valid[4];
-      fe_open  <= tracked & open & ~stage_held[4];
-      fe_close <= (tracked & close) | stage_gap[4];
-      fe_hit   <= tracked & hit;
+      fe_valid   <= stage_valid[4];
+      fe_open    <= tracked & reported;
+      fe_carried <= tracked & reported & stage_carried[4];
+      fe_close   <= (tracked & close) | stage_gap[4];
+      fe_hit     <= tracked & hit;
     end
   end
 

@@ -108,6 +108,7 @@ module btrx_part #(
   logic [31:0] fe_data;
   logic [31:0] fe_time;
   logic        fe_open;
+  logic        fe_carried;
   logic        fe_close;
   logic        fe_hit;
   logic        fe_code;
@@ -134,6 +135,7 @@ module btrx_part #(
     .fe_data     (fe_data),
     .fe_time     (fe_time),
     .fe_open     (fe_open),
+    .fe_carried  (fe_carried),
     .fe_close    (fe_close),
     .fe_hit      (fe_hit),
     .fe_code     (fe_code),
