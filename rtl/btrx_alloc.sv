@@ -8,6 +8,7 @@ module btrx_alloc (
   input  logic [31:0] fe_data,
   input  logic [31:0] fe_time,
   input  logic        fe_open,
+  input  logic        fe_carried,
   input  logic        fe_close,
   input  logic        fe_hit,
   input  logic        fe_code,
@@ -47,7 +48,7 @@ module btrx_alloc (
   output logic        ev_burst,
   output logic        ev_dropped,
   output logic        ev_lost,
-  output logic        ev_expired,
+  output logic [1:0]  ev_expired,    // bursts expired in the cycle
   output logic        ev_no_desc,
   output logic        ev_no_burst,
   output logic [7:0]  free_pages
@@ -67,6 +68,7 @@ module btrx_alloc (
   // DESCRIPTORS
   logic [DESCRIPTORS-1:0][2:0]  desc_state;
   logic [DESCRIPTORS-1:0]       desc_skip;    // first page already handed to another burst
+  logic [DESCRIPTORS-1:0]       desc_carried; // opened on energy carried across a gap
   logic [DESCRIPTORS-1:0][4:0]  desc_chan;
   logic [DESCRIPTORS-1:0][6:0]  desc_first;
   logic [DESCRIPTORS-1:0][31:0] desc_time;    // in_time of the trigger beat, burst beat 24
@@ -135,9 +137,12 @@ module btrx_alloc (
   // STAGE 1: CHANNEL LOOKUP
   // The front end passes the gap marker of a sample-domain reset as close without a valid beat.
   // A channel's beats are at least 103 cycles apart, so its descriptor cannot change between
-  // the lookup and the decision except by another burst's page shortage, which stage 2 rechecks.
+  // the lookup and the decision except by another burst's page shortage, which stage 2 rechecks,
+  // or by an open that takes the descriptor over. Such an open clears the descriptor from both
+  // lookups in flight, because the state it leaves behind is still unconfirmed.
   logic                   s1_valid;
   logic                   s1_open;
+  logic                   s1_carried;
   logic                   s1_close;
   logic                   s1_hit;
   logic                   s1_gap;
@@ -149,6 +154,7 @@ module btrx_alloc (
   logic [7:0]             s1_uap;
   logic [8:0]             s1_index;
   logic [DESCRIPTORS-1:0] match;
+  logic [DESCRIPTORS-1:0] reclaim_slot;
 
   always_comb begin
     for (int d = 0; d < DESCRIPTORS; d++) begin
@@ -160,6 +166,7 @@ module btrx_alloc (
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_open <= 1'b0;
+      s1_carried <= 1'b0;
       s1_close <= 1'b0;
       s1_hit <= 1'b0;
       s1_gap <= 1'b0;
@@ -167,10 +174,11 @@ module btrx_alloc (
     end else begin
       s1_valid <= fe_valid;
       s1_open <= fe_valid && fe_open;
+      s1_carried <= fe_valid && fe_carried;
       s1_close <= fe_valid && fe_close;
       s1_hit <= fe_valid && fe_hit;
       s1_gap <= !fe_valid && fe_close;
-      s1_match <= match;
+      s1_match <= match & ~reclaim_slot;
     end
   end
 
@@ -207,6 +215,7 @@ module btrx_alloc (
 
   logic                   s2_valid;
   logic                   s2_open;
+  logic                   s2_carried;
   logic                   s2_close;
   logic                   s2_hit;
   logic                   s2_gap;
@@ -228,6 +237,7 @@ module btrx_alloc (
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_open <= 1'b0;
+      s2_carried <= 1'b0;
       s2_close <= 1'b0;
       s2_hit <= 1'b0;
       s2_gap <= 1'b0;
@@ -241,10 +251,11 @@ module btrx_alloc (
     end else begin
       s2_valid <= s1_valid;
       s2_open <= s1_open;
+      s2_carried <= s1_carried;
       s2_close <= s1_close;
       s2_hit <= s1_hit;
       s2_gap <= s1_gap;
-      s2_match <= s1_match;
+      s2_match <= s1_match & ~reclaim_slot;
       s2_desc <= desc_read;
       s2_beat <= beat_read;
       s2_last <= last_read;
@@ -269,14 +280,20 @@ module btrx_alloc (
   logic [2:0]                  young_count;
   logic [3:0]                  youngest_desc;
   logic [6:0]                  youngest_page;
+  logic [3:0]                  second_desc;     // youngest but one
+  logic [6:0]                  second_page;
 
   always_comb begin
     youngest_desc = young_desc[0];
     youngest_page = young_page[0];
+    second_desc = young_desc[0];
+    second_page = young_page[0];
     for (int k = 1; k < UNCONFIRMED; k++) begin
       if (young_count == 3'(k + 1)) begin
         youngest_desc = young_desc[k];
         youngest_page = young_page[k];
+        second_desc = young_desc[k - 1];
+        second_page = young_page[k - 1];
       end
     end
   end
@@ -285,17 +302,21 @@ module btrx_alloc (
   logic                   alive_unconf;
   logic                   alive_conf;
   logic                   has_burst;
+  logic [DESCRIPTORS-1:0] free_slot;
+  logic [3:0]             free_desc;
   logic [DESCRIPTORS-1:0] open_slot;
   logic [3:0]             open_desc;
   logic                   open_request;
-  logic [DESCRIPTORS-1:0] late_vec;
-  logic                   late;
-  logic                   room;
+  logic [DESCRIPTORS-1:0] spent_vec;
+  logic                   spent;
+  logic [1:0]             spent_slot;
+  logic [3:0]             spent_desc;
+  logic [6:0]             spent_page;
+  logic [6:0]             spent_last;
+  logic                   full;
   logic                   reclaim;
   logic                   open_fire;
   logic                   open_victim;
-  logic [3:0]             victim_desc;
-  logic [6:0]             victim_page;
   logic [6:0]             open_page;
   logic                   open_drop;
   logic                   no_desc;
@@ -305,11 +326,17 @@ module btrx_alloc (
   logic                   write_request;
   logic                   need_page;
   logic                   shortage;
+  logic [2:0]             other_count;
   logic                   self_youngest;
   logic                   self_drop;
+  logic                   other_expire;
   logic                   other_drop;
   logic                   cut;
   logic                   victim;
+  logic [3:0]             victim_desc;
+  logic [6:0]             victim_page;
+  logic                   give_way;
+  logic [1:0]             give_slot;
   logic                   write_fire;
   logic [6:0]             write_page;
   logic                   confirmed;
@@ -320,65 +347,100 @@ module btrx_alloc (
   assign has_burst = alive_unconf || alive_conf;
 
   always_comb begin
-    open_slot = '0;
-    open_desc = '0;
+    free_slot = '0;
+    free_desc = '0;
     for (int d = DESCRIPTORS - 1; d >= 0; d--) begin
       if (free_vec[d]) begin
-        open_slot = '0;
-        open_slot[d] = 1'b1;
-        open_desc = 4'(d);
+        free_slot = '0;
+        free_slot[d] = 1'b1;
+        free_desc = 4'(d);
       end
     end
   end
 
-  // Late unconfirmed bursts
+  // Spent unconfirmed bursts
   // A packet whose own energy opened the burst ends its sync word by burst beat 92, so a burst still unconfirmed
   // at beat 96 holds energy without an access code. Unconfirmed bursts stay below beat 128, so bits 6 and 5 tell it.
+  // A burst opened on energy carried across a gap is spent from its first beat.
   always_comb begin
     for (int d = 0; d < DESCRIPTORS; d++) begin
-      late_vec[d] = unconf_vec[d] && desc_beats[d][6:5] == 2'b11;
+      spent_vec[d] = unconf_vec[d] && (desc_carried[d] || desc_beats[d][6:5] == 2'b11);
     end
   end
 
-  assign late = |late_vec;
+  // The oldest spent burst other than the one that asks gives way first.
+  always_comb begin
+    spent = 1'b0;
+    spent_slot = '0;
+    spent_desc = young_desc[0];
+    spent_page = young_page[0];
+    for (int k = UNCONFIRMED - 1; k >= 0; k--) begin
+      if (3'(k) < young_count && spent_vec[young_desc[k]] && !(alive_unconf && young_desc[k] == s2_desc)) begin
+        spent = 1'b1;
+        spent_slot = 2'(k);
+        spent_desc = young_desc[k];
+        spent_page = young_page[k];
+      end
+    end
+  end
+
+  assign spent_last = desc_last[spent_desc];
 
   // Open
-  // With four unconfirmed bursts the oldest one is taken back once it is late, and it hands its first page to
-  // the new burst. Otherwise, with no free page, the youngest unconfirmed burst is taken back for its first page.
-  // An open with neither is counted as dropped.
+  // With all descriptors used or four unconfirmed bursts, or with no free page, the oldest spent burst is freed
+  // and the new burst takes over its descriptor and first page. Otherwise a shortage takes the first page of the
+  // youngest unconfirmed burst, and an open with no unconfirmed burst to take it from is counted as dropped.
   assign open_request = s2_valid && s2_open && !has_burst && capture_enable;
-  assign room = (|free_vec) && (young_count != 3'(UNCONFIRMED) || late);
-  assign reclaim = open_request && (|free_vec) && young_count == 3'(UNCONFIRMED) && late;
-  assign open_fire = open_request && room && (page_ready || young_count != 3'd0);
-  assign open_victim = reclaim || (open_fire && !page_ready);
-  assign open_drop = open_request && room && !page_ready && young_count == 3'd0;
-  assign no_desc = open_request && !room;
-  assign victim_desc = reclaim ? young_desc[0] : youngest_desc;
-  assign victim_page = reclaim ? young_page[0] : youngest_page;
-  assign open_page = (page_ready && !reclaim) ? ready_page : victim_page;
+  assign full = !(|free_vec) || young_count == 3'(UNCONFIRMED);
+  assign reclaim = open_request && spent && (full || !page_ready);
+  assign open_fire = open_request && (reclaim || (!full && (page_ready || young_count != 3'd0)));
+  assign open_victim = open_fire && !reclaim && !page_ready;
+  assign open_drop = open_request && !full && !page_ready && young_count == 3'd0;
+  assign no_desc = open_request && full && !spent;
+  assign reclaim_slot = reclaim ? DESCRIPTORS'(1) << spent_desc : '0;
+  assign open_slot = reclaim ? reclaim_slot : free_slot;
+  assign open_desc = reclaim ? spent_desc : free_desc;
+  assign open_page = reclaim ? spent_page : (page_ready ? ready_page : youngest_page);
 
   // Hit without a burst
   // A hit that neither finds a burst nor opens one is a packet that is not stored.
   assign no_burst = s2_valid && s2_hit && !has_burst && !open_fire && capture_enable;
 
   // Page shortage
-  // The page is taken before the hit is looked at, so a burst that is itself the youngest unconfirmed one is
-  // taken back even on its confirming beat.
+  // The oldest spent burst other than the one that needs the page gives its first page, then the youngest other
+  // unconfirmed one. Only with no other unconfirmed burst does the burst that needs the page give way itself, and
+  // the page is taken before the hit is looked at, so this holds even on its confirming beat.
   assign write_request = has_burst;
   assign need_page = write_request && s2_cross;
   assign shortage = need_page && !page_ready;
-  assign self_youngest = young_count != 3'd0 && youngest_desc == s2_desc;
-  assign self_drop = shortage && self_youngest;
-  assign other_drop = shortage && !self_youngest && young_count != 3'd0;
-  assign cut = shortage && young_count == 3'd0;
-  assign victim = other_drop || open_victim;
-  assign write_fire = write_request && (!shortage || other_drop);
+  assign other_count = young_count - 3'(alive_unconf);
+  assign self_youngest = alive_unconf && youngest_desc == s2_desc;
+  assign other_expire = shortage && spent;
+  assign other_drop = shortage && !spent && other_count != 3'd0;
+  assign self_drop = shortage && other_count == 3'd0 && alive_unconf;
+  assign cut = shortage && other_count == 3'd0 && alive_conf;
+  assign write_fire = write_request && (!shortage || other_expire || other_drop);
   assign take = ((open_fire && !reclaim) || need_page) && page_ready;
+
+  // Victims hand their first page over and are released without it.
+  assign victim = other_expire || other_drop || open_victim;
+
+  always_comb begin
+    victim_desc = youngest_desc;
+    victim_page = youngest_page;
+    if (other_expire) begin
+      victim_desc = spent_desc;
+      victim_page = spent_page;
+    end else if (self_youngest) begin
+      victim_desc = second_desc;
+      victim_page = second_page;
+    end
+  end
 
   always_comb begin
     write_page = s2_last;
     if (need_page) begin
-      write_page = page_ready ? ready_page : youngest_page;
+      write_page = page_ready ? ready_page : victim_page;
     end
   end
 
@@ -407,22 +469,40 @@ module btrx_alloc (
   assign link_next = write_page;
 
   // UNCONFIRMED LIST UPDATE
-  logic                   remove_self;
-  logic [UNCONFIRMED-1:0] young_hit;
-  logic [UNCONFIRMED-1:0] young_shift;
-  logic                   append;
-  logic [2:0]             append_slot;
+  // The burst that asks and the one that gives way can both leave in one cycle, and the others close up in
+  // opening order.
+  logic [UNCONFIRMED-1:0]      young_hit;
+  logic [UNCONFIRMED-1:0]      young_gone;
+  logic [UNCONFIRMED-1:0][3:0] kept_desc;
+  logic [UNCONFIRMED-1:0][6:0] kept_page;
+  logic [2:0]                  kept_count;
+  logic                        remove_self;
+  logic                        append;
 
   assign remove_self = alive_unconf && (confirm || expire || self_drop);
   assign append = open_fire && !s2_hit;
-  assign append_slot = young_count - 3'(open_victim);
+  assign give_way = reclaim || victim;
 
   always_comb begin
+    give_slot = 2'(young_count - 3'd1);
+    if (reclaim || other_expire) begin
+      give_slot = spent_slot;
+    end else if (self_youngest) begin
+      give_slot = 2'(young_count - 3'd2);
+    end
+  end
+
+  always_comb begin
+    kept_desc = young_desc;
+    kept_page = young_page;
+    kept_count = '0;
     for (int k = 0; k < UNCONFIRMED; k++) begin
       young_hit[k] = 3'(k) < young_count && young_desc[k] == s2_desc;
-      young_shift[k] = (remove_self && young_hit[k]) || (reclaim && k == 0);
-      if (k > 0) begin
-        young_shift[k] = young_shift[k] || young_shift[k - 1];
+      young_gone[k] = (remove_self && young_hit[k]) || (give_way && give_slot == 2'(k));
+      if (3'(k) < young_count && !young_gone[k]) begin
+        kept_desc[kept_count[1:0]] = young_desc[k];
+        kept_page[kept_count[1:0]] = young_page[k];
+        kept_count = kept_count + 3'd1;
       end
     end
   end
@@ -433,16 +513,29 @@ module btrx_alloc (
       young_desc <= '0;
       young_page <= '0;
     end else begin
-      young_count <= s2_gap ? 3'd0 : young_count - 3'(remove_self) - 3'(victim) + 3'(append);
-      for (int k = 0; k < UNCONFIRMED; k++) begin
-        if (append && append_slot == 3'(k)) begin
-          young_desc[k] <= open_desc;
-          young_page[k] <= open_page;
-        end else if (young_shift[k] && k < UNCONFIRMED - 1) begin
-          young_desc[k] <= young_desc[k + 1];
-          young_page[k] <= young_page[k + 1];
-        end
+      young_count <= s2_gap ? 3'd0 : kept_count + 3'(append);
+      young_desc <= kept_desc;
+      young_page <= kept_page;
+      if (append) begin
+        young_desc[kept_count[1:0]] <= open_desc;
+        young_page[kept_count[1:0]] <= open_page;
       end
+    end
+  end
+
+  // SPARE PAGE
+  // A reclaimed burst past beat 63 holds a second page that its descriptor no longer names. It goes back to the
+  // map through the release walk, which waits for it.
+  logic       spare_valid;
+  logic [6:0] spare_page;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_page <= '0;
+    end else begin
+      spare_valid <= reclaim && spent_last != spent_page;
+      spare_page <= spent_last;
     end
   end
 
@@ -504,7 +597,7 @@ module btrx_alloc (
     end
   end
 
-  assign walk_finish = walk_state == WALK_RUN && walk_page == walk_last;
+  assign walk_finish = walk_state == WALK_RUN && !spare_valid && walk_page == walk_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -516,8 +609,8 @@ module btrx_alloc (
       give_valid <= 1'b0;
       give_page <= '0;
     end else begin
-      give_valid <= walk_state == WALK_RUN && !walk_skip;
-      give_page <= walk_page;
+      give_valid <= spare_valid || (walk_state == WALK_RUN && !walk_skip);
+      give_page <= spare_valid ? spare_page : walk_page;
       case (walk_state)
         WALK_IDLE: begin
           if (|release_vec) begin
@@ -532,8 +625,10 @@ module btrx_alloc (
           walk_state <= WALK_RUN;
         end
         default: begin
-          walk_page <= walk_next;
-          walk_skip <= 1'b0;
+          if (!spare_valid) begin
+            walk_page <= walk_next;
+            walk_skip <= 1'b0;
+          end
           if (walk_finish) begin
             walk_state <= WALK_IDLE;
           end
@@ -565,6 +660,7 @@ module btrx_alloc (
       if (!rst_n) begin
         desc_state[d] <= FREE;
         desc_skip[d] <= 1'b0;
+        desc_carried[d] <= 1'b0;
       end else begin
         if (open_here) begin
           desc_state[d] <= s2_hit ? CONF : UNCONF;
@@ -587,6 +683,9 @@ module btrx_alloc (
           desc_skip[d] <= 1'b0;
         end else if (victim_here) begin
           desc_skip[d] <= 1'b1;
+        end
+        if (open_here) begin
+          desc_carried[d] <= s2_carried;
         end
       end
     end
@@ -678,6 +777,9 @@ module btrx_alloc (
   logic [31:0] live_data;
   logic        queue_push;
 
+  // A reclaimed descriptor is cancelled in the cycle that its new copy request is queued, and the ring cancels only
+  // the requests it already holds. A burst that expires on the beat at which another gives way to it is at beat 64,
+  // long past its copy, so only the one that gives way is cancelled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_valid <= 1'b0;
@@ -688,19 +790,19 @@ module btrx_alloc (
       ev_burst <= 1'b0;
       ev_dropped <= 1'b0;
       ev_lost <= 1'b0;
-      ev_expired <= 1'b0;
+      ev_expired <= '0;
       ev_no_desc <= 1'b0;
       ev_no_burst <= 1'b0;
     end else begin
       live_valid <= write_fire;
       request_valid <= open_fire;
-      cancel_valid <= expire || self_drop || victim || sweep_drop;
-      cancel_desc <= victim ? victim_desc : (sweep_drop ? sweep_desc : s2_desc);
+      cancel_valid <= expire || self_drop || give_way || sweep_drop;
+      cancel_desc <= reclaim ? spent_desc : (victim ? victim_desc : (sweep_drop ? sweep_desc : s2_desc));
       queue_push <= closing || sweep_close;
       ev_burst <= confirm || (open_fire && s2_hit);
-      ev_dropped <= self_drop || (victim && !reclaim) || open_drop;
+      ev_dropped <= self_drop || other_drop || open_victim || open_drop;
       ev_lost <= cut;
-      ev_expired <= expire || sweep_drop || reclaim;
+      ev_expired <= 2'(expire || sweep_drop || reclaim) + 2'(other_expire);
       ev_no_desc <= no_desc;
       ev_no_burst <= no_burst;
     end

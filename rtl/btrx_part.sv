@@ -62,7 +62,7 @@ module btrx_part #(
   logic        ev_burst;
   logic        ev_dropped;
   logic        ev_lost;
-  logic        ev_expired;
+  logic [1:0]  ev_expired;
   logic        ev_no_desc;
   logic        ev_no_burst;
   logic        ev_record;
@@ -178,6 +178,7 @@ module btrx_part #(
     .fe_data        (fe_data),
     .fe_time        (fe_time),
     .fe_open        (fe_open),
+    .fe_carried     (fe_carried),
     .fe_close       (fe_close),
     .fe_hit         (fe_hit),
     .fe_code        (fe_code),

@@ -22,7 +22,7 @@ module btrx_part_cfg (
   input  logic        ev_burst,
   input  logic        ev_dropped,
   input  logic        ev_lost,
-  input  logic        ev_expired,
+  input  logic [1:0]  ev_expired,    // bursts expired in the cycle
   input  logic        ev_no_desc,
   input  logic        ev_no_burst,
   input  logic        ev_record,
@@ -236,8 +236,8 @@ module btrx_part_cfg (
       if (ev_lost) begin
         lost_count <= lost_count + 16'd1;
       end
-      if (ev_expired) begin
-        expired_count <= expired_count + 16'd1;
+      if (ev_expired != 2'd0) begin
+        expired_count <= expired_count + 16'(ev_expired);
       end
       if (ev_no_desc) begin
         no_desc_count <= no_desc_count + 16'd1;
