@@ -14,6 +14,7 @@ CLOSE_SAMPLES = 5760
 CONFIRM_BEATS = 100
 GIVE_WAY_BEAT = 96
 HOLD_ROUNDS = 24
+CARRY_ROUNDS = 8
 SYNC_END_BEATS = 68
 CORE_MHZ = 1000.0 / 9.708
 DPSK_SYNC_RESET = 0x1D75D75D
@@ -230,10 +231,11 @@ class ChannelState:
         self.previous = (0, 0, 0, 0)
         self.history_a = 0
         self.history_b = 0
+        self.carried = False
 
     def quiet(self):
         return not self.active and self.hang == 0 and self.previous == (0, 0, 0, 0) and self.history_a == 0 \
-            and self.history_b == 0 and self.energy < 8
+            and self.history_b == 0 and self.energy < 8 and not self.carried
 
 
 def front_beat(state, beat, config, held=False):
@@ -635,6 +637,13 @@ class Burst:
         self.samples = 0
         self.close_key = None
         self.finish = None
+        self.begin = None
+        self.released = False
+        self.carried = False
+        self.open_us = 0
+
+    def spent(self):
+        return not self.confirmed and (self.carried or self.beats > GIVE_WAY_BEAT)
 
 
 class Capture:
@@ -644,6 +653,7 @@ class Capture:
     job_rate: demodulator samples a cycle, or None to release each job in the microsecond that it closes.
     stalls: microsecond windows in which rec_ready is low. core_resets: keys of core resets. gaps: dropped beat ranges.
     A gap that is not a core reset is a sample-domain reset, and a gap marker reaches the partitions ahead of its end.
+    trace lists, per partition, every open or page request that found no room, with the bursts holding pages then.
     """
 
     def __init__(self, stream, writes=(), job_rate=2, stalls=(), core_resets=(), gaps=()):
@@ -667,6 +677,7 @@ class Capture:
         config = front_config(registers)
         # the marker clears the channel, and the first 24 microseconds after it leave every channel inactive
         held_until = 0
+        marker_us = None
         mark = 0
         index = 0
         count = len(air)
@@ -678,9 +689,11 @@ class Capture:
                 if marks[mark][1] == 0:
                     state = ChannelState()
                     registers = partition_reset_registers()
+                    marker_us = None
                 elif marks[mark][1] == 2:
                     state = ChannelState()
                     held_until = marks[mark][0][0] + HOLD_ROUNDS
+                    marker_us = marks[mark][0][0]
                 else:
                     partition_write(registers, marks[mark][2][2], marks[mark][2][3])
                 changed = True
@@ -696,8 +709,19 @@ class Capture:
                     index = stop
                     continue
             opened, closed, hit = front_beat(state, beats[index], config, held=int(air[index]) < held_until)
+
+            # energy carried across a gap
+            if marker_us is not None:
+                above = state.energy >= config["energy_on"]
+                if int(air[index]) - marker_us < CARRY_ROUNDS:
+                    state.carried = state.carried or above
+                elif not above:
+                    state.carried = False
+            carried = opened and state.carried
+            if opened:
+                state.carried = False
             if opened or closed or hit is not None:
-                events[index] = dict(opened=opened, closed=closed, hit=hit, capture=config["capture"],
+                events[index] = dict(opened=opened, closed=closed, hit=hit, carried=carried, capture=config["capture"],
                                      uap=config["uap"][hit] if hit is not None else 0,
                                      codeword=config["code"][hit] if hit is not None else 0,
                                      dpsk_sync=config["dpsk_sync"])
@@ -708,6 +732,7 @@ class Capture:
         self.events = {c: self.front(c) for c in range(79) if len(self.stream[c][0])}
         self.counters = []
         self.closed = []
+        self.trace = []
         for partition in range(4):
             self.run_partition(partition)
         return self
@@ -741,6 +766,7 @@ class Capture:
         open_bursts = {}
         closed = []
         stored_hits = set()
+        trace = []
 
         def free(burst, counter):
             counters[counter] += 1
@@ -748,15 +774,42 @@ class Capture:
             state["descriptors"] -= 1
             del open_bursts[burst.channel]
 
-        def take_page(burst):
+        def note(kind, key, channel):
+            trace.append(dict(kind=kind, key=key, channel=channel, free_pages=counters["free_pages"],
+                              descriptors=state["descriptors"], outcome=None,
+                              bursts={b.channel: dict(beat=key[0] - b.open_us + PRETRIGGER_BEATS - 1, stored=b.beats,
+                                                      pages=b.pages, confirmed=b.confirmed, carried=b.carried,
+                                                      spent=b.spent(), sequence=b.sequence)
+                                      for b in open_bursts.values()},
+                              closed={b.channel: dict(pages=b.pages, close=b.close_key[0], begin=b.begin,
+                                                      finish=b.finish)
+                                      for b in closed if not b.released and b.epoch == state["epoch"]}))
+            return trace[-1]
+
+        def give_way(asker):
+            """Frees a burst for the asker's page: the oldest spent one, else the youngest unconfirmed one."""
+            others = [b for b in open_bursts.values() if not b.confirmed and b is not asker]
+            spent = [b for b in others if b.spent()]
+            if spent:
+                victim = min(spent, key=lambda b: b.sequence)
+                free(victim, "expired")
+                return victim, "expired"
+            if others:
+                victim = max(others, key=lambda b: b.sequence)
+                free(victim, "dropped")
+                return victim, "dropped"
+            return None, None
+
+        def take_page(burst, key):
             """True when the burst got its page, False when it was itself taken back, None when it must be cut."""
             if counters["free_pages"] == 0:
-                unconfirmed = [b for b in open_bursts.values() if not b.confirmed]
-                if not unconfirmed:
-                    return None
-                victim = max(unconfirmed, key=lambda b: b.sequence)
-                free(victim, "dropped")
-                if victim is burst:
+                entry = note("page", key, burst.channel)
+                victim, counter = give_way(burst)
+                entry["outcome"] = (counter, victim.channel) if victim else None
+                if victim is None:
+                    if burst.confirmed:
+                        return None
+                    free(burst, "dropped")
                     return False
             counters["free_pages"] -= 1
             burst.pages += 1
@@ -777,6 +830,7 @@ class Capture:
                             finish = high + 0.999
             else:
                 begin = max(key[0] + 1.0, state["demod_free"])
+                burst.begin = begin
                 finish = begin + (self.job_cycles(burst.samples) + 40) / CORE_MHZ
                 for low, high in self.stalls:
                     if finish >= low and begin < high:
@@ -818,6 +872,7 @@ class Capture:
                 continue
             if kind == "release":
                 burst = item[1]
+                burst.released = True
                 if burst.epoch == state["epoch"]:
                     counters["free_pages"] += burst.pages
                     counters["records"] += 1
@@ -830,7 +885,7 @@ class Capture:
                 stored_hits.add((burst.channel, index))
                 i = burst.beats
                 if i % PAGE_BEATS == 0:
-                    taken = take_page(burst)
+                    taken = take_page(burst, key)
                     if taken is False:
                         continue
                     if taken is None:
@@ -864,20 +919,28 @@ class Capture:
                 continue
             if channel in open_bursts or not event["capture"]:
                 continue
+            # With every descriptor used or four bursts unconfirmed, the oldest spent burst hands over its descriptor
+            # and first page. Otherwise a new burst that finds the map empty asks for a page like any other.
             unconfirmed = [b for b in open_bursts.values() if not b.confirmed]
-            if len(unconfirmed) >= MAX_UNCONFIRMED:
-                oldest = min(unconfirmed, key=lambda b: b.sequence)
-                if oldest.beats > GIVE_WAY_BEAT:
-                    free(oldest, "expired")
-                    unconfirmed.remove(oldest)
             if state["descriptors"] >= DESCRIPTORS or len(unconfirmed) >= MAX_UNCONFIRMED:
-                counters["no_desc"] += 1
-                continue
-            if counters["free_pages"] == 0:
-                victims = [b for b in open_bursts.values() if not b.confirmed]
-                assert victims, "a burst opens with no free page and no unconfirmed burst"
-                free(max(victims, key=lambda b: b.sequence), "dropped")
+                entry = note("open", key, channel)
+                spent = [b for b in unconfirmed if b.spent()]
+                if not spent:
+                    counters["no_desc"] += 1
+                    continue
+                victim = min(spent, key=lambda b: b.sequence)
+                free(victim, "expired")
+                entry["outcome"] = ("expired", victim.channel)
+            elif counters["free_pages"] == 0:
+                entry = note("open", key, channel)
+                victim, counter = give_way(None)
+                if victim is None:
+                    counters["dropped"] += 1
+                    continue
+                entry["outcome"] = (counter, victim.channel)
             burst = Burst(channel, index, state["opened"], state["epoch"])
+            burst.carried = event["carried"]
+            burst.open_us = int(self.stream[channel][0][index])
             burst.ring_fault = self.ring_fault(channel, index)
             burst.partition = partition
             burst.trigger_time = int(self.stream[channel][2][index])
@@ -891,6 +954,7 @@ class Capture:
             next_beat(burst, index)
         self.counters.append(counters)
         self.closed.append(closed)
+        self.trace.append(trace)
 
     def ring_fault(self, channel, index):
         """Why the pre-trigger copy of a burst would not hold the channel's own beats, or None."""
