@@ -86,7 +86,7 @@
       "+test=overfill",
       "+test=workload",
       "+test=directed",
-      "+test=case_merge+case_noise+case_gap",
+      "+test=case_merge+case_noise+case_gap+case_carry",
       "+test=case_timing+case_dqpsk+case_quarter"
     ]
   },

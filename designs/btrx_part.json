@@ -68,7 +68,7 @@
       "+test=edr",
       "+test=ring",
       "+test=config",
-      "+test=reset_smp",
+      "+test=reset_smp+case_carry",
       "+test=reset_core",
       "+test=backpressure",
       "+test=overfill",

@@ -911,6 +911,102 @@ RUNS = dict(smoke=smoke, edr=edr, ring=ring, config=config, reset_smp=reset_smp,
             case_gap=case_gap, case_quarter=case_quarter)
 
 
+# GIVE-WAY CASES
+# Each case builds the moment at which a burst must give way, and the model's trace shows that it came out as planned.
+COUNTER_NAMES = ("bursts", "dropped", "lost", "expired", "no_desc", "records", "no_burst")
+COUNTER_REGISTERS = (0x10, 0x11, 0x12, 0x13, 0x14, 0x16, 0x19)
+
+
+def planned_counters(name, counters, totals):
+    for p, values in totals.items():
+        model = tuple(counters[p][key][0] for key in COUNTER_NAMES)
+        assert model == values, f"{name}: partition {p} counts {model} in the model, {values} planned"
+        assert all(counters[p][key][1] for key in COUNTER_NAMES), f"{name}: partition {p} counts vary"
+
+
+def read_counters(scenario, us, partitions):
+    for p in partitions:
+        scenario.command(us, 70, 2, p, LOSS_TAG + p, 0x10, length=10, final=True)
+
+
+def expect_counters(responses, totals):
+    for p, values in totals.items():
+        for register in range(0x10, 0x1A):
+            register_field(responses, LOSS_TAG + p, register)
+        for register, value in zip(COUNTER_REGISTERS, values):
+            register_field(responses, LOSS_TAG + p, register, value)
+
+
+def only_entry(name, trace):
+    assert len(trace) == 1, f"{name}: {len(trace)} requests found no room, one planned"
+    return trace[0]
+
+
+def case_carry():
+    s = Scenario("case_carry", 3000, 37)
+    s.configure(2)
+
+    # Partition 0 carries the sustained workload: five-slot packets on 4 and 9, a three-slot on 13 that ends
+    # before the gap, energy without an access code on 1 and 2.
+    sent = []
+    for channel, start, seed in ((4, 40, 22), (9, 70, 23)):
+        packet, beats = s.packet(code=channel % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=seed,
+                                 offset=(channel - 6) * 4e3, timing=0.25)
+        s.place(channel, start, beats)
+        sent.append((channel, packet, start))
+    three, beats = s.packet(code=1, packet_type=0xB, length=THREE_SLOT_US, seed=24, offset=-7e3, timing=0.375)
+    s.place(13, 40, beats)
+    s.place(1, 1740, s.energy_only(240))
+    s.place(2, 1760, s.energy_only(200))
+
+    # A 10 us sample reset while 1, 2, 4 and 9 are on air. Round 0 after the marker is microsecond 1811, and the
+    # one-slot packet on 17 starts its preamble in round 10, so five channels open in round 24 with four of them
+    # carried over.
+    reset = 1800
+    s.control(reset, 30, EVENT_SMP_RESET)
+    s.control(reset + 10, 30, EVENT_SMP_RELEASE)
+    marker = reset + 11
+    wanted, beats = s.packet(code=0, packet_type=0x4, seed=25, offset=6e3, timing=0.125)
+    s.place(17, marker + 10, beats)
+    final_reads(s, 2960)
+    read_counters(s, 2960, (0,))
+
+    # Four confirmed bursts. Six expire: those of 1 and 2 stopped by the marker, the carried-over burst of 1 as it
+    # gives way to 17, and those of 2, 4 and 9 at burst beat 124.
+    totals = {0: (4, 0, 0, 6, 0, 4, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_carry", counters, totals)
+        capture = captures[0]
+        carried = sorted(c for c in (1, 2, 4, 9, 13, 17)
+                         if any(e["opened"] and e["carried"] for e in capture.events[c].values()))
+        assert carried == [1, 2, 4, 9], f"case_carry: channels {carried} open carried over"
+        entry = only_entry("case_carry", capture.trace[0])
+        assert entry["kind"] == "open" and entry["channel"] == 17 and entry["key"][0] == marker + 24, \
+            f"case_carry: {entry['kind']} of channel {entry['channel']} at {entry['key'][0]} found no room"
+        assert entry["outcome"] == ("expired", 1), f"case_carry: 17 opens with {entry['outcome']}"
+
+    def from_air(records, responses):
+        model_errors("case_carry", records, [(c, p) for c, p, _ in sent] + [(13, three), (17, wanted)])
+        expect_counters(responses, totals)
+        expected = []
+        for channel, packet, start in sent:
+            burst = next(r for r in records if r["burst"].channel == channel)
+            origin = burst["words"][0] & ((1 << 48) - 1)
+            expected.append(truth_record(0, channel, channel % 2, packet, burst["finish"], cut=True,
+                                         symbols=reset - start - 5, start=origin))
+        for channel, code, packet in ((13, 1, three), (17, 0, wanted)):
+            burst = next(r for r in records if r["burst"].channel == channel)
+            origin = burst["words"][0] & ((1 << 48) - 1)
+            expected.append(truth_record(0, channel, code, packet, burst["finish"], start=origin))
+        return expected
+
+    return finish(s, 2980, as_planned, from_air)
+
+
+RUNS.update(case_carry=case_carry)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
