@@ -87,7 +87,7 @@
       "+test=workload",
       "+test=directed",
       "+test=case_merge+case_noise+case_gap+case_carry",
-      "+test=case_timing+case_dqpsk+case_quarter"
+      "+test=case_timing+case_dqpsk+case_quarter+case_shortage"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,7 +71,7 @@
       "+test=reset_smp+case_carry",
       "+test=reset_core",
       "+test=backpressure",
-      "+test=overfill",
+      "+test=overfill+case_shortage",
       "+test=workload"
     ],
     "instance": "dut.u_part0"

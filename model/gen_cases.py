@@ -1004,7 +1004,107 @@ def case_carry():
     return finish(s, 2980, as_planned, from_air)
 
 
-RUNS.update(case_carry=case_carry)
+def case_shortage():
+    s = Scenario("case_shortage", 3340, 38)
+    s.configure(2)
+
+    # Partitions 0 and 1 fill all 128 pages. Confirmed five-slot bursts A and B hold 45 each, the three-slot
+    # C waits in the demodulator behind rec_ready with 26, the one-slot E queues behind it with 7, and the
+    # energy-only N1 and N2 and the one-slot D hold 2, 2 and 1, D being the last to open. In partition 0 A asks
+    # for its 46th page at 2902 us, when N1 has stored burst beats 0 to 104, N2 0 to 80 and D 0 to 40. In
+    # partition 1 D asks for its second page at 2903 us, with N1 and N2 at the same beats.
+    sent = []
+    channels = dict(A=1, B=6, N1=3, C=11, N2=8, E=16, D=18)
+    starts = {0: dict(A=40, B=70, C=960, E=2420, N1=2816, N2=2840, D=2880),
+              1: dict(A=52, B=72, C=962, E=2422, N1=2818, N2=2842, D=2858)}
+    waves = dict(A=(0, 0xF, FIVE_SLOT_US, -9e3, 0.125), B=(1, 0xF, FIVE_SLOT_US, 7e3, 0.25),
+                 C=(0, 0xB, THREE_SLOT_US, 4e3, 0.375), E=(1, 0x4, ONE_SLOT_US, -5e3, 0.0625),
+                 D=(0, 0x4, ONE_SLOT_US, 3e3, 0.3))
+    for p, start in starts.items():
+        for n, (name, (code, packet_type, length, offset, timing)) in enumerate(waves.items()):
+            packet, beats = s.packet(code=code, packet_type=packet_type, length=length, seed=40 + 5 * p + n,
+                                     offset=offset, timing=timing)
+            s.place(20 * p + channels[name], start[name], beats)
+            if name == "D":
+                sent.append((20 * p + channels[name], code, packet))
+        for name in ("N1", "N2"):
+            s.place(20 * p + channels[name], start[name], s.energy_only(170))
+    s.control(1000, 0, EVENT_STALL)
+    s.control(2910, 0, EVENT_UNSTALL)
+
+    # Partition 2 runs out of descriptors at 340 us: nine confirmed one-slot bursts and three energy-only ones,
+    # of which the one on 50 has stored burst beats 0 to 110, 52 0 to 70 and 54 0 to 50, when a packet opens on 57.
+    for n in range(9):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, seed=50 + n, offset=(n - 4) * 4e3, timing=0.0625 * n)
+        s.place(40 + n, 40 + 20 * n, beats)
+    for channel, start in ((50, 249), (52, 289), (54, 309)):
+        s.place(channel, start, s.energy_only(150))
+    late, beats = s.packet(code=1, packet_type=0x4, seed=59, offset=2e3, timing=0.2)
+    s.place(57, 334, beats)
+    sent.append((57, 1, late))
+
+    # Every page is held when the map is read in the stall.
+    s.command(2892, 70, 2, 1, 0xA1, 0x15, length=1)
+    s.command(2896, 70, 2, 0, 0xA0, 0x15, length=1)
+    final_reads(s, 3310)
+    read_counters(s, 3310, (0, 1, 2))
+
+    # BURSTS A, B, C, E and D; EXPIRED N1 giving way and N2 at burst beat 124. Partition 2 has ten confirmed
+    # bursts and three expired ones.
+    totals = {0: (5, 0, 0, 2, 0, 5, 0), 1: (5, 0, 0, 2, 0, 5, 0), 2: (10, 0, 0, 3, 0, 10, 0)}
+
+    def held(name, entry, p, stored, pages, spent=False):
+        burst = entry["bursts"][20 * p + channels[name]]
+        got = (burst["stored"], burst["pages"], burst["confirmed"], burst["spent"])
+        want = (stored, pages, name in ("A", "B"), spent)
+        assert got == want, f"case_shortage: {name} of partition {p} has (stored, pages, confirmed, spent) {got}"
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_shortage", counters, totals)
+        trace = captures[0].trace
+        for p, asker, stored in ((0, "A", 2880), (1, "D", 64)):
+            entry = only_entry("case_shortage", trace[p])
+            assert (entry["kind"], entry["channel"], entry["free_pages"]) == ("page", 20 * p + channels[asker], 0), \
+                f"case_shortage: {entry['kind']} of channel {entry['channel']} in partition {p} found no room"
+            assert entry["bursts"][entry["channel"]]["stored"] == stored, f"case_shortage: {asker} asks late"
+            assert entry["outcome"] == ("expired", 20 * p + channels["N1"]), f"case_shortage: {entry['outcome']}"
+            held("A", entry, p, 2880 if p == 0 else 2870, 45)
+            held("B", entry, p, 2850 if p == 0 else 2851, 45)
+            held("N1", entry, p, 105, 2, spent=True)
+            held("N2", entry, p, 81, 2)
+            held("D", entry, p, 41 if p == 0 else 64, 1)
+            demodulated = entry["closed"][20 * p + channels["C"]]
+            queued = entry["closed"][20 * p + channels["E"]]
+            now = entry["key"][0]
+            assert demodulated["pages"] == 26 and demodulated["begin"] <= now < demodulated["finish"], \
+                f"case_shortage: C of partition {p} is not in the demodulator with 26 pages"
+            assert queued["pages"] == 7 and queued["close"] <= now < queued["begin"], \
+                f"case_shortage: E of partition {p} is not queued with 7 pages"
+        entry = only_entry("case_shortage", trace[2])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 57, 12), \
+            f"case_shortage: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+        assert entry["outcome"] == ("expired", 50), f"case_shortage: 57 opens with {entry['outcome']}"
+        confirmed = sorted(c for c, b in entry["bursts"].items() if b["confirmed"])
+        noise = {c: b["stored"] for c, b in entry["bursts"].items() if not b["confirmed"]}
+        assert confirmed == list(range(40, 49)) and noise == {50: 111, 52: 71, 54: 51}, \
+            f"case_shortage: partition 2 holds confirmed bursts on {confirmed} and noise bursts {noise}"
+
+    def from_air(records, responses):
+        model_errors("case_shortage", records, [(c, p) for c, _, p in sent])
+        expect_counters(responses, totals)
+        register_field(responses, 0xA0, 0x15, 0)
+        register_field(responses, 0xA1, 0x15, 0)
+        expected = [r for r in records if r["burst"].channel not in [c for c, _, _ in sent]]
+        for channel, code, packet in sent:
+            burst = next(r for r in records if r["burst"].channel == channel)
+            origin = burst["words"][0] & ((1 << 48) - 1)
+            expected.append(truth_record(channel // 20, channel, code, packet, burst["finish"], start=origin))
+        return expected
+
+    return finish(s, 3330, as_planned, from_air)
+
+
+RUNS.update(case_carry=case_carry, case_shortage=case_shortage)
 
 
 def main():
