@@ -86,8 +86,8 @@
       "+test=overfill",
       "+test=workload",
       "+test=directed",
-      "+test=case_merge+case_noise+case_gap",
-      "+test=case_timing+case_dqpsk+case_quarter"
+      "+test=case_merge+case_noise+case_gap+case_carry",
+      "+test=case_timing+case_dqpsk+case_quarter+case_shortage"
     ]
   },
   "spec": "doc/plan.rst",

@@ -68,10 +68,10 @@
       "+test=edr",
       "+test=ring",
       "+test=config",
-      "+test=reset_smp",
+      "+test=reset_smp+case_carry",
       "+test=reset_core",
       "+test=backpressure",
-      "+test=overfill",
+      "+test=overfill+case_shortage",
       "+test=workload"
     ],
     "instance": "dut.u_part0"

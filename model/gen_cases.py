@@ -911,6 +911,202 @@ RUNS = dict(smoke=smoke, edr=edr, ring=ring, config=config, reset_smp=reset_smp,
             case_gap=case_gap, case_quarter=case_quarter)
 
 
+# GIVE-WAY CASES
+# Each case builds the moment at which a burst must give way, and the model's trace shows that it came out as planned.
+COUNTER_NAMES = ("bursts", "dropped", "lost", "expired", "no_desc", "records", "no_burst")
+COUNTER_REGISTERS = (0x10, 0x11, 0x12, 0x13, 0x14, 0x16, 0x19)
+
+
+def planned_counters(name, counters, totals):
+    for p, values in totals.items():
+        model = tuple(counters[p][key][0] for key in COUNTER_NAMES)
+        assert model == values, f"{name}: partition {p} counts {model} in the model, {values} planned"
+        assert all(counters[p][key][1] for key in COUNTER_NAMES), f"{name}: partition {p} counts vary"
+
+
+def read_counters(scenario, us, partitions):
+    for p in partitions:
+        scenario.command(us, 70, 2, p, LOSS_TAG + p, 0x10, length=10, final=True)
+
+
+def expect_counters(responses, totals):
+    for p, values in totals.items():
+        for register in range(0x10, 0x1A):
+            register_field(responses, LOSS_TAG + p, register)
+        for register, value in zip(COUNTER_REGISTERS, values):
+            register_field(responses, LOSS_TAG + p, register, value)
+
+
+def only_entry(name, trace):
+    assert len(trace) == 1, f"{name}: {len(trace)} requests found no room, one planned"
+    return trace[0]
+
+
+def case_carry():
+    s = Scenario("case_carry", 3000, 37)
+    s.configure(2)
+
+    # Partition 0 carries the sustained workload: five-slot packets on 4 and 9, a three-slot on 13 that ends
+    # before the gap, energy without an access code on 1 and 2.
+    sent = []
+    for channel, start, seed in ((4, 40, 22), (9, 70, 23)):
+        packet, beats = s.packet(code=channel % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=seed,
+                                 offset=(channel - 6) * 4e3, timing=0.25)
+        s.place(channel, start, beats)
+        sent.append((channel, packet, start))
+    three, beats = s.packet(code=1, packet_type=0xB, length=THREE_SLOT_US, seed=24, offset=-7e3, timing=0.375)
+    s.place(13, 40, beats)
+    s.place(1, 1740, s.energy_only(240))
+    s.place(2, 1760, s.energy_only(200))
+
+    # A 10 us sample reset while 1, 2, 4 and 9 are on air. Round 0 after the marker is microsecond 1811, and the
+    # one-slot packet on 17 starts its preamble in round 10, so five channels open in round 24 with four of them
+    # carried over.
+    reset = 1800
+    s.control(reset, 30, EVENT_SMP_RESET)
+    s.control(reset + 10, 30, EVENT_SMP_RELEASE)
+    marker = reset + 11
+    wanted, beats = s.packet(code=0, packet_type=0x4, seed=25, offset=6e3, timing=0.125)
+    s.place(17, marker + 10, beats)
+    final_reads(s, 2960)
+    read_counters(s, 2960, (0,))
+
+    # Four confirmed bursts. Six expire: those of 1 and 2 stopped by the marker, the carried-over burst of 1 as it
+    # gives way to 17, and those of 2, 4 and 9 at burst beat 124.
+    totals = {0: (4, 0, 0, 6, 0, 4, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_carry", counters, totals)
+        capture = captures[0]
+        carried = sorted(c for c in (1, 2, 4, 9, 13, 17)
+                         if any(e["opened"] and e["carried"] for e in capture.events[c].values()))
+        assert carried == [1, 2, 4, 9], f"case_carry: channels {carried} open carried over"
+        entry = only_entry("case_carry", capture.trace[0])
+        assert entry["kind"] == "open" and entry["channel"] == 17 and entry["key"][0] == marker + 24, \
+            f"case_carry: {entry['kind']} of channel {entry['channel']} at {entry['key'][0]} found no room"
+        assert entry["outcome"] == ("expired", 1), f"case_carry: 17 opens with {entry['outcome']}"
+
+    def from_air(records, responses):
+        model_errors("case_carry", records, [(c, p) for c, p, _ in sent] + [(13, three), (17, wanted)])
+        expect_counters(responses, totals)
+        expected = []
+        for channel, packet, start in sent:
+            burst = next(r for r in records if r["burst"].channel == channel)
+            origin = burst["words"][0] & ((1 << 48) - 1)
+            expected.append(truth_record(0, channel, channel % 2, packet, burst["finish"], cut=True,
+                                         symbols=reset - start - 5, start=origin))
+        for channel, code, packet in ((13, 1, three), (17, 0, wanted)):
+            burst = next(r for r in records if r["burst"].channel == channel)
+            origin = burst["words"][0] & ((1 << 48) - 1)
+            expected.append(truth_record(0, channel, code, packet, burst["finish"], start=origin))
+        return expected
+
+    return finish(s, 2980, as_planned, from_air)
+
+
+def case_shortage():
+    s = Scenario("case_shortage", 3340, 38)
+    s.configure(2)
+
+    # Partitions 0 and 1 fill all 128 pages. Confirmed five-slot bursts A and B hold 45 each, the three-slot
+    # C waits in the demodulator behind rec_ready with 26, the one-slot E queues behind it with 7, and the
+    # energy-only N1 and N2 and the one-slot D hold 2, 2 and 1, D being the last to open. In partition 0 A asks
+    # for its 46th page at 2902 us, when N1 has stored burst beats 0 to 104, N2 0 to 80 and D 0 to 40. In
+    # partition 1 D asks for its second page at 2903 us, with N1 and N2 at the same beats.
+    sent = []
+    channels = dict(A=1, B=6, N1=3, C=11, N2=8, E=16, D=18)
+    starts = {0: dict(A=40, B=70, C=960, E=2420, N1=2816, N2=2840, D=2880),
+              1: dict(A=52, B=72, C=962, E=2422, N1=2818, N2=2842, D=2858)}
+    waves = dict(A=(0, 0xF, FIVE_SLOT_US, -9e3, 0.125), B=(1, 0xF, FIVE_SLOT_US, 7e3, 0.25),
+                 C=(0, 0xB, THREE_SLOT_US, 4e3, 0.375), E=(1, 0x4, ONE_SLOT_US, -5e3, 0.0625),
+                 D=(0, 0x4, ONE_SLOT_US, 3e3, 0.3))
+    for p, start in starts.items():
+        for n, (name, (code, packet_type, length, offset, timing)) in enumerate(waves.items()):
+            packet, beats = s.packet(code=code, packet_type=packet_type, length=length, seed=40 + 5 * p + n,
+                                     offset=offset, timing=timing)
+            s.place(20 * p + channels[name], start[name], beats)
+            if name == "D":
+                sent.append((20 * p + channels[name], code, packet))
+        for name in ("N1", "N2"):
+            s.place(20 * p + channels[name], start[name], s.energy_only(170))
+    s.control(1000, 0, EVENT_STALL)
+    s.control(2910, 0, EVENT_UNSTALL)
+
+    # Partition 2 runs out of descriptors at 340 us: nine confirmed one-slot bursts and three energy-only ones,
+    # of which the one on 50 has stored burst beats 0 to 110, 52 0 to 70 and 54 0 to 50, when a packet opens on 57.
+    for n in range(9):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, seed=50 + n, offset=(n - 4) * 4e3, timing=0.0625 * n)
+        s.place(40 + n, 40 + 20 * n, beats)
+    for channel, start in ((50, 249), (52, 289), (54, 309)):
+        s.place(channel, start, s.energy_only(150))
+    late, beats = s.packet(code=1, packet_type=0x4, seed=59, offset=2e3, timing=0.2)
+    s.place(57, 334, beats)
+    sent.append((57, 1, late))
+
+    # Every page is held when the map is read in the stall.
+    s.command(2892, 70, 2, 1, 0xA1, 0x15, length=1)
+    s.command(2896, 70, 2, 0, 0xA0, 0x15, length=1)
+    final_reads(s, 3310)
+    read_counters(s, 3310, (0, 1, 2))
+
+    # BURSTS A, B, C, E and D; EXPIRED N1 giving way and N2 at burst beat 124. Partition 2 has ten confirmed
+    # bursts and three expired ones.
+    totals = {0: (5, 0, 0, 2, 0, 5, 0), 1: (5, 0, 0, 2, 0, 5, 0), 2: (10, 0, 0, 3, 0, 10, 0)}
+
+    def held(name, entry, p, stored, pages, spent=False):
+        burst = entry["bursts"][20 * p + channels[name]]
+        got = (burst["stored"], burst["pages"], burst["confirmed"], burst["spent"])
+        want = (stored, pages, name in ("A", "B"), spent)
+        assert got == want, f"case_shortage: {name} of partition {p} has (stored, pages, confirmed, spent) {got}"
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_shortage", counters, totals)
+        trace = captures[0].trace
+        for p, asker, stored in ((0, "A", 2880), (1, "D", 64)):
+            entry = only_entry("case_shortage", trace[p])
+            assert (entry["kind"], entry["channel"], entry["free_pages"]) == ("page", 20 * p + channels[asker], 0), \
+                f"case_shortage: {entry['kind']} of channel {entry['channel']} in partition {p} found no room"
+            assert entry["bursts"][entry["channel"]]["stored"] == stored, f"case_shortage: {asker} asks late"
+            assert entry["outcome"] == ("expired", 20 * p + channels["N1"]), f"case_shortage: {entry['outcome']}"
+            held("A", entry, p, 2880 if p == 0 else 2870, 45)
+            held("B", entry, p, 2850 if p == 0 else 2851, 45)
+            held("N1", entry, p, 105, 2, spent=True)
+            held("N2", entry, p, 81, 2)
+            held("D", entry, p, 41 if p == 0 else 64, 1)
+            demodulated = entry["closed"][20 * p + channels["C"]]
+            queued = entry["closed"][20 * p + channels["E"]]
+            now = entry["key"][0]
+            assert demodulated["pages"] == 26 and demodulated["begin"] <= now < demodulated["finish"], \
+                f"case_shortage: C of partition {p} is not in the demodulator with 26 pages"
+            assert queued["pages"] == 7 and queued["close"] <= now < queued["begin"], \
+                f"case_shortage: E of partition {p} is not queued with 7 pages"
+        entry = only_entry("case_shortage", trace[2])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 57, 12), \
+            f"case_shortage: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+        assert entry["outcome"] == ("expired", 50), f"case_shortage: 57 opens with {entry['outcome']}"
+        confirmed = sorted(c for c, b in entry["bursts"].items() if b["confirmed"])
+        noise = {c: b["stored"] for c, b in entry["bursts"].items() if not b["confirmed"]}
+        assert confirmed == list(range(40, 49)) and noise == {50: 111, 52: 71, 54: 51}, \
+            f"case_shortage: partition 2 holds confirmed bursts on {confirmed} and noise bursts {noise}"
+
+    def from_air(records, responses):
+        model_errors("case_shortage", records, [(c, p) for c, _, p in sent])
+        expect_counters(responses, totals)
+        register_field(responses, 0xA0, 0x15, 0)
+        register_field(responses, 0xA1, 0x15, 0)
+        expected = [r for r in records if r["burst"].channel not in [c for c, _, _ in sent]]
+        for channel, code, packet in sent:
+            burst = next(r for r in records if r["burst"].channel == channel)
+            origin = burst["words"][0] & ((1 << 48) - 1)
+            expected.append(truth_record(channel // 20, channel, code, packet, burst["finish"], start=origin))
+        return expected
+
+    return finish(s, 3330, as_planned, from_air)
+
+
+RUNS.update(case_carry=case_carry, case_shortage=case_shortage)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
