@@ -101,3 +101,114 @@ The chip's clock divider must give the following at the pin:
 in shift with 0.3 ns and 0.05 ns. Its pin loads 85 fF, and the same query read 161 ps at its first buffer. Both
 clocks are declared with the default 50% waveform and no other duty cycle was timed. The worst pulse-width slack was
 4.416 ns in func at the slow corner.
+
+Port budgets
+------------
+
+Every data port is registered at the boundary. The budgets are the SDC's input and output delays, which the sign-off
+command holds to the limits in its configuration (``[[timing.port]]``): the func budgets of the sample, command and
+record ports are locked with the specification, and the shift budgets and the scan ports' half periods are set in
+the top's own configuration. Every input is driven by a sg13g2_buf_4 and every output loads 10 fF.
+
+===========================================  ======  ================  ================  =======================
+ports                                        mode    input max / min   output max / min  counted from
+===========================================  ======  ================  ================  =======================
+``smp_valid``, ``smp_chan``, ``smp_data``    func    4.4 / 0.0 ns                        ``clk_smp`` at the pin
+``smp_valid``, ``smp_chan``, ``smp_data``    shift   4.4 / 0.0 ns                        ``clk_smp``, mean
+``cmd_valid``, ``cmd_data``, ``rec_ready``   both    5.3 / 0.0 ns                        ``clk_core``, mean
+``cmd_ready``, ``rec_valid``, ``rec_data``,  both                      5.3 / 0.0 ns      ``clk_core``, mean
+``rec_last``
+``scan_en``, ``scan_mode``, ``scan_in``      func    4.854 / 0.0 ns                      ``clk_core``, mean
+``scan_en``, ``scan_mode``, ``scan_in``      shift   20.0 / 0.0 ns                       ``clk_core``, mean
+``scan_out[7:1]``                            func                      4.854 / 0.0 ns    ``clk_core``, mean
+``scan_out[7:1]``                            shift                     20.0 / 0.0 ns     ``clk_core``, mean
+``scan_out[0]``                              func                      6.25 / 0.0 ns     ``clk_smp``, mean
+``scan_out[0]``                              shift                     20.0 / 0.0 ns     ``clk_smp``, mean
+``rst_core_n``, ``rst_smp_n``                both    9.708 ns bound                      the pin, no hold check
+===========================================  ======  ================  ================  =======================
+
+Only rising edges count, since both clocks have the default waveform and no budget names a falling edge. "Mean"
+means that the delay is set with a reference pin, the clock pin of the register nearest the mean clock arrival
+(``at_mean_arrival`` of the sign-off installation's ``sdc.tcl``). The chip must therefore see these ports as launched
+and captured at the block's mean register arrival, 3.370 ns after the ``clk_core`` pin at the slow corner and
+1.575 ns at the fast one, and not at the pin. A minimum of 0.0 ns means the chip must hold an input until that
+arrival. The sample port in func is the exception: it comes with its forwarded clock and counts from the
+``clk_smp`` pin.
+
+The port registers stay close to the mean. In sign-off the 141 ``clk_core`` port registers were within 0.274 ns of it
+and the 41 ``clk_smp`` ones within 0.131 ns (slow). The record outputs held by 0.457 ns at the slow corner and 0.120 ns
+at the fast one (``rec_data[10]`` and ``rec_data[21]``). In func ``scan_en`` and ``scan_mode`` are held at 0, so their
+budget binds only in shift.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer (``btrx_reset_sync``) in its own
+domain, ``u_core_reset_sync`` on ``clk_core`` and ``u_smp_reset_sync`` on ``clk_smp``, on the second rising edge after
+the pin goes high. The partitions have no reset pin of their own at the block's edge. Their ``rst_n`` is the
+synchronized core reset. Each reset also reaches the other domain through a synchronizer, so either side of the
+ingest FIFO knows when the other is in reset.
+
+Either reset can be asserted alone, and no order of release is needed:
+
+* ``rst_smp_n`` alone clears the sample port and the FIFO's write side. The core drops beats until both resets are
+  released and a channel-0 beat has passed, sends a gap marker to the partitions, and keeps all other state.
+* ``rst_core_n`` alone returns every core register to reset, the partitions included. ``cmd_ready`` and
+  ``rec_valid`` stay low through the reset and the first cycle after it.
+
+The specification, section Clocks, resets and modes, gives the full behaviour. With ``scan_mode`` high each
+synchronizer is bypassed (``rst_out_n = scan_mode ? rst_in_n : stage2``), so the tester drives both resets straight
+to the flip-flops. Both reset pins are bounded by a ``set_max_delay -ignore_clock_latency`` of 9.708 ns with no hold
+check and no input delay, so the chip's own path to the pin is not part of any budget. In shift mode the bound covers
+the whole reset tree, and its worst path (``rst_core_n`` to a ``RESET_B`` in ``u_part2``) had 2.445 ns to spare in the
+flat run at the slow corner.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, signed off at 1.08 V (slow), 1.20 V (typical) and 1.32 V (fast). Each level's grid is built by its
+``pdn.tcl``, and the straps below were read back from rel-4's final databases. Pitches are per net, and VDD and VSS
+straps alternate 37.8 um apart.
+
+=========  =========  ========  ========  ===========  ============================================================
+level      layer      width     pitch     direction    use
+=========  =========  ========  ========  ===========  ============================================================
+btrx_part  Metal1     0.44 um   rows      horizontal   cell rails
+btrx_part  Metal5     2.0 um    12.0 um   horizontal   over each SRAM, joining its Metal4 supply pins to TopMetal1
+btrx_part  TopMetal1  4.0 um    75.6 um   vertical     the partition's supply pins (45 VSS, 42 VDD)
+btrx_top   Metal1     0.44 um   rows      horizontal   cell rails in the spine and the margins
+btrx_top   TopMetal1  4.0 um    75.6 um   vertical     spine and margins only, cut over the partitions
+btrx_top   TopMetal1  2.0 um    pair      vertical     one VSS and VDD pair down each west and east margin
+btrx_top   TopMetal2  4.8 um    75.6 um   horizontal   across the die, the block's supply pins (43 of each net)
+=========  =========  ========  ========  ===========  ============================================================
+
+The TopMetal2 straps cross the partitions' TopMetal1 straps and join them. They are 4.8 um wide, not 6.0 um as in
+rel-3, because the kit's rule TM2.bR asks 5.0 um of space beside a wide line over a parallel run of more than
+50 um, which the router does not know. The record of run eco-2 found that the deck takes lines of 5.0 um and wider as
+wide, although the rule's description names 2.5 um. The chip's own TopMetal2 lines near the block are subject to the
+same rule. Beside the 43 full straps of each net the LEF has
+2.4 um wide TopMetal2 pieces along the north and south core edges (VDD at y 8.80 and 3,256.80, VSS at 3,248.80), so
+that it lists 45 VDD and 44 VSS shapes. The lower edges of the full straps lie at y = 15.58 + 75.6 k um for VSS and
+53.38 + 75.6 k um for VDD (k = 0 to 42). Every strap runs from x 3.84 to 6,520.32 um.
+
+TopMetal2 is the kit's last routing layer and the abstract blocks every layer over the whole outline, so the chip's
+grid can reach the straps only at their west and east ends, 3.84 um inside the outline. Both IR checks of rel-4 fed
+every TopMetal2 pin shape as an ideal source. The chip should therefore join every strap, at both ends. A grid that
+feeds fewer straps or one end only will drop more than the figures below, and that case was not analysed.
+
+Each level has its own share of the supply, 2% in the partition from its TopMetal1 pins and 1% at the top from its
+TopMetal2 pins (the locked limits of each level, and the Targets section of the readme). The shares add, so the block takes
+up to 3% from its pins and the rest belongs to the chip.
+
+============================  =======  ===========================  ===========================
+static IR drop, rel-4         limit    own check, VDD / VSS         sign-off, VDD / VSS
+============================  =======  ===========================  ===========================
+btrx_part                     2%       2.4 mV 0.22% / 3.5 mV 0.32%  0.075% / 0.073%
+btrx_top, partitions loaded   1%       2.5 mV 0.24% / 2.7 mV 0.25%  0.052% / 0.046%
+============================  =======  ===========================  ===========================
+
+The project's own check assumes 0.2 toggles a cycle on every signal with the slow corner's Liberty, which gives
+161 mW a partition and 676 mW for the whole block, with each partition drawing the power of its own run. The sign-off
+command's power check ran the bench's workload at the typical corner and gave 67.3 mW a partition (34.7 mW of it
+clock) and 278.9 mW for the whole block. Its IR check is static with ideal supplies and does not say which power it
+spread.
