@@ -212,3 +212,96 @@ The project's own check assumes 0.2 toggles a cycle on every signal with the slo
 command's power check ran the bench's workload at the typical corner and gave 67.3 mW a partition (34.7 mW of it
 clock) and 278.9 mW for the whole block. Its IR check is static with ideal supplies and does not say which power it
 spread.
+
+Layers and keep-outs
+--------------------
+
+The top routes signals on Metal2 to TopMetal2 and clocks on Metal4 to TopMetal2. The partitions stop at TopMetal1
+and have their pins on Metal4 along their spine edges. Signal wire of rel-4 by layer, from the sign-off reports:
+
+=========  ============  ============
+layer      btrx_top      btrx_part
+=========  ============  ============
+Metal2     288.9 mm      1,074.4 mm
+Metal3     868.4 mm      1,503.7 mm
+Metal4     81.6 mm       635.1 mm
+Metal5     462.7 mm      590.3 mm
+TopMetal1  0.3 mm        0.5 mm
+TopMetal2  20.2 mm       none
+=========  ============  ============
+
+``btrx_top.lef`` obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes nothing across the block
+and reaches it only at its pins. The block's keep-outs are all inside it: the partitions with a 2 um halo, the channel
+between the partition columns (x 3,238.08 to 3,286.08 um, in both rows), and inside each partition a 20 um halo
+round each SRAM, 10 um on its pin edge. The project defines no halo outside the outline. The block carries no metal
+fill (``6_1_fill`` copies the routed database unchanged), and neither sign-off run checked density.
+
+SRAMs
+-----
+
+Each partition holds four RM_IHPSG13_1P_1024x64_c2_bm_bist (784.48 x 336.46 um) as the banks of its burst buffer and
+one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um) as its pre-trigger ring, 20 macros in the block. The
+wrappers ``btrx_sram_1024x64`` and ``btrx_sram_256x64`` tie the pins that the design does not use:
+
+===========================================================  =====  =========================================
+macro pins                                                   tie    reason
+===========================================================  =====  =========================================
+``A_DLY``                                                    1      the setting that the datasheet asks for
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,               0      BIST port unused
+``A_BIST_WEN``, ``A_BIST_REN``
+``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``               0      BIST port unused
+``A_REN``                                                    none   driven as the inverse of ``A_WEN``
+===========================================================  =====  =========================================
+
+In the final netlist each tied pin has a tie cell of its own (sg13g2_tiehi or sg13g2_tielo), for instance
+``u_buffer.u_ring.u_sram.u_macro_4552`` on the ring's ``A_DLY``. No BIST pin reaches the block's edge and scan takes
+in flip-flops only, so the chip has no way to test the memories. The SRAM models ignore ``A_DLY`` and the sign-off
+command does not judge it (``signoff help closing``), so its tie rests on the RTL and the netlist alone.
+
+Scan
+----
+
+Every flip-flop is a scan flop, 56,222 in all. Each partition has two chains of 6,673 flops, stitched by location
+after global placement. At the top, ``scan_in[n]`` enters chain ``n mod 2`` of partition ``n / 2`` straight from the
+port, and the top's flip-flops follow that partition's ``scan_out`` on their way to ``scan_out[n]``:
+
+=====  =================================  ==============================  ======
+chain  path                               top flip-flops                  flops
+=====  =================================  ==============================  ======
+0      ``u_part0`` chain 0, then the top  392 on ``clk_smp``              7,065
+1      ``u_part0`` chain 1, then the top  350 on ``clk_core``             7,023
+2, 3   ``u_part1`` chains 0 and 1         350 on ``clk_core`` each        7,023
+4, 5   ``u_part2`` chains 0 and 1         350 on ``clk_core`` each        7,023
+6      ``u_part3`` chain 0                350 on ``clk_core``             7,023
+7      ``u_part3`` chain 1                346 on ``clk_core``             7,019
+=====  =================================  ==============================  ======
+
+The counts are from the stitch step's log (``FLW-0021`` and ``FLW-0022``), and rel-4's scan check shifted a pattern
+of 384 bits through every chain of the final netlists. That check is a zero-delay shift in Verilator, and no test
+patterns or fault coverage exist for the block.
+
+Shift mode holds ``scan_en`` and ``scan_mode`` at 1 by case analysis, and func holds both at 0. In shift both clocks
+run at 40 ns on the same rising edge. Chain 0 passes from ``clk_core`` flops in ``u_part0`` to ``clk_smp`` flops
+with no lockup latch, and that junction was timed only with both clocks in phase (the scan bench drives them from
+one signal). The tester must therefore drive ``clk_core`` and ``clk_smp`` from one source in shift. The capture
+setting (``scan_mode`` high, ``scan_en`` low) is not a sign-off mode. It is timed only in the flow's own mode, which
+leaves both pins free with a multicycle of four on ``scan_en``, so the tester must change ``scan_en`` at least four
+core periods ahead of the next capture edge (the specification, section Clocks, resets and modes).
+
+Antennas
+--------
+
+OpenROAD's abstract of a hardened block carries no antenna areas, so the top's router cannot see the gates inside a
+partition that a top wire reaches. Before global routing the top therefore places a sg13g2_antennanp beside every
+signal input of every partition (``pre_route.tcl``), 472 in rel-4, 118 a partition (``FLW-0080``). Antenna repair
+after routing and after each ECO round added the rest, so the routed top holds 522 antennanp cells, and the
+partition 28 of its own. The sign-off antenna check found no net over the rule at either level, but at the top it
+notes that it could not check the partitions' inputs, for want of ANTENNAGATEAREA in their LEF.
+
+The gates that a partition output drives get no diode at the edge. The flow leaves them to the top's antenna repair,
+while the sign-off command's notes on closing (``signoff help closing``) put a diode beside those too, and say that
+the kit's antenna deck passes most such cases. A run of that stricter deck on the top's GDS is recorded in run
+views-1.
+
+``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
+inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.
