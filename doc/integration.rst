@@ -40,19 +40,19 @@ command and record ports on the east edge, each centred on the spine (y 1,530.90
 the south edge below the channel between the partition columns. Within a group the pins run in the order listed,
 bits from 0 upwards, from south to north or from west to east.
 
-================  ======================================================  =====  ======  =========  ===================  ======
-interface         ports in pin order                                      pins   edge    layer      extent (um)          pitch
-================  ======================================================  =====  ======  =========  ===================  ======
-core clock        ``clk_core``, ``rst_core_n``                            2      north   Metal2     x 7.53 to 11.67      3.84
-sample port       ``clk_smp``, ``rst_smp_n``, ``smp_valid``,              42     west    Metal3     y 1,596.34 to        1.68
-                  ``smp_chan[6:0]``, ``smp_data[31:0]``                                             1,666.22
-command port      ``cmd_valid``, ``cmd_ready``, ``cmd_data[31:0]``        34     east    Metal3     y 1,546.78 to        1.68
-                                                                                                    1,603.22
-record port       ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``,       67     east    Metal3     y 1,603.90 to        1.68
-                  ``rec_last``                                                                      1,715.78
-scan              ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,           18     south   Metal2     x 3,241.77 to        2.40
-                  ``scan_out[7:0]``                                                                 3,282.87
-================  ======================================================  =====  ======  =========  ===================  ======
+=============  ==========================================  ====  =====  ======  =================  =====
+interface      ports in pin order                          pins  edge   layer   extent (um)        pitch
+=============  ==========================================  ====  =====  ======  =================  =====
+core clock     ``clk_core``, ``rst_core_n``                2     north  Metal2  x 7.53 to 11.67    3.84
+sample port    ``clk_smp``, ``rst_smp_n``, ``smp_valid``,  42    west   Metal3  y 1,596.34 to      1.68
+               ``smp_chan[6:0]``, ``smp_data[31:0]``                            1,666.22
+command port   ``cmd_valid``, ``cmd_ready``,               34    east   Metal3  y 1,546.78 to      1.68
+               ``cmd_data[31:0]``                                               1,603.22
+record port    ``rec_valid``, ``rec_ready``,               67    east   Metal3  y 1,603.90 to      1.68
+               ``rec_data[63:0]``, ``rec_last``                                 1,715.78
+scan           ``scan_en``, ``scan_mode``,                 18    south  Metal2  x 3,241.77 to      2.40
+               ``scan_in[7:0]``, ``scan_out[7:0]``                              3,282.87
+=============  ==========================================  ====  =====  ======  =================  =====
 
 Positions are from a query on rel-4's ``6_final.odb`` and match ``btrx_top.lef``. The LEF also carries ``VDD`` and
 ``VSS`` as TopMetal2 pins (see Power).
@@ -76,7 +76,7 @@ top flip-flops (2,446)                       3.312 to 3.966 ns     1.536 to 1.87
 partition flip-flops (13,346 in each)        3.413 to 3.820 ns     1.600 to 1.835 ns
 SRAM clock pins (20)                         3.106 to 3.217 ns     1.487 to 1.537 ns
 spread over flip-flops                       0.655 ns              0.334 ns
-earliest early arrival                       2.810 ns              1.345 ns
+earliest early arrival, any sink             2.810 ns              1.345 ns
 ===========================================  ====================  ====================
 
 The limits are 5.1 ns of insertion and 0.7 ns of spread at the slow corner, so the spread has 45 ps to spare. The
@@ -106,7 +106,7 @@ Port budgets
 ------------
 
 Every data port is registered at the boundary. The budgets are the SDC's input and output delays, which the sign-off
-command holds to the limits in its configuration (``[[timing.port]]``): the func budgets of the sample, command and
+command holds to the limits in its configuration (``[[timing.port]]``). The func budgets of the sample, command and
 record ports are locked with the specification, and the shift budgets and the scan ports' half periods are set in
 the top's own configuration. Every input is driven by a sg13g2_buf_4 and every output loads 10 fF.
 
@@ -132,7 +132,7 @@ means that the delay is set with a reference pin, the clock pin of the register 
 (``at_mean_arrival`` of the sign-off installation's ``sdc.tcl``). The chip must therefore see these ports as launched
 and captured at the block's mean register arrival, 3.370 ns after the ``clk_core`` pin at the slow corner and
 1.575 ns at the fast one, and not at the pin. A minimum of 0.0 ns means the chip must hold an input until that
-arrival. The sample port in func is the exception: it comes with its forwarded clock and counts from the
+arrival. The sample port in func is the exception. It comes with its forwarded clock and counts from the
 ``clk_smp`` pin.
 
 The port registers stay close to the mean. In sign-off the 141 ``clk_core`` port registers were within 0.274 ns of it
@@ -149,7 +149,7 @@ the pin goes high. The partitions have no reset pin of their own at the block's 
 synchronized core reset. Each reset also reaches the other domain through a synchronizer, so either side of the
 ingest FIFO knows when the other is in reset.
 
-Either reset can be asserted alone, and no order of release is needed:
+Either reset can be asserted alone:
 
 * ``rst_smp_n`` alone clears the sample port and the FIFO's write side. The core drops beats until both resets are
   released and a channel-0 beat has passed, sends a gap marker to the partitions, and keeps all other state.
@@ -166,8 +166,9 @@ flat run at the slow corner.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, signed off at 1.08 V (slow), 1.20 V (typical) and 1.32 V (fast). Each level's grid is built by its
-``pdn.tcl``, and the straps below were read back from rel-4's final databases. Pitches are per net, and VDD and VSS
+The block has one supply pair, ``VDD`` and ``VSS``, signed off at 1.08 V (slow), 1.20 V (typical) and 1.32 V
+(fast). Each level's grid is built by its ``pdn.tcl``, and the straps below were read back from rel-4's final
+databases. Pitches are per net, and VDD and VSS
 straps alternate 37.8 um apart.
 
 =========  =========  ========  ========  ===========  ============================================================
@@ -185,11 +186,11 @@ btrx_top   TopMetal2  4.8 um    75.6 um   horizontal   across the die, the block
 The TopMetal2 straps cross the partitions' TopMetal1 straps and join them. They are 4.8 um wide, not 6.0 um as in
 rel-3, because the kit's rule TM2.bR asks 5.0 um of space beside a wide line over a parallel run of more than
 50 um, which the router does not know. The record of run eco-2 found that the deck takes lines of 5.0 um and wider as
-wide, although the rule's description names 2.5 um. The chip's own TopMetal2 lines near the block are subject to the
-same rule. Beside the 43 full straps of each net the LEF has
-2.4 um wide TopMetal2 pieces along the north and south core edges (VDD at y 8.80 and 3,256.80, VSS at 3,248.80), so
-that it lists 45 VDD and 44 VSS shapes. The lower edges of the full straps lie at y = 15.58 + 75.6 k um for VSS and
-53.38 + 75.6 k um for VDD (k = 0 to 42). Every strap runs from x 3.84 to 6,520.32 um.
+wide, although the rule's description names 2.5 um. The chip's own TopMetal2 lines near the block are subject to
+the same rule. Beside the 43 full straps of each net the LEF has 2.4 um wide TopMetal2 pieces along the north and
+south core edges (VDD at y 8.80 and 3,256.80, VSS at 3,248.80), so that it lists 45 VDD and 44 VSS shapes. The
+lower edges of the full straps lie at y = 15.58 + 75.6 k um for VSS and 53.38 + 75.6 k um for VDD (k = 0 to 42).
+Every strap runs from x 3.84 to 6,520.32 um.
 
 TopMetal2 is the kit's last routing layer and the abstract blocks every layer over the whole outline, so the chip's
 grid can reach the straps only at their west and east ends, 3.84 um inside the outline. Both IR checks of rel-4 fed
@@ -197,8 +198,8 @@ every TopMetal2 pin shape as an ideal source. The chip should therefore join eve
 feeds fewer straps or one end only will drop more than the figures below, and that case was not analysed.
 
 Each level has its own share of the supply, 2% in the partition from its TopMetal1 pins and 1% at the top from its
-TopMetal2 pins (the locked limits of each level, and the Targets section of the readme). The shares add, so the block takes
-up to 3% from its pins and the rest belongs to the chip.
+TopMetal2 pins (the locked limits of each level, and the Targets section of the readme). The shares add, so the
+block takes up to 3% from its pins and the rest belongs to the chip.
 
 ============================  =======  ===========================  ===========================
 static IR drop, rel-4         limit    own check, VDD / VSS         sign-off, VDD / VSS
@@ -231,10 +232,11 @@ TopMetal2  20.2 mm       none
 =========  ============  ============
 
 ``btrx_top.lef`` obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes nothing across the block
-and reaches it only at its pins. The block's keep-outs are all inside it: the partitions with a 2 um halo, the channel
-between the partition columns (x 3,238.08 to 3,286.08 um, in both rows), and inside each partition a 20 um halo
-round each SRAM, 10 um on its pin edge. The project defines no halo outside the outline. The block carries no metal
-fill (``6_1_fill`` copies the routed database unchanged), and neither sign-off run checked density.
+and reaches it only at its pins. The flow's placement blockages all lie inside the block. They cover the partitions
+with a 2 um halo and the channel between the partition columns (x 3,238.08 to 3,286.08 um, in both rows), and inside
+each partition a 20 um halo round each SRAM, 10 um on its pin edge. The project defines no halo outside the
+outline. The block carries no metal fill (``6_1_fill`` copies the routed database unchanged), and neither sign-off
+run checked density.
 
 SRAMs
 -----
@@ -299,9 +301,94 @@ partition 28 of its own. The sign-off antenna check found no net over the rule a
 notes that it could not check the partitions' inputs, for want of ANTENNAGATEAREA in their LEF.
 
 The gates that a partition output drives get no diode at the edge. The flow leaves them to the top's antenna repair,
-while the sign-off command's notes on closing (``signoff help closing``) put a diode beside those too, and say that
-the kit's antenna deck passes most such cases. A run of that stricter deck on the top's GDS is recorded in run
+while the sign-off command's notes on closing (``signoff help closing``) put a diode beside those too. The same
+notes say that neither the sign-off check nor the kit's antenna deck sees most antennas across a hardened block's
+edge, and give a stricter copy of the deck. A run of that stricter deck on the top's GDS is recorded in run
 views-1.
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
 inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.
+
+Views
+-----
+
+``make views`` builds each level as far as its abstract stage, where the stage stamps show a change, and copies
+the hand-off views into ``build/views/btrx_top`` and ``build/views/btrx_part`` (``make views-btrx_top`` for the top
+alone). rel-4 made them in its first pass, and its copies are in its build folder (``/var/cache/btrx/build5/views``),
+the same bytes as the stage results they come from.
+
+=======================  ================================  ========  ============================================
+view                     file                              stage     made by
+=======================  ================================  ========  ============================================
+GDS                      ``btrx_top.gds``                  finish    ``6_final.gds``, with the kit's cells, the
+                                                                     SRAMs and the partition's layout merged in
+LEF                      ``btrx_top.lef``                  abstract  ``write_abstract_lef -bloat_occupied_layers``
+Liberty, three corners   ``btrx_top_slow.lib``,            abstract  ``write_timing_model``, one session a
+                         ``btrx_top_typ.lib``,                       corner, on the extraction with its
+                         ``btrx_top_fast.lib``                       capacitance scaled by 1.12, 1 and 0.88
+netlist                  ``btrx_top.v``                    finish    ``6_final.v``, which instantiates
+                                                                     ``btrx_part`` four times
+SPEF                     ``btrx_top.spef``                 finish    ``6_final.spef``, OpenROAD's extraction
+                                                                     with the platform's rules, nominal
+SDC                      ``btrx_top.sdc``                  none      the flow's SDC of f4911ec, copied
+=======================  ================================  ========  ============================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells, -55 C for the
+SRAM views, which the kit gives at that temperature only). The partition's own set (``build/views/btrx_part``) is
+needed with the top's netlist and SPEF for gate-level simulation or flat timing, since the top's netlist and
+parasitics stop at the partition pins. The top's GDS already holds the partition's layout.
+
+A few points need care when the views are used:
+
+* The SDC is one file for every mode. ``SIGNOFF_MODE=func`` or ``shift`` in the environment selects the mode, and
+  with none set it gives the flow's own mode. It sources ``sdc.tcl`` of the sign-off installation for
+  ``at_mean_arrival``, so it cannot be read without that installation. The reference pins are those of sign-off
+  only when the file is read after the netlist and parasitics, with ``::clock_tree_built`` set to 1. Read without
+  it, every budget counts from the ideal clock edge.
+* The SPEF is the nominal extraction (``*C_UNIT 1 PF``). The block was timed with its capacitance scaled by 1.12 at
+  the slow corner and 0.88 at the fast one, and the chip should scale it the same way.
+* The Liberty views were written with a sg13g2_buf_16 driving every input and no source latency, as suits a partition
+  that the top drives, while the SDC assumes a buf_4. A chip driver weaker than a buf_16 makes the views' clock and
+  input arcs optimistic. The views give ``clk_core`` a clock tree path of 1.450 to 3.695 ns at the slow corner.
+* ``btrx_top_latency.txt`` holds the minimum, mean and maximum clock arrival at the slow corner over the top's 2,838
+  register pins of both clocks (1.054, 3.140 and 3.880 ns). The record of run rel-4 reads these as the fast,
+  typical and slow latency, which they are not.
+
+How closely the views agree with the sign-off figures is recorded in run views-1.
+
+What was not run or rests on an estimate
+----------------------------------------
+
+* Neither sign-off run used the command's ``--release`` bars (``release`` is false in both reports).
+* The kit's extra DRC decks were left out at both levels (``[decks]`` of each configuration), as the command leaves
+  them out above 10,000 cells. Density was not checked, and the block has no metal fill.
+* The SRAMs' insides are black boxes to DRC and LVS, and so is the partition at the top, whose passing run the top's
+  check takes as clean.
+* The partitions' inputs were not antenna-checked at the top, and the stricter antenna deck is no part of sign-off
+  (see Antennas and run views-1).
+* Parasitics come from one nominal extraction, with the slow and fast corners made by scaling capacitance by 1.12 and
+  0.88. Resistance is not scaled.
+* The top's sign-off timing reads the partitions as Liberty views. The flat run reads both netlists, with 67 drivers
+  partly annotated.
+* The fast corner pairs the cells at -40 C with SRAM views at -55 C. No part of the block has only a typical view.
+* IR drop is static, fed at every TopMetal2 pin shape as an ideal source, and no current-density limit was checked.
+* Power comes from a zero-delay workload run, so glitch power is left out, and the top counts each partition at the
+  67.27 mW of the partition's run.
+* Scan was checked by a zero-delay shift only. The capture setting is not a sign-off mode, the crossing check did not
+  search shift mode, and the reset bypass in shift is listed with a reason and not verified.
+* ``A_DLY`` of the SRAMs is judged by no check.
+* The configuration decoder change on the main branch (7c949de) is not in these views.
+
+Not known
+---------
+
+The project gives none of the following, and these notes do not guess them:
+
+* how much of the 0.3 ns setup uncertainty the chip's divider jitter may take, and which duty cycle the chip's clock
+  may have beyond the 50% that was timed;
+* the shortest reset assertion the block needs;
+* the real drivers and loads at the block's pins, for which the SDC assumes a buf_4 and 10 fF;
+* where the chip's supply pads or bumps are, and the drop in the chip's grid up to the block's straps;
+* the current each TopMetal2 strap may carry;
+* any spacing or halo that the chip must keep outside the outline;
+* crosstalk, which none of rel-4's checks analyses.
