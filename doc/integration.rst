@@ -17,8 +17,8 @@ Outline and pins
 The die is two partitions, a 48.00 um channel and two 19.20 um margins wide, and two partitions, the 200.34 um spine
 and two 18.90 um margins high:
 
-* width 2 x (19.20 + 3,218.88) + 48.00 = 6,524.16 um;
-* height 2 x (18.90 + 1,512.00) + 200.34 = 3,262.14 um, which is 21.28 mm2 in all.
+* width 2 x (19.20 + 3,218.88) + 48.00 = 6,524.16 um
+* height 2 x (18.90 + 1,512.00) + 200.34 = 3,262.14 um, which makes 21.28 mm2 in all
 
 The core is inset by 3.84 um east and west and by 3.78 um north and south. The partitions are fixed as follows
 (lower left corners of their outlines):
@@ -61,7 +61,7 @@ Core clock
 ----------
 
 ``clk_core`` enters at the northwest corner. The pin drives about 400 um of wire down the west margin to the first of
-seven sg13g2_buf_16, which stand every 800 um down the margin to the spine and then along the spine to the die
+seven sg13g2_buf_16, which stand about every 800 um down the margin to the spine and then along the spine to the die
 centre. There each partition pin gets a buf_16 of its own beside the pin, and the top's registers hang on a root
 buffer of their own behind a chain of buf_8 (eight were put in by the tree step, and the ECO stage cut six).
 
@@ -90,10 +90,10 @@ which the port budgets below count from, is 3.370 ns slow, 2.226 ns typical and 
 
 The chip's clock divider must give the following at the pin:
 
-* a period of 9.708 ns in func and 40 ns in shift;
-* no more than the uncertainty the block assumed, 0.3 ns for setup and 0.05 ns for hold, which has to hold the
-  divider's jitter and any skew the chip adds between the block and its neighbours;
-* a drive at least that of a sg13g2_buf_4. The pin loads 51 fF at the slow corner (48 fF typical, 46 fF fast, from
+* A period of 9.708 ns in func and 40 ns in shift.
+* No more than the uncertainty the block assumed, 0.3 ns for setup and 0.05 ns for hold, which has to hold the
+  divider's jitter and any skew the chip adds between the block and its neighbours.
+* A drive at least that of a sg13g2_buf_4. The pin loads 51 fF at the slow corner (48 fF typical, 46 fF fast, from
   the Liberty views), and with a buf_4 the slew at the first trunk buffer read 103 ps in a query on rel-4's routed
   top (slow corner, capacitance scaled by 1.12).
 
@@ -385,10 +385,10 @@ Not known
 The project gives none of the following, and these notes do not guess them:
 
 * how much of the 0.3 ns setup uncertainty the chip's divider jitter may take, and which duty cycle the chip's clock
-  may have beyond the 50% that was timed;
-* the shortest reset assertion the block needs;
-* the real drivers and loads at the block's pins, for which the SDC assumes a buf_4 and 10 fF;
-* where the chip's supply pads or bumps are, and the drop in the chip's grid up to the block's straps;
-* the current each TopMetal2 strap may carry;
-* any spacing or halo that the chip must keep outside the outline;
-* crosstalk, which none of rel-4's checks analyses.
+  may have beyond the 50% that was timed
+* the shortest reset assertion the block needs
+* the real drivers and loads at the block's pins, for which the SDC assumes a buf_4 and 10 fF
+* where the chip's supply pads or bumps are, and the drop in the chip's grid up to the block's straps
+* the current each TopMetal2 strap may carry
+* any spacing or halo that the chip must keep outside the outline
+* the crosstalk on the block's nets, which none of rel-4's checks analyses

@@ -93,5 +93,5 @@ Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, and the ihp-sg13g2 kit
 | `flow/` | the flow library: `common/` and per level `setup.tcl`, `floorplan.tcl`, `pdn.tcl`, `clock.tcl`, `eco.tcl`, the SDC |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks and the layout picture |
-| `doc/` | the specification (`plan.rst`), the interface, and the design review table |
+| `doc/` | the specification (`plan.rst`), the interface, the design review table, and the integration notes for the chip team (`integration.rst`) |
 | `runs/` | the table of runs, their records and layout pictures |
