@@ -222,3 +222,37 @@ other four held and are listed here. Each has a bench case that checks the recor
        the gap.
      - bench ``reset_smp`` and ``case_gap`` (a five-slot burst with a 100 us sample reset in its middle)
      - passed
+   * - DR-21
+     - After a gap marker, channels whose energy was on across the gap open in round 24 and fill the four unconfirmed
+       places. Their access codes came before the gap, so they can never confirm, and a packet that starts on another
+       channel during the hold counts in ``NO_DESC`` and then ``NO_BURST`` until about round 96.
+     - serious
+     - Energy at the threshold in rounds 0 to 7 after the marker marks the channel, and its open in round 24 makes a
+       carried-over burst, which is spent from its first beat and gives way first (DR-22). An RTL change after the
+       freeze, with ``case_carry`` as its reason.
+     - bench ``case_carry`` (partition 0 of the workload, a 10 us sample reset while 1, 2, 4 and 9 carry energy, a
+       one-slot packet on 17 from round 10)
+     - passed on the fixed RTL: 17's record matches the transmitted packet, ``BURSTS`` 4, ``EXPIRED`` 6. Failed before
+       the fix (17 missing, ``NO_DESC`` 1, ``NO_BURST`` 1). A strong packet that starts in rounds 0 to about 5 is
+       marked as carried and can give way.
+   * - DR-22
+     - A page shortage freed the youngest unconfirmed burst, often a real packet that had just opened, while a burst
+       past beat 96 kept its pages. A burst could free itself while others were unconfirmed, and an open with every
+       descriptor used counted in ``NO_DESC`` beside a spent burst.
+     - serious
+     - Wherever an unconfirmed burst must give way, the oldest spent one (past beat 96 or carried over) goes first and
+       counts in ``EXPIRED``, and the asking burst never gives way while another unconfirmed burst exists. An RTL
+       change after the freeze, with ``case_shortage`` as its reason.
+     - bench ``case_shortage`` (every page held when a confirmed burst and then a one-slot packet ask for a page; every
+       descriptor held when a packet opens beside a beat-110 noise burst)
+     - passed on the fixed RTL, records held to the transmitted packets and counters read back. Failed before the fix
+       (the one-slot packets dropped, the third packet not opened). The workload run no longer holds ``DROPPED`` and
+       ``EXPIRED`` exactly, since they now depend on when jobs finish.
+   * - DR-23
+     - Two rows of the interface's table of requests that meet predated DR-17 and DR-18: a full descriptor table was
+       said to count in ``NO_DESC`` only, and record back-pressure to pause the demodulator's reads.
+     - minor
+     - The rows give the spent burst's give-way and the read-back that waits with the job's pages held. The plan's
+       re-read table is corrected to the longest job (N = 5,760, 13 cycles in reserve).
+     - bench ``backpressure`` and ``case_shortage`` against the corrected rows
+     - passed

@@ -516,10 +516,11 @@ about five points (56.4% after routing in run part-1).
 The RTL is frozen at commit ec530b4, with the fixes of DR-16 and DR-19 to DR-20; run ``rel-1`` in ``runs/`` builds it
 through both levels and the sign-off command. The outline above is frozen with it: partition
 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um. Later RTL changes need a reason from a report, a review finding or a
-failing test, and are listed in ``runs/``. Four followed: the fixes of DR-17 and DR-18, the configuration decoder's
-registered address (``rel-3``), and a reset on the demodulator's ``last_sample`` and the estimator's ``last_phase`` for
-the partition's rtl check (``eco-2``). Run ``rel-4`` builds that RTL with the same outline, and both levels pass
-sign-off.
+failing test, and are listed in ``runs/``. Seven followed: the fixes of DR-17 and DR-18, the configuration decoder's
+registered address (``rel-3``), a reset on the demodulator's ``last_sample`` and the estimator's ``last_phase`` for the
+partition's rtl check (``eco-2``), the fixes of DR-21 (``case_carry``) and DR-22 (``case_shortage``), and registered
+selects for the configuration decoder's slot clock gates for the top's setup path of ``rel-4`` (``rel-5``). Each run
+builds the RTL of its time with the same outline.
 
 Inside ``btrx_part`` (R0 view), banks 0 to 2 sit along the north edge with their pins facing south, and bank 3 and the ring
 sit along the south (spine) edge at the west end, mirrored so that their pins face north. The logic band between the
