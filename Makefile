@@ -315,6 +315,35 @@ xprop-netlist: btrx_top-finish
 	$(PYTHON_EXE) scripts/scan_shift.py xprop --part-netlist $(SCAN_PART_NETLIST) \
 	  --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_RUNS)/xprop_netlist
 
+# BENCH WITH INTERNAL CHECKS
+# The sign-off bench may not look inside the design, so its runs are repeated here on the RTL with
+# tb/btrx_checks.sv bound into every partition: no record word is read back before its job has
+# written it, and no bank queue drops an ingest write. CHECK_RUNS takes plusargs entries (design.json's
+# by default), CHECK_FAULT a patch to a copy of the RTL (tests/cases/readback_fault.patch).
+CHECK_DIR = $(BUILD)/bench_checks
+CHECK_JOBS ?= 3
+CHECK_RUNS ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+CHECK_PERIOD = $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+PDK_ROOT ?= /opt/pdk
+CHECK_MODELS = $(KIT_DIR)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(KIT_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: bench-checks
+bench-checks:
+	rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	cp -r rtl $(CHECK_DIR)/
+	$(if $(CHECK_FAULT),patch -d $(CHECK_DIR) -p1 < $(CHECK_FAULT))
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  -j $(CHECK_JOBS) --Mdir $(CHECK_DIR)/obj --top-module btrx_tb -o bench $(CHECK_MODELS) tb/clock_gate_model.sv \
+	  $(addprefix $(CHECK_DIR)/,$(call design_sources,btrx_top)) tb/btrx_tb.sv tb/btrx_checks.sv > $(CHECK_DIR)/build.log 2>&1
+	printf '%s\n' $(CHECK_RUNS) | xargs -P $(CHECK_JOBS) -I{} sh -c \
+	  '$(CHECK_DIR)/obj/bench {} +period_ns=$(CHECK_PERIOD) > "$(CHECK_DIR)/run{}.log" 2>&1' || true
+	@status=0; for run in $(CHECK_RUNS); do log="$(CHECK_DIR)/run$$run.log"; \
+	  if grep -q '^BENCH PASS' "$$log" && ! grep -q 'BENCH FAIL\|%Error' "$$log"; then echo "bench-checks $$run: PASS"; \
+	  else echo "bench-checks $$run: FAIL, see $$log"; grep -h 'BENCH FAIL\|%Error' "$$log" | head -n 5; status=1; fi; \
+	done; grep -h 'record words read back' $(CHECK_DIR)/run*.log | awk '{words += $$2; jobs += $$8} \
+	  END {print "bench-checks: " words + 0 " record words read back over " jobs + 0 " jobs"}'; exit $$status
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views)
