@@ -190,8 +190,8 @@ w mod 32 of the burst's page number w/32. The pages of a burst form a chain in t
 128-bit map. A burst descriptor holds its state, channel, first page, last page, beats stored, packet start, code, UAP and
 the sample time of its beat 0.
 
-* Spent bursts: an unconfirmed burst is spent once it has reached burst beat 96, or from its first beat when it is carried
-  over. Wherever an unconfirmed burst must give way, the oldest spent one (the first opened) goes first and is counted in
+* Spent bursts: an unconfirmed burst is spent once it has stored 96 beats (burst beats 0 to 95), or from its first beat
+  when it is carried over. Wherever an unconfirmed burst must give way, the oldest spent one (the first opened) goes first and is counted in
   ``EXPIRED``, and the burst that asks never gives way while another unconfirmed burst exists (DR-22).
 * Open: on ``open`` of a channel with capture enabled and no burst, if a descriptor is free and fewer than four bursts are
   unconfirmed. The burst gets a first page and a copy request; the beat that opened it is burst beat 24. When all 12

@@ -643,7 +643,7 @@ class Burst:
         self.open_us = 0
 
     def spent(self):
-        return not self.confirmed and (self.carried or self.beats > GIVE_WAY_BEAT)
+        return not self.confirmed and (self.carried or self.beats >= GIVE_WAY_BEAT)
 
 
 class Capture:
