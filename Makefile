@@ -198,12 +198,31 @@ formal-cfg-dec:
 	cd $(FORMAL_DIR) && timeout 600 sby -f tests/formal/cfg_dec_select.sby
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
-ci: ci-flow btrx_top-early-synth
-	signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml --only lock,design,bench,coverage
-	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml --only lock,design,bench,coverage,mutants
-	signoff run -j $(SIGNOFF_CORES) signoff/btrx_part.toml --early $(call results,btrx_part)/3_3_place_gp.odb
-	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v
+# The checks are independent and run side by side under make -j. The top's mutants take most
+# of the time, so they get most of the cores (CI_TOP_CORES), and the partition's checks, its
+# flow through global placement and the early runs share the rest.
+CI_TOP_CORES ?= 12
+CI_OUT = $(BUILD)/signoff
+
+.PHONY: ci ci-top-function ci-part-function ci-part-early ci-top-early
+ci: ci-top-function ci-part-function ci-part-early ci-top-early formal-cfg-dec ci-bench-checks
+
+# The bench's internal assertions, which the sign-off bench leaves out, on the RTL.
+.PHONY: ci-bench-checks
+ci-bench-checks:
+	$(MAKE) --no-print-directory bench-checks CHECK_JOBS=2
+
+ci-top-function:
+	signoff run -j $(CI_TOP_CORES) signoff/btrx_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top
+
+ci-part-function:
+	signoff run -j 2 signoff/btrx_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_part
+
+ci-part-early: ci-flow
+	signoff run -j 2 signoff/btrx_part.toml --early $(call results,btrx_part)/3_3_place_gp.odb --out $(CI_OUT)/ci_part_early
+
+ci-top-early: btrx_top-early-synth
+	signoff run -j 2 signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v --out $(CI_OUT)/ci_top_early
 
 # HAND-OFF VIEWS
 VIEWS = $(BUILD)/views
