@@ -1,21 +1,35 @@
 # PARTITION EDGE DIODES
 # The partition's abstract carries no antenna areas, so the router cannot see the gates
-# inside it that a top wire reaches. A diode goes beside each partition input before global
-# routing. Gates that a partition output drives are the top's own, which antenna repair sees.
+# inside it that a top wire reaches, nor the driver behind a partition output. A diode goes
+# beside each partition input and beside each top gate that a partition output drives, before
+# global routing. The kit's deck counts a driver that only a higher metal joins as no
+# protection, and rel-4's top GDS had gates up to a ratio of 589 on partition outputs.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
+proc place_diode {block diode net box name} {
+  set inst [odb::dbInst_create $block $diode $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation [$box xCenter] [$box yCenter]
+  $inst setPlacementStatus PLACED
+}
 foreach part [$block getInsts] {
   if {[[$part getMaster] getName] ne "btrx_part"} continue
   foreach iterm [$part getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
-    set box [$iterm getBBox]
-    set inst [odb::dbInst_create $block $diode "partition_diode_$count"]
-    [$inst findITerm A] connect $net
-    $inst setLocation [$box xCenter] [$box yCenter]
-    $inst setPlacementStatus PLACED
-    incr count
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      place_diode $block $diode $net [$iterm getBBox] "partition_diode_$count"
+      incr count
+      continue
+    }
+    if {![$iterm isOutputSignal]} continue
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $part || ![$load isInputSignal]} continue
+      if {[[[$load getInst] getMaster] getName] eq "btrx_part"} continue
+      place_diode $block $diode $net [$load getBBox] "partition_diode_$count"
+      incr count
+    }
   }
 }
 utl::info FLW 80 "$count diodes at the partitions' edges."
