@@ -194,19 +194,43 @@ ci: ci-flow btrx_top-early-synth
 	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v
 
 # HAND-OFF VIEWS
+# Each level hands over its netlist, layout, abstract and timing libraries, a SPEF for each
+# corner and an SDC for each mode and corner. The SDCs are written by a timing session that
+# reads the routed database, the corner's SPEF and the flow's SDC as sign-off does, so that
+# they need neither the sign-off installation nor SIGNOFF_MODE. Port budgets count from the
+# register nearest the mean clock arrival, which can be another one at each corner.
 VIEWS = $(BUILD)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typ fast
+VIEWS_THREADS ?= 2
+
+view_stdcell_corner = $(filter $(1)_%,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+view_kit_corner = $(filter $(1)_%,$(KIT_CORNERS))
+view_macros = $(filter $(KIT_MACROS),$(shell sed -n 's/^ *\(RM_IHPSG13_[A-Za-z0-9_]*\) .*/\1/p' $(call results,$(1))/6_final.v | sort -u))
+view_liberty = $(KIT_DIR)/lib/sg13g2_stdcell_$(call view_stdcell_corner,$(2)).lib \
+  $(if $(filter btrx_top,$(1)),$(call results,btrx_part)/btrx_part_$(2).lib) \
+  $(foreach macro,$(call view_macros,$(1)),$(KIT_VIEWS)/$(macro)_$(call view_kit_corner,$(2)).lib)
+
+view_sdc = VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_ROOT=$(CURDIR) VIEW_SDC=flow/$(1)/$(1).sdc \
+  VIEW_ODB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final_$(3).spef \
+  VIEW_LIBERTY="$(strip $(call view_liberty,$(1),$(3)))" VIEW_OUT=$(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc \
+  openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit scripts/views_sdc.tcl 2>&1 \
+  | tee $(BUILD)/$(1)/logs/views_$(2)_$(3).log | grep '^VIEW_SDC'
 
 .PHONY: views
 views: $(addprefix views-,$(LEVELS))
 
 views-%: %-abstract
-	mkdir -p $(VIEWS)/$*
+	rm -rf $(VIEWS)/$*
+	mkdir -p $(VIEWS)/$* $(BUILD)/$*/logs
 	cp $(call results,$*)/6_final.gds $(VIEWS)/$*/$*.gds
 	cp $(call results,$*)/6_final.v $(VIEWS)/$*/$*.v
-	cp $(call results,$*)/6_final.spef $(VIEWS)/$*/$*.spef
 	cp $(call results,$*)/$*.lef $(VIEWS)/$*/$*.lef
 	cp $(call results,$*)/$*_slow.lib $(call results,$*)/$*_typ.lib $(call results,$*)/$*_fast.lib $(VIEWS)/$*/
-	cp flow/$*/$*.sdc $(VIEWS)/$*/$*.sdc
+	$(foreach corner,$(VIEW_CORNERS),cp $(call results,$*)/6_final_$(corner).spef $(VIEWS)/$*/$*_$(corner).spef;)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$*,$(mode),$(corner));))
+	$(PYTHON_EXE) scripts/views.py readme --level $* --dir $(VIEWS)/$* \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) "$(notdir $(call view_liberty,$*,$(corner)))")
 
 # SIGN-OFF
 # The sign-off command at both levels and the project's own checks, each a target of its own,

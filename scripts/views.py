@@ -1,0 +1,109 @@
+"""Hand-off views: their README."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+MODES = ("func", "shift")
+REFERENCE = re.compile(r" -reference_pin \[get_pins \{([^}]*)\}\]")
+
+
+def spef_scale(path):
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                return line.split()[1]
+    return "?"
+
+
+def reference_pins(path):
+    return sorted(set(REFERENCE.findall(Path(path).read_text())))
+
+
+def readme(args):
+    directory = Path(args.dir)
+    level = args.level
+    liberty = dict(args.liberty)
+    files = [
+        (f"{level}.v", "netlist of the routed level, without physical-only cells"),
+        (f"{level}.gds, {level}.lef", "layout and abstract"),
+        (f"{level}_CORNER.lib", "timing view of the level as a block"),
+        (f"{level}_CORNER.spef", "parasitics of the routed level"),
+        (f"{level}_MODE_CORNER.sdc", "constraints, for MODE func or shift"),
+    ]
+    width = max(len(name) for name, _ in files) + 2
+    lines = [f"{level} hand-off views", ""]
+    lines += ["Every file here can be read without the flow or the sign-off installation.", "", "Files", ""]
+    lines += [f"  {name:{width}}{text}" for name, text in files]
+    lines += [
+        "",
+        "Corners",
+        "",
+        f"  {'corner':8}{'SPEF':24}{'*C_UNIT':10}Liberty read with it",
+    ]
+    for corner in CORNERS:
+        spef = f"{level}_{corner}.spef"
+        lines.append(f"  {corner:8}{spef:24}{spef_scale(directory / spef) + ' PF':10}{liberty[corner]}")
+    lines += [
+        "",
+        "The three SPEFs hold one extraction of the routed database and differ only in their",
+        "*C_UNIT line. Sign-off takes maximum RC at the slow corner and minimum RC at the fast one,",
+        "so every capacitance is scaled by 1.12 at slow and by 0.88 at fast, and by 1 at typ.",
+        "Resistance is not scaled.",
+        "",
+        "Modes",
+        "",
+        "  func    scan_en and scan_mode held at 0, functional clock periods",
+        "  shift   scan_en and scan_mode held at 1, clocks of 40 ns from the tester",
+        "",
+        "Each SDC is written by a timing session that read the routed database, the corner's SPEF",
+        "and the flow's constraints in that mode, so every value is resolved. Clocks are",
+        "propagated. Port delays count from the clock arrival at one register (-reference_pin),",
+        "the one nearest the mean arrival of the clock's registers at that corner:",
+        "",
+    ]
+    for mode in MODES:
+        pins = {corner: reference_pins(directory / f"{level}_{mode}_{corner}.sdc") for corner in CORNERS}
+        for corner in CORNERS:
+            lines.append(f"  {level}_{mode}_{corner}.sdc: {', '.join(pins[corner]) or 'none'}")
+        texts = [REFERENCE.sub("", (directory / f"{level}_{mode}_{corner}.sdc").read_text()) for corner in CORNERS]
+        same = all(text == texts[0] for text in texts)
+        lines.append(f"  The {mode} files {'differ only in these pins' if same else 'differ in more than these pins'}.")
+        lines.append("")
+    lines += [
+        "Reading them",
+        "",
+        "Read the corner's Liberty files, the netlist, the mode's SDC for the corner and then the",
+        "corner's SPEF. Sign-off times recovery, removal and clock-gating checks with setup and",
+        "hold. OpenSTA does so by default (sta_recovery_removal_checks_enabled and",
+        "sta_gated_clock_checks_enabled), and another timer may need them switched on.",
+        "make views-check times every view so and compares its worst setup and hold slack with",
+        "the sign-off run's.",
+        "",
+        "The SPEFs also name the antenna diodes of the layout, which the netlist leaves out with",
+        "the other physical-only cells, so a reader warns that those instances are not found.",
+        "Each diode is about 1.1 fF of gate load that the netlist does not carry.",
+    ]
+    (directory / "README.txt").write_text("\n".join(lines) + "\n")
+    print(f"{level}: README.txt written")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("readme")
+    command.add_argument("--level", required=True)
+    command.add_argument("--dir", required=True)
+    command.add_argument("--liberty", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"))
+    command.set_defaults(run=readme)
+
+    args = parser.parse_args()
+    sys.exit(args.run(args))
+
+
+if __name__ == "__main__":
+    main()
