@@ -232,6 +232,25 @@ views-%: %-abstract
 	$(PYTHON_EXE) scripts/views.py readme --level $* --dir $(VIEWS)/$* \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) "$(notdir $(call view_liberty,$*,$(corner)))")
 
+# VIEW TIMING
+# Each view alone in OpenSTA, in an environment that holds only PATH and the Liberty files,
+# against the worst slack of the level's sign-off run. Not part of CI.
+VIEWS_CHECK = $(BUILD)/views_check
+VIEWS_SIGNOFF = $(BUILD)/signoff
+VIEWS_TOLERANCE_PS ?= 3
+
+.PHONY: views-check
+views-check:
+	@mkdir -p $(VIEWS_CHECK); status=0; \
+	$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  ( cd $(VIEWS_CHECK) && env -i PATH="$$PATH" VIEW_DIR=$(abspath $(VIEWS)/$(level)) VIEW_LEVEL=$(level) \
+	    VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY="$(abspath $(call view_liberty,$(level),$(corner)))" \
+	    timeout 1800 sta -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/views_timing.tcl \
+	    > $(level)_$(mode)_$(corner).log 2>&1 ); grep '^VIEW_' $(VIEWS_CHECK)/$(level)_$(mode)_$(corner).log || status=1;))) \
+	$(PYTHON_EXE) scripts/views.py compare --tolerance-ps $(VIEWS_TOLERANCE_PS) --logs $(VIEWS_CHECK) \
+	  $(foreach level,$(LEVELS),--report $(level) $(VIEWS_SIGNOFF)/$(level)/report.json) | tee $(VIEWS_CHECK)/compare.txt \
+	  || status=1; exit $$status
+
 # SIGN-OFF
 # The sign-off command at both levels and the project's own checks, each a target of its own,
 # so that 'make -k signoff' runs them all and reports every failure.

@@ -1,6 +1,7 @@
-"""Hand-off views: their README."""
+"""Hand-off views: their README and the comparison with sign-off."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -91,6 +92,41 @@ def readme(args):
     return 0
 
 
+def slacks(logs):
+    found = {}
+    for log in Path(logs).glob("*.log"):
+        for line in log.read_text().splitlines():
+            fields = line.split()
+            if fields and fields[0] == "VIEW_SLACK":
+                level, mode, corner, check, slack = fields[1:6]
+                found[(level, mode, corner, check)] = float(slack)
+    return found
+
+
+def compare(args):
+    found = slacks(args.logs)
+    reports = {level: json.loads(Path(path).read_text())["figures"] for level, path in args.report}
+    tolerance = args.tolerance_ps
+    print(f"{'level':10}{'mode':7}{'corner':7}{'check':7}{'sign-off ns':>13}{'views ns':>11}{'diff ps':>9}")
+    failures = 0
+    for level, figures in reports.items():
+        for mode in MODES:
+            for corner, name in CORNERS.items():
+                for check in ("setup", "hold"):
+                    expected = figures.get(f"{check}_slack_{mode}_{name}_ns")
+                    measured = found.get((level, mode, corner, check))
+                    if expected is None or measured is None:
+                        print(f"{level:10}{mode:7}{corner:7}{check:7}{'missing':>13}")
+                        failures += 1
+                        continue
+                    difference = (measured - expected) * 1000
+                    mark = "" if abs(difference) <= tolerance else "  over"
+                    failures += bool(mark)
+                    print(f"{level:10}{mode:7}{corner:7}{check:7}{expected:13.6f}{measured:11.6f}{difference:9.2f}{mark}")
+    print(f"views against sign-off: {failures} of {len(reports) * 12} figures missing or over {tolerance} ps")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -100,6 +136,12 @@ def main():
     command.add_argument("--dir", required=True)
     command.add_argument("--liberty", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"))
     command.set_defaults(run=readme)
+
+    command = commands.add_parser("compare")
+    command.add_argument("--logs", required=True)
+    command.add_argument("--report", nargs=2, action="append", required=True, metavar=("LEVEL", "JSON"))
+    command.add_argument("--tolerance-ps", type=float, default=3.0)
+    command.set_defaults(run=compare)
 
     args = parser.parse_args()
     sys.exit(args.run(args))
