@@ -194,11 +194,12 @@ ci: ci-flow btrx_top-early-synth
 	signoff run -j $(SIGNOFF_CORES) signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v
 
 # HAND-OFF VIEWS
-# Each level hands over its netlist, layout, abstract and timing libraries, a SPEF for each
-# corner and an SDC for each mode and corner. The SDCs are written by a timing session that
-# reads the routed database, the corner's SPEF and the flow's SDC as sign-off does, so that
-# they need neither the sign-off installation nor SIGNOFF_MODE. Port budgets count from the
-# register nearest the mean clock arrival, which can be another one at each corner.
+# Each level hands over its netlist with the antenna diodes, layout, abstract and timing
+# libraries, a SPEF for each corner and an SDC for each mode and corner. The SDCs are written
+# by a timing session that reads the routed database, the corner's SPEF and the flow's SDC as
+# sign-off does, so that they need neither the sign-off installation nor SIGNOFF_MODE. Port
+# budgets count from the register nearest the mean clock arrival, which can be another one
+# at each corner.
 VIEWS = $(BUILD)/views
 VIEW_MODES = func shift
 VIEW_CORNERS = slow typ fast
@@ -224,7 +225,8 @@ views-%: %-abstract
 	rm -rf $(VIEWS)/$*
 	mkdir -p $(VIEWS)/$* $(BUILD)/$*/logs
 	cp $(call results,$*)/6_final.gds $(VIEWS)/$*/$*.gds
-	cp $(call results,$*)/6_final.v $(VIEWS)/$*/$*.v
+	VIEW_LEVEL=$* VIEW_ODB=$(call results,$*)/6_final.odb VIEW_OUT=$(VIEWS)/$*/$*.v \
+	  openroad -no_splash -no_init -exit scripts/views_netlist.tcl 2>&1 | tee $(BUILD)/$*/logs/views_netlist.log | grep '^VIEW_NETLIST'
 	cp $(call results,$*)/$*.lef $(VIEWS)/$*/$*.lef
 	cp $(call results,$*)/$*_slow.lib $(call results,$*)/$*_typ.lib $(call results,$*)/$*_fast.lib $(VIEWS)/$*/
 	$(foreach corner,$(VIEW_CORNERS),cp $(call results,$*)/6_final_$(corner).spef $(VIEWS)/$*/$*_$(corner).spef;)

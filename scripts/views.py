@@ -28,7 +28,7 @@ def readme(args):
     level = args.level
     liberty = dict(args.liberty)
     files = [
-        (f"{level}.v", "netlist of the routed level, without physical-only cells"),
+        (f"{level}.v", "netlist of the routed level with its antenna diodes, fill and taps left out"),
         (f"{level}.gds, {level}.lef", "layout and abstract"),
         (f"{level}_CORNER.lib", "timing view of the level as a block"),
         (f"{level}_CORNER.spef", "parasitics of the routed level"),
@@ -83,9 +83,9 @@ def readme(args):
         "make views-check times every view so and compares its worst setup and hold slack with",
         "the sign-off run's.",
         "",
-        "The SPEFs also name the antenna diodes of the layout, which the netlist leaves out with",
-        "the other physical-only cells, so a reader warns that those instances are not found.",
-        "Each diode is about 1.1 fF of gate load that the netlist does not carry.",
+        "The netlist keeps the antenna diodes, which the flow's own netlist (6_final.v) leaves",
+        "out with the other physical-only cells. The SPEFs name their pins, and a reader that",
+        "misses them drops those nodes with the wire behind them.",
     ]
     (directory / "README.txt").write_text("\n".join(lines) + "\n")
     print(f"{level}: README.txt written")
