@@ -218,8 +218,18 @@ view_sdc = VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_ROOT=$(CURDIR) V
   openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit scripts/views_sdc.tcl 2>&1 \
   | tee $(BUILD)/$(1)/logs/views_$(2)_$(3).log | grep '^VIEW_SDC'
 
-.PHONY: views
+# The 2048x64 SRAM is withdrawn, so no netlist in the views may hold it. VIEWS_SRAM_PLANT names
+# a level whose netlist is checked as a copy with one such instance added.
+VIEWS_SRAM_PLANT ?=
+views_sram = $(PYTHON_EXE) scripts/views.py sram $(addprefix --withdrawn ,$(WITHDRAWN_MACROS)) \
+  $(if $(VIEWS_SRAM_PLANT),--plant $(VIEWS_SRAM_PLANT) --scratch $(BUILD)/views_plant) $(VIEWS)/*/*.v
+
+.PHONY: views views-sram
 views: $(addprefix views-,$(LEVELS))
+	$(views_sram)
+
+views-sram:
+	$(views_sram)
 
 views-%: %-abstract
 	rm -rf $(VIEWS)/$*

@@ -1,8 +1,9 @@
-"""Hand-off views: their README and the comparison with sign-off."""
+"""Hand-off views: their README, the withdrawn SRAM check and the comparison with sign-off."""
 
 import argparse
 import json
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -92,6 +93,42 @@ def readme(args):
     return 0
 
 
+def sram(args):
+    netlists = [Path(name) for name in args.netlists]
+    if args.plant:
+        target = [path for path in netlists if path.stem == args.plant]
+        if not target:
+            print(f"VIEWS_SRAM FAIL: no netlist of {args.plant} to plant into")
+            return 1
+        scratch = Path(args.scratch)
+        scratch.mkdir(parents=True, exist_ok=True)
+        copy = scratch / target[0].name
+        shutil.copyfile(target[0], copy)
+        text = copy.read_text()
+        # One instance of the first withdrawn macro, placed ahead of the last endmodule.
+        at = text.rindex("endmodule")
+        text = text[:at] + f" {args.withdrawn[0]} planted_sram ();\n" + text[at:]
+        copy.write_text(text)
+        netlists = [copy if path == target[0] else path for path in netlists]
+        print(f"planted one {args.withdrawn[0]} in {copy}")
+    pattern = re.compile(r"^\s*(" + "|".join(map(re.escape, args.withdrawn)) + r")\s+(\S+)")
+    found = 0
+    for path in netlists:
+        module = ""
+        with open(path) as netlist:
+            for number, line in enumerate(netlist, 1):
+                if line.startswith("module "):
+                    module = line.split()[1].split("(")[0]
+                match = pattern.match(line)
+                if match:
+                    print(f"VIEWS_SRAM FAIL {path}:{number}: {module} holds {match.group(2)} of {match.group(1)}")
+                    found += 1
+    if found:
+        return 1
+    print(f"VIEWS_SRAM PASS: no {', '.join(args.withdrawn)} in {len(netlists)} netlists")
+    return 0
+
+
 def slacks(logs):
     found = {}
     for log in Path(logs).glob("*.log"):
@@ -136,6 +173,13 @@ def main():
     command.add_argument("--dir", required=True)
     command.add_argument("--liberty", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"))
     command.set_defaults(run=readme)
+
+    command = commands.add_parser("sram")
+    command.add_argument("--withdrawn", action="append", required=True)
+    command.add_argument("--plant")
+    command.add_argument("--scratch")
+    command.add_argument("netlists", nargs="+")
+    command.set_defaults(run=sram)
 
     command = commands.add_parser("compare")
     command.add_argument("--logs", required=True)
