@@ -263,6 +263,30 @@ views-check:
 	  $(foreach level,$(LEVELS),--report $(level) $(VIEWS_SIGNOFF)/$(level)/report.json) | tee $(VIEWS_CHECK)/compare.txt \
 	  || status=1; exit $$status
 
+# ABSTRACT ACCURACY
+# The top's sign-off times the partitions through their Liberty views. The top's views are
+# timed so, and with the partition's netlist and SPEF linked into every u_partN, once with
+# the flow's SDC as flat timing reads it and once with the top's view SDC. Each session gives
+# the worst slack and the paths through each partition's data pins. Reads the views and is
+# not part of CI.
+ACCURACY_DIR = $(BUILD)/btrx_top/abstract_accuracy
+ACCURACY_RUNS ?= $(foreach kind,abstract flat flat_views_sdc,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(kind):$(mode):$(corner))))
+
+.PHONY: btrx_top-abstract-accuracy
+btrx_top-abstract-accuracy:
+	@mkdir -p $(ACCURACY_DIR); status=0; \
+	for run in $(ACCURACY_RUNS); do \
+	  IFS=: read kind mode corner <<< "$$run"; log=$(ACCURACY_DIR)/$$kind-$$mode-$$corner.log; \
+	  ACCURACY_KIND=$$kind ACCURACY_MODE=$$mode ACCURACY_CORNER=$$corner ACCURACY_VIEWS=$(abspath $(VIEWS)) \
+	  ACCURACY_STDCELL_DIR=$(KIT_DIR)/lib ACCURACY_KIT_VIEWS=$(abspath $(KIT_VIEWS)) \
+	  ACCURACY_SDC=$(CURDIR)/flow/btrx_top/btrx_top.sdc timeout 3600 sta -no_splash -threads $(VIEWS_THREADS) \
+	    -exit scripts/abstract_accuracy.tcl > $$log 2>&1 || status=1; \
+	  grep '^accuracy' $$log || { echo "$$run: no result, see $$log"; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/views.py accuracy --logs $(ACCURACY_DIR) --flat-logs $(FLAT_DIR) \
+	  --report $(VIEWS_SIGNOFF)/btrx_top/report.json | tee $(ACCURACY_DIR)/accuracy.txt || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # The sign-off command at both levels and the project's own checks, each a target of its own,
 # so that 'make -k signoff' runs them all and reports every failure.

@@ -1,4 +1,5 @@
-"""Hand-off views: their README, the withdrawn SRAM check and the comparison with sign-off."""
+"""Hand-off views: their README, the withdrawn SRAM check, the comparison with sign-off and the
+accuracy of the partitions' abstracts at the top."""
 
 import argparse
 import json
@@ -164,6 +165,84 @@ def compare(args):
     return 1 if failures else 0
 
 
+KINDS = ("abstract", "flat", "flat_views_sdc")
+FLAT_LINE = re.compile(r"^FLAT_(SETUP|HOLD) \S+ (\w+) (\w+): WNS (\S+) ns")
+
+
+def accuracy_lines(logs):
+    found = {}
+    for log in Path(logs).glob("*.log"):
+        for line in log.read_text().splitlines():
+            fields = line.split()
+            if len(fields) >= 8 and fields[0] == "ACCURACY":
+                kind, mode, corner, where, direction, check, slack = fields[1:8]
+                ends = fields[8:10] if len(fields) >= 10 else ["", ""]
+                value = None if slack == "none" else float(slack)
+                found[(kind, mode, corner, where, direction, check)] = (value, *ends)
+    return found
+
+
+def accuracy(args):
+    found = accuracy_lines(args.logs)
+    figures = json.loads(Path(args.report).read_text())["figures"]
+    flat_logs = {}
+    for log in Path(args.flat_logs).glob("*.log"):
+        for line in log.read_text().splitlines():
+            match = FLAT_LINE.match(line)
+            if match:
+                check, corner, mode, wns = match.groups()
+                flat_logs[(mode, corner, check.lower())] = float(wns)
+
+    def show(value, digits=4):
+        return "-" if value is None else f"{value:.{digits}f}"
+
+    def slack(kind, mode, corner, where, direction, check):
+        return found.get((kind, mode, corner, where, direction, check), (None, "", ""))
+
+    print("Worst slack (ns). sign-off: its report. abstract: the top's views with the partitions'")
+    print("Liberty. flat: the partition's netlist in every u_partN, with the flow's SDC (flat) or the")
+    print("top's view SDC (view SDC). flat run: make btrx_top-flat-timing of the build, on 6_final.v.")
+    print(f"{'mode':7}{'corner':7}{'check':7}{'sign-off':>10}{'abstract':>10}{'flat':>10}{'view SDC':>10}{'flat run':>10}")
+    missing = 0
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            for check in ("setup", "hold"):
+                values = [slack(kind, mode, corner, "all", "-", check)[0] for kind in KINDS]
+                missing += values.count(None)
+                print(f"{mode:7}{corner:7}{check:7}{show(figures.get(f'{check}_slack_{mode}_{name}_ns')):>10}"
+                      + "".join(f"{show(value):>10}" for value in values)
+                      + f"{show(flat_logs.get((mode, corner, check)), 3):>10}")
+
+    print()
+    print("Paths through each partition's data pins: worst slack (ns), and the view SDC's flat figure")
+    print("less the abstract's (ps)")
+    print(f"{'mode':7}{'corner':7}{'part':9}{'pins':8}{'check':7}{'abstract':>10}{'flat':>10}{'view SDC':>10}{'diff':>8}"
+          "  abstract path; view SDC path")
+    worst = {}
+    partitions = sorted({key[3] for key in found if key[3] != "all"})
+    for mode in MODES:
+        for corner in CORNERS:
+            for partition in partitions:
+                for direction in ("input", "output"):
+                    for check in ("setup", "hold"):
+                        abstract, flat, same = (slack(kind, mode, corner, partition, direction, check) for kind in KINDS)
+                        difference = None
+                        if abstract[0] is not None and same[0] is not None:
+                            difference = (same[0] - abstract[0]) * 1000
+                            key = (direction, check)
+                            if key not in worst or abs(difference) > abs(worst[key][0]):
+                                worst[key] = (difference, mode, corner, partition)
+                        print(f"{mode:7}{corner:7}{partition:9}{direction:8}{check:7}{show(abstract[0]):>10}"
+                              f"{show(flat[0]):>10}{show(same[0]):>10}{show(difference, 1):>8}"
+                              f"  {abstract[1]} -> {abstract[2]}; {same[1]} -> {same[2]}")
+    print()
+    for (direction, check), (difference, mode, corner, partition) in sorted(worst.items()):
+        print(f"largest difference, {direction} {check}: {difference:.1f} ps ({mode} {corner} {partition})")
+    if missing:
+        print(f"{missing} worst-slack figures missing")
+    return 1 if missing else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -186,6 +265,12 @@ def main():
     command.add_argument("--report", nargs=2, action="append", required=True, metavar=("LEVEL", "JSON"))
     command.add_argument("--tolerance-ps", type=float, default=3.0)
     command.set_defaults(run=compare)
+
+    command = commands.add_parser("accuracy")
+    command.add_argument("--logs", required=True)
+    command.add_argument("--flat-logs", required=True)
+    command.add_argument("--report", required=True)
+    command.set_defaults(run=accuracy)
 
     args = parser.parse_args()
     sys.exit(args.run(args))
