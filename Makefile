@@ -263,6 +263,36 @@ views-check:
 	  $(foreach level,$(LEVELS),--report $(level) $(VIEWS_SIGNOFF)/$(level)/report.json) | tee $(VIEWS_CHECK)/compare.txt \
 	  || status=1; exit $$status
 
+# STRICT ANTENNA DECK
+# The kit's antenna deck takes a gate as protected when any diode joins its net, a driver's
+# diffusion included, so a top gate driven from inside a partition passes although the
+# driver joins only through the upper metals. The run-time copy counts a diode only from the
+# layer where it joins. Ratios up to 220 (limit 200) may stand. One thread took 37 minutes
+# and 5 GB on rel-4's top. Not part of CI.
+PDK_ROOT ?= /opt/pdk
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(BUILD)/btrx_top/antenna_strict
+ANTENNA_GDS ?= $(call results,btrx_top)/6_final.gds
+ANTENNA_THREADS ?= 1
+
+.PHONY: btrx_top-antenna-strict
+btrx_top-antenna-strict: btrx_top-finish
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@# A kit release that rewords these lines would leave the copy as lenient as the original.
+	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc
+	grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
+	grep -q "area(d) > 0.16 ? 0 : area(" $(ANTENNA_DIR)/strict.drc
+	@# The deck takes a relative report path from the layout's folder, and still exits 0 when
+	@# it cannot write there, so every path is absolute and the report is looked for.
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	klayout -b -r $(abspath $(ANTENNA_DIR))/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=btrx_top \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd log=$(abspath $(ANTENNA_DIR))/antenna.log \
+	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1
+	test -s $(ANTENNA_DIR)/antenna.lyrdb
+	$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --limit 200 --allowed 220
+
 # ABSTRACT ACCURACY
 # The top's sign-off times the partitions through their Liberty views. The top's views are
 # timed so, and with the partition's netlist and SPEF linked into every u_partN, once with
