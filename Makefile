@@ -225,19 +225,128 @@ ci-top-early: btrx_top-early-synth
 	signoff run -j 2 signoff/btrx_top.toml --early $(BUILD)/btrx_top-early/1_2_yosys.v --out $(CI_OUT)/ci_top_early
 
 # HAND-OFF VIEWS
+# Each level hands over its netlist with the antenna diodes, layout, abstract and timing
+# libraries, a SPEF for each corner and an SDC for each mode and corner. The SDCs are written
+# by a timing session that reads the routed database, the corner's SPEF and the flow's SDC as
+# sign-off does, so that they need neither the sign-off installation nor SIGNOFF_MODE. Port
+# budgets count from the register nearest the mean clock arrival, which can be another one
+# at each corner.
 VIEWS = $(BUILD)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typ fast
+VIEWS_THREADS ?= 2
 
-.PHONY: views
+view_stdcell_corner = $(filter $(1)_%,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+view_kit_corner = $(filter $(1)_%,$(KIT_CORNERS))
+view_macros = $(filter $(KIT_MACROS),$(shell sed -n 's/^ *\(RM_IHPSG13_[A-Za-z0-9_]*\) .*/\1/p' $(call results,$(1))/6_final.v | sort -u))
+view_liberty = $(KIT_DIR)/lib/sg13g2_stdcell_$(call view_stdcell_corner,$(2)).lib \
+  $(if $(filter btrx_top,$(1)),$(call results,btrx_part)/btrx_part_$(2).lib) \
+  $(foreach macro,$(call view_macros,$(1)),$(KIT_VIEWS)/$(macro)_$(call view_kit_corner,$(2)).lib)
+
+view_sdc = VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_ROOT=$(CURDIR) VIEW_SDC=flow/$(1)/$(1).sdc \
+  VIEW_ODB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final_$(3).spef \
+  VIEW_LIBERTY="$(strip $(call view_liberty,$(1),$(3)))" VIEW_OUT=$(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc \
+  openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit scripts/views_sdc.tcl 2>&1 \
+  | tee $(BUILD)/$(1)/logs/views_$(2)_$(3).log | grep '^VIEW_SDC'
+
+# The 2048x64 SRAM is withdrawn, so no netlist in the views may hold it. VIEWS_SRAM_PLANT names
+# a level whose netlist is checked as a copy with one such instance added.
+VIEWS_SRAM_PLANT ?=
+views_sram = $(PYTHON_EXE) scripts/views.py sram $(addprefix --withdrawn ,$(WITHDRAWN_MACROS)) \
+  $(if $(VIEWS_SRAM_PLANT),--plant $(VIEWS_SRAM_PLANT) --scratch $(BUILD)/views_plant) $(VIEWS)/*/*.v
+
+.PHONY: views views-sram
 views: $(addprefix views-,$(LEVELS))
+	$(views_sram)
+
+views-sram:
+	$(views_sram)
 
 views-%: %-abstract
-	mkdir -p $(VIEWS)/$*
+	rm -rf $(VIEWS)/$*
+	mkdir -p $(VIEWS)/$* $(BUILD)/$*/logs
 	cp $(call results,$*)/6_final.gds $(VIEWS)/$*/$*.gds
-	cp $(call results,$*)/6_final.v $(VIEWS)/$*/$*.v
-	cp $(call results,$*)/6_final.spef $(VIEWS)/$*/$*.spef
+	VIEW_LEVEL=$* VIEW_ODB=$(call results,$*)/6_final.odb VIEW_OUT=$(VIEWS)/$*/$*.v \
+	  openroad -no_splash -no_init -exit scripts/views_netlist.tcl 2>&1 | tee $(BUILD)/$*/logs/views_netlist.log | grep '^VIEW_NETLIST'
 	cp $(call results,$*)/$*.lef $(VIEWS)/$*/$*.lef
 	cp $(call results,$*)/$*_slow.lib $(call results,$*)/$*_typ.lib $(call results,$*)/$*_fast.lib $(VIEWS)/$*/
-	cp flow/$*/$*.sdc $(VIEWS)/$*/$*.sdc
+	$(foreach corner,$(VIEW_CORNERS),cp $(call results,$*)/6_final_$(corner).spef $(VIEWS)/$*/$*_$(corner).spef;)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$*,$(mode),$(corner));))
+	$(PYTHON_EXE) scripts/views.py readme --level $* --dir $(VIEWS)/$* \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) "$(notdir $(call view_liberty,$*,$(corner)))")
+
+# VIEW TIMING
+# Each view alone in OpenSTA, in an environment that holds only PATH and the Liberty files,
+# against the worst slack of the level's sign-off run. Not part of CI.
+VIEWS_CHECK = $(BUILD)/views_check
+VIEWS_SIGNOFF = $(BUILD)/signoff
+VIEWS_TOLERANCE_PS ?= 3
+
+.PHONY: views-check
+views-check:
+	@mkdir -p $(VIEWS_CHECK); status=0; \
+	$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  ( cd $(VIEWS_CHECK) && env -i PATH="$$PATH" VIEW_DIR=$(abspath $(VIEWS)/$(level)) VIEW_LEVEL=$(level) \
+	    VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY="$(abspath $(call view_liberty,$(level),$(corner)))" \
+	    timeout 1800 sta -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/views_timing.tcl \
+	    > $(level)_$(mode)_$(corner).log 2>&1 ); grep '^VIEW_' $(VIEWS_CHECK)/$(level)_$(mode)_$(corner).log || status=1;))) \
+	$(PYTHON_EXE) scripts/views.py compare --tolerance-ps $(VIEWS_TOLERANCE_PS) --logs $(VIEWS_CHECK) \
+	  $(foreach level,$(LEVELS),--report $(level) $(VIEWS_SIGNOFF)/$(level)/report.json) | tee $(VIEWS_CHECK)/compare.txt \
+	  || status=1; exit $$status
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck takes a gate as protected when any diode joins its net, a driver's
+# diffusion included, so a top gate driven from inside a partition passes although the
+# driver joins only through the upper metals. The run-time copy counts a diode only from the
+# layer where it joins. Ratios up to 220 (limit 200) may stand. One thread took 37 minutes
+# and 5 GB on rel-4's top. Not part of CI.
+PDK_ROOT ?= /opt/pdk
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(BUILD)/btrx_top/antenna_strict
+ANTENNA_GDS ?= $(call results,btrx_top)/6_final.gds
+ANTENNA_THREADS ?= 1
+
+.PHONY: btrx_top-antenna-strict
+btrx_top-antenna-strict: btrx_top-finish
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@# A kit release that rewords these lines would leave the copy as lenient as the original.
+	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc
+	grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
+	grep -q "area(d) > 0.16 ? 0 : area(" $(ANTENNA_DIR)/strict.drc
+	@# The deck takes a relative report path from the layout's folder, and still exits 0 when
+	@# it cannot write there, so every path is absolute and the report is looked for.
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	klayout -b -r $(abspath $(ANTENNA_DIR))/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=btrx_top \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd log=$(abspath $(ANTENNA_DIR))/antenna.log \
+	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1
+	test -s $(ANTENNA_DIR)/antenna.lyrdb
+	$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --limit 200 --allowed 220
+
+# ABSTRACT ACCURACY
+# The top's sign-off times the partitions through their Liberty views. The top's views are
+# timed so, and with the partition's netlist and SPEF linked into every u_partN, once with
+# the flow's SDC as flat timing reads it and once with the top's view SDC. Each session gives
+# the worst slack and the paths through each partition's data pins. Reads the views and is
+# not part of CI.
+ACCURACY_DIR = $(BUILD)/btrx_top/abstract_accuracy
+ACCURACY_RUNS ?= $(foreach kind,abstract flat flat_views_sdc,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(kind):$(mode):$(corner))))
+
+.PHONY: btrx_top-abstract-accuracy
+btrx_top-abstract-accuracy:
+	@mkdir -p $(ACCURACY_DIR); status=0; \
+	for run in $(ACCURACY_RUNS); do \
+	  IFS=: read kind mode corner <<< "$$run"; log=$(ACCURACY_DIR)/$$kind-$$mode-$$corner.log; \
+	  ACCURACY_KIND=$$kind ACCURACY_MODE=$$mode ACCURACY_CORNER=$$corner ACCURACY_VIEWS=$(abspath $(VIEWS)) \
+	  ACCURACY_STDCELL_DIR=$(KIT_DIR)/lib ACCURACY_KIT_VIEWS=$(abspath $(KIT_VIEWS)) \
+	  ACCURACY_SDC=$(CURDIR)/flow/btrx_top/btrx_top.sdc timeout 3600 sta -no_splash -threads $(VIEWS_THREADS) \
+	    -exit scripts/abstract_accuracy.tcl > $$log 2>&1 || status=1; \
+	  grep '^accuracy' $$log || { echo "$$run: no result, see $$log"; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/views.py accuracy --logs $(ACCURACY_DIR) --flat-logs $(FLAT_DIR) \
+	  --report $(VIEWS_SIGNOFF)/btrx_top/report.json | tee $(ACCURACY_DIR)/accuracy.txt || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # The sign-off command at both levels and the project's own checks, each a target of its own,
