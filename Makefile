@@ -386,15 +386,17 @@ btrx_part-floorplan-check: btrx_part-place
 # FLAT_TOP_CLOCK=ideal times a top that is only placed, with its clock network ideal, and
 # FLAT_CASE names a planted fault (tests/cases/flat_timing_*.tcl).
 FLAT_DIR ?= $(BUILD)/btrx_top/flat_timing
-FLAT_TOP_NETLIST ?= $(call results,btrx_top)/6_final.v
+# The views' netlists keep the antenna diodes, whose pins the SPEF names. Without them
+# OpenSTA drops those nodes and the wire behind them (14 ps of the top's fast hold in views-1).
+FLAT_TOP_NETLIST ?= $(VIEWS)/btrx_top/btrx_top.v
 FLAT_TOP_SPEF ?= $(call results,btrx_top)/6_final.spef
-FLAT_PART_NETLIST ?= $(call results,btrx_part)/6_final.v
+FLAT_PART_NETLIST ?= $(VIEWS)/btrx_part/btrx_part.v
 FLAT_PART_SPEF ?= $(call results,btrx_part)/6_final.spef
 FLAT_TOP_CLOCK ?= propagated
 FLAT_RUNS ?= slow:func slow:shift fast:func fast:shift
 
 .PHONY: btrx_top-flat-timing
-btrx_top-flat-timing: btrx_top-finish
+btrx_top-flat-timing: views-btrx_top views-btrx_part
 	@mkdir -p $(FLAT_DIR); status=0; \
 	for run in $(FLAT_RUNS); do \
 	  FLOW_HOME=$(FLOW_HOME) KIT_VIEWS=$(KIT_VIEWS) FLAT_DIR=$(FLAT_DIR) FLAT_SDC=flow/btrx_top/btrx_top.sdc \
