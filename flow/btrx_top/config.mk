@@ -62,6 +62,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ECO
 export ECO_CLOCK_TCL = $(LEVEL_DIR)/clock_balance.tcl
-# Rerouting the repaired nets of the configuration decoder cost 0.16 ns of setup in a trial.
-export ECO_SETUP_MARGIN = 0.2
+# Rerouting repaired nets costs setup after the round. In rel-5's trial the last round ended
+# at +0.251 ns on its own estimate and flat timing read +0.20 ns at the merger's stale compare,
+# so the rounds aim 0.3 ns above zero to leave the 0.2 ns that the closure asks for.
+export ECO_SETUP_MARGIN = 0.3
 export MAX_ROUTING_LAYER = TopMetal2
