@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=edr",
-      "+test=ring",
+      "+test=ring+case_margin",
       "+test=config",
       "+test=reset_smp",
       "+test=reset_core",

@@ -911,6 +911,93 @@ RUNS = dict(smoke=smoke, edr=edr, ring=ring, config=config, reset_smp=reset_smp,
             case_gap=case_gap, case_quarter=case_quarter)
 
 
+# CASES FOR MUTANT SURVIVORS
+# Records are checked against the model, and each case builder holds the model to the decisions it relies on.
+ALTERNATING = 0xAAAAAAAAAAAAAAAA
+
+
+def decisions(beats, phase):
+    """The front end's decisions on one channel's beats at sample phase 0 (a) or 1 (b)."""
+    out = []
+    previous = (0, 0)
+    for beat in beats:
+        i, q = int(beat[2 * phase]), int(beat[2 * phase + 1])
+        out.append(int(previous[0] * q - previous[1] * i > 0))
+        previous = (i, q)
+    return out
+
+
+def distance_at(bits, end, code):
+    """Hamming distance of the 64 decisions up to and including index end from the code."""
+    return sum(bits[end - 63 + n] != (code >> n) & 1 for n in range(64))
+
+
+def offset_distances(bits, code):
+    return {o: sum(o + n >= len(bits) or bits[o + n] != (code >> n) & 1 for n in range(64)) for o in range(2, 7)}
+
+
+def case_margin():
+    s = Scenario("case_margin", 720, 37)
+    cfg = UAP0 | (UAP1 << 8) | (1 << 16) | (3 << 24)
+    data = [1, 0x400, 8, SYNC0 & 0xFFFFFFFF, SYNC0 >> 32, ALTERNATING & 0xFFFFFFFF, ALTERNATING >> 32, cfg, 0]
+    s.command(2, 70, 1, 0, 0x10, 0x01, data=data)
+
+    # Sync bit 20 is sent wrong, which uses up the distance of 1. The a-phase samples on either side of sync
+    # symbol 36 (a 0, as is symbol 37) are made equal, with an odd Q, so that its decision sees no turn at all.
+    marginal = 4 + 36
+    packet = m.build_packet(SYNC0 ^ (1 << 20), UAP0, 0x4, ONE_SLOT_US, s.rng, seed=14)
+    beats = m.transmit(packet, 4e3, 0.0, 100, 1.5, phase=0.9, rng=s.rng)
+    assert packet["gfsk_bits"][marginal] == 0 and packet["gfsk_bits"][marginal + 1] == 0
+    beats[marginal, 1] |= 1
+    beats[marginal + 1, 0:2] = beats[marginal, 0:2]
+    assert beats[marginal, 0] > 0
+    a_phase, b_phase = decisions(beats, 0), decisions(beats, 1)
+    assert distance_at(a_phase, 68, SYNC0) == 1 and distance_at(b_phase, 68, SYNC0) > 1
+    assert a_phase[marginal + 1] == 0
+    s.place(3, 40, beats)
+
+    # The sync word alternates, and so does the preamble in front of it with the opposite phase. With sync bit 57
+    # wrong, offsets 4 and 6 both have one mismatch and offset 4 wins the tie, while offset 2 has three.
+    alternate = m.build_packet(ALTERNATING ^ (1 << 57), UAP1, 0x4, ONE_SLOT_US, s.rng, seed=33)
+    alternate["gfsk_bits"][0:4] = [1, 0, 1, 0]
+    s.place(7, 60, m.transmit(alternate, 0.0, 0.0, 100, 1.5, phase=2.1, rng=s.rng))
+
+    # A packet cut after its sync word gives a job shorter than the estimator window, so pass 2 waits.
+    _, whole = s.packet(code=0, packet_type=0x4, seed=56, offset=-12e3, timing=0.125)
+    s.place(11, 80, whole[:110])
+
+    # 2 Mb/s steps within 10 degrees of their points, but DPSK symbols 34 to 36 are 30 degrees past theirs, so
+    # their pi/4 steps land on a quadrant edge and only the half bit gives their quadrant.
+    quarter = m.build_packet(SYNC0, UAP0, 0x4, ONE_SLOT_US, s.rng, seed=29, edr_rate=2)
+    steps = [float(q) for q in quarter["dpsk_steps"]]
+    for n in range(10, len(steps) - 2):
+        steps[n] += s.rng.uniform(-10.0, 10.0) / 45.0
+    for n in (34, 35, 36):
+        steps[10 + n] = round(steps[10 + n]) + 30.0 / 45.0
+    s.place(15, 100, m.transmit(dict(quarter, dpsk_steps=steps), 0.0, 0.0, 100, 1.5, phase=0.4, rng=s.rng))
+    final_reads(s, 680, partitions=(0,))
+
+    def as_planned(records, counters, captures):
+        channels = {r["burst"].channel: r for r in records}
+        assert sorted(channels) == [3, 7, 11, 15], f"case_margin: records of channels {sorted(channels)}"
+        samples = m.burst_samples(captures[0].stream, channels[7]["burst"])
+        phase = m.cordic_phase(samples[:, 0], samples[:, 1])
+        bits = m.slice_symbols(phase, *m.estimate(phase))[0]
+        distances = offset_distances(bits, ALTERNATING)
+        assert (distances[4], distances[6]) == (1, 1) and min(distances[2], distances[3], distances[5]) >= 2, \
+            f"case_margin: channel 7 offset distances {distances}"
+        assert bits[4 + 55] == (ALTERNATING >> 55) & 1 and bits[6 + 55] != (ALTERNATING >> 55) & 1
+        assert channels[7]["result"]["origin"] == 4
+        assert channels[11]["burst"].samples <= m.ESTIMATE_LAST_SAMPLE, "case_margin: channel 11 too long"
+        assert m.decode_errors(quarter, channels[15]["result"]) == 0, "case_margin: channel 15 has bit errors"
+        assert channels[15]["result"]["rate"] == 1
+
+    return finish(s, 700, as_planned)
+
+
+RUNS.update(case_margin=case_margin)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
