@@ -85,7 +85,7 @@
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",
-      "+test=directed",
+      "+test=directed+case_corners",
       "+test=case_merge+case_noise+case_gap",
       "+test=case_timing+case_dqpsk+case_quarter"
     ]

@@ -914,6 +914,20 @@ RUNS = dict(smoke=smoke, edr=edr, ring=ring, config=config, reset_smp=reset_smp,
 # CASES FOR MUTANT SURVIVORS
 # Records are checked against the model, and each case builder holds the model to the decisions it relies on.
 ALTERNATING = 0xAAAAAAAAAAAAAAAA
+EVENT_CORE_PULSE = 10
+
+
+def core_pulse(scenario, us, slot):
+    """A core reset of 2 ns, released through the synchronizer alone."""
+    scenario.events.append((us, slot, EVENT_CORE_PULSE, 0))
+    key = (us, max(0, slot - 6))
+    scenario.core_resets.append(key)
+    scenario.gaps.append((key, (us + 1, 0)))
+
+
+def constant(beat, count):
+    """The same beat for count microseconds, an unmodulated carrier of fixed phase."""
+    return np.tile(np.array([beat], np.int16), (count, 1))
 
 
 def decisions(beats, phase):
@@ -934,6 +948,32 @@ def distance_at(bits, end, code):
 
 def offset_distances(bits, code):
     return {o: sum(o + n >= len(bits) or bits[o + n] != (code >> n) & 1 for n in range(64)) for o in range(2, 7)}
+
+
+def opening_on_hit(scenario, code, seed, offset):
+    """A packet whose first beats are faint enough that its energy rises on the beat of its sync hit, and that
+    beat's index."""
+    registers = m.partition_reset_registers()
+    cfg = UAP0 | (UAP1 << 8) | (DISTANCE << 16) | (3 << 24)
+    for address, value in zip(range(1, 10), [1, 0x400, 8, SYNC0 & 0xFFFFFFFF, SYNC0 >> 32, SYNC1 & 0xFFFFFFFF,
+                                               SYNC1 >> 32, cfg, 0]):
+        m.partition_write(registers, address, value)
+    config = m.front_config(registers)
+    _, beats = scenario.packet(code=code, packet_type=0x4, length=200, seed=seed, offset=offset, timing=0.125)
+    for scale, faint in ((scale, faint) for scale in (0.2, 0.25, 0.15, 0.3) for faint in range(72, 50, -1)):
+        shaped = beats.copy()
+        shaped[:faint] = np.round(shaped[:faint] * scale).astype(shaped.dtype)
+        state = m.ChannelState()
+        opened = hit = None
+        for index, beat in enumerate(shaped):
+            rose, _, code_hit = m.front_beat(state, beat, config)
+            if rose and opened is None:
+                opened = index
+            if code_hit is not None and hit is None:
+                hit = index
+        if opened is not None and opened == hit:
+            return shaped, hit
+    raise AssertionError(f"no packet of seed {seed} opens on its hit")
 
 
 def case_margin():
@@ -996,6 +1036,102 @@ def case_margin():
 
 
 RUNS.update(case_margin=case_margin)
+
+
+def case_corners():
+    s = Scenario("case_corners", 660, 38)
+
+    # Partition 2: every channel is loud when a short core reset arrives, faint below ENERGY_ON after it and loud
+    # again 30 us later. A channel whose last beat before the reset reached its state after it would still be
+    # active then and open no burst, so NO_DESC counts 16 opens beyond the four unconfirmed bursts.
+    loud = constant((120, 120, 120, 120), 9)
+    faint = constant((32, 32, 32, 31), 29)
+    again = constant((120, 120, 120, 120), 30)
+    for channel in range(40, 60):
+        s.place(channel, 2, loud)
+        s.place(channel, 11, faint)
+        s.place(channel, 40, again)
+    core_pulse(s, 10, 55)
+    s.configure(11)
+
+    # Partition 0: four unconfirmed bursts, and the third of them confirms. Once the first two have expired
+    # and three more have opened, a fifth opens while the fourth is spent, and it must take the fourth's place.
+    for channel, start in ((1, 40), (3, 42), (7, 98), (9, 146), (11, 147), (13, 148), (15, 185)):
+        s.place(channel, start, s.energy_only(140))
+    _, confirmed = s.packet(code=0, packet_type=0x4, seed=23, offset=3e3, timing=0.25)
+    s.place(5, 44, confirmed)
+
+    # Partition 3: the DPSK sync is sent a symbol early with its fourth step one unit off, so every candidate
+    # misses that step at t = 126 and the tie order takes the midpoint. The end of the step misses it too, but
+    # reads several payload symbols differently.
+    rng = np.random.default_rng(4)
+    packet = m.build_packet(SYNC0, UAP0, 0x8, 300, rng, seed=45, edr_rate=3, dpsk_sync=m.DPSK_SYNC_RESET ^ (1 << 9))
+    packet["gfsk_bits"] = packet["gfsk_bits"][:-1]
+    s.place(65, 40, m.transmit(packet, 0.0, 0.3125, 100, 1.5, phase=rng.uniform(0, 2 * np.pi), rng=rng))
+
+    # Partition 0 again: five bursts open in microsecond 479, three of them confirmed as they open, and in 480 an
+    # unconfirmed one on channel 0 and a confirmed one on channel 1. A sample reset stops them all, and the sweep
+    # queues the channel-1 burst for the demodulator while its pre-trigger copy still waits behind three others.
+    # Every wave ends in microsecond 480, so that no channel has energy after the gap. The channel-1 packet has
+    # an offset of its own, so that a pass over words of its page that the copy has not yet written shows in its
+    # estimate.
+    for channel in (15, 16):
+        s.place(channel, 477, constant((120, 120, 120, 120), 4))
+    s.place(0, 478, constant((120, 120, 120, 120), 3))
+    for channel, seed, hit_us, offset in ((17, 34, 479, 4e3), (18, 35, 479, 4e3), (19, 36, 479, 4e3),
+                                          (1, 37, 480, -30e3)):
+        beats, hit = opening_on_hit(s, channel % 2, seed, offset)
+        s.place(channel, hit_us - hit, beats[:hit + 481 - hit_us])
+    s.control(480, 8, EVENT_SMP_RESET)
+    s.control(480, 10, EVENT_SMP_RELEASE)
+
+    # Partition 3, once the correlators see whole sync words again after that gap: twelve bursts open confirmed,
+    # the last on local channel 0 in microsecond 560 while five copies of 559 are still queued. A second sample
+    # reset follows it, and the sweep fills the job queue with all twelve while the first one's copy waits.
+    # The other channels end in 559, and none of them sends in slots 64 to 69, where the reset may or may not
+    # drop a beat.
+    plan = [(channel, channel - 22, 548 + n) for n, channel in enumerate((61, 62, 63, 70, 71, 72))] \
+        + [(channel, channel - 30, 559) for channel in range(74, 79)]
+    for channel, seed, hit_us, last_us in [p + (559,) for p in plan] + [(60, 50, 560, 560)]:
+        beats, hit = opening_on_hit(s, channel % 2, seed, 6e3)
+        s.place(channel, hit_us - hit, beats[:hit + 1 + last_us - hit_us])
+    s.control(560, 70, EVENT_SMP_RESET)
+    s.control(560, 72, EVENT_SMP_RELEASE)
+    final_reads(s, 620)
+
+    def as_planned(records, counters, captures):
+        channels = {r["burst"].channel: r for r in records}
+        assert 5 in channels, "case_corners: channel 5 not stored"
+        assert counters[0]["expired"][0] == 10, f"case_corners: partition 0 EXPIRED {counters[0]['expired'][0]}"
+        assert counters[0]["no_desc"][0] == 0
+        stream = captures[0].stream
+        opens = {c: [(int(stream[c][0][i]), e["hit"] is not None) for i, e in captures[0].events[c].items()
+                     if e["opened"] and stream[c][0][i] > 400] for c in (0, 1, 15, 16, 17, 18, 19)}
+        assert opens == {0: [(480, False)], 1: [(480, True)], 15: [(479, False)], 16: [(479, False)],
+                         17: [(479, True)], 18: [(479, True)], 19: [(479, True)]}, f"case_corners: opens {opens}"
+        assert counters[3]["bursts"][0] == 13 and counters[3]["no_desc"][0] == 0
+        assert sum(1 for r in records if r["partition"] == 3 and r["burst"].cut) == 12
+        assert all(e["hit"] is not None for c in range(60, 79) for i, e in captures[0].events.get(c, {}).items()
+                   if e["opened"] and stream[c][0][i] > 540), "case_corners: a partition-3 burst opens unconfirmed"
+        assert (counters[2]["expired"][0], counters[2]["no_desc"][0]) == (4, 16), \
+            f"case_corners: partition 2 EXPIRED and NO_DESC {counters[2]['expired'][0]} {counters[2]['no_desc'][0]}"
+        result = channels[65]["result"]
+        assert (result["reference"], result["candidate"]) == (126, 1), \
+            f"case_corners: EDR sync taken at {result['reference']} with candidate {result['candidate']}"
+        samples = m.burst_samples(captures[0].stream, channels[65]["burst"])
+        phase = m.cordic_phase(samples[:, 0], samples[:, 1])
+        steps = m.slice_symbols(phase, *m.estimate(phase))[1]
+        first = result["origin"] + 126
+        reference = m.dpsk_sync_steps()
+        misses = [[n for n in range(10) if steps[c][first + 1 + n] != reference[n]] for c in range(3)]
+        assert misses[1] == [3] and misses[2] == [3], f"case_corners: candidates miss DPSK sync steps {misses}"
+        differ = sum(a != b for a, b in zip(steps[1][first + 11:], steps[2][first + 11:]))
+        assert differ > 0, "case_corners: candidates 1 and 2 read the payload alike"
+
+    return finish(s, 640, as_planned)
+
+
+RUNS.update(case_corners=case_corners)
 
 
 def main():

@@ -173,6 +173,17 @@ module btrx_tb;
     end
   end
 
+  // SHORT CORE RESET
+  // The pulse is shorter than a core period, so the synchronizer alone decides how long the core stays in reset.
+  localparam int EVENT_CORE_PULSE = 10;
+
+  task automatic pulse_core_reset();
+    rst_core_n = 1'b0;
+    fork
+      #2 rst_core_n = 1'b1;
+    join_none
+  endtask
+
   function automatic longint event_us(int n);
     return longint'(events[n][59:40]);
   endfunction
@@ -199,6 +210,7 @@ module btrx_tb;
         EVENT_STALL: stall = 1'b1;
         EVENT_UNSTALL: stall = 1'b0;
         EVENT_END: stimulus_done = 1'b1;
+        EVENT_CORE_PULSE: pulse_core_reset();
         default: begin
           $display("BENCH FAIL unknown event %h", item);
           errors++;
