@@ -78,14 +78,14 @@
     "plusargs": [
       "+test=smoke",
       "+test=edr",
-      "+test=ring",
+      "+test=ring+case_margin",
       "+test=config",
       "+test=reset_smp",
       "+test=reset_core",
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",
-      "+test=directed",
+      "+test=directed+case_corners",
       "+test=case_merge+case_noise+case_gap+case_carry",
       "+test=case_timing+case_dqpsk+case_quarter+case_shortage"
     ]
