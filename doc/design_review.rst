@@ -184,11 +184,14 @@ other four held and are listed here. Each has a bench case that checks the recor
        write queues in cycles without an ingest write to that bank. Once the record is complete the read sequencer
        reads it back at one word a cycle, restarting from a word that found the output register held, and the pages
        are released after the last word has left. Pass 2 no longer waits for the merger.
-     - bench ``case_merge`` (two and then four partitions, longest re-read at most 5,800 cycles)
-     - passed: 5,781 cycles over both cases, the same as a partition alone (8,126 with two and 12,820 with four
-       before). The re-read is now counted to the job's last corrected phase, as the ``REREAD`` register counts it,
-       and the record leaves after it (154 cycles for a 136-word record in run ``edr``). Open: that a record word is
-       written before it is read back rests on an argument in the plan, with no assertion.
+     - bench ``case_merge`` (two and then four partitions, longest re-read at most 5,800 cycles), and the read-back
+       assertion of ``tb/btrx_checks.sv`` in every top run (``make bench-checks``)
+     - covered: 5,781 cycles over both cases, the same as a partition alone (8,126 with two and 12,820 with four
+       before). The re-read is the two passes, counted to the job's last corrected phase as the ``REREAD`` register
+       counts it, and the record leaves after it (154 cycles for a 136-word record in run ``edr``). The assertion
+       found no early read-back over 4,374 record words in 174 jobs and fails on the planted fault
+       ``tests/cases/readback_fault.patch`` (word 7 of page 0 read back before job 1 wrote it). It binds into the
+       partition's RTL, so the sign-off bench, which reads only the top's ports, and gate-level runs leave it out.
    * - DR-18
      - Energy without an access code on four channels takes all four unconfirmed descriptors, so a real packet that
        starts next cannot open a burst. The loss was not counted anywhere.
