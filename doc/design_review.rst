@@ -258,4 +258,5 @@ other four held and are listed here. Each has a bench case that checks the recor
      - The rows give the spent burst's give-way and the read-back that waits with the job's pages held. The plan's
        re-read table is corrected to the longest job (N = 5,760, 13 cycles in reserve).
      - bench ``backpressure`` and ``case_shortage`` against the corrected rows
-     - passed
+     - passed on the fixed RTL. ``case_shortage`` was written from the new shortage rows. The back-pressure row was
+       not traced through the bench's expectations, which come from the model's job order.
