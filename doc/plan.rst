@@ -554,4 +554,11 @@ run               what it checks
 ``case_timing``,  one-slot packets with symbol edges in the middle of either phase's steps, 2 Mb/s steps off by up
 ``case_dqpsk``,   to 25 degrees, a 2-DH5 at +20 kHz and quarter-symbol timing
 ``case_quarter``
+``case_margin``   after ``ring``: records of partition 0 that each rest on one decision, a correlator decision on
+                  no turn at all at the largest distance, two sync offsets one mismatch each, a job shorter than
+                  the estimator window, 2 Mb/s steps rounded onto a quadrant edge
+``case_corners``  after ``directed``: a core reset shorter than a core period in loud traffic, a burst confirming
+                  from the third place of the unconfirmed list before a spent one gives way, an EDR sync one step
+                  off at t = 126, sample resets whose sweeps queue a job ahead of its pre-trigger copy and fill the
+                  job queue with all 12 descriptors
 ================  ============================================================================================
