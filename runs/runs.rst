@@ -34,4 +34,5 @@ rel-3      2690f1c  btrx_top   GDS, sign-off          -0.132  -0.13    +0.015  0
 eco-2      ecafb3e  btrx_top   ECO rounds on rel-3    +0.398  0.00     +0.020  --        --     --
 rel-4      f4911ec  btrx_part  GDS, SIGNOFF PASS      +0.336  0.00     +0.062  0         0      51.8% of 4.83 mm2
 rel-4      f4911ec  btrx_top   GDS, SIGNOFF PASS      +0.042  0.00     +0.051  0         0      --
+mutants-1  c4642ee  both       bench, part. mutants   --      --       --      --        --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

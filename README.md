@@ -21,7 +21,9 @@ review, the configuration decoder's registered address for a setup miss, and a r
 The thinnest margins of rel-4 are the top's setup slack (+0.042 ns, a clock gate's enable in the configuration
 decoder), the flat clock spread (0.655 ns against 0.7 ns) and the top's mutants, which sit on the sign-off command's
 bars (26 of 30 and 14 of 20); ten mutants at the top and six in the partition survive and are listed in
-`runs/rel-4.rst` as weaknesses of the bench. `signoff/pending` is empty.
+`runs/rel-4.rst` as weaknesses of the bench. Two cases since then kill nine of them, and `runs/mutants-1.rst` argues that
+the other seven change nothing at the ports (the partition's check now catches 30 of 30 and 18 of 20; the top's was
+not run again). `signoff/pending` is empty.
 
 ## Targets
 
