@@ -49,11 +49,14 @@ $(KIT_VIEWS)/%.lib: $(KIT_DIR)/lib/%.lib
 	sed -E 's/max_capacitance *: *"6\.4e-14"/max_capacitance : 0.064/' $< > $@
 
 # HASH STAMPS
+# The design description is not hashed itself, only the sources that it lists, since its
+# bench entries change nothing in the layout (in rel-5 an added bench run restarted the
+# routed partition from synthesis).
 # A stage's stamp is the hash of the stage before it, of its own input files and of the
 # tool versions. The build folder outlives the checkout, so file dates mean nothing here.
 TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 
-stage_inputs.synth = $(design_json.$(1)) $(call design_sources,$(1)) flow/common/kit.mk flow/common/macros.mk flow/common/sizes.mk $(KIT_LIBS) \
+stage_inputs.synth = $(call design_sources,$(1)) flow/common/kit.mk flow/common/macros.mk flow/common/sizes.mk $(KIT_LIBS) \
   flow/$(1)/config.mk flow/$(1)/$(1).sdc \
   $(if $(filter btrx_top,$(1)),$(PART_STAMP))
 stage_inputs.floorplan = flow/common/setup.tcl flow/common/tracks.tcl flow/common/fastroute.tcl $(wildcard flow/$(1)/fastroute.tcl) \

@@ -60,9 +60,15 @@ The test command, which CI runs, is
 
 It checks the sources and the bench at both levels with the sign-off command, with coverage and mutants on the top
 (whose bench runs every module), runs the partition through global placement with the constraint, macro and supply
-checks and the floorplan check, and runs the early sign-off on both levels. The twelve bench runs take about 200 s of processor time together, over the 40 s that the sign-off command aims at, because the workload run needs 8 ms of traffic, and the top's mutants take most of the 3,537 s that rel-4's run of the CI checks on the top took at four threads; a run of `bash .ci/run` in a clean clone of 86d524d, with an empty HOME, passed in 44 minutes. `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
-Liberty, netlist, SPEF, SDC), and `make -k signoff` rebuilds both levels and runs the sign-off command on each with the
-project's own checks, each a target of its own:
+checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
+internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
+time. The bench runs take about 290 s of processor time together at the top, over the 40 s that the sign-off command
+aims at, because the workload run needs 8 ms of traffic. CI_TIME_LINE
+
+`make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
+Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
+and `make -k signoff` rebuilds both levels and runs the sign-off command on each with the project's own checks, each a
+target of its own:
 
 | target | what it checks |
 |---|---|
@@ -73,6 +79,17 @@ project's own checks, each a target of its own:
 | `btrx_top-flat-timing` | both levels' netlists and parasitics in one timing run, func and shift at the slow and fast corners, with the clock insertion (5.1 ns) and the spread over every flip-flop (0.7 ns) |
 | `btrx_part-scan`, `btrx_top-scan` | a pattern shifted through every scan chain of the final netlists |
 | `xprop-rtl`, `xprop-netlist` | a four-state run in Icarus in which no control output is unknown after reset |
+
+Outside `make signoff`:
+
+| target | what it does |
+|---|---|
+| `formal-cfg-dec` | induction proof that the configuration decoder's registered selects equal the offset and target they stand for (in CI) |
+| `bench-checks` | every top run on the RTL with the bench's internal assertions: record read-back order (DR-17) and dropped bank writes (in CI) |
+| `views-check` | each view alone in OpenSTA with its own SDC and SPEF, against the sign-off run's worst slack per corner and mode |
+| `views-sram` | fails when a netlist in the views holds the withdrawn 2048x64 SRAM |
+| `btrx_top-abstract-accuracy` | the partitions' abstracts against their netlists in the top's timing |
+| `btrx_top-antenna-strict` | the kit's antenna deck in its strict form on the top's GDS (about 40 minutes) |
 
 The top's sign-off run waits for the partition's, because the top's LVS takes the partition macro as clean only from a
 partition run whose DRC and LVS passed on the same GDS. Both runs leave out the kit's extra DRC decks, as a release run
