@@ -176,3 +176,77 @@ Not run
 The top's mutant check, coverage and gatesim at either level, and everything after the bench. The DR-21 and DR-22
 cases and RTL of the other branch were not on this branch; the cases here keep every channel silent after their gaps
 and avoid page shortages, so that carried-over bursts and the new order of giving way do not change them.
+
+Repeated on the RTL of 3c585dd
+------------------------------
+
+The front end and the allocator changed for DR-21 and DR-22 after the kills above, and three patches no longer
+applied. We rewrote ``part_21_front_previous8.patch``, ``top_0_stage_valid_reset.patch`` and
+``top_105_alloc_young_hit2.patch`` against the RTL of 3c585dd, each with the same change as before:
+
+* mutant 0 moves ``stage_valid`` of ``u_part2.u_front`` into a flop of its own whose reset is held off, and
+  ``stage_gap`` and the new ``stage_early`` keep theirs;
+* mutant 21 holds ``current.previous[8]`` of ``u_part0.u_front`` at 0 after the clear of the state read, which
+  now includes the carried flag;
+* mutant 105 inverts the compare of slot 2 in ``young_hit`` of ``u_part0``, which now feeds ``young_gone`` in the
+  list update that closes up in opening order.
+
+The other thirteen patches apply unchanged. The allocator's patches land with line offsets, and
+``top_106_alloc_ev_no_burst.patch`` needs a fuzz of 2 because the ``ev_expired`` lines of its context changed. It
+still removes the same reset.
+
+Each killed mutant ran its case alone and in the bench's run string (``ring+case_margin`` or
+``directed+case_corners``), and both gave the same first failing line. The argued mutants ran the runs that the
+arguments above name, all twelve of the top or the partition's nine. ``none`` ran all twelve top runs and the
+partition's two run strings that the top does not have (``reset_smp+case_carry`` and ``overfill+case_shortage``),
+and every one passed. All runs used ``tests/mutants/run.sh`` on this branch, with the outputs under
+``/var/cache/btrx/h_mut2/runs``.
+
+========  ===========================  =====================  ==================================================  =======
+mutant    patch                        run                    with the patch (first failing line)                 without
+========  ===========================  =====================  ==================================================  =======
+top 0     top_0_stage_valid_reset      directed+case_corners  ``response with tag 82 differs``, word 3            PASS
+                                                              ``...0e`` where ``...10`` (``NO_DESC`` 14, not 16)
+top 2     top_2_ring_pending_slot2     directed+case_corners  ``packet record of channel 1 ... differs``,         PASS
+                                                              word 2 ``00b5...`` where ``fc2b...``
+top 4     top_4_edr_none_bit23         directed+case_corners  ``packet record of channel 65 ... differs``         PASS
+                                                              in word 5
+top 91    top_91_alloc_queue_push      directed+case_corners  ``record of channel 61 ... left ahead of an         PASS
+                                                              older one``, channel 60 missing
+top 105   top_105_alloc_young_hit2     directed+case_corners  PASS (not killed)                                   PASS
+part 21   part_21_front_previous8      ring+case_margin       ``record of channel 7 ... left ahead of an          PASS
+                                                              older one``, channel 3 missing
+part 27   part_27_align_bit55          ring+case_margin       ``packet record of channel 7 ... differs``          PASS
+                                                              in word 1
+part 106  part_106_demod_group         ring+case_margin       ``packet record of channel 11 ... differs``,        PASS
+                                                              word 2 ``011d...`` where ``00e6...``
+part 107  part_107_pack_bank_half      ring+case_margin       ``packet record of channel 15 ... differs``         PASS
+                                                              in word 6
+top 29    top_29_ingest_beat_data12    the top's twelve       12 of 12 PASS                                       PASS
+top 96    top_96_alloc_job_chan        the top's twelve       12 of 12 PASS                                       PASS
+top 98    top_98_estimator_last_phase  the top's twelve       12 of 12 PASS                                       PASS
+top 104   top_104_alloc_beat_gate8     the top's twelve       12 of 12 PASS                                       PASS
+top 105   top_105_alloc_young_hit2     the top's twelve       12 of 12 PASS                                       PASS
+top 106   top_106_alloc_ev_no_burst    the top's twelve       12 of 12 PASS                                       PASS
+part 98   part_98_estimator_closing    the partition's nine   9 of 9 PASS                                         PASS
+part 108  part_108_alloc_job_page      the partition's nine   9 of 9 PASS                                         PASS
+========  ===========================  =====================  ==================================================  =======
+
+Eight of the nine kills hold on the new RTL, with the same failing lines as before. The seven argued mutants pass
+every run, as their arguments expect. We did not rework the arguments for DR-21 and DR-22. The beat gate of mutant
+104 and the ``JOB_READ`` loads of mutants 96 and 108 are unchanged, but the give-way paths around them are new.
+
+Mutant 105 is no longer killed, neither by ``case_corners`` nor by any other top run. A monitor of the list in a
+scratch copy of the allocator (not kept) shows why. When channel 5 confirms from slot 2 at 113.2 us, the mutant
+keeps it in the list, which then holds four bursts where the design holds three. When channel 1 expires at 146.2 us,
+the inverted compare removes slot 2 together with it, and from then on the list is the same as the design's. The
+lists differ again from 252.3 to 254.3 us, where the mutant lacks one unconfirmed burst. The list decides only which
+burst gives way at an open that finds it full, and no open falls in partition 0 in either window. In the old list
+update that confirm lowered the count without shifting the entries, so the confirmed burst stayed inside the count
+and the youngest fell out, which the later opens showed. To kill the mutant again, a case would need an open in
+partition 0 while the confirmed burst still holds its slot and fills the list (113 to 146 us here). This has not
+been written or tried, because the bench and the case builder were not changed on this branch.
+
+If the top's mutant check draws the same mutants on this RTL, 105 survives with the four argued ones of the control
+draw (96, 98, 104 and 106), which gives 15 of 20 on the control draw against the bar of 14, and not the 16 expected
+above. The top's draw on this RTL has not been seen. The sign-off command was not run on this branch.
