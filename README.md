@@ -12,30 +12,28 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 `btrx_part` routed (run rel-4): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
 end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run rel-4).
 
-**Both levels pass the sign-off command** (SIGNOFF PASS btrx_part and SIGNOFF PASS btrx_top, run rel-4 at f4911ec,
-built from an empty build folder; `runs/rel-4.rst`), and every own check passes. The RTL was frozen at ec530b4 (see
-"Floorplan" in `doc/plan.rst`), with the outline that 53% partition utilization gives: partition 3,218.88 x 1,512.00
-um, die 6,524.16 x 3,262.14 um. Four changes followed, each for a failing test or report: DR-17 and DR-18 of the design
-review, the configuration decoder's registered address for a setup miss, and a reset on two registers
-(`u_demod.last_sample`, `u_demod.u_estimator.last_phase`) for the partition's rtl check of rel-3 (`runs/eco-2.rst`).
-The thinnest margins of rel-4 are the top's setup slack (+0.042 ns, a clock gate's enable in the configuration
-decoder), the flat clock spread (0.655 ns against 0.7 ns) and the top's mutants, which sit on the sign-off command's
-bars (26 of 30 and 14 of 20); ten mutants at the top and six in the partition survive and are listed in
-`runs/rel-4.rst` as weaknesses of the bench. Two cases since then kill nine of them, and `runs/mutants-1.rst` argues that
-the other seven change nothing at the ports (the partition's check now catches 30 of 30 and 18 of 20; the top's was
-not run again). `signoff/pending` is empty.
+**The design is not signed off at the current commit.** rel-4 (f4911ec) passed at both levels. rel-5 (d5c8b5b,
+`runs/rel-5.rst`) builds the fixes of DR-21 and DR-22, the configuration decoder's registered selects for the top's setup
+path (`runs/closure-1.rst`), diodes beside every top gate that a partition output drives, and ECO rounds that aim at
+0.3 ns. Its partition run fails electrical on five ring SRAM outputs (worst 78.86 fF against 64 fF) and passes
+everything else. The top's run was killed after 1,121 s with two nets at 307.1 and 301.1 fF against 300 fF, and its DRC,
+LVS, gatesim, coverage and mutants did not run. The top's flat setup report reads +0.26 ns at the slow corner, but the
+slow func session of flat timing aborted in OpenSTA, so that check has not passed in rel-5. Every other own check passes.
+The open items are in `signoff/pending`. The RTL was frozen at ec530b4 with the outline that 53% partition utilization
+gives (partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in
+`doc/plan.rst` with its reason.
 
 ## Targets
 
-Figures are from the runs named in `runs/`, built from the commit given. Run rel-4 signs off both levels; "met" means
-the check named met the target.
+Figures are from the runs named in `runs/`, built from the commit given. Run rel-4 signed off both levels at f4911ec;
+rel-5 at the current RTL did not (above), so these rows stand for rel-4 until a run at the current RTL passes.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
 | core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition +0.336 ns, top +0.042 ns in sign-off; flat +0.042 ns at a clock gate's enable in the configuration decoder | rel-4 | f4911ec | met |
 | ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-4 | f4911ec | met |
 | hold, slow and fast corners | 50 ps uncertainty | partition +0.062 ns, top +0.051 ns in sign-off; flat +0.239 ns slow, +0.037 ns fast | rel-4 | f4911ec | met |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase; the record leaves after it (154 cycles for a 136-word record), a reading of the target that awaits confirmation | rel-4 | f4911ec | met, reading open |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase; the record leaves after it (154 cycles for a 136-word record), the re-read is the two passes, as the specification now defines it | rel-4 | f4911ec | met |
 | slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | met at both levels in sign-off; the top's clock slew at most 112.4 ps | rel-4 | f4911ec | met |
 | sustained workload | no burst lost | 0 in the workload run; a packet behind four noise bursts is kept (`case_noise`) | rel-4 | f4911ec | met |
 | partition utilization | 53% after placement | 51.8% (own check) | rel-4 | f4911ec | met |
@@ -63,7 +61,7 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
 time. The bench runs take about 290 s of processor time together at the top, over the 40 s that the sign-off command
-aims at, because the workload run needs 8 ms of traffic. CI_TIME_LINE
+aims at, because the workload run needs 8 ms of traffic. A clean-clone run of the side-by-side CI was not measured in this session; rel-4's sequential CI took 44 minutes.
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
