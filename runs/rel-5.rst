@@ -117,3 +117,6 @@ The slow func session aborted twice in OpenSTA (a failed vector assertion in its
 report, whose worst path is ``u_merger.head_time[5]`` to ``u_merger.stale`` at +0.26 ns. A third try at one thread was
 cut off with the sign-off run. The slow func flat check therefore did not pass in rel-5; the setup figure of +0.26 ns
 comes from the report alone and the 0.2 ns target of closure-1 is not yet shown by a completed check.
+
+The layout pictures ``runs/btrx_part_final.png`` and ``runs/btrx_top_final.png`` are of rel-5's final databases
+(``scripts/layout_picture.tcl``); the placement pictures are still rel-4's.

@@ -35,4 +35,7 @@ eco-2      ecafb3e  btrx_top   ECO rounds on rel-3    +0.398  0.00     +0.020  -
 rel-4      f4911ec  btrx_part  GDS, SIGNOFF PASS      +0.336  0.00     +0.062  0         0      51.8% of 4.83 mm2
 rel-4      f4911ec  btrx_top   GDS, SIGNOFF PASS      +0.042  0.00     +0.051  0         0      --
 mutants-1  c4642ee  both       bench, part. mutants   --      --       --      --        --     --
+closure-1  7c949de  btrx_top   trial top, flat STA    +0.203  0.00     +0.170  --        --     --
+rel-5      d5c8b5b  btrx_part  GDS, SIGNOFF FAIL       +0.479  0.00     +0.027  0         0      52.1% of 4.83 mm2
+rel-5      d5c8b5b  btrx_top   GDS, run killed         +0.26   0.00     +0.027  --        --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -9,8 +9,8 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 ![btrx_part routed](runs/btrx_part_final.png)
 
-`btrx_part` routed (run rel-4): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
-end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run rel-4).
+`btrx_part` routed (run rel-5): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
+end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run rel-5).
 
 **The design is not signed off at the current commit.** rel-4 (f4911ec) passed at both levels. rel-5 (d5c8b5b,
 `runs/rel-5.rst`) builds the fixes of DR-21 and DR-22, the configuration decoder's registered selects for the top's setup
@@ -49,6 +49,18 @@ rel-5 at the current RTL did not (above), so these rows stand for rel-4 until a 
 | control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-4 | f4911ec | met |
 | coverage (lines, branches) | 90% | partition 99.2%, 98.2%; top 99.4%, 98.2% | rel-4 | f4911ec | met |
 | mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 28 of 30 and 16 of 20; top 26 of 30 and 14 of 20, on the bars | rel-4 | f4911ec | met |
+
+Open at the current RTL (run rel-5, d5c8b5b; `signoff/pending`, `runs/rel-5.rst`):
+
+| target | specification | measured | run | commit | status |
+|---|---|---|---|---|---|
+| SRAM output load, partition | 64 fF | 78.86 fF on the ring's A_DOUT[20], five pins over | rel-5 | d5c8b5b | missed |
+| long-wire load, top | 300 fF | 307.1 and 301.1 fF | rel-5 | d5c8b5b | missed |
+| top sign-off run | SIGNOFF PASS | killed after 1,121 s; DRC, LVS, gatesim, coverage and mutants not run | rel-5 | d5c8b5b | open |
+| core clock setup, top, flat slow | at least 0.2 ns (closure) | +0.26 ns in the setup report; the session aborted in OpenSTA | rel-5 | d5c8b5b | open |
+| partition setup, hold | 0 ns | +0.479 ns, +0.027 ns in sign-off | rel-5 | d5c8b5b | met |
+| flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.876 ns, 0.503 ns | rel-5 | d5c8b5b | met |
+| partition mutants | 85% and 70% | 29 of 30, 15 of 20 | rel-5 | d5c8b5b | met |
 
 ## Use
 
