@@ -65,7 +65,8 @@ stage_inputs.gpl = flow/common/scan_stitch.tcl
 stage_inputs.place =
 stage_inputs.cts = flow/common/cts.mk flow/common/clock_wires.tcl flow/common/clock_fanout.tcl flow/$(1)/clock.tcl flow/$(1)/$(1).sdc $(wildcard flow/$(1)/trunk.tcl)
 stage_inputs.route = $(wildcard flow/$(1)/pre_route.tcl)
-stage_inputs.eco = flow/$(1)/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl $(wildcard flow/$(1)/clock_balance.tcl)
+stage_inputs.eco = flow/$(1)/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl $(wildcard flow/$(1)/clock_balance.tcl) \
+  $(wildcard flow/$(1)/eco_edit.tcl)
 stage_inputs.finish =
 stage_inputs.abstract = flow/common/abstract.tcl flow/common/clock_latency.tcl
 
@@ -397,6 +398,8 @@ FLAT_PART_NETLIST ?= $(VIEWS)/btrx_part/btrx_part.v
 FLAT_PART_SPEF ?= $(call results,btrx_part)/6_final.spef
 FLAT_TOP_CLOCK ?= propagated
 FLAT_RUNS ?= slow:func slow:shift fast:func fast:shift
+# rel-5's slow func session aborted twice at four threads in OpenSTA's edge tables.
+FLAT_THREADS ?= 4
 
 .PHONY: btrx_top-flat-timing
 btrx_top-flat-timing: views-btrx_top views-btrx_part
@@ -405,7 +408,7 @@ btrx_top-flat-timing: views-btrx_top views-btrx_part
 	  FLOW_HOME=$(FLOW_HOME) KIT_VIEWS=$(KIT_VIEWS) FLAT_DIR=$(FLAT_DIR) FLAT_SDC=flow/btrx_top/btrx_top.sdc \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PART_NETLIST=$(FLAT_PART_NETLIST) \
 	  PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_CLOCK=$(FLAT_TOP_CLOCK) FLAT_CASE=$(FLAT_CASE) \
-	  FLAT_CORNER=$${run%:*} FLAT_MODE=$${run#*:} timeout 1800 sta -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+	  FLAT_CORNER=$${run%:*} FLAT_MODE=$${run#*:} timeout 3600 sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	    2>&1 | tee $(FLAT_DIR)/$${run/:/-}.log | grep -v '^Warning' || status=1; \
 	done; exit $$status
 

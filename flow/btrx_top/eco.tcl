@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# rel-5 ended two nets at 307 and 301 fF against 300 fF after three rounds at a margin of
+# 15%, so the top's rounds repair capacitance with twice that margin.
+set ::env(CAP_MARGIN) 30
 source [file join [file dirname [info script]] .. common eco_round.tcl]
 
 # LATER ROUNDS

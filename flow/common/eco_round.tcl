@@ -37,6 +37,9 @@ exec openroad -no_splash -exit $::env(FLOW_ROOT)/flow/common/extract.tcl >@ stdo
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $eco_start]_$corner.spef
 }
+if {[info exists eco_edit_tcl] && $eco_start eq "5_3_fillcell.odb"} {
+  source $eco_edit_tcl
+}
 if {[info exists ::env(ECO_CLOCK_TCL)] && $eco_start eq "5_3_fillcell.odb"} {
   source $::env(ECO_CLOCK_TCL)
 }
