@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=edr",
-      "+test=ring+case_margin",
+      "+test=ring+case_margin+case_list",
       "+test=config",
       "+test=reset_smp",
       "+test=reset_core",

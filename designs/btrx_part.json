@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=edr",
-      "+test=ring+case_margin",
+      "+test=ring+case_margin+case_list",
       "+test=config",
       "+test=reset_smp+case_carry",
       "+test=reset_core",

@@ -582,4 +582,6 @@ run               what it checks
                   from the third place of the unconfirmed list before a spent one gives way, an EDR sync one step
                   off at t = 126, sample resets whose sweeps queue a job ahead of its pre-trigger copy and fill the
                   job queue with all 12 descriptors
+``case_list``     after ``case_margin``: in partition 0, a burst confirming from the third place of four
+                  unconfirmed ones, then an open while the other three are young, which must find room
 ================  ============================================================================================

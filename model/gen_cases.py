@@ -1146,9 +1146,9 @@ def offset_distances(bits, code):
     return {o: sum(o + n >= len(bits) or bits[o + n] != (code >> n) & 1 for n in range(64)) for o in range(2, 7)}
 
 
-def opening_on_hit(scenario, code, seed, offset):
-    """A packet whose first beats are faint enough that its energy rises on the beat of its sync hit, and that
-    beat's index."""
+def opening_on_hit(scenario, code, seed, offset, lead=0):
+    """A packet whose first beats are faint enough that its energy rises lead beats before its sync hit, and the
+    hit's index."""
     registers = m.partition_reset_registers()
     cfg = UAP0 | (UAP1 << 8) | (DISTANCE << 16) | (3 << 24)
     for address, value in zip(range(1, 10), [1, 0x400, 8, SYNC0 & 0xFFFFFFFF, SYNC0 >> 32, SYNC1 & 0xFFFFFFFF,
@@ -1156,7 +1156,7 @@ def opening_on_hit(scenario, code, seed, offset):
         m.partition_write(registers, address, value)
     config = m.front_config(registers)
     _, beats = scenario.packet(code=code, packet_type=0x4, length=200, seed=seed, offset=offset, timing=0.125)
-    for scale, faint in ((scale, faint) for scale in (0.2, 0.25, 0.15, 0.3) for faint in range(72, 50, -1)):
+    for scale, faint in ((scale, faint) for scale in (0.2, 0.25, 0.15, 0.3) for faint in range(72, 20, -1)):
         shaped = beats.copy()
         shaped[:faint] = np.round(shaped[:faint] * scale).astype(shaped.dtype)
         state = m.ChannelState()
@@ -1167,9 +1167,9 @@ def opening_on_hit(scenario, code, seed, offset):
                 opened = index
             if code_hit is not None and hit is None:
                 hit = index
-        if opened is not None and opened == hit:
+        if opened is not None and hit is not None and opened == hit - lead:
             return shaped, hit
-    raise AssertionError(f"no packet of seed {seed} opens on its hit")
+    raise AssertionError(f"no packet of seed {seed} opens {lead} beats before its hit")
 
 
 def case_margin():
@@ -1328,6 +1328,56 @@ def case_corners():
 
 
 RUNS.update(case_corners=case_corners)
+
+
+def case_list():
+    s = Scenario("case_list", 370, 39)
+    s.configure(2, partitions=(0,))
+
+    # Partition 0: A, B, C and D open unconfirmed in that order, and C confirms from the third place of the list
+    # while the others are young. E opens before any of them is spent or expires, so it finds three unconfirmed
+    # bursts and takes a free descriptor. A list that still held C would be full, with nothing to give way.
+    channels = dict(A=2, B=4, C=6, D=8, E=10)
+    s.place(channels["A"], 50, s.energy_only(140))
+    s.place(channels["B"], 52, s.energy_only(140))
+    early, hit = opening_on_hit(s, 0, 61, 5e3, lead=19)
+    s.place(channels["C"], 88 - hit, early)
+    s.place(channels["D"], 70, s.energy_only(140))
+    late, beats = s.packet(code=1, packet_type=0x4, length=200, seed=62, offset=-4e3, timing=0.375)
+    s.place(channels["E"], 90, beats)
+    final_reads(s, 340, partitions=(0,))
+    read_counters(s, 340, (0,))
+
+    # BURSTS C and E; EXPIRED A, B and D at burst beat 124.
+    totals = {0: (2, 0, 0, 3, 0, 2, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_list", counters, totals)
+        assert not captures[0].trace[0], "case_list: an open or page request in partition 0 found no room"
+        stream = captures[0].stream
+        opens, hits = {}, {}
+        for name, channel in channels.items():
+            for index, event in captures[0].events[channel].items():
+                if event["opened"]:
+                    opens.setdefault(name, int(stream[channel][0][index]))
+                if event["hit"] is not None:
+                    hits.setdefault(name, int(stream[channel][0][index]))
+        order = sorted(opens, key=lambda name: (opens[name], channels[name]))
+        assert order == list("ABCDE"), f"case_list: bursts open in the order {order}"
+        assert opens["D"] < hits["C"] < opens["E"], f"case_list: opens {opens}, hits {hits}"
+        young = min(opens[name] for name in "ABD")
+        assert opens["E"] < young + m.GIVE_WAY_BEAT - m.PRETRIGGER_BEATS + 1, \
+            f"case_list: E opens at {opens['E']} us, when the burst opened at {young} us is spent"
+        assert sorted(hits) == ["C", "E"], f"case_list: hits on {sorted(hits)}"
+
+    def from_air(records, responses):
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 360, as_planned, from_air)
+
+
+RUNS.update(case_list=case_list)
 
 
 def main():
