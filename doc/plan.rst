@@ -584,4 +584,6 @@ run               what it checks
                   job queue with all 12 descriptors
 ``case_list``     after ``case_margin``: in partition 0, a burst confirming from the third place of four
                   unconfirmed ones, then an open while the other three are young, which must find room
+``case_pending``  after ``reset_smp``: the sample reset of ``case_corners`` in partitions 1 to 3 in turn, each
+                  sweep queueing a job while its pre-trigger copy is third in the ring's queue
 ================  ============================================================================================

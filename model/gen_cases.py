@@ -1380,6 +1380,52 @@ def case_list():
 RUNS.update(case_list=case_list)
 
 
+def case_pending():
+    s = Scenario("case_pending", 420, 40)
+    s.configure(2)
+
+    # Partitions 1 to 3 in turn, each the partition-0 corner of case_corners moved by its first slot: five bursts
+    # open in microsecond T - 1, three of them confirmed as they open, then in T an unconfirmed one on local
+    # channel 0 and a confirmed one on local channel 1. A sample reset in T stops them, and the sweep queues the
+    # channel-1 burst while its pre-trigger copy is third in the ring's queue. Partition 3 has no channel 79, so
+    # its third confirmed burst is on local channel 14.
+    turns = {1: 100, 2: 200, 3: 300}
+    confirmed = {1: (17, 18, 19), 2: (17, 18, 19), 3: (14, 17, 18)}
+    for partition, turn in turns.items():
+        base = 20 * partition
+        for channel in (15, 16):
+            s.place(base + channel, turn - 3, constant((120, 120, 120, 120), 4))
+        s.place(base, turn - 2, constant((120, 120, 120, 120), 3))
+        plan = [(channel, 34 + n, turn - 1, 4e3) for n, channel in enumerate(confirmed[partition])]
+        for channel, seed, hit_us, offset in plan + [(1, 37, turn, -30e3)]:
+            beats, hit = opening_on_hit(s, channel % 2, seed + partition, offset)
+            s.place(base + channel, hit_us - hit, beats[:hit + turn + 1 - hit_us])
+        s.control(turn, base + 8, EVENT_SMP_RESET)
+        s.control(turn, base + 10, EVENT_SMP_RELEASE)
+    final_reads(s, 380)
+
+    def as_planned(records, counters, captures):
+        stream = captures[0].stream
+        for partition, turn in turns.items():
+            base = 20 * partition
+            opens = {c: [(int(stream[base + c][0][i]), e["hit"] is not None)
+                         for i, e in captures[0].events.get(base + c, {}).items() if e["opened"]]
+                     for c in range(20)}
+            planned = {c: [] for c in range(20)}
+            planned.update({0: [(turn, False)], 1: [(turn, True)], 15: [(turn - 1, False)], 16: [(turn - 1, False)]})
+            planned.update({c: [(turn - 1, True)] for c in confirmed[partition]})
+            assert opens == planned, f"case_pending: opens in partition {partition} {opens}"
+            stored = sorted(r["burst"].channel - base for r in records if r["partition"] == partition)
+            assert stored == sorted((1,) + confirmed[partition]), \
+                f"case_pending: records of partition {partition} on {stored}"
+            assert counters[partition]["no_desc"][0] == 0
+
+    return finish(s, 400, as_planned)
+
+
+RUNS.update(case_pending=case_pending)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
