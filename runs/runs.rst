@@ -38,4 +38,5 @@ mutants-1  c4642ee  both       bench, part. mutants   --      --       --      -
 closure-1  7c949de  btrx_top   trial top, flat STA    +0.203  0.00     +0.170  --        --     --
 rel-5      d5c8b5b  btrx_part  GDS, SIGNOFF FAIL       +0.479  0.00     +0.027  0         0      52.1% of 4.83 mm2
 rel-5      d5c8b5b  btrx_top   GDS, run killed         +0.26   0.00     +0.027  --        --     --
+mutants-2  4dc1597  both       bench, part. mutants   --      --       --      --        --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -60,7 +60,7 @@ Open at the current RTL (run rel-5, d5c8b5b; `signoff/pending`, `runs/rel-5.rst`
 | core clock setup, top, flat slow | at least 0.2 ns (closure) | +0.26 ns in the setup report; the session aborted in OpenSTA | rel-5 | d5c8b5b | open |
 | partition setup, hold | 0 ns | +0.479 ns, +0.027 ns in sign-off | rel-5 | d5c8b5b | met |
 | flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.876 ns, 0.503 ns | rel-5 | d5c8b5b | met |
-| partition mutants | 85% and 70% | 29 of 30, 15 of 20 | rel-5 | d5c8b5b | met |
+| partition mutants | 85% and 70% | 30 of 30, 17 of 20 | mutants-2 | 4dc1597 | met |
 
 ## Use
 
