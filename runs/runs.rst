@@ -36,7 +36,9 @@ rel-4      f4911ec  btrx_part  GDS, SIGNOFF PASS      +0.336  0.00     +0.062  0
 rel-4      f4911ec  btrx_top   GDS, SIGNOFF PASS      +0.042  0.00     +0.051  0         0      --
 mutants-1  c4642ee  both       bench, part. mutants   --      --       --      --        --     --
 closure-1  7c949de  btrx_top   trial top, flat STA    +0.203  0.00     +0.170  --        --     --
-rel-5      d5c8b5b  btrx_part  GDS, SIGNOFF FAIL       +0.479  0.00     +0.027  0         0      52.1% of 4.83 mm2
-rel-5      d5c8b5b  btrx_top   GDS, run killed         +0.26   0.00     +0.027  --        --     --
+rel-5      d5c8b5b  btrx_part  GDS, SIGNOFF FAIL      +0.479  0.00     +0.027  0         0      52.1% of 4.83 mm2
+rel-5      d5c8b5b  btrx_top   GDS, run killed        +0.26   0.00     +0.027  --        --     --
 mutants-2  4dc1597  both       bench, part. mutants   --      --       --      --        --     --
+rel-6      196ff87  btrx_part  GDS, SIGNOFF PASS      +0.481  0.00     +0.027  0         0      52.1% of 4.83 mm2
+rel-6      4477089  btrx_top   ECO, not signed off    --      --       --      0         --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -9,24 +9,24 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 ![btrx_part routed](runs/btrx_part_final.png)
 
-`btrx_part` routed (run rel-5): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
-end, pins on the spine edge at the east end. The routed top is in `runs/btrx_top_final.png` (run rel-5).
+`btrx_part` routed (run rel-6): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
+end, pins on the spine edge at the east end. The routed top in `runs/btrx_top_final.png` is still rel-5's.
 
-**The design is not signed off at the current commit.** rel-4 (f4911ec) passed at both levels. rel-5 (d5c8b5b,
-`runs/rel-5.rst`) builds the fixes of DR-21 and DR-22, the configuration decoder's registered selects for the top's setup
-path (`runs/closure-1.rst`), diodes beside every top gate that a partition output drives, and ECO rounds that aim at
-0.3 ns. Its partition run fails electrical on five ring SRAM outputs (worst 78.86 fF against 64 fF) and passes
-everything else. The top's run was killed after 1,121 s with two nets at 307.1 and 301.1 fF against 300 fF, and its DRC,
-LVS, gatesim, coverage and mutants did not run. The top's flat setup report reads +0.26 ns at the slow corner, but the
-slow func session of flat timing aborted in OpenSTA, so that check has not passed in rel-5. Every other own check passes.
-The open items are in `signoff/pending`. The RTL was frozen at ec530b4 with the outline that 53% partition utilization
-gives (partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in
-`doc/plan.rst` with its reason.
+**The design is not signed off at the current commit.** rel-4 (f4911ec) passed at both levels. At the current RTL the
+partition passes sign-off in rel-6 (`runs/rel-6.rst`): its ECO now buffers the ring SRAM outputs that rel-5 left at up to
+78.86 fF (14.72 fF worst in rel-6), and its run gives SIGNOFF PASS with 30 of 30 and 17 of 20 mutants caught. The top of
+rel-6 did not reach its sign-off run. Its first ECO round sat 58 minutes in the global router's soft non-default-rule
+loop (`GRT-0273`), and the rebuilt ECO, which takes those rules off first, was still routing when this work landed. The
+top's open items from rel-5 (two nets just over 300 fF, no DRC, LVS or mutants run, and the slow func flat session that
+aborted in OpenSTA) therefore stay in `signoff/pending`. The RTL was frozen at ec530b4 with the outline that 53%
+partition utilization gives (partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um). Seven changes followed, each
+listed in `doc/plan.rst` with its reason.
 
 ## Targets
 
 Figures are from the runs named in `runs/`, built from the commit given. Run rel-4 signed off both levels at f4911ec;
-rel-5 at the current RTL did not (above), so these rows stand for rel-4 until a run at the current RTL passes.
+at the current RTL the partition passes in rel-6 and the top has no passing run (above), so these rows stand for rel-4
+until a run at the current RTL passes at both levels.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
@@ -50,17 +50,18 @@ rel-5 at the current RTL did not (above), so these rows stand for rel-4 until a 
 | coverage (lines, branches) | 90% | partition 99.2%, 98.2%; top 99.4%, 98.2% | rel-4 | f4911ec | met |
 | mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 28 of 30 and 16 of 20; top 26 of 30 and 14 of 20, on the bars | rel-4 | f4911ec | met |
 
-Open at the current RTL (run rel-5, d5c8b5b; `signoff/pending`, `runs/rel-5.rst`):
+At the current RTL (`signoff/pending`, `runs/rel-5.rst`, `runs/rel-6.rst`):
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| SRAM output load, partition | 64 fF | 78.86 fF on the ring's A_DOUT[20], five pins over | rel-5 | d5c8b5b | missed |
-| long-wire load, top | 300 fF | 307.1 and 301.1 fF | rel-5 | d5c8b5b | missed |
-| top sign-off run | SIGNOFF PASS | killed after 1,121 s; DRC, LVS, gatesim, coverage and mutants not run | rel-5 | d5c8b5b | open |
-| core clock setup, top, flat slow | at least 0.2 ns (closure) | +0.26 ns in the setup report; the session aborted in OpenSTA | rel-5 | d5c8b5b | open |
-| partition setup, hold | 0 ns | +0.479 ns, +0.027 ns in sign-off | rel-5 | d5c8b5b | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | rel-6 | 196ff87 | met |
+| SRAM output load, partition | 64 fF | 14.72 fF on the ring's A_DOUT[62] (78.86 fF in rel-5) | rel-6 | 196ff87 | met |
+| partition setup, hold | 0 ns | +0.481 ns, +0.027 ns in sign-off | rel-6 | 196ff87 | met |
+| partition mutants | 85% and 70% | 30 of 30, 17 of 20 | rel-6 | 196ff87 | met |
+| long-wire load, top | 300 fF | 307.1 and 301.1 fF; rel-6's ECO repairs at a 30% margin, not yet measured | rel-5 | d5c8b5b | missed |
+| top sign-off run | SIGNOFF PASS | rel-5's run killed after 1,121 s; rel-6's top still in its ECO rounds at landing | rel-6 | 4477089 | open |
+| core clock setup, top, flat slow | at least 0.2 ns (closure) | +0.26 ns in rel-5's setup report; the session aborted in OpenSTA | rel-5 | d5c8b5b | open |
 | flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.876 ns, 0.503 ns | rel-5 | d5c8b5b | met |
-| partition mutants | 85% and 70% | 30 of 30, 17 of 20 | mutants-2 | 4dc1597 | met |
 
 ## Use
 
