@@ -460,29 +460,31 @@ Sizes
 -----
 
 The architecture estimated 18,000 cells for a partition and 14,000 for the top, about 86,000 in all. The design as built
-in run ``rel-4`` (commit f4911ec) is larger in the partitions and smaller at the top. Cells are counted in the final
-netlists, in the classes that the flow gives them:
+at the current RTL is larger in the partitions and smaller at the top. Cells are counted in the final netlists, in the
+classes that the flow's instance names give them, the partition from run ``rel-6`` (commit 196ff87) and the top from
+``rel-5`` (commit d5c8b5b, the last top of the current RTL that was routed to the end). The top's flip-flops are
+counted in rel-6's synthesis netlist, of the same RTL:
 
 ==========================================  ==============  ==============  ==============
 cells                                       ``btrx_part``   ``btrx_top``    all levels
 ==========================================  ==============  ==============  ==============
-logic, buffers and ties aside (synthesis)   43,881          7,880           183,404
-flip-flops among them                       13,346          2,838           56,222
-placement and timing buffers                7,518           1,791           31,863
-clock buffers and clock-tree delay cells    4,485           998             18,938
-hold buffers                                1,118           1,205           5,677
-tie cells                                   8,999           2,471           38,467
-placed standard cells in all                66,001          14,345          278,349
+logic, buffers and ties aside               44,516          7,829           185,893
+flip-flops among them                       13,398          2,859           56,451
+placement and timing buffers                7,877           1,720           33,228
+clock buffers and clock-tree delay cells    4,371           1,008           18,492
+hold cells                                  899             976             4,572
+tie cells                                   9,001           2,471           38,475
+placed standard cells in all                66,664          14,004          280,660
 SRAMs                                       5               none            20
 ==========================================  ==============  ==============  ==============
 
-We therefore plan each partition at 44,000 cells and the top at 8,000, about 184,000 in all, against the architecture's
-86,000. The partitions account for the difference. A partition holds 13,346 flip-flops where the architecture counted
+We therefore plan each partition at 44,500 cells and the top at 7,800, about 186,000 in all, against the architecture's
+86,000. The partitions account for the difference. A partition holds 13,398 flip-flops where the architecture counted
 about 5,600, and the unit breakdown below shows where: the two correlator histories of each channel, the three DPSK
 candidates and the rate evidence came from the design review and were not in the estimate. The top's own units
-synthesize to 7,880 cells, below their estimate of 14,000, which gave no split by unit to compare with. The
-specification's planned sizes (36,000 and 28,000 cells, at most 1.5 times that) are kept, and both levels are inside
-them at rel-4.
+synthesize to about 7,800 cells, below their estimate of 14,000, which gave no split by unit to compare with. The
+specification's planned sizes (36,000 and 28,000 cells, at most 1.5 times that) are kept. The sign-off command counts
+44,512 cells for the partition in rel-6 (limit 54,000), four fewer than the class count above.
 
 Synthesis of each unit alone with the kit's Liberty and the default
 mapping of Yosys, which gives fewer cells than the flow's script, breaks it down as follows.
