@@ -100,5 +100,16 @@ margin 30%, rules taken off (106 nets)      90 buffers, 143 nets  done, 160 s fo
 
 On the second copy's global-route estimates no net was over its capacitance or slew limit. The top's ECO now takes the
 non-default rules off every net before its rounds (``flow/btrx_top/eco.tcl``). Clock nets that a round rips up are
-routed again at the default rule, which nothing in sign-off measures. The first round of the rebuilt ECO routed
-globally at once and its detailed route went from 9,176 to 43 violations in three passes.
+routed again at the default rule, which nothing in sign-off measures. The first round of the rebuilt ECO (from 08:00)
+routed globally at once, its repair ended at +0.276 ns on its own setup estimate, and its detailed route went from
+9,176 violations to none in five passes by 08:40. Its antenna repair was rerouting (1,365 to 89 violations) when this
+work had to land, with two rounds still to come, so the top's ECO, finish, views, sign-off run and own checks of rel-6
+did not run. They are the first work of the next run, from the top's routed database, whose stages before the ECO
+keep their stamps.
+
+What was not run in rel-6
+-------------------------
+
+* The top's ECO to its end, its finish, abstract and views, and its sign-off run.
+* Flat timing, the top's IR drop, scan and four-state checks, the views check, the abstract accuracy and the strict
+  antenna deck, all of which read the top's final database.
