@@ -107,6 +107,13 @@ work had to land, with two rounds still to come, so the top's ECO, finish, views
 did not run. They are the first work of the next run, from the top's routed database, whose stages before the ECO
 keep their stamps.
 
+Layout pictures
+---------------
+
+``runs/btrx_part_final.png`` (``6_final.odb``) and both placement pictures, ``runs/btrx_part_place.png`` and
+``runs/btrx_top_place.png`` (``3_place.odb``), are rel-6's, written by ``scripts/layout_picture.tcl``. The top has no
+final database of rel-6, so ``runs/btrx_top_final.png`` is still rel-5's.
+
 What was not run in rel-6
 -------------------------
 

@@ -10,7 +10,8 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 ![btrx_part routed](runs/btrx_part_final.png)
 
 `btrx_part` routed (run rel-6): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
-end, pins on the spine edge at the east end. The routed top in `runs/btrx_top_final.png` is still rel-5's.
+end, pins on the spine edge at the east end. The placement pictures of both levels are rel-6's; the routed top in `runs/btrx_top_final.png` is still
+rel-5's, since rel-6's top was not finished.
 
 **The design is not signed off at the current commit.** rel-4 (f4911ec) passed at both levels. At the current RTL the
 partition passes sign-off in rel-6 (`runs/rel-6.rst`): its ECO now buffers the ring SRAM outputs that rel-5 left at up to
