@@ -102,8 +102,8 @@ On the second copy's global-route estimates no net was over its capacitance or s
 non-default rules off every net before its rounds (``flow/btrx_top/eco.tcl``). Clock nets that a round rips up are
 routed again at the default rule, which nothing in sign-off measures. The first round of the rebuilt ECO (from 08:00)
 routed globally at once, its repair ended at +0.276 ns on its own setup estimate, and its detailed route went from
-9,176 violations to none in five passes by 08:40. Its antenna repair was rerouting (1,365 to 89 violations) when this
-work had to land, with two rounds still to come, so the top's ECO, finish, views, sign-off run and own checks of rel-6
+9,176 violations to none in five passes by 08:40. Its antenna repair was rerouting (1,365 to 89 violations) when we
+stopped it at 08:46, with two rounds still to come, to give the clean-clone CI run the machine before landing, so the top's ECO, finish, views, sign-off run and own checks of rel-6
 did not run. They are the first work of the next run, from the top's routed database, whose stages before the ECO
 keep their stamps.
 

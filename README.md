@@ -17,7 +17,7 @@ rel-5's, since rel-6's top was not finished.
 partition passes sign-off in rel-6 (`runs/rel-6.rst`): its ECO now buffers the ring SRAM outputs that rel-5 left at up to
 78.86 fF (14.72 fF worst in rel-6), and its run gives SIGNOFF PASS with 30 of 30 and 17 of 20 mutants caught. The top of
 rel-6 did not reach its sign-off run. Its first ECO round sat 58 minutes in the global router's soft non-default-rule
-loop (`GRT-0273`), and the rebuilt ECO, which takes those rules off first, was still routing when this work landed. The
+loop (`GRT-0273`), and the rebuilt ECO, which takes those rules off first, was stopped in its first round's antenna repair before landing. The
 top's open items from rel-5 (two nets just over 300 fF, no DRC, LVS or mutants run, and the slow func flat session that
 aborted in OpenSTA) therefore stay in `signoff/pending`. The RTL was frozen at ec530b4 with the outline that 53%
 partition utilization gives (partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um). Seven changes followed, each
