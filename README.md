@@ -75,7 +75,7 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
 time. The bench runs take about 290 s of processor time together at the top, over the 40 s that the sign-off command
-aims at, because the workload run needs 8 ms of traffic. CI's run on commit ccfc2ad took 2,487 s (41 minutes) in all, the top's mutants 2,483 s of it, and failed only on a pending row that its mutants check no longer needed (since removed).
+aims at, because the workload run needs 8 ms of traffic. CI's run on commit ccfc2ad took 2,487 s (41 minutes) in all, the top's mutants 2,483 s of it, and failed only on a pending row that its mutants check no longer needed (since removed). A clean-clone run with an empty HOME at commit 90442f4 had passed every job except the top's mutants, which were still running after 55 minutes when this work landed, so CI has no measured pass at the current commit.
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
