@@ -66,4 +66,11 @@ export ECO_CLOCK_TCL = $(LEVEL_DIR)/clock_balance.tcl
 # at +0.251 ns on its own estimate and flat timing read +0.20 ns at the merger's stale compare,
 # so the rounds aim 0.3 ns above zero to leave the 0.2 ns that the closure asks for.
 export ECO_SETUP_MARGIN = 0.3
+# rel-6's worst setup path (+0.176 ns at the slow corner on the finished top, to the enable of
+# the merger's input clock gate) spent 1.16 ns in an a22oi_1 that drove a 104 fF wire at
+# 1.37 ns of slew, and 0.70 ns in an o21ai_1 at 1.02 ns; 1,699 pins of the finished top were
+# slower than 1.0 ns, against the kit's 2.51 ns limit. Repair at placement and in the ECO
+# rounds keeps every net of the top to 40% of that limit (1.0 ns), so such wires get a
+# buffer beside their driver.
+export SLEW_MARGIN = 60
 export MAX_ROUTING_LAYER = TopMetal2
