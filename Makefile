@@ -355,8 +355,10 @@ btrx_top-abstract-accuracy:
 # SIGN-OFF
 # The sign-off command at both levels and the project's own checks, each a target of its own,
 # so that 'make -k signoff' runs them all and reports every failure.
-SIGNOFF_CHECKS = signoff-btrx_part signoff-btrx_top btrx_part-floorplan-check btrx_part-outline btrx_top-outline \
-  btrx_part-ir btrx_top-ir btrx_top-flat-timing btrx_part-scan btrx_top-scan xprop-rtl xprop-netlist
+OWN_CHECKS = btrx_part-floorplan-check btrx_part-outline btrx_top-outline btrx_part-ir btrx_top-ir btrx_top-flat-timing \
+  btrx_part-scan btrx_top-scan xprop-rtl xprop-netlist views-sram
+SIGNOFF_CHECKS = signoff-btrx_part signoff-btrx_top own-checks
+OWN_JOBS ?= 2
 
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 
@@ -367,7 +369,19 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff: $(SIGNOFF_CHECKS)
 	@for level in $(LEVELS); do echo "$$level: sign-off exit status $$(cat $(SIGNOFF_STATUS)/$$level)"; done
-	@! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
+	@echo "own checks: exit status $$(cat $(SIGNOFF_STATUS)/own)"
+	@! grep -qv '^0$$' $(addprefix $(SIGNOFF_STATUS)/,$(LEVELS) own)
+
+# The project's own checks run before the top's sign-off run, whose drc check needs most of the
+# machine's memory (44.6 GB of 47 in rel-4), and their exit status is kept, so that the top's
+# run goes ahead whatever they give. They read the views that this make has just built.
+# 'make -j2 signoff' then runs the partition's sign-off beside the top's flow and these checks,
+# and the top's sign-off last, alone.
+.PHONY: own-checks
+own-checks: views-btrx_part views-btrx_top
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; $(MAKE) --no-print-directory -k -j$(OWN_JOBS) -o views-btrx_part -o views-btrx_top $(OWN_CHECKS) \
+	  || status=$$?; echo $$status > $(SIGNOFF_STATUS)/own
 
 # The top's LVS takes the partition macro as clean only from a finished partition run that
 # passed DRC and LVS, so the top's run waits for it. Each run's exit status is kept, so that
@@ -377,7 +391,7 @@ signoff-btrx_part: views-btrx_part
 	@mkdir -p $(SIGNOFF_STATUS)
 	status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) signoff/btrx_part.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_part
 
-signoff-btrx_top: views-btrx_top signoff-btrx_part
+signoff-btrx_top: views-btrx_top signoff-btrx_part own-checks
 	@mkdir -p $(SIGNOFF_STATUS)
 	status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) signoff/btrx_top.toml || status=$$?; echo $$status > $(SIGNOFF_STATUS)/btrx_top
 

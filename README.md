@@ -79,8 +79,11 @@ aims at, because the workload run needs 8 ms of traffic. CI's run on commit ccfc
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
-and `make -k signoff` rebuilds both levels and runs the sign-off command on each with the project's own checks, each a
-target of its own:
+and `make -j2 signoff` rebuilds both levels and runs the sign-off command on each with the project's own checks, each a
+target of its own. The partition's sign-off run goes beside the top's flow; the own checks (`own-checks`, which keeps
+their exit status) run before the top's sign-off run, which comes last and alone, since its drc check needs most of the
+machine's memory. A release is `SIGNOFF_RECORD="--release --record" make -j2 signoff` from an empty build folder,
+followed by `make views-check btrx_top-abstract-accuracy btrx_top-antenna-strict`.
 
 | target | what it checks |
 |---|---|
@@ -91,6 +94,7 @@ target of its own:
 | `btrx_top-flat-timing` | both levels' netlists and parasitics in one timing run, func and shift at the slow and fast corners, with the clock insertion (5.1 ns) and the spread over every flip-flop (0.7 ns) |
 | `btrx_part-scan`, `btrx_top-scan` | a pattern shifted through every scan chain of the final netlists |
 | `xprop-rtl`, `xprop-netlist` | a four-state run in Icarus in which no control output is unknown after reset |
+| `views-sram` | fails when a netlist in the views holds the withdrawn 2048x64 SRAM |
 
 Outside `make signoff`:
 
@@ -99,7 +103,6 @@ Outside `make signoff`:
 | `formal-cfg-dec` | induction proof that the configuration decoder's registered selects equal the offset and target they stand for (in CI) |
 | `bench-checks` | every top run on the RTL with the bench's internal assertions: record read-back order (DR-17) and dropped bank writes (in CI) |
 | `views-check` | each view alone in OpenSTA with its own SDC and SPEF, against the sign-off run's worst slack per corner and mode |
-| `views-sram` | fails when a netlist in the views holds the withdrawn 2048x64 SRAM |
 | `btrx_top-abstract-accuracy` | the partitions' abstracts against their netlists in the top's timing |
 | `btrx_top-antenna-strict` | the kit's antenna deck in its strict form on the top's GDS (about 40 minutes) |
 
