@@ -3,9 +3,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The views are written with no driving cell on any input. write_timing_model counts a
 # port's driver into every arc through the port, and the level above times its own driver
 # into the pin, so the driver would be counted twice. On rel-6's partition at the fast
-# corner, a buf_16 on every input made clock-to-output 14 ps later and the hold
-# requirements 8 ps easier, which the top's sign-off would read as hold margin that flat
-# timing does not have.
+# corner, a buf_16 on every input made clock-to-output 14 ps later, which the top's
+# sign-off would read as hold margin that flat timing does not have, and moved the input
+# setup and hold requirements by 8 ps.
 set sdc_in [open $::env(RESULTS_DIR)/6_final.sdc]
 set sdc_out [open $::env(RESULTS_DIR)/6_final_abstract.sdc w]
 set dropped 0
