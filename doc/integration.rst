@@ -7,9 +7,12 @@ out on TopMetal2. Every figure in these notes is from run rel-4 (commit f4911ec)
 sign-off reports or a query on its final databases, unless another run is named. The behaviour of the ports is in
 the interface note (Roach-BTRX interface), section Top ports.
 
-The main branch has one RTL change that rel-4 does not contain: the configuration decoder's registered slot selects
-(7c949de). The views described here are those of rel-4, and a rebuild will give a new netlist, new views and new
-figures.
+These notes are not yet those of a release. rel-4 is the last run in which both levels passed whole sign-off runs,
+and the main branch has changed since: the RTL (the configuration decoder's registered slot selects, 7c949de, and the
+changes listed in the specification after the freeze), the partition's ECO (SRAM outputs buffered, rel-6), the top's
+ECO margins and slew target, and the Liberty views, now written without input drivers (rel-7). The outline, pins,
+grid and layers below are unchanged by these; the clock arrivals, slacks, drop and counts are rel-4's until the
+release build replaces them. The Views section describes the views as ``make views`` now writes them.
 
 Outline and pins
 ----------------
@@ -314,24 +317,27 @@ Views
 
 ``make views`` builds each level as far as its abstract stage, where the stage stamps show a change, and copies
 the hand-off views into ``build/views/btrx_top`` and ``build/views/btrx_part`` (``make views-btrx_top`` for the top
-alone). rel-4 made them in its first pass, and its copies are in its build folder (``/var/cache/btrx/build5/views``),
-the same bytes as the stage results they come from.
+alone). Each folder has a ``README`` written by ``scripts/views.py readme`` that lists its files, corners and the
+reference pins of its SDCs. ``make views`` ends with ``views-sram``, which fails when any netlist in the views holds
+the withdrawn 2048x64 SRAM.
 
-=======================  ================================  ========  ============================================
-view                     file                              stage     made by
-=======================  ================================  ========  ============================================
-GDS                      ``btrx_top.gds``                  finish    ``6_final.gds``, with the kit's cells, the
-                                                                     SRAMs and the partition's layout merged in
-LEF                      ``btrx_top.lef``                  abstract  ``write_abstract_lef -bloat_occupied_layers``
-Liberty, three corners   ``btrx_top_slow.lib``,            abstract  ``write_timing_model``, one session a
-                         ``btrx_top_typ.lib``,                       corner, on the extraction with its
-                         ``btrx_top_fast.lib``                       capacitance scaled by 1.12, 1 and 0.88
-netlist                  ``btrx_top.v``                    finish    ``6_final.v``, which instantiates
-                                                                     ``btrx_part`` four times
-SPEF                     ``btrx_top.spef``                 finish    ``6_final.spef``, OpenROAD's extraction
-                                                                     with the platform's rules, nominal
-SDC                      ``btrx_top.sdc``                  none      the flow's SDC of f4911ec, copied
-=======================  ================================  ========  ============================================
+=======================  ===================================  ========  =========================================
+view                     file                                 stage     made by
+=======================  ===================================  ========  =========================================
+GDS                      ``btrx_top.gds``                     finish    ``6_final.gds``, with the kit's cells, the
+                                                                        SRAMs and the partition's layout merged in
+LEF                      ``btrx_top.lef``                     abstract  ``write_abstract_lef -bloat_occupied_layers``
+Liberty, three corners   ``btrx_top_CORNER.lib``              abstract  ``write_timing_model``, one session a
+                                                                        corner, on that corner's SPEF
+netlist                  ``btrx_top.v``                       views     the routed database with its antenna
+                                                                        diodes (``scripts/views_netlist.tcl``);
+                                                                        instantiates ``btrx_part`` four times
+SPEF, three corners      ``btrx_top_CORNER.spef``             finish    OpenROAD's extraction with the platform's
+                                                                        rules; ``*C_UNIT`` scaled per corner
+SDC, two modes x three   ``btrx_top_MODE_CORNER.sdc``         views     a timing session on the routed database,
+corners                                                                 the corner's SPEF and the flow's SDC in
+                                                                        the mode (``scripts/views_sdc.tcl``)
+=======================  ===================================  ========  =========================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells, -55 C for the
 SRAM views, which the kit gives at that temperature only). The partition's own set (``build/views/btrx_part``) is
@@ -340,21 +346,24 @@ parasitics stop at the partition pins. The top's GDS already holds the partition
 
 A few points need care when the views are used:
 
-* The SDC is one file for every mode. ``SIGNOFF_MODE=func`` or ``shift`` in the environment selects the mode, and
-  with none set it gives the flow's own mode. It sources ``sdc.tcl`` of the sign-off installation for
-  ``at_mean_arrival``, so it cannot be read without that installation. The reference pins are those of sign-off
-  only when the file is read after the netlist and parasitics, with ``::clock_tree_built`` set to 1. Read without
-  it, every budget counts from the ideal clock edge.
-* The SPEF is the nominal extraction (``*C_UNIT 1 PF``). The block was timed with its capacitance scaled by 1.12 at
-  the slow corner and 0.88 at the fast one, and the chip should scale it the same way.
-* The Liberty views were written with a sg13g2_buf_16 driving every input and no source latency, as suits a partition
-  that the top drives, while the SDC assumes a buf_4. A chip driver weaker than a buf_16 makes the views' clock and
-  input arcs optimistic. The views give ``clk_core`` a clock tree path of 1.450 to 3.695 ns at the slow corner.
-* ``btrx_top_latency.txt`` holds the minimum, mean and maximum clock arrival at the slow corner over the top's 2,838
-  register pins of both clocks (1.054, 3.140 and 3.880 ns). The record of run rel-4 reads these as the fast,
-  typical and slow latency, which they are not.
-
-How closely the views agree with the sign-off figures is recorded in run views-1.
+* Each SDC stands alone: plain commands with every value resolved, no ``source`` and no environment variable. Port
+  delays count from the clock pin of the register nearest the mean clock arrival at that corner (``-reference_pin``),
+  so the three corners' files of a mode differ in those pins. ``make views-check`` reads each view alone in OpenSTA,
+  in an environment that holds only ``PATH``, and compares its worst setup and hold slack with the sign-off run's.
+* The three SPEFs of a level hold one nominal extraction and differ only in ``*C_UNIT``: 1.12 pF at the slow corner,
+  1 at typical and 0.88 at fast, the scaling that sign-off applies for maximum and minimum RC. Resistance is not
+  scaled.
+* The Liberty views are written from a copy of the final SDC with every ``set_driving_cell`` left out and with no
+  source latency, so that the level above times its own driver into each pin. Up to rel-6 they were written with a
+  sg13g2_buf_16 on every input, which ``write_timing_model`` counts into every arc: on rel-6's partition at the fast
+  corner that made clock-to-output 14 ps later, which the top's sign-off would read as hold margin that flat timing
+  does not have, and moved the input setup and hold requirements by 8 ps.
+* ``btrx_top_latency.txt`` holds the minimum, mean and maximum clock arrival at the slow corner over the top's
+  register pins, read with a sg13g2_buf_16 driving the clock pin. It is the figure the top's clock balance uses, not
+  a latency per corner.
+* ``make btrx_top-abstract-accuracy`` times the top through the partitions' Liberty views and again with the
+  partition's netlist and SPEF linked into every ``u_partN``, and gives the difference in worst slack and on the
+  paths through each partition's pins.
 
 What was not run or rests on an estimate
 ----------------------------------------
