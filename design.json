@@ -80,7 +80,7 @@
       "+test=edr",
       "+test=ring+case_margin+case_list",
       "+test=config",
-      "+test=reset_smp+case_pending",
+      "+test=reset_smp+case_pending+case_held",
       "+test=reset_core",
       "+test=backpressure",
       "+test=overfill",

@@ -588,4 +588,6 @@ run               what it checks
                   unconfirmed ones, then an open while the other three are young, which must find room
 ``case_pending``  after ``reset_smp``: the sample reset of ``case_corners`` in partitions 1 to 3 in turn, each
                   sweep queueing a job while its pre-trigger copy is third in the ring's queue
+``case_held``     after ``case_pending``: the same sample reset in partition 0 behind three confirmed bursts
+                  that are still open, so the queued job is on descriptor 9
 ================  ============================================================================================

@@ -1426,6 +1426,60 @@ def case_pending():
 RUNS.update(case_pending=case_pending)
 
 
+def case_held():
+    s = Scenario("case_held", 340, 41)
+    s.configure(2, partitions=(0,))
+
+    # Partition 0: three packets on channels 9, 11 and 13 open and confirm well before the corner of case_corners,
+    # which follows at T = 200, and are still on air at its sample reset. Nothing is freed before the corner, so
+    # its channel-1 burst is the tenth of an empty partition and the allocator gives it descriptor 9, the lowest
+    # free one. The sweep then queues that job while the copy for descriptor 9 is third in the ring's queue.
+    # No burst is open on channels 2 to 7, because the reset may or may not drop their beats of its own microsecond.
+    turn = 200
+    held = {9: (0, 51, 40), 11: (1, 52, 44), 13: (0, 53, 48)}
+    for channel, (code, seed, start) in held.items():
+        _, beats = s.packet(code=code, seed=seed, offset=6e3)
+        s.place(channel, start, beats[:turn + 1 - start])
+    for channel in (15, 16):
+        s.place(channel, turn - 3, constant((120, 120, 120, 120), 4))
+    s.place(0, turn - 2, constant((120, 120, 120, 120), 3))
+    for channel, seed, hit_us, offset in ((17, 34, turn - 1, 4e3), (18, 35, turn - 1, 4e3), (19, 36, turn - 1, 4e3),
+                                          (1, 37, turn, -30e3)):
+        beats, hit = opening_on_hit(s, channel % 2, seed, offset)
+        s.place(channel, hit_us - hit, beats[:hit + turn + 1 - hit_us])
+    s.control(turn, 8, EVENT_SMP_RESET)
+    s.control(turn, 10, EVENT_SMP_RELEASE)
+    final_reads(s, 300, partitions=(0,))
+    read_counters(s, 300, (0,))
+
+    # BURSTS for the three held packets and channels 1, 17, 18 and 19; EXPIRED 0, 15 and 16 at the sweep.
+    totals = {0: (7, 0, 0, 3, 0, 7, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_held", counters, totals)
+        stream = captures[0].stream
+        opens = sorted((int(stream[c][0][i]), c, e["hit"] is not None) for c in range(20)
+                       for i, e in captures[0].events.get(c, {}).items() if e["opened"])
+        hits = {c: min(int(stream[c][0][i]) for i, e in captures[0].events[c].items() if e["hit"] is not None)
+                for c in held}
+        assert [c for _, c, _ in opens] == [9, 11, 13, 15, 16, 17, 18, 19, 0, 1], f"case_held: opens {opens}"
+        assert opens[-1] == (turn, 1, True) and all(hit < turn - 3 for hit in hits.values()), \
+            f"case_held: opens {opens}, hits {hits}"
+        assert all(r["burst"].close_key[0] >= turn and r["burst"].cut for r in records), \
+            "case_held: a partition-0 burst closes before the sample reset"
+        stored = sorted(r["burst"].channel for r in records)
+        assert stored == [1, 9, 11, 13, 17, 18, 19], f"case_held: records on {stored}"
+
+    def from_air(records, responses):
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 320, as_planned, from_air)
+
+
+RUNS.update(case_held=case_held)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
