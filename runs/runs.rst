@@ -41,4 +41,5 @@ rel-5      d5c8b5b  btrx_top   GDS, run killed        +0.26   0.00     +0.027  -
 mutants-2  4dc1597  both       bench, part. mutants   --      --       --      --        --     --
 rel-6      196ff87  btrx_part  GDS, SIGNOFF PASS      +0.481  0.00     +0.027  0         0      52.1% of 4.83 mm2
 rel-6      4477089  btrx_top   ECO, not signed off    --      --       --      0         --     --
+mutants-3  12d900f  btrx_top   bench, top mutant 2    --      --       --      --        --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
