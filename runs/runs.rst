@@ -8,7 +8,8 @@ tree of their day and are trials, not the frozen design; so-1 is their sign-off 
 trials on copies of rel-1's databases. rel-3 builds the RTL with the fixes of DR-17 and DR-18 (rel-2, of the frozen RTL, was stopped in
 the partition's ECO round when those fixes came in). eco-2 holds trials on a copy of rel-3's routed top and the top's
 decks on rel-3 (5 TM2.bR markers, which the narrower straps answer). rel-4 builds the fixes of eco-2 from an empty
-build folder, and both levels pass sign-off.
+build folder, and both levels pass sign-off. rel-7 finishes rel-6's top and rebuilds it with a slew target and
+timing views without input drivers.
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -42,4 +43,6 @@ mutants-2  4dc1597  both       bench, part. mutants   --      --       --      -
 rel-6      196ff87  btrx_part  GDS, SIGNOFF PASS      +0.481  0.00     +0.027  0         0      52.1% of 4.83 mm2
 rel-6      4477089  btrx_top   ECO, not signed off    --      --       --      0         --     --
 mutants-3  12d900f  btrx_top   bench, top mutant 2    --      --       --      --        --     --
+rel-7      460785a  btrx_top   GDS, partial sign-off  +0.177  0.00     +0.042  0         --     --
+rel-7      c2ba65a  btrx_top   GDS, electrical fails  +0.279  0.00     +0.025  0         --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

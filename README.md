@@ -10,18 +10,21 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 ![btrx_part routed](runs/btrx_part_final.png)
 
 `btrx_part` routed (run rel-6): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
-end, pins on the spine edge at the east end. The placement pictures of both levels are rel-6's; the routed top in `runs/btrx_top_final.png` is still
-rel-5's, since rel-6's top was not finished.
+end, pins on the spine edge at the east end. The routed top (`runs/btrx_top_final.png`) is rel-7's, with the four
+partitions around the spine, the clock pin at the northwest corner and the scan pins on the south edge. The placement
+pictures of both levels are rel-6's.
 
-**The design is not signed off at the current commit.** rel-4 (f4911ec) passed at both levels. At the current RTL the
-partition passes sign-off in rel-6 (`runs/rel-6.rst`): its ECO now buffers the ring SRAM outputs that rel-5 left at up to
-78.86 fF (14.72 fF worst in rel-6), and its run gives SIGNOFF PASS with 30 of 30 and 17 of 20 mutants caught. The top of
-rel-6 did not reach its sign-off run. Its first ECO round sat 58 minutes in the global router's soft non-default-rule
-loop (`GRT-0273`), and the rebuilt ECO, which takes those rules off first, was stopped in its first round's antenna repair before landing. The
-top's open items from rel-5 (two nets just over 300 fF, no DRC, LVS or mutants run, and the slow func flat session that
-aborted in OpenSTA) therefore stay in `signoff/pending`. The RTL was frozen at ec530b4 with the outline that 53%
-partition utilization gives (partition 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um). Seven changes followed, each
-listed in `doc/plan.rst` with its reason.
+**The design is not signed off at the current commit, and this is not a release.** rel-4 (f4911ec) passed at both
+levels. At the current RTL the partition passes sign-off in rel-6 (`runs/rel-6.rst`, SIGNOFF PASS, 30 of 30 and 17 of 20
+mutants). rel-7 (`runs/rel-7.rst`) rebuilt the top with two flow changes: its repair keeps every net to 1.0 ns of slew,
+which takes the top's sign-off setup slack from +0.177 to +0.279 ns at the slow corner (the closure asks 0.2 ns), and
+the timing views are written without input drivers, after which the top's sign-off hold (+0.025 ns fast) equals flat
+timing's. The rebuilt top fails electrical on one pin, a buf_1 that the last ECO round sized on estimated wires
+(340.1 fF against 300 fF), so the ECO now ends with check rounds on extracted wires (not yet run). The rebuilt top's sign-off run had passed 20
+checks and failed electrical when this work landed, and its rtl, ir, drc, lvs and project checks had not reported.
+The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
+die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason. The testbench gained
+`case_held` (mutants-3), which kills the top's mutant 2.
 
 ## Targets
 
@@ -51,7 +54,7 @@ until a run at the current RTL passes at both levels.
 | coverage (lines, branches) | 90% | partition 99.2%, 98.2%; top 99.4%, 98.2% | rel-4 | f4911ec | met |
 | mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 28 of 30 and 16 of 20; top 26 of 30 and 14 of 20, on the bars | rel-4 | f4911ec | met |
 
-At the current RTL (`signoff/pending`, `runs/rel-5.rst`, `runs/rel-6.rst`):
+At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`):
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
@@ -59,10 +62,13 @@ At the current RTL (`signoff/pending`, `runs/rel-5.rst`, `runs/rel-6.rst`):
 | SRAM output load, partition | 64 fF | 14.72 fF on the ring's A_DOUT[62] (78.86 fF in rel-5) | rel-6 | 196ff87 | met |
 | partition setup, hold | 0 ns | +0.481 ns, +0.027 ns in sign-off | rel-6 | 196ff87 | met |
 | partition mutants | 85% and 70% | 30 of 30, 17 of 20 | rel-6 | 196ff87 | met |
-| long-wire load, top | 300 fF | 307.1 and 301.1 fF; rel-6's ECO repairs at a 30% margin, not yet measured | rel-5 | d5c8b5b | missed |
-| top sign-off run | SIGNOFF PASS | rel-5's run killed after 1,121 s; rel-6's top still in its ECO rounds at landing | rel-6 | 4477089 | open |
-| core clock setup, top, flat slow | at least 0.2 ns (closure) | +0.26 ns in rel-5's setup report; the session aborted in OpenSTA | rel-5 | d5c8b5b | open |
-| flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.876 ns, 0.503 ns | rel-5 | d5c8b5b | met |
+| top sign-off run | SIGNOFF PASS | no whole run; of the layout checks, electrical fails (below), 20 pass and rtl, ir, drc, lvs and the project checks had not reported at landing | rel-7 | c2ba65a | missed |
+| long-wire load, top | 300 fF | 340.1 fF on wire8606/X, sized by the last ECO round; the ECO's check rounds (de3bb91) have not run | rel-7 | c2ba65a | missed |
+| core clock setup, top | at least 0.2 ns (closure) | +0.279 ns in sign-off at the slow corner (+0.177 ns before the slew target); the flat slow func session had not reported at landing | rel-7 | c2ba65a | met in sign-off, open in flat timing |
+| hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7 | c2ba65a | met |
+| flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.923 ns, 0.553 ns | rel-7 | c2ba65a | met |
+| static IR drop, top | 1% | VDD 0.29%, VSS 0.35% (own check) | rel-7 | c2ba65a | met |
+| top mutants | 85% and 70% | 28 of 30, 16 of 20 before `case_held`, which kills survivor 2 (mutants-3) | rel-7 | 460785a | met |
 
 ## Use
 
@@ -75,7 +81,7 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
 time. The bench runs take about 290 s of processor time together at the top, over the 40 s that the sign-off command
-aims at, because the workload run needs 8 ms of traffic. CI's run on commit ccfc2ad took 2,487 s (41 minutes) in all, the top's mutants 2,483 s of it, and failed only on a pending row that its mutants check no longer needed (since removed). A clean-clone run with an empty HOME at commit 90442f4 had passed every job except the top's mutants, which were still running after 55 minutes when this work landed, so CI has no measured pass at the current commit.
+aims at, because the workload run needs 8 ms of traffic. CI's run on the landing at 460785a passed in 4,683 s (78 minutes), most of it the top's mutants. The bench's `case_held` adds about 2 s to one top run.
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
