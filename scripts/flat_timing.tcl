@@ -1,4 +1,3 @@
-sta::set_thread_count 4
 set start [clock seconds]
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
