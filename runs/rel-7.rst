@@ -148,8 +148,9 @@ Its survivor 2 is the one that mutants-3 then killed with ``case_held``. The lay
     PASS  routing      6 of 6 items passed, 1362 s
     PASS  gatesim      24 of 24 items passed, 1780 s
 
-The run's rtl, ir, drc, lvs, levels, goals, faults and record checks had not reported when this work landed, and the
-run ended with the session, so ``runs/signoff.csv`` keeps rel-4's top figures.
+At 18:15 the run was in its drc check alone, its own process at 38 GB, with rtl, ir, lvs, levels, goals, faults and
+record not reported. We stopped it at 18:22, since its drc would not end before this work landed, to give the slow
+func flat session the machine. ``runs/signoff.csv`` therefore keeps rel-4's top figures.
 
 Own checks
 ----------
@@ -170,8 +171,18 @@ finish and abstract stages, whose stamps had changed with de3bb91), and the top'
 The flat fast func hold, +0.025 ns, now equals the top's sign-off figure. In rel-4, with the driver counted into the
 views, sign-off read +0.051 ns and flat timing +0.037 ns.
 
-The slow func flat session, at one thread because of rel-5's aborts at four, had written its insertion and spread
-lines but not its setup and hold lines when this work landed, so ``flat_setup_slow_func`` stays in the pending list.
+The slow func flat session aborted in OpenSTA after its insertion and spread lines, with the failed vector assertion
+in ``TableBlock<Edge>`` that rel-5 met twice::
+
+    /usr/include/c++/14/bits/stl_vector.h:1149: ... operator[](size_type) const [with _Tp = sta::TableBlock<sta::Edge>*; ...
+    Aborted ... FLAT_CORNER=slow FLAT_MODE=func ... sta -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+It was asked for one thread, but ``scripts/flat_timing.tcl`` began with ``sta::set_thread_count 4``, which overrode
+``-threads``, so every flat session since rel-5 ran at four threads whatever ``FLAT_THREADS`` said. The line is gone,
+and the session was started again at one thread. It ended in a segmentation fault at the same place, right after
+OpenSTA's ``Warning 1010: No common period was found between clocks clk_core and clk_smp``, so the fault is not one of
+threads. The fast func and both shift sessions of the same netlists passed. The slow func flat check has no passing
+run, and its cause is not found.
 
 Not run
 -------
