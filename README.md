@@ -12,7 +12,8 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 `btrx_part` routed (run rel-6): banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the west
 end, pins on the spine edge at the east end. The routed top (`runs/btrx_top_final.png`) is rel-7's, with the four
 partitions around the spine, the clock pin at the northwest corner and the scan pins on the south edge. The placement
-pictures of both levels are rel-6's.
+pictures are rel-6's partition and rel-7's top (drawn again from rel-7's `3_place.odb`, the same image as rel-6's at
+this scale).
 
 **The design is not signed off at the current commit, and this is not a release.** rel-4 (f4911ec) passed at both
 levels. At the current RTL the partition passes sign-off in rel-6 (`runs/rel-6.rst`, SIGNOFF PASS, 30 of 30 and 17 of 20
