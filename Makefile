@@ -412,7 +412,8 @@ FLAT_PART_NETLIST ?= $(VIEWS)/btrx_part/btrx_part.v
 FLAT_PART_SPEF ?= $(call results,btrx_part)/6_final.spef
 FLAT_TOP_CLOCK ?= propagated
 FLAT_RUNS ?= slow:func slow:shift fast:func fast:shift
-# rel-5's slow func session aborted twice at four threads in OpenSTA's edge tables.
+# Four threads a session. The slow func session's crashes in rel-5 and rel-7 (at four threads and at one)
+# came from flat_timing.tcl reading a path that a later search had freed, not from the thread count.
 FLAT_THREADS ?= 4
 
 .PHONY: btrx_top-flat-timing

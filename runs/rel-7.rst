@@ -184,6 +184,22 @@ OpenSTA's ``Warning 1010: No common period was found between clocks clk_core and
 threads. The fast func and both shift sessions of the same netlists passed. The slow func flat check has no passing
 run, and its cause is not found.
 
+Cause found afterwards, on the same databases: a copy of the script with a line printed after each call
+showed the setup report, ``find_timing_paths``, ``worst_slack`` (0.279 ns) and ``total_negative_slack`` (0.0) all
+finishing, and the session dying on the next line, which read the start and end points of the path that
+``find_timing_paths`` had returned. ``worst_slack`` and ``total_negative_slack`` search again and free that path, so
+the script read freed memory; the other three sessions happened to survive it. The script now reads the path's ends
+before those two calls. The corrected ``scripts/flat_timing.tcl``, run alone on the same inputs at one thread
+(``sta -threads 1``, FLAT_CORNER=slow FLAT_MODE=func, 296 s, exit 0)::
+
+    CLOCK_INSERTION PASS slow: 3.923 ns at u_cfg_dec.cfg_wdata[1]$_DFFE_PP_/CLK (limit 5.1)
+    CLOCK_SPREAD PASS slow: 0.553 ns over flip-flops, ... (limit 0.7)
+    FLAT_SETUP PASS slow func: WNS 0.279 ns, TNS 0.000 ns, worst u_merger.last_grant[1]$_DFFE_PN0P_/Q -> u_merger.g_input[2].u_skid.u_main_gate.u_cell/GATE
+    FLAT_HOLD PASS slow func: WNS 0.149 ns, TNS 0.000 ns, worst u_part0/u_buffer.u_bank2.ram_data[27]$_DFF_P_/Q -> u_part0/u_buffer.u_bank2.u_sram.u_macro/A_DIN[59]
+
+The flat slow func setup, +0.279 ns, equals the top's sign-off figure. The four-thread session with the corrected
+script runs first in the release build's own checks.
+
 Not run
 -------
 

@@ -245,10 +245,13 @@ foreach {check side} {setup max hold min} {
     incr failures
     continue
   }
+  # The path's ends are read before worst_slack and total_negative_slack: these search again and
+  # free the path found above, and reading it afterwards crashed the slow func session (rel-5, rel-7).
+  set worst_from [get_full_name [get_property $worst startpoint]]
+  set worst_to [get_full_name [get_property $worst endpoint]]
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
-  set line [format "%s: WNS %.3f ns, TNS %.3f ns, worst %s -> %s" $session $wns $tns \
-    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  set line [format "%s: WNS %.3f ns, TNS %.3f ns, worst %s -> %s" $session $wns $tns $worst_from $worst_to]
   if {$wns < 0.0} {
     puts "FLAT_[string toupper $check] FAIL $line"
     incr failures

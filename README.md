@@ -65,7 +65,7 @@ At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`):
 | partition mutants | 85% and 70% | 30 of 30, 17 of 20 | rel-6 | 196ff87 | met |
 | top sign-off run | SIGNOFF PASS | no whole run; of the layout checks, electrical fails (below), 20 pass and rtl, ir, drc, lvs and the project checks had not reported at landing | rel-7 | c2ba65a | missed |
 | long-wire load, top | 300 fF | 340.1 fF on wire8606/X, sized by the last ECO round; the ECO's check rounds (de3bb91) have not run | rel-7 | c2ba65a | missed |
-| core clock setup, top | at least 0.2 ns (closure) | +0.279 ns in sign-off at the slow corner (+0.177 ns before the slew target); the flat slow func session crashed in OpenSTA at four threads and at one, cause not found | rel-7 | c2ba65a | met in sign-off, open in flat timing |
+| core clock setup, top | at least 0.2 ns (closure) | +0.279 ns in sign-off and in flat timing at the slow corner (+0.177 ns before the slew target); the flat session had crashed on a freed path in its own script, now corrected (`runs/rel-7.rst`) | rel-7 | c2ba65a | met |
 | hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7 | c2ba65a | met |
 | flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.923 ns, 0.553 ns | rel-7 | c2ba65a | met |
 | static IR drop, top | 1% | VDD 0.29%, VSS 0.35% (own check) | rel-7 | c2ba65a | met |
