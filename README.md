@@ -22,8 +22,8 @@ which takes the top's sign-off setup slack from +0.177 to +0.279 ns at the slow 
 the timing views are written without input drivers, after which the top's sign-off hold (+0.025 ns fast) equals flat
 timing's. The rebuilt top failed electrical on one pin, a buf_1 that the last ECO round sized on estimated wires
 (340.1 fF against 300 fF), so the ECO now ends with check rounds on extracted wires. rel-7b (`runs/rel-7b.rst`) ran
-that ECO on rel-7's routed top: one check round mended the pin, and 17 sign-off checks pass, electrical among them, at
-+0.241 ns of setup. No whole top sign-off run exists at the current RTL yet: the release build from an empty folder
+that ECO on rel-7's routed top: one check round mended the pin; 16 sign-off checks pass and electrical fails only on
+its pending row, now removed, at +0.241 ns of setup. No whole top sign-off run exists at the current RTL yet: the release build from an empty folder
 is under way.
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
 die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason. The testbench gained
@@ -65,7 +65,7 @@ At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`):
 | SRAM output load, partition | 64 fF | 14.72 fF on the ring's A_DOUT[62] (78.86 fF in rel-5) | rel-6 | 196ff87 | met |
 | partition setup, hold | 0 ns | +0.481 ns, +0.027 ns in sign-off | rel-6 | 196ff87 | met |
 | partition mutants | 85% and 70% | 30 of 30, 17 of 20 | rel-6 | 196ff87 | met |
-| top sign-off run | SIGNOFF PASS | no whole run; rel-7b passes 17 layout and timing checks (electrical included) and did not run gatesim, rtl, routing, power, ir, drc, lvs and the project checks | rel-7b | af41261 | missed |
+| top sign-off run | SIGNOFF PASS | no whole run; rel-7b passes 16 layout and timing checks, electrical fails only on its pending row (now removed), and it did not run gatesim, rtl, routing, power, ir, drc, lvs and the project checks | rel-7b | af41261 | missed |
 | long-wire load, top | 300 fF | every pin within its limits in sign-off's electrical check, after the ECO's check round on extracted wires mended wire8606/X (340.1 fF in rel-7) | rel-7b | af41261 | met |
 | core clock setup, top | at least 0.2 ns (closure) | +0.241 ns in sign-off at the slow corner after the check round (rel-7b); +0.279 ns in sign-off and in flat timing before it (rel-7; +0.177 ns before the slew target). The flat session had crashed on a freed path in its own script, now corrected (`runs/rel-7.rst`) | rel-7, rel-7b | c2ba65a, af41261 | met |
 | hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7 | c2ba65a | met |
