@@ -59,8 +59,33 @@ The worst setup path is still ``u_merger.last_grant[1]`` to the clock gate of ``
 now at +0.241 ns: the fourth round rerouted 35 nets and swapped pins on that path, and the extracted result is 38 ps
 below rel-7's. The closure's 0.2 ns stands with 41 ps to spare.
 
+The remaining checks but drc (``--only gatesim,rtl,routing,power,ir,lvs,levels,goals,faults``, ``-j 5``,
+``build/signoff/top8c``)::
+
+    PASS  routing      6 of 6 items passed, 557 s
+    PASS  power        4 of 4 items passed, 1039 s
+    PASS  ir           2 of 2 items passed, 1755 s
+    PASS  rtl          6 of 6 items passed, 2055 s
+    PASS  gatesim      24 of 24 items passed, 2177 s
+    PASS  lvs          10 of 10 items passed, 2276 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        0 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    figures: wire_length_um=1.7917e+06 power_mw=279.03
+
+goals has nothing to judge in a run that leaves out the checks which measure its figures (``this run measured no
+figure die_area_um2``, ``bench_lost_bursts``): it is the ``--only`` selection, not the design. The IR check gave
+0.057% on VSS and 0.045% on VDD (limit 1%), power 279.0 mW at the typical corner on the bench's workload (each
+partition counted at the 67.17 mW of its own run), LVS compared 335,485 instances, 15,126 nets and 165 ports with the
+partition as a black box that passed in rel-6's partition run.
+
 Not run
 -------
 
-* gatesim, rtl, routing, power, ir, drc, lvs, levels, goals, faults and record on this top; the flat timing and other
-  own checks on it. The release build from an empty folder, started at af41261, runs the same flow and all of them.
+* drc on this top (most of a top run, and up to 44.6 GB in rel-4), the record check, and the bench, coverage and
+  mutants checks of the sign-off command (CI runs the last three on landing).
+* The own checks on this top, but for flat timing: ``FLAT_THREADS=1 make btrx_top-flat-timing`` ran on it with the
+  corrected script (below, once it has reported).
+* The release build from an empty folder, started at af41261 (build9), runs the same flow and all of the checks. Its
+  partition has so far come out equal to build8's: the same synthesised netlist (md5 of ``1_2_yosys.v``) and the same
+  routed wire length and via count (3,847,111 um, 496,634 vias in ``5_2_route.log``).

@@ -65,7 +65,7 @@ At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`):
 | SRAM output load, partition | 64 fF | 14.72 fF on the ring's A_DOUT[62] (78.86 fF in rel-5) | rel-6 | 196ff87 | met |
 | partition setup, hold | 0 ns | +0.481 ns, +0.027 ns in sign-off | rel-6 | 196ff87 | met |
 | partition mutants | 85% and 70% | 30 of 30, 17 of 20 | rel-6 | 196ff87 | met |
-| top sign-off run | SIGNOFF PASS | no whole run; rel-7b passes 16 layout and timing checks, electrical fails only on its pending row (now removed), and it did not run gatesim, rtl, routing, power, ir, drc, lvs and the project checks | rel-7b | af41261 | missed |
+| top sign-off run | SIGNOFF PASS | no whole run; in rel-7b every check run passes (23, with gatesim, rtl, routing, power, ir and lvs) but electrical, which failed only on its now-removed pending row, and goals, which had no figures in a partial run; drc, record, bench, coverage and mutants were not run on it | rel-7b | af41261 | missed |
 | long-wire load, top | 300 fF | every pin within its limits in sign-off's electrical check, after the ECO's check round on extracted wires mended wire8606/X (340.1 fF in rel-7) | rel-7b | af41261 | met |
 | core clock setup, top | at least 0.2 ns (closure) | +0.241 ns in sign-off at the slow corner after the check round (rel-7b); +0.279 ns in sign-off and in flat timing before it (rel-7; +0.177 ns before the slew target). The flat session had crashed on a freed path in its own script, now corrected (`runs/rel-7.rst`) | rel-7, rel-7b | c2ba65a, af41261 | met |
 | hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7 | c2ba65a | met |
