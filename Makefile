@@ -362,8 +362,10 @@ OWN_JOBS ?= 2
 
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 
-# A release run writes its figures to runs/signoff.csv, which later runs must match within
-# 2%: SIGNOFF_RECORD=--record in the environment, so that the stage stamps stay the same.
+# SIGNOFF_RECORD passes --record or --release, in the environment so that the stage stamps stay
+# the same. --record writes the figures to runs/signoff.csv, which later runs must match within
+# 2%; --release applies the release bars and compares with that record. The command refuses the
+# two together, so figures are recorded in a run of their own before a release.
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff $(SIGNOFF_CHECKS)

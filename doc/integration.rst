@@ -3,16 +3,16 @@ Roach-BTRX integration notes
 
 ``btrx_top`` goes into the protocol analyzer chip as one hard block. It holds four copies of the partition
 ``btrx_part`` in two rows of two, with the top's own logic in a spine between the rows, and it brings its supplies
-out on TopMetal2. Every figure in these notes is from run rel-4 (commit f4911ec), taken from its build folder, its
-sign-off reports or a query on its final databases, unless another run is named. The behaviour of the ports is in
-the interface note (Roach-BTRX interface), section Top ports.
+out on TopMetal2. Every figure in these notes is from the current RTL: the partition of run rel-6 (commit 196ff87)
+and the top of run rel-7b (af41261), which took rel-7's top (built from synthesis at c2ba65a on rel-6's partition)
+through the ECO with its check rounds. Figures are taken from those runs' build folders, their sign-off reports or a
+query on their final databases, unless another run is named. The behaviour of the ports is in the interface note
+(Roach-BTRX interface), section Top ports.
 
-These notes are not yet those of a release. rel-4 is the last run in which both levels passed whole sign-off runs,
-and the main branch has changed since: the RTL (the configuration decoder's registered slot selects, 7c949de, and the
-changes listed in the specification after the freeze), the partition's ECO (SRAM outputs buffered, rel-6), the top's
-ECO margins and slew target, and the Liberty views, now written without input drivers (rel-7). The outline, pins,
-grid and layers below are unchanged by these; the clock arrivals, slacks, drop and counts are rel-4's until the
-release build replaces them. The Views section describes the views as ``make views`` now writes them.
+These notes are not yet those of a release. The partition passed a whole sign-off run in rel-6. The top of rel-7b
+passed every sign-off check that was run on it (all but drc, record, bench, coverage and mutants; the runs rel-7b and
+rel-7 record what was run), and the release build from an empty folder, which runs them all, had not ended when these
+notes were written.
 
 Outline and pins
 ----------------
@@ -57,8 +57,8 @@ scan           ``scan_en``, ``scan_mode``,                 18    south  Metal2  
                ``scan_in[7:0]``, ``scan_out[7:0]``                              3,282.87
 =============  ==========================================  ====  =====  ======  =================  =====
 
-Positions are from a query on rel-4's ``6_final.odb`` and match ``btrx_top.lef``. The LEF also carries ``VDD`` and
-``VSS`` as TopMetal2 pins (see Power).
+Positions are from a query on rel-7b's ``6_final.odb`` (the same as rel-4's) and match ``btrx_top.lef``. The LEF
+also carries ``VDD`` and ``VSS`` as TopMetal2 pins (see Power).
 
 Core clock
 ----------
@@ -66,44 +66,46 @@ Core clock
 ``clk_core`` enters at the northwest corner. The pin drives about 400 um of wire down the west margin to the first of
 seven sg13g2_buf_16, which stand about every 800 um down the margin to the spine and then along the spine to the die
 centre. There each partition pin gets a buf_16 of its own beside the pin, and the top's registers hang on a root
-buffer of their own behind a chain of buf_8 (eight were put in by the tree step, and the ECO stage cut six).
+buffer of their own behind two buf_8, which are what the ECO stage left of the tree step's delay chain (it cut seven,
+``FLW-0102``).
 
-The flat timing run of rel-4 reads both levels' netlists and extracted parasitics in one session, with the SDC's
-sg13g2_buf_4 driving the clock pin and no source latency. Arrivals are late arrivals after the pin, with the 5%
-derates:
+The flat timing run of rel-7b (``FLAT_THREADS=1 make btrx_top-flat-timing``) reads both levels' netlists and
+extracted parasitics in one session, with the SDC's sg13g2_buf_4 driving the clock pin and no source latency.
+Arrivals are late arrivals after the pin, with the 5% derates:
 
 ===========================================  ====================  ====================
 ``clk_core`` arrival, flat                   slow                  fast
 ===========================================  ====================  ====================
-top flip-flops (2,446)                       3.312 to 3.966 ns     1.536 to 1.870 ns
-partition flip-flops (13,346 in each)        3.413 to 3.820 ns     1.600 to 1.835 ns
-SRAM clock pins (20)                         3.106 to 3.217 ns     1.487 to 1.537 ns
-spread over flip-flops                       0.655 ns              0.334 ns
-earliest early arrival, any sink             2.810 ns              1.345 ns
+top flip-flops (2,467)                       3.453 to 3.919 ns     1.599 to 1.869 ns
+partition flip-flops (13,398 in each)        3.368 to 3.880 ns     1.580 to 1.847 ns
+SRAM clock pins (20)                         3.171 to 3.348 ns     1.487 to 1.591 ns
+spread over flip-flops                       0.551 ns              0.288 ns
+earliest early arrival, any sink             2.869 ns              1.345 ns
 ===========================================  ====================  ====================
 
-The limits are 5.1 ns of insertion and 0.7 ns of spread at the slow corner, so the spread has 45 ps to spare. The
-earliest flip-flop is ``u_dist.part_time[20]`` and the latest ``u_merger.head_gfsk[2]`` (slow) or
-``u_merger.head_chan[4]`` (fast). The SRAM clock pins lead their bank registers on purpose (the specification,
+The limits are 5.1 ns of insertion and 0.7 ns of spread at the slow corner, so the spread has 149 ps to spare. The
+earliest flip-flop is ``u_part0/u_front.history_mask[26]`` and the latest ``u_cfg_dec.cfg_wdata[1]``, at both
+corners. The same run gave setup slack of +0.241 ns (slow func, equal to the sign-off run's) and hold slack of
++0.025 ns (fast func). The SRAM clock pins lead their bank registers on purpose (the specification,
 section Clocks).
 
 The sign-off run times the top with the partitions as Liberty views. Its mean clock arrival at the top's registers,
-which the port budgets below count from, is 3.370 ns slow, 2.226 ns typical and 1.575 ns fast for ``clk_core``, and
-1.135 ns, 0.740 ns and 0.507 ns for ``clk_smp``.
+which the port budgets below count from, is 3.477 ns slow, 2.305 ns typical and 1.629 ns fast for ``clk_core``, and
+1.122 ns, 0.727 ns and 0.497 ns for ``clk_smp``.
 
 The chip's clock divider must give the following at the pin:
 
 * A period of 9.708 ns in func and 40 ns in shift.
 * No more than the uncertainty the block assumed, 0.3 ns for setup and 0.05 ns for hold, which has to hold the
   divider's jitter and any skew the chip adds between the block and its neighbours.
-* A drive at least that of a sg13g2_buf_4. The pin loads 51 fF at the slow corner (48 fF typical, 46 fF fast, from
-  the Liberty views), and with a buf_4 the slew at the first trunk buffer read 103 ps in a query on rel-4's routed
-  top (slow corner, capacitance scaled by 1.12).
+* A drive at least that of a sg13g2_buf_4. The pin loads 51.1 fF at the slow corner (48.5 fF typical, 46.0 fF
+  fast), and with a buf_4 its slew read 102 ps at the slow corner in the sign-off run's setup report (63 ps typical,
+  40 ps fast).
 
 ``clk_smp`` is the channelizer's forwarded clock, 12.5 ns in func with 0.35 ns of setup and hold uncertainty and 40 ns
-in shift with 0.3 ns and 0.05 ns. Its pin loads 85 fF, and the same query read 161 ps at its first buffer. Both
+in shift with 0.3 ns and 0.05 ns. Its pin loads 85.2 fF, and the same report read 157 ps of slew at it. Both
 clocks are declared with the default 50% waveform and no other duty cycle was timed. The worst pulse-width slack was
-4.416 ns in func at the slow corner.
+4.444 ns in func at the slow corner.
 
 Port budgets
 ------------
@@ -138,9 +140,9 @@ and captured at the block's mean register arrival, 3.370 ns after the ``clk_core
 arrival. The sample port in func is the exception. It comes with its forwarded clock and counts from the
 ``clk_smp`` pin.
 
-The port registers stay close to the mean. In sign-off the 141 ``clk_core`` port registers were within 0.274 ns of it
-and the 41 ``clk_smp`` ones within 0.131 ns (slow). The record outputs held by 0.457 ns at the slow corner and 0.120 ns
-at the fast one (``rec_data[10]`` and ``rec_data[21]``). In func ``scan_en`` and ``scan_mode`` are held at 0, so their
+The port registers stay close to the mean. In sign-off the 140 ``clk_core`` port registers were within 0.239 ns of it
+and the 41 ``clk_smp`` ones within 0.046 ns (slow). The record outputs held by 0.583 ns at the slow corner and 0.181 ns
+at the fast one (``rec_data[63]`` at both). In func ``scan_en`` and ``scan_mode`` are held at 0, so their
 budget binds only in shift.
 
 Resets
@@ -163,15 +165,15 @@ The specification, section Clocks, resets and modes, gives the full behaviour. W
 synchronizer is bypassed (``rst_out_n = scan_mode ? rst_in_n : stage2``), so the tester drives both resets straight
 to the flip-flops. Both reset pins are bounded by a ``set_max_delay -ignore_clock_latency`` of 9.708 ns with no hold
 check and no input delay, so the chip's own path to the pin is not part of any budget. In shift mode the bound covers
-the whole reset tree, and its worst path (``rst_core_n`` to a ``RESET_B`` in ``u_part2``) had 2.445 ns to spare in the
-flat run at the slow corner.
+the whole reset tree, and its worst path (``rst_core_n`` to the enable of a clock gate in ``u_part0``'s allocator) had
+3.017 ns to spare in the flat run at the slow corner.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, signed off at 1.08 V (slow), 1.20 V (typical) and 1.32 V
 (fast). Each level's grid is built by its ``pdn.tcl``, and the straps below were read back from rel-4's final
-databases. Pitches are per net, and VDD and VSS
+databases; no grid file has changed since. Pitches are per net, and VDD and VSS
 straps alternate 37.8 um apart.
 
 =========  =========  ========  ========  ===========  ============================================================
@@ -204,34 +206,36 @@ Each level has its own share of the supply, 2% in the partition from its TopMeta
 TopMetal2 pins (the locked limits of each level, and the Targets section of the readme). The shares add, so the
 block takes up to 3% from its pins and the rest belongs to the chip.
 
-============================  =======  ===========================  ===========================
-static IR drop, rel-4         limit    own check, VDD / VSS         sign-off, VDD / VSS
-============================  =======  ===========================  ===========================
-btrx_part                     2%       2.4 mV 0.22% / 3.5 mV 0.32%  0.075% / 0.073%
-btrx_top, partitions loaded   1%       2.5 mV 0.24% / 2.7 mV 0.25%  0.052% / 0.046%
-============================  =======  ===========================  ===========================
+==================================  =======  ===========================  =================================
+static IR drop                      limit    own check, VDD / VSS         sign-off, VDD / VSS
+==================================  =======  ===========================  =================================
+btrx_part (rel-6)                   2%       3.3 mV 0.30% / 3.7 mV 0.35%  0.094% / 0.093%
+btrx_top, partitions loaded         1%       3.1 mV 0.29% / 3.7 mV 0.35%  0.045% / 0.057%
+==================================  =======  ===========================  =================================
 
-The project's own check assumes 0.2 toggles a cycle on every signal with the slow corner's Liberty, which gives
-161 mW a partition and 676 mW for the whole block, with each partition drawing the power of its own run. The sign-off
-command's power check ran the bench's workload at the typical corner and gave 67.3 mW a partition (34.7 mW of it
-clock) and 278.9 mW for the whole block. Its IR check is static with ideal supplies and does not say which power it
-spread.
+The own checks' figures are from rel-7's own-check run (rel-6's partition, and the top before rel-7b's fourth ECO
+round, which rebuffered 35 nets), and the sign-off figures from rel-6's partition run and rel-7b's top. The project's own check assumes 0.2 toggles a
+cycle on every signal with the slow corner's Liberty, which gives 161 mW a partition and 677 mW for the whole block,
+with each partition drawing the power of its own run. The sign-off command's power check ran the bench's workload at
+the typical corner and gave 67.2 mW a partition (34.7 mW of it clock) and 279.0 mW for the whole block. Its IR check
+is static with ideal supplies and does not say which power it spread.
 
 Layers and keep-outs
 --------------------
 
 The top routes signals on Metal2 to TopMetal2 and clocks on Metal4 to TopMetal2. The partitions stop at TopMetal1
-and have their pins on Metal4 along their spine edges. Signal wire of rel-4 by layer, from the sign-off reports:
+and have their pins on Metal4 along their spine edges. Signal wire by layer, from the sign-off reports of rel-7b's
+top and rel-6's partition:
 
 =========  ============  ============
 layer      btrx_top      btrx_part
 =========  ============  ============
-Metal2     288.9 mm      1,074.4 mm
-Metal3     868.4 mm      1,503.7 mm
-Metal4     81.6 mm       635.1 mm
-Metal5     462.7 mm      590.3 mm
-TopMetal1  0.3 mm        0.5 mm
-TopMetal2  20.2 mm       none
+Metal2     301.3 mm      1,074.5 mm
+Metal3     902.9 mm      1,499.0 mm
+Metal4     96.7 mm       648.2 mm
+Metal5     458.4 mm      626.2 mm
+TopMetal1  1.2 mm        0.8 mm
+TopMetal2  31.3 mm       none
 =========  ============  ============
 
 ``btrx_top.lef`` obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes nothing across the block
@@ -266,23 +270,23 @@ command does not judge it (``signoff help closing``), so its tie rests on the RT
 Scan
 ----
 
-Every flip-flop is a scan flop, 56,222 in all. Each partition has two chains of 6,673 flops, stitched by location
+Every flip-flop is a scan flop, 56,451 in all. Each partition has two chains of 6,699 flops, stitched by location
 after global placement. At the top, ``scan_in[n]`` enters chain ``n mod 2`` of partition ``n / 2`` straight from the
 port, and the top's flip-flops follow that partition's ``scan_out`` on their way to ``scan_out[n]``:
 
 =====  =================================  ==============================  ======
 chain  path                               top flip-flops                  flops
 =====  =================================  ==============================  ======
-0      ``u_part0`` chain 0, then the top  392 on ``clk_smp``              7,065
-1      ``u_part0`` chain 1, then the top  350 on ``clk_core``             7,023
-2, 3   ``u_part1`` chains 0 and 1         350 on ``clk_core`` each        7,023
-4, 5   ``u_part2`` chains 0 and 1         350 on ``clk_core`` each        7,023
-6      ``u_part3`` chain 0                350 on ``clk_core``             7,023
-7      ``u_part3`` chain 1                346 on ``clk_core``             7,019
+0      ``u_part0`` chain 0, then the top  392 on ``clk_smp``              7,091
+1      ``u_part0`` chain 1, then the top  353 on ``clk_core``             7,052
+2, 3   ``u_part1`` chains 0 and 1         353 on ``clk_core`` each        7,052
+4, 5   ``u_part2`` chains 0 and 1         353 on ``clk_core`` each        7,052
+6      ``u_part3`` chain 0                353 on ``clk_core``             7,052
+7      ``u_part3`` chain 1                349 on ``clk_core``             7,048
 =====  =================================  ==============================  ======
 
-The counts are from the stitch step's log (``FLW-0021`` and ``FLW-0022``), and rel-4's scan check shifted a pattern
-of 384 bits through every chain of the final netlists. That check is a zero-delay shift in Verilator, and no test
+The counts are from the stitch step's log (``FLW-0021`` and ``FLW-0022``), and rel-7's scan check shifted a pattern
+of 384 bits through every chain of the final netlists (rel-6's partition and rel-7's top). That check is a zero-delay shift in Verilator, and no test
 patterns or fault coverage exist for the block.
 
 Shift mode holds ``scan_en`` and ``scan_mode`` at 1 by case analysis, and func holds both at 0. In shift both clocks
@@ -298,16 +302,15 @@ Antennas
 
 OpenROAD's abstract of a hardened block carries no antenna areas, so the top's router cannot see the gates inside a
 partition that a top wire reaches. Before global routing the top therefore places a sg13g2_antennanp beside every
-signal input of every partition (``pre_route.tcl``), 472 in rel-4, 118 a partition (``FLW-0080``). Antenna repair
-after routing and after each ECO round added the rest, so the routed top holds 522 antennanp cells, and the
-partition 28 of its own. The sign-off antenna check found no net over the rule at either level, but at the top it
-notes that it could not check the partitions' inputs, for want of ANTENNAGATEAREA in their LEF.
+signal input of every partition and beside every top gate that a partition output drives (``pre_route.tcl``), 1,132
+in all, 283 a partition (``FLW-0080``). Antenna repair after routing and after each ECO round added the rest, so the
+routed top holds 1,244 antennanp cells, and the partition 28 of its own (counted in the views' netlists). The sign-off
+antenna check found no net over the rule at either level, but at the top it notes that it could not check the
+partitions' inputs, for want of ANTENNAGATEAREA in their LEF.
 
-The gates that a partition output drives get no diode at the edge. The flow leaves them to the top's antenna repair,
-while the sign-off command's notes on closing (``signoff help closing``) put a diode beside those too. The same
-notes say that neither the sign-off check nor the kit's antenna deck sees most antennas across a hardened block's
-edge, and give a stricter copy of the deck. A run of that stricter deck on the top's GDS is recorded in run
-views-1.
+The sign-off command's notes on closing (``signoff help closing``) say that neither the sign-off check nor the kit's
+antenna deck sees most antennas across a hardened block's edge, and give a stricter copy of the deck
+(``make btrx_top-antenna-strict``). Its run on rel-4's top is recorded in run views-1.
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
 inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.
@@ -368,7 +371,9 @@ A few points need care when the views are used:
 What was not run or rests on an estimate
 ----------------------------------------
 
-* Neither sign-off run used the command's ``--release`` bars (``release`` is false in both reports).
+* The runs quoted here did not use the sign-off command's ``--release`` bars (``release`` is false in their
+  reports), and the top's drc check has not run on rel-7b's layout (it passed on rel-4's). The release build runs
+  every check of both levels with those bars.
 * The kit's extra DRC decks were left out at both levels (``[decks]`` of each configuration), as the command leaves
   them out above 10,000 cells. Density was not checked, and the block has no metal fill.
 * The SRAMs' insides are black boxes to DRC and LVS, and so is the partition at the top, whose passing run the top's
@@ -377,16 +382,15 @@ What was not run or rests on an estimate
   (see Antennas and run views-1).
 * Parasitics come from one nominal extraction, with the slow and fast corners made by scaling capacitance by 1.12 and
   0.88. Resistance is not scaled.
-* The top's sign-off timing reads the partitions as Liberty views. The flat run reads both netlists, with 67 drivers
-  partly annotated.
+* The top's sign-off timing reads the partitions as Liberty views. The flat run reads both netlists, and in rel-7b
+  it found no loaded driver without parasitics and printed no partly annotated one (rel-4's had 67).
 * The fast corner pairs the cells at -40 C with SRAM views at -55 C. No part of the block has only a typical view.
 * IR drop is static, fed at every TopMetal2 pin shape as an ideal source, and no current-density limit was checked.
 * Power comes from a zero-delay workload run, so glitch power is left out, and the top counts each partition at the
-  67.27 mW of the partition's run.
+  67.17 mW of the partition's run.
 * Scan was checked by a zero-delay shift only. The capture setting is not a sign-off mode, the crossing check did not
   search shift mode, and the reset bypass in shift is listed with a reason and not verified.
 * ``A_DLY`` of the SRAMs is judged by no check.
-* The configuration decoder change on the main branch (7c949de) is not in these views.
 
 Not known
 ---------
@@ -400,4 +404,4 @@ The project gives none of the following, and these notes do not guess them:
 * where the chip's supply pads or bumps are, and the drop in the chip's grid up to the block's straps
 * the current each TopMetal2 strap may carry
 * any spacing or halo that the chip must keep outside the outline
-* the crosstalk on the block's nets, which none of rel-4's checks analyses
+* the crosstalk on the block's nets, which none of the checks analyses

@@ -79,13 +79,46 @@ figure die_area_um2``, ``bench_lost_bursts``): it is the ``--only`` selection, n
 partition counted at the 67.17 mW of its own run), LVS compared 335,485 instances, 15,126 nets and 165 ports with the
 partition as a black box that passed in rel-6's partition run.
 
+Flat timing
+-----------
+
+``FLAT_THREADS=1 make btrx_top-flat-timing`` with the corrected ``scripts/flat_timing.tcl`` (2fd4a1a), on this top and
+rel-6's partition; every session ran to its end::
+
+    CLOCK_INSERTION PASS slow: 3.919 ns at u_cfg_dec.cfg_wdata[1]$_DFFE_PP_/CLK (limit 5.1)
+    CLOCK_SPREAD PASS slow: 0.551 ns over flip-flops, u_part0/u_front.history_mask[26]$_DFF_PN1_/CLK at 3.368 to u_cfg_dec.cfg_wdata[1]$_DFFE_PP_/CLK at 3.919 (limit 0.7)
+    FLAT_SETUP PASS slow func: WNS 0.241 ns, TNS 0.000 ns, worst u_merger.last_grant[1]$_DFFE_PN0P_/Q -> u_merger.g_input[2].u_skid.u_main_gate.u_cell/GATE
+    FLAT_HOLD PASS slow func: WNS 0.149 ns, TNS 0.000 ns, worst u_part0/u_buffer.u_bank2.ram_data[27]$_DFF_P_/Q -> u_part0/u_buffer.u_bank2.u_sram.u_macro/A_DIN[59]
+    FLAT_SETUP PASS slow shift: WNS 3.017 ns, TNS 0.000 ns, worst rst_core_n -> u_part0/u_buffer.u_alloc.gen_desc[3].u_confirm_gate.u_cell/GATE
+    FLAT_HOLD PASS slow shift: WNS 0.148 ns, TNS 0.000 ns, ...
+    FLAT_SETUP PASS fast func: WNS 2.682 ns, TNS 0.000 ns, worst rec_ready -> u_merger.u_rec_out.u_main_gate.u_cell/GATE
+    FLAT_HOLD PASS fast func: WNS 0.025 ns, TNS 0.000 ns, worst u_merger.channel[4]$_DFF_P_/Q -> u_merger.u_hdr_check.even0[2]$_DFF_P_/SCD
+
+Flat and sign-off setup agree at +0.241 ns, and flat and sign-off hold at +0.025 ns (fast func).
+
+Record
+------
+
+rel-4's recorded top figures no longer hold: cell area 323,733 against 335,604 um2, setup slack +0.042 against
++0.241 ns (2% of the period is 0.194 ns), 1,108 against 1,154 excepted endpoints and 1.722 against 1.792 m of wire.
+The sign-off command takes ``--record`` and ``--release`` only in separate runs::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+which the release build met at its partition's run (below). The top's figures were therefore recorded from this top,
+in a run of their own (``signoff run -j 2 --record signoff/btrx_top.toml --only size,placement,slack,constrained,
+exceptions,routing``; 6 passed, ``record: 12 figures were written to runs/signoff.csv``). The partition's recorded
+figures are rel-6's, which the release build's partition reproduces.
+
 Not run
 -------
 
 * drc on this top (most of a top run, and up to 44.6 GB in rel-4), the record check, and the bench, coverage and
   mutants checks of the sign-off command (CI runs the last three on landing).
-* The own checks on this top, but for flat timing: ``FLAT_THREADS=1 make btrx_top-flat-timing`` ran on it with the
-  corrected script (below, once it has reported).
-* The release build from an empty folder, started at af41261 (build9), runs the same flow and all of the checks. Its
+* The own checks on this top, but for flat timing (below).
+* The release build from an empty folder (build9) was started at af41261 with ``SIGNOFF_RECORD="--release --record"``;
+  its partition's sign-off run stopped at once on the error above, and the make was stopped during the top's routing
+  and started again with ``SIGNOFF_RECORD=--release``, which resumed from its stage stamps. It runs the same flow and
+  all of the checks. Its
   partition has so far come out equal to build8's: the same synthesised netlist (md5 of ``1_2_yosys.v``) and the same
   routed wire length and via count (3,847,111 um, 496,634 vias in ``5_2_route.log``).

@@ -91,8 +91,12 @@ Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for
 and `make -j2 signoff` rebuilds both levels and runs the sign-off command on each with the project's own checks, each a
 target of its own. The partition's sign-off run goes beside the top's flow; the own checks (`own-checks`, which keeps
 their exit status) run before the top's sign-off run, which comes last and alone, since its drc check needs most of the
-machine's memory. A release is `SIGNOFF_RECORD="--release --record" make -j2 signoff` from an empty build folder,
-followed by `make views-check btrx_top-abstract-accuracy btrx_top-antenna-strict`.
+machine's memory. A release is `SIGNOFF_RECORD=--release make -j2 signoff` from an empty build folder, followed by
+`make views-check btrx_top-abstract-accuracy btrx_top-antenna-strict`. The sign-off command takes `--release` and
+`--record` only in separate runs (`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run
+of your own`), so figures that moved are recorded first, in a run of their own (`SIGNOFF_RECORD=--record`, or
+`signoff run --record --only CHECKS`), and committed in `runs/signoff.csv`; the release run then holds its figures to
+that record.
 
 | target | what it checks |
 |---|---|
