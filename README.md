@@ -22,9 +22,10 @@ which takes the top's sign-off setup slack from +0.177 to +0.279 ns at the slow 
 the timing views are written without input drivers, after which the top's sign-off hold (+0.025 ns fast) equals flat
 timing's. The rebuilt top failed electrical on one pin, a buf_1 that the last ECO round sized on estimated wires
 (340.1 fF against 300 fF), so the ECO now ends with check rounds on extracted wires. rel-7b (`runs/rel-7b.rst`) ran
-that ECO on rel-7's routed top: one check round mended the pin; 16 sign-off checks pass and electrical fails only on
-its pending row, now removed, at +0.241 ns of setup. No whole top sign-off run exists at the current RTL yet: the release build from an empty folder
-is under way.
+that ECO on rel-7's routed top: one check round mended the pin, and every sign-off check run on it passes (23, lvs,
+gatesim, rtl, ir and power among them; electrical failed only on its pending row, now removed) at +0.241 ns of setup,
+equal in flat timing. Its drc was not run. No whole top sign-off run exists at the current RTL yet: the release build
+from an empty folder is under way, and its partition has so far come out equal to rel-6's.
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
 die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason. The testbench gained
 `case_held` (mutants-3), which kills the top's mutant 2.
@@ -57,7 +58,7 @@ until a run at the current RTL passes at both levels.
 | coverage (lines, branches) | 90% | partition 99.2%, 98.2%; top 99.4%, 98.2% | rel-4 | f4911ec | met |
 | mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 28 of 30 and 16 of 20; top 26 of 30 and 14 of 20, on the bars | rel-4 | f4911ec | met |
 
-At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`):
+At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`):
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
@@ -68,9 +69,9 @@ At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`):
 | top sign-off run | SIGNOFF PASS | no whole run; in rel-7b every check run passes (23, with gatesim, rtl, routing, power, ir and lvs) but electrical, which failed only on its now-removed pending row, and goals, which had no figures in a partial run; drc, record, bench, coverage and mutants were not run on it | rel-7b | af41261 | missed |
 | long-wire load, top | 300 fF | every pin within its limits in sign-off's electrical check, after the ECO's check round on extracted wires mended wire8606/X (340.1 fF in rel-7) | rel-7b | af41261 | met |
 | core clock setup, top | at least 0.2 ns (closure) | +0.241 ns in sign-off at the slow corner after the check round (rel-7b); +0.279 ns in sign-off and in flat timing before it (rel-7; +0.177 ns before the slew target). The flat session had crashed on a freed path in its own script, now corrected (`runs/rel-7.rst`) | rel-7, rel-7b | c2ba65a, af41261 | met |
-| hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7 | c2ba65a | met |
-| flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.923 ns, 0.553 ns | rel-7 | c2ba65a | met |
-| static IR drop, top | 1% | VDD 0.29%, VSS 0.35% (own check) | rel-7 | c2ba65a | met |
+| hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7b | af41261 | met |
+| flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.919 ns, 0.551 ns | rel-7b | af41261 | met |
+| static IR drop, top | 1% | VDD 0.29%, VSS 0.35% (own check, rel-7); 0.045%, 0.057% in sign-off (rel-7b) | rel-7, rel-7b | c2ba65a, af41261 | met |
 | top mutants | 85% and 70% | 28 of 30, 16 of 20 before `case_held`, which kills survivor 2 (mutants-3) | rel-7 | 460785a | met |
 
 ## Use
