@@ -96,6 +96,34 @@ rel-6's partition; every session ran to its end::
 
 Flat and sign-off setup agree at +0.241 ns, and flat and sign-off hold at +0.025 ns (fast func).
 
+Strict antenna deck
+-------------------
+
+``make btrx_top-antenna-strict`` on this top's GDS (one thread, about 105 minutes)::
+
+    Ant.b_Metal4: 2 markers, worst ratio 228.4, limit 200.0
+    Ant.b_Metal5: 2 markers, worst ratio 228.4, limit 200.0
+    Ant.b_TopMetal1: 2 markers, worst ratio 228.4, limit 200.0
+    Ant.b_TopMetal2: 2 markers, worst ratio 228.4, limit 200.0
+    2 places, worst first:
+         228.4  btrx_part (2027.44,1210.65)-(2027.58,1211.21)  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2  over
+         228.4  btrx_part (2027.44,1212.25)-(2027.58,1213.23)  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2  over
+    ANTENNA_STRICT FAIL: 8 markers at 2 places, 2 beyond what may stand (metal ratio 220 against the limit of 200)
+
+This is a miss. rel-4's run (views-1) had 18 places, all on top-level gates behind partition outputs, which the
+diodes of ``pre_route.tcl`` now cover: none of those is left. The two places left are new, and lie inside the
+partition's cell, so each of the four partitions has them. Both are gate shapes inside bank 2's SRAM
+(``u_buffer.u_bank2.u_sram.u_macro``, 1,653.12 to 2,437.60 um in x, from 1,171.76 um in y), about 40 um above its pin
+edge and 2 um west of its ``A_ADDR[6]`` pin: an input gate of the macro, reached by the partition's wire to one of
+its pins. The kit's LEF gives that pin a gate area and OpenROAD's antenna check passes it, and so does the sign-off
+command's. Which pin it is was not traced. The nets of bank 2's address pins are the longest of any bank's
+(``A_ADDR[9]`` and ``A_ADDR[8]``), and on ``A_ADDR[9]`` (net27742, a buf_2 placed by the partition's repair)
+``check_antennas -verbose`` reads a cumulative ratio of 167.23 on the layer where it counts the driver's diffusion
+as protection (required 14,136), which the strict deck does not; that makes it the first candidate, not a finding.
+A run of the strict deck on the partition's GDS alone was started to confirm that the places belong to the
+partition. The fix, a diode beside the macro's pin on that net in the partition's ECO, changes the partition and
+with it the whole top, and has not been made.
+
 Record
 ------
 
