@@ -72,6 +72,7 @@ At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`, `runs
 | hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7b | af41261 | met |
 | flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.919 ns, 0.551 ns | rel-7b | af41261 | met |
 | static IR drop, top | 1% | VDD 0.29%, VSS 0.35% (own check, rel-7); 0.045%, 0.057% in sign-off (rel-7b) | rel-7, rel-7b | c2ba65a, af41261 | met |
+| strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | 228.4 at two gates inside bank 2's SRAM of each partition; rel-4's 18 top-level places are gone | rel-7b | af41261 | missed |
 | top mutants | 85% and 70% | 28 of 30, 16 of 20 before `case_held`, which kills survivor 2 (mutants-3) | rel-7 | 460785a | met |
 
 ## Use
