@@ -9,10 +9,12 @@ through the ECO with its check rounds. Figures are taken from those runs' build 
 query on their final databases, unless another run is named. The behaviour of the ports is in the interface note
 (Roach-BTRX interface), section Top ports.
 
-These notes are not yet those of a release. The partition passed a whole sign-off run in rel-6. The top of rel-7b
-passed every sign-off check that was run on it (all but drc, record, bench, coverage and mutants; the runs rel-7b and
-rel-7 record what was run), and the release build from an empty folder, which runs them all, had not ended when these
-notes were written.
+These notes are not yet those of a release. The partition passed a whole sign-off run in rel-6, and again with the
+release bars in rel-8, the first release build from an empty folder. The top of rel-7b passed every sign-off check
+that was run on it (all but drc, record, bench, coverage and mutants; the runs rel-7b and rel-7 record what was run).
+rel-8 was stopped in the top's ECO, because the strict antenna deck found two gates inside an SRAM of the partition
+over the ratio that may stand (Antennas). The partition's ECO has since gained a diode beside each SRAM input net, so
+the partition's figures here are those from before that step, and the next release build replaces them.
 
 Outline and pins
 ----------------
@@ -310,7 +312,11 @@ partitions' inputs, for want of ANTENNAGATEAREA in their LEF.
 
 The sign-off command's notes on closing (``signoff help closing``) say that neither the sign-off check nor the kit's
 antenna deck sees most antennas across a hardened block's edge, and give a stricter copy of the deck
-(``make btrx_top-antenna-strict``). Its run on rel-4's top is recorded in run views-1.
+(``make btrx_top-antenna-strict``). Its run on rel-4's top is recorded in run views-1. On rel-7b's top it found
+none of rel-4's places, but two gates inside bank 2's SRAM of the partition at a ratio of 228.4, over the 220 that
+the notes let stand (run rel-7b). The partition's ECO now puts one sg13g2_antennanp beside each SRAM input net with
+fewer than eight loads, just outside the macro's edge (``eco_edit.tcl``). No layout with those diodes has been
+through the strict deck or sign-off yet.
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
 inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.

@@ -9,7 +9,8 @@ trials on copies of rel-1's databases. rel-3 builds the RTL with the fixes of DR
 the partition's ECO round when those fixes came in). eco-2 holds trials on a copy of rel-3's routed top and the top's
 decks on rel-3 (5 TM2.bR markers, which the narrower straps answer). rel-4 builds the fixes of eco-2 from an empty
 build folder, and both levels pass sign-off. rel-7 finishes rel-6's top and rebuilds it with a slew target and
-timing views without input drivers; rel-7b runs rel-7's top ECO again with its check rounds.
+timing views without input drivers; rel-7b runs rel-7's top ECO again with its check rounds. rel-8 is the first release build from an empty folder;
+its partition passes with the release bars, and it was stopped in the top's ECO for the strict antenna deck's miss.
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -46,4 +47,6 @@ mutants-3  12d900f  btrx_top   bench, top mutant 2    --      --       --      -
 rel-7      460785a  btrx_top   GDS, partial sign-off  +0.177  0.00     +0.042  0         --     --
 rel-7      c2ba65a  btrx_top   GDS, electrical fails  +0.279  0.00     +0.025  0         --     --
 rel-7b     af41261  btrx_top   ECO again, part sign.  +0.241  0.00     +0.025  0         --     --
+rel-8      af41261  btrx_part  GDS, release PASS      +0.481  0.00     +0.027  0         0      55.9% of 4.83 mm2
+rel-8      af41261  btrx_top   stopped in ECO         --      --       --      0         --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -24,8 +24,12 @@ timing's. The rebuilt top failed electrical on one pin, a buf_1 that the last EC
 (340.1 fF against 300 fF), so the ECO now ends with check rounds on extracted wires. rel-7b (`runs/rel-7b.rst`) ran
 that ECO on rel-7's routed top: one check round mended the pin, and every sign-off check run on it passes (23, lvs,
 gatesim, rtl, ir and power among them; electrical failed only on its pending row, now removed) at +0.241 ns of setup,
-equal in flat timing. Its drc was not run. No whole top sign-off run exists at the current RTL yet: the release build
-from an empty folder is under way, and its partition has so far come out equal to rel-6's.
+equal in flat timing. Its drc was not run. The release build rel-8 (`runs/rel-8.rst`), from an empty folder with the
+release bars, passed the partition's sign-off run (SIGNOFF PASS, 30 checks, the same partition as rel-6), but the
+strict antenna deck then found two gates inside one SRAM of the partition at a ratio of 228.4 (220 may stand), which
+the sign-off command's and OpenROAD's antenna checks pass. The partition's ECO now puts a diode beside each SRAM input
+net, which no run has yet taken to sign-off, so the build was stopped in the top's ECO and no whole top sign-off run
+exists at the current commit.
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
 die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason. The testbench gained
 `case_held` (mutants-3), which kills the top's mutant 2.
@@ -62,7 +66,7 @@ At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`, `runs
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | rel-6 | 196ff87 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; with the release bars in rel-8, 30 passed (before the SRAM input diodes, which change the partition) | rel-6, rel-8 | 196ff87, af41261 | met before the diode step |
 | SRAM output load, partition | 64 fF | 14.72 fF on the ring's A_DOUT[62] (78.86 fF in rel-5) | rel-6 | 196ff87 | met |
 | partition setup, hold | 0 ns | +0.481 ns, +0.027 ns in sign-off | rel-6 | 196ff87 | met |
 | partition mutants | 85% and 70% | 30 of 30, 17 of 20 | rel-6 | 196ff87 | met |
