@@ -80,3 +80,11 @@ only (52 of bank 2's pins, none of them its address pins), so if the place over 
 step does not mend it. That version has not been run through the flow: its
 first run is the next release build's partition ECO, whose ``6_final.gds`` gets the strict deck before the top is
 judged. The strict deck on the first trial's partition GDS (eight threads) is recorded below.
+
+The build goes on
+-----------------
+
+At 695d396, with the diode step committed, ``SIGNOFF_RECORD=--release make -j2 signoff`` was started again in the
+same build folder (build9). Every partition stamp up to routing matched, so the build resumed at the partition's ECO;
+its later stages, the top's whole flow, the own checks and both sign-off runs are still to come, and a later session
+resumes it from its stamps.
