@@ -315,8 +315,9 @@ antenna deck sees most antennas across a hardened block's edge, and give a stric
 (``make btrx_top-antenna-strict``). Its run on rel-4's top is recorded in run views-1. On rel-7b's top it found
 none of rel-4's places, but two gates inside bank 2's SRAM of the partition at a ratio of 228.4, over the 220 that
 the notes let stand (run rel-7b). The partition's ECO now puts one sg13g2_antennanp beside each SRAM input net with
-fewer than eight loads, just outside the macro's edge (``eco_edit.tcl``). No layout with those diodes has been
-through the strict deck or sign-off yet.
+fewer than eight loads, just outside the macro's edge (``eco_edit.tcl``). A trial with one on every SRAM input net
+passed the strict deck on the partition (run rel-8). The committed version has not been through the strict deck or
+sign-off yet.
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
 inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.

@@ -79,12 +79,21 @@ buffers at the same places as before (the first at 1,765.03, 1,169.76 um). The n
 only (52 of bank 2's pins, none of them its address pins), so if the place over the limit lies on one of them the
 step does not mend it. That version has not been run through the flow: its
 first run is the next release build's partition ECO, whose ``6_final.gds`` gets the strict deck before the top is
-judged. The strict deck on the first trial's partition GDS (eight threads) is recorded below.
+judged. The strict deck on the first trial's partition GDS (eight threads asked, 47 minutes), against the two places
+that the same deck found on rel-6's partition GDS::
+
+    0 markers
+    0 places, worst first:
+    ANTENNA_STRICT PASS: 0 markers at 0 places, 0 beyond what may stand (metal ratio 220 against the limit of 200)
+
+A diode beside each SRAM input mends the two gates. Whether the committed version, which leaves out the byte-mask
+nets of eight loads, mends them too rests on their lying on another net; that was not traced.
 
 The build goes on
 -----------------
 
 At 695d396, with the diode step committed, ``SIGNOFF_RECORD=--release make -j2 signoff`` was started again in the
-same build folder (build9). Every partition stamp up to routing matched, so the build resumed at the partition's ECO;
-its later stages, the top's whole flow, the own checks and both sign-off runs are still to come, and a later session
+same build folder (build9). Every partition stamp up to routing matched, so the build resumed at the partition's ECO,
+which placed 367 diodes, routed 577 nets again, repaired six antenna nets and ended in 1,894 s (``FLW-0074``,
+``FLW-0070``, ``ANT-0002``: 0 at the end). Its later stages, the top's whole flow, the own checks and both sign-off runs are still to come, and a later session
 resumes it from its stamps.

@@ -28,7 +28,8 @@ equal in flat timing. Its drc was not run. The release build rel-8 (`runs/rel-8.
 release bars, passed the partition's sign-off run (SIGNOFF PASS, 30 checks, the same partition as rel-6), but the
 strict antenna deck then found two gates inside one SRAM of the partition at a ratio of 228.4 (220 may stand), which
 the sign-off command's and OpenROAD's antenna checks pass. The partition's ECO now puts a diode beside each SRAM input
-net, which no run has yet taken to sign-off, so the build was stopped in the top's ECO and no whole top sign-off run
+net (a trial with one on every such net passes the strict deck on the partition), which no run has yet taken to
+sign-off, so the build was stopped in the top's ECO and no whole top sign-off run
 exists at the current commit.
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
 die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason. The testbench gained
