@@ -95,5 +95,7 @@ The build goes on
 At 695d396, with the diode step committed, ``SIGNOFF_RECORD=--release make -j2 signoff`` was started again in the
 same build folder (build9). Every partition stamp up to routing matched, so the build resumed at the partition's ECO,
 which placed 367 diodes, routed 577 nets again, repaired six antenna nets and ended in 1,894 s (``FLW-0074``,
-``FLW-0070``, ``ANT-0002``: 0 at the end). Its later stages, the top's whole flow, the own checks and both sign-off runs are still to come, and a later session
+``FLW-0070``, ``ANT-0002``: 0 at the end). Its finish stage took 814 s, and the flow's final report reads a worst
+setup slack of 0.66 ns, no negative slack and no slew, capacitance or fanout violator. ``runs/btrx_part_final.png`` is
+drawn from this ``6_final.odb``. Its later stages, the top's whole flow, the own checks and both sign-off runs are still to come, and a later session
 resumes it from its stamps.
