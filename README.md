@@ -92,7 +92,7 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
 time. The bench runs take about 290 s of processor time together at the top, over the 40 s that the sign-off command
-aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at de087a9 passed in 4,762 s (79 minutes), most of it the top's mutants, which no longer draw survivor 2. The bench's `case_held` adds about 2 s to one top run.
+aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 16b3012 passed in 4,498 s (75 minutes, exit 0), beside the release build's top flow, most of it the top's mutants (4,492 s); at de087a9 it took 4,762 s alone. The bench's `case_held` adds about 2 s to one top run.
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
