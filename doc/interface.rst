@@ -27,7 +27,7 @@ port               dir    bits   description
 ``cmd_valid``      in     1      command word valid
 ``cmd_ready``      out    1      command word accepted when both are high; low while the core domain is in reset
 ``cmd_data``       in     32     command word
-``rec_valid``      out    1      record word valid
+``rec_valid``      out    1      record word valid, held, with its word, until taken
 ``rec_ready``      in     1      record word taken when both are high
 ``rec_data``       out    64     record word
 ``rec_last``       out    1      last word of a record
@@ -67,7 +67,7 @@ port               dir    bits   description
 ``cfg_wdata``      in     32     write data
 ``cfg_rvalid``     out    1      read data valid, two cycles after a read strobe
 ``cfg_rdata``      out    32     read data
-``rec_valid``      out    1      partition record word valid
+``rec_valid``      out    1      partition record word valid, held, with its word, until taken
 ``rec_ready``      in     1      partition record word taken
 ``rec_data``       out    64     partition record word
 ``rec_last``       out    1      last word of a partition record
@@ -94,7 +94,8 @@ bits        field         meaning
 A write packet carries ``length`` data words after its header, written to ``address``, ``address`` + 1 and onwards in that
 order. A read packet has no data words, and its response returns ``length`` registers from ``address`` onwards. A packet
 with an illegal opcode, an illegal target, or a length of 0 or above 16 is answered with an error status and no register is
-touched. Its data words are still consumed, as many as its length field gives when the opcode is 1, and none otherwise.
+touched. A packet with several faults gets the status of the first in the order opcode, target, length. Its data
+words are still consumed, as many as its length field gives when the opcode is 1, and none otherwise.
 The address wraps from 255 to 0. Addresses with no register read as zero and ignore writes.
 
 Packets are executed one at a time, in arrival order. The port takes words into a two-word input buffer, and
@@ -145,7 +146,7 @@ word        bits       field
 0           [52]       access code that matched, 0 or 1
 0           [51]       EDR: the DPSK synchronization sequence was found after the header
 0           [50]       cut: the burst lost pages or met a sample-domain reset, and is shorter than the packet
-0           [49]       stale: the record left more than 2^31 us after its packet started
+0           [49]       stale: the record left 2^31 us or more after its packet started
 0           [48]       HEC passed for some whitening seed
 0           [47:0]     start time: sample time of the packet start, in microseconds
 1           [63:56]    UAP in force when the access code matched
@@ -190,7 +191,8 @@ word        bits       field
 0           [39:32]    UAP in force when the access code matched
 0           [31:0]     start time, low 32 bits
 1           [63:54]    zero
-1           [53:0]     the 54 header symbols (record symbols 68 to 121), symbol 68 in bit 0
+1           [53:0]     the 54 header symbols (record symbols 68 to 121), symbol 68 in bit 0; header symbols
+                       past the record's end are 0
 2                      as word 2 of the packet record, with the 3-bit DPSK fields holding phase steps
 ==========  =========  ===================================================================================
 
@@ -206,7 +208,8 @@ Target 4. All are 32 bits.
 address  name            access  reset     description
 =======  ==============  ======  ========  =================================================================
 0x00     ``ID``          RO      42540001  block identifier
-0x01     ``OVERFLOWS``   RO      0         beats lost because the ingest FIFO was full (8 bits, wraps)
+0x01     ``OVERFLOWS``   RO      0         beats lost because the ingest FIFO was full (8 bits, wraps), cleared
+                                           by either reset
 0x02     ``TIME_LO``     RW      0         sample time [31:0]; a write loads the time counter with ``TIME_HI``
 0x03     ``TIME_HI``     RW      0         sample time [47:32] in bits [15:0]; a write only sets the holding register
 0x04     ``STALE``       RO      0         records that left with the stale flag (16 bits, wraps)
@@ -227,7 +230,8 @@ Partition registers
 -------------------
 
 Targets 0 to 3. Shadow registers take effect only on a write of ``APPLY``, all together, so that the correlator never
-sees half of a new access code. Reads of a shadow register return the shadow.
+sees half of a new access code. Reads of a shadow register return the shadow. Bits above a register's width read as zero
+and ignore writes.
 
 =======  ==============  ======  ==============  ========================================================
 address  name            access  reset           description
@@ -242,15 +246,18 @@ address  name            access  reset           description
 0x07     ``CODE1_HI``    shadow  0               sync word of access code 1, bits [63:32]
 0x08     ``CODE_CFG``    shadow  0               [7:0] UAP 0, [15:8] UAP 1, [21:16] largest Hamming distance,
                                                  [24] code 0 enable, [25] code 1 enable
-0x09     ``APPLY``       WO      -               any write copies the five shadow registers into the active set
-0x0A     ``DPSK_SYNC``   RW      1D75D75D        ten 3-bit phase steps s1 (bits [2:0]) to s10 (bits [29:27])
+0x09     ``APPLY``       WO      -               any write copies the five shadow registers into the active set;
+                                                 reads as zero
+0x0A     ``DPSK_SYNC``   RW      1D75D75D        ten 3-bit phase steps s1 (bits [2:0]) to s10 (bits [29:27]),
+                                                 used as it stands when a job is demodulated
 0x10     ``BURSTS``      RO      0               bursts confirmed by an access code (16 bits, wraps)
 0x11     ``DROPPED``     RO      0               unconfirmed bursts taken back for their pages (16 bits)
 0x12     ``LOST``        RO      0               confirmed bursts cut short for lack of a page (16 bits)
 0x13     ``EXPIRED``     RO      0               unconfirmed bursts freed with no access code (16 bits)
 0x14     ``NO_DESC``     RO      0               bursts not opened for lack of a descriptor (16 bits)
 0x15     ``FREE_PAGES``  RO      128             pages on the free list (8 bits)
-0x16     ``RECORDS``     RO      0               partition records sent (16 bits)
+0x16     ``RECORDS``     RO      0               partition records sent, counted when a record's last word is
+                                                 taken (16 bits)
 0x17     ``REREAD``      RO      0               re-read time of the last finished job in cycles (16 bits)
 0x18     ``REREAD_MAX``  RO      0               largest re-read time since reset (16 bits)
 0x19     ``NO_BURST``    RO      0               access-code hits with capture enabled on a channel without a
@@ -290,7 +297,10 @@ record back-pressure                          records wait in the partition and 
                                               has left the partition
 configuration during traffic                  a new access code applies to beats on the partition pins from the
                                               cycle of the ``APPLY`` write on;
-                                              a record keeps the UAP in force when its code matched
+                                              a record keeps the UAP in force when its code matched;
+                                              ``CTRL``, ``ENERGY_ON`` and ``HANG`` act on beats on the partition
+                                              pins from the cycle of their write on, and may act on beats of up
+                                              to eight cycles before it
 ``TIME_LO`` write during traffic              records of open bursts keep the 32-bit start times taken before
 ``rst_smp_n`` alone                           the ingest FIFO is emptied and held, beats are dropped until both
                                               resets are released and a channel-0 beat arrives; then a gap

@@ -46,7 +46,8 @@ into the other domain through a synchronizer of its own, so both sides of the in
   passed. When its reader reopens, the core sends a gap marker to every partition ahead of the first beat after the reset.
   The marker stops every open burst, a confirmed one as cut, so no record joins samples from both sides of the gap. The
   sample time goes on from its value before the reset with no account of the time lost, and ``GAPS`` and ``GAP_TIME``
-  show where it jumped. Everything else in the core domain keeps its state.
+  show where it jumped. Everything else in the core domain keeps its state. A sample reset that overlaps a core reset is
+  no gap. No marker follows it, and ``GAPS`` and ``GAP_TIME`` keep their reset values.
 * ``rst_core_n`` alone: every core register returns to reset, including all four partitions (their ``rst_n`` is the
   synchronized core reset). The write side sees the core reset through its synchronizer and holds its pointer at zero, so
   no beat is written. ``cmd_ready`` and ``rec_valid`` are low during the reset and the first cycle after it. No gap marker
@@ -76,9 +77,10 @@ Distributor
 ~~~~~~~~~~~
 
 Keeps the 48-bit sample time. Every channel-0 beat accepted by the core adds one to the counter before it is sent, except
-the first one after a core reset, which is sent with the counter's reset value 0. Every beat carries the time of the last
-channel-0 beat. Each beat goes to its partition through two register stages along the spine (``in_time`` is the low 32
-bits). A ``TIME_LO`` write loads the counter, and the next channel-0 beat adds one to the loaded value.
+the first one after a core reset, which is sent with the counter's reset value 0. Every beat carries the counter, which is
+the time of the last channel-0 beat or the value loaded since. Each beat goes to its partition through two register
+stages along the spine (``in_time`` is the low 32 bits). A ``TIME_LO`` write loads the counter, and the next channel-0
+beat adds one to the loaded value.
 
 A gap marker goes to all four partitions at once as a beat on local channel 30, which no channel uses, and leaves the
 counter alone. The distributor counts the markers in ``GAPS`` and keeps in ``GAP_TIME`` the low 32 bits of the sample time
@@ -202,19 +204,22 @@ the sample time of its beat 0.
 * Confirm: the first ``hit`` on the channel while its burst is unconfirmed, at burst beat i_hit, sets the packet start
   P = 2(i_hit - 68) samples, or 0 when i_hit < 68, and takes the code and UAP of the hit. ``BURSTS`` counts it.
 * Expire: an unconfirmed burst is freed at its ``close`` or when it reaches burst beat 124 (100 us after it opened), and
-  counted in ``EXPIRED``. A packet whose own energy opened the burst ends its sync word by burst beat 92, so a burst that
-  is still unconfirmed at beat 96 holds energy without an access code and is spent.
+  counted in ``EXPIRED``. A ``hit`` on the beat that reports ``close``, or on beat 124, confirms the burst first. A packet
+  whose own energy opened the burst ends its sync word by burst beat 92, so a burst that is still unconfirmed at beat 96
+  holds energy without an access code and is spent.
 * Hit without a burst: a ``hit`` on a channel with capture enabled that has no burst, and does not open one on the same
   beat, is counted in ``NO_BURST``. Its packet is not stored, because its burst could not open or ended before the access
   code arrived.
 * Close: a confirmed burst closes at its ``close``, or when it stores the beat that makes its sample count reach P + 5,760.
-  It then joins the demodulator queue with N = min(2 x beats - P, 5,760) samples.
+  The beat that reports ``close`` is stored as the burst's last beat. The burst then joins the demodulator queue with
+  N = min(2 x beats - P, 5,760) samples.
 * Page shortage: when a page is needed and the map is empty, the oldest spent burst other than the one that needs the
-  page is freed, counted in ``EXPIRED``, and its first page goes to the burst that needs it. With no such spent burst,
+  page is freed and counted in ``EXPIRED``. With no such spent burst,
   the youngest unconfirmed burst other than the one that needs the page is freed and counted in ``DROPPED``. With no
   other unconfirmed burst, an unconfirmed burst that needs the page is itself freed and counted in ``DROPPED`` (a new
   burst that finds no page is not opened and counts in ``DROPPED``), and a confirmed one closes, is flagged cut and is
-  counted in ``LOST``.
+  counted in ``LOST``. The freed burst's first page goes to the burst that needs it, and its other page returns to the
+  map some cycles later. A need before then applies these rules again.
 * Gap: the gap marker stops every open burst in the cycle that it reaches the decision stage. A sweep then takes the 20
   channels in order, one a cycle. A confirmed burst closes, flagged cut, and joins the demodulator queue with the beats
   stored before the gap, and an unconfirmed one is freed and counted in ``EXPIRED``. Records of the bursts stopped by one
@@ -373,7 +378,8 @@ EDR detection
 ~~~~~~~~~~~~~
 
 For t in the order 127, 126, 128, the candidate reference symbol is record symbol t. For each phase candidate c, m_c
-counts the i from 1 to 10 for which qc(t + i) differs from s_i of ``DPSK_SYNC``. The position t matches when the least m_c
+counts the i from 1 to 10 for which qc(t + i) differs from s_i of ``DPSK_SYNC``. A sync symbol past the record's end counts
+as a difference, and n_dpsk is then 0. The position t matches when the least m_c
 is at most one, and the candidate c* is the one with the least m_c (ties go to c = 1, then 0, then 2). The first t that
 matches makes the record EDR, with GFSK symbols 0 to 121 and DPSK symbols q = qc*(r) for record symbols r from t + 11 to the
 last. Without a match the record is basic rate and every record symbol is a
