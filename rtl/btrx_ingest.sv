@@ -54,21 +54,28 @@ module btrx_ingest (
   end
 
   // CORE RESET SEEN BY THE WRITER
+  logic writer_reset_n;
   logic core_alive;
   logic alive_delay;
   logic wr_open;
 
+  // The core reset clears the writer at once and is released through two clk_smp stages. A core
+  // reset can be over between two clk_smp edges, and a sampled copy would then miss it while the
+  // reader still waits to see the writer closed.
+  assign writer_reset_n = smp_reset_n && core_reset_n;
+
   btrx_sync u_core_alive_sync (
     .clk      (clk_smp),
-    .rst_n    (smp_reset_n),
-    .data_in  (core_reset_n),
+    .rst_n    (writer_reset_n),
+    .data_in  (1'b1),
     .data_out (core_alive)
   );
 
-  // The writer reopens two cycles after it clears its pointer, so that the core sees the cleared
-  // pointer before it sees the writer open again.
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
-    if (!smp_reset_n) begin
+  // The writer reopens two cycles after the release. After a sample reset the reader clears its
+  // pointer only once it has seen wr_open low, and that cleared pointer must be back through its
+  // synchronizer before the first write.
+  always_ff @(posedge clk_smp or negedge writer_reset_n) begin
+    if (!writer_reset_n) begin
       alive_delay <= 1'b0;
       wr_open     <= 1'b0;
     end else begin
@@ -91,8 +98,6 @@ module btrx_ingest (
     );
   end
 
-  // A pointer cleared by a reset must not arrive ahead of that reset's synchronizer, hence one
-  // register more on the pointer than on the reset.
   always_ff @(posedge clk_smp or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
       rd_gray_seen <= '0;
@@ -114,11 +119,8 @@ module btrx_ingest (
   assign beat_lost     = port_valid && wr_open && fifo_full;
   assign wr_count_next = wr_count + 4'd1;
 
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
-    if (!smp_reset_n) begin
-      wr_count <= '0;
-      wr_gray  <= '0;
-    end else if (!core_alive) begin
+  always_ff @(posedge clk_smp or negedge writer_reset_n) begin
+    if (!writer_reset_n) begin
       wr_count <= '0;
       wr_gray  <= '0;
     end else if (fifo_write) begin
@@ -156,11 +158,8 @@ module btrx_ingest (
 
   assign lost_count_next = lost_count + 8'd1;
 
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
-    if (!smp_reset_n) begin
-      lost_count <= '0;
-      lost_gray  <= '0;
-    end else if (!core_alive) begin
+  always_ff @(posedge clk_smp or negedge writer_reset_n) begin
+    if (!writer_reset_n) begin
       lost_count <= '0;
       lost_gray  <= '0;
     end else if (beat_lost) begin
