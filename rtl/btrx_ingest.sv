@@ -5,6 +5,7 @@ module btrx_ingest (
   input  logic        clk_core,
   input  logic        core_reset_n,   // synchronized to clk_core
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        smp_valid,
   input  logic [6:0]  smp_chan,
   input  logic [31:0] smp_data,
@@ -54,21 +55,21 @@ module btrx_ingest (
   end
 
   // CORE RESET SEEN BY THE WRITER
+  logic any_reset_n;
   logic writer_reset_n;
-  logic core_alive;
-  logic alive_delay;
+  logic open_delay;
   logic wr_open;
 
-  // The core reset clears the writer at once and is released through two clk_smp stages. A core
-  // reset can be over between two clk_smp edges, and a sampled copy would then miss it while the
-  // reader still waits to see the writer closed.
-  assign writer_reset_n = smp_reset_n && core_reset_n;
+  // The core reset clears the writer asynchronously, and the writer is released on clk_smp. A
+  // sampled copy would miss a core reset that is over between two clk_smp edges, and the reader
+  // would then wait for ever to see the writer closed.
+  assign any_reset_n = smp_reset_n && core_reset_n;
 
-  btrx_sync u_core_alive_sync (
-    .clk      (clk_smp),
-    .rst_n    (writer_reset_n),
-    .data_in  (1'b1),
-    .data_out (core_alive)
+  btrx_reset_sync u_writer_reset_sync (
+    .clk       (clk_smp),
+    .rst_in_n  (any_reset_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (writer_reset_n)
   );
 
   // The writer reopens two cycles after the release. After a sample reset the reader clears its
@@ -76,11 +77,11 @@ module btrx_ingest (
   // synchronizer before the first write.
   always_ff @(posedge clk_smp or negedge writer_reset_n) begin
     if (!writer_reset_n) begin
-      alive_delay <= 1'b0;
-      wr_open     <= 1'b0;
+      open_delay <= 1'b0;
+      wr_open    <= 1'b0;
     end else begin
-      alive_delay <= core_alive;
-      wr_open     <= core_alive && alive_delay;
+      open_delay <= 1'b1;
+      wr_open    <= open_delay;
     end
   end
 

@@ -51,6 +51,7 @@ module btrx_top (
     .clk_core     (clk_core),
     .core_reset_n (core_reset_n),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .smp_valid    (smp_valid),
     .smp_chan     (smp_chan),
     .smp_data     (smp_data),
