@@ -79,8 +79,14 @@ reason = "flops become scan flops after synthesis and the chains are stitched af
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest.wr_gray", "u_ingest.wr_open", "u_ingest.lost_gray", "u_ingest.rd_gray", "u_ingest.rd_count[3]", "u_core_reset_sync.stage2"]
-reason = "Gray pointers, the overflow count in Gray code, the writer's open flag and the core's reset state, each through a two-stage synchronizer; synthesis merges the read pointer's top Gray bit with the equal top bit of the binary count"
+from = ["u_ingest.wr_gray", "u_ingest.wr_open", "u_ingest.lost_gray", "u_ingest.rd_gray", "u_ingest.rd_count[3]"]
+reason = "Gray pointers, the overflow count in Gray code and the writer's open flag, each through a two-stage synchronizer; synthesis merges the read pointer's top Gray bit with the equal top bit of the binary count"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset clears the writer's reset synchronizer (u_ingest.u_writer_reset_sync) asynchronously and is released through its two clk_smp stages, so a core reset of any width reaches the writer"
 
 [[crossing]]
 scheme = "qualified"
