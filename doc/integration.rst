@@ -153,8 +153,9 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage synchronizer (``btrx_reset_sync``) in its own
 domain, ``u_core_reset_sync`` on ``clk_core`` and ``u_smp_reset_sync`` on ``clk_smp``, on the second rising edge after
 the pin goes high. The partitions have no reset pin of their own at the block's edge. Their ``rst_n`` is the
-synchronized core reset. Each reset also reaches the other domain through a synchronizer, so either side of the
-ingest FIFO knows when the other is in reset.
+synchronized core reset. The synchronized core reset also clears the ingest FIFO's write side, and a third
+``btrx_reset_sync`` (``u_ingest.u_writer_reset_sync``) releases it on the second ``clk_smp`` edge after both resets are
+high. The core learns of a sample reset from the writer's open flag.
 
 Either reset can be asserted alone:
 
@@ -162,6 +163,10 @@ Either reset can be asserted alone:
   released and a channel-0 beat has passed, sends a gap marker to the partitions, and keeps all other state.
 * ``rst_core_n`` alone returns every core register to reset, the partitions included. ``cmd_ready`` and
   ``rec_valid`` stay low through the reset and the first cycle after it.
+
+Neither reset needs a shortest assertion. A pulse of any width that clears a reset synchronizer resets both sides of the
+ingest FIFO in step, and the core takes beats again from the next channel-0 beat. The only lower bound is the pulse
+that the kit's flip-flops need on their reset pin to clear at all, and no check covers it.
 
 The specification, section Clocks, resets and modes, gives the full behaviour. With ``scan_mode`` high each
 synchronizer is bypassed (``rst_out_n = scan_mode ? rst_in_n : stage2``), so the tester drives both resets straight
@@ -406,7 +411,6 @@ The project gives none of the following, and these notes do not guess them:
 
 * how much of the 0.3 ns setup uncertainty the chip's divider jitter may take, and which duty cycle the chip's clock
   may have beyond the 50% that was timed
-* the shortest reset assertion the block needs
 * the real drivers and loads at the block's pins, for which the SDC assumes a buf_4 and 10 fF
 * where the chip's supply pads or bumps are, and the drop in the chip's grid up to the block's straps
 * the current each TopMetal2 strap may carry

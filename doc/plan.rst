@@ -38,19 +38,22 @@ drives every reset directly. The tester must change ``scan_en`` at least four co
 next capture edge. The layout flow's own timing mode relies on that with a multicycle path from ``scan_en``; the sign-off
 modes hold ``scan_en`` constant and do not use it, and no testbench assertion covers the tester's side.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each is also brought
-into the other domain through a synchronizer of its own, so both sides of the ingest FIFO know when either side is in reset.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The synchronized
+core reset also clears the write side of the ingest FIFO asynchronously, and the write side is released through a reset
+synchronizer of its own on ``clk_smp``. The core side learns of a sample-domain reset from the writer's open flag, which
+stays low for at least four ``clk_smp`` cycles after the synchronized sample reset is released. Both sides of the FIFO
+therefore see every reset that reaches either of them, and neither reset pin has a shortest assertion.
 
-* ``rst_smp_n`` alone: the sample port registers and the FIFO write side clear. The core side sees the sample reset through
-  its synchronizer, holds its read pointer at zero and drops beats until both resets are released and a channel-0 beat has
-  passed. When its reader reopens, the core sends a gap marker to every partition ahead of the first beat after the reset.
-  The marker stops every open burst, a confirmed one as cut, so no record joins samples from both sides of the gap. The
-  sample time goes on from its value before the reset with no account of the time lost, and ``GAPS`` and ``GAP_TIME``
-  show where it jumped. Everything else in the core domain keeps its state.
+* ``rst_smp_n`` alone: the sample port registers and the FIFO write side clear. The core side sees the sample reset
+  through the writer's open flag, holds its read pointer at zero and drops beats until both resets are released and a
+  channel-0 beat has passed. When its reader reopens, the core sends a gap marker to every partition ahead of the first
+  beat after the reset. The marker stops every open burst, a confirmed one as cut, so no record joins samples from both
+  sides of the gap. The sample time goes on from its value before the reset with no account of the time lost, and
+  ``GAPS`` and ``GAP_TIME`` show where it jumped. Everything else in the core domain keeps its state.
 * ``rst_core_n`` alone: every core register returns to reset, including all four partitions (their ``rst_n`` is the
-  synchronized core reset). The write side sees the core reset through its synchronizer and holds its pointer at zero, so
-  no beat is written. ``cmd_ready`` and ``rec_valid`` are low during the reset and the first cycle after it. No gap marker
-  follows a core reset.
+  synchronized core reset). The write side is cleared with the core and holds its pointer at zero until its own
+  synchronizer releases it, so no beat is written. ``cmd_ready`` and ``rec_valid`` are low during the reset and the
+  first cycle after it. No gap marker follows a core reset.
 * After both are released, the first beat accepted by the core is a channel-0 beat, and it has sample time 0 unless
   ``TIME_LO`` was written.
 
@@ -65,9 +68,11 @@ Ingest crossing
 An asynchronous FIFO of 8 beats (39 bits: channel and data) with Gray-coded 4-bit pointers, each synchronized by two stages.
 The sample port is registered on ``clk_smp`` before the FIFO. The FIFO is written at most once per 12.5 ns and read every
 core cycle that it is not empty, so it never fills in normal operation. A beat that finds it full is dropped and counted in
-``OVERFLOWS`` (an 8-bit Gray counter in the sample domain, synchronized into the core domain). Both pointers are held at zero
-while either reset is asserted, as seen by each side through its synchronizer. After the release the core side drops beats
-until a channel-0 beat arrives.
+``OVERFLOWS`` (an 8-bit Gray counter in the sample domain, synchronized into the core domain). The write pointer and the
+overflow counter are held at zero while either reset is asserted and until the writer's reset synchronizer releases them
+two ``clk_smp`` cycles later. The writer reopens two cycles after that, and the core holds its read pointer at zero from when
+it sees the writer closed until it sees it open again. After the release the core side drops beats until a channel-0 beat
+arrives.
 
 The reader closes while the core runs only for a sample-domain reset. It then raises ``gap_valid`` for one cycle when it
 reopens. That cycle never carries a beat, so the marker is ahead of every beat taken after the reset.
