@@ -5,6 +5,7 @@ module btrx_ingest (
   input  logic        clk_core,
   input  logic        core_reset_n,   // synchronized to clk_core
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        smp_valid,
   input  logic [6:0]  smp_chan,
   input  logic [31:0] smp_data,
@@ -54,26 +55,33 @@ module btrx_ingest (
   end
 
   // CORE RESET SEEN BY THE WRITER
-  logic core_alive;
-  logic alive_delay;
+  logic any_reset_n;
+  logic writer_reset_n;
+  logic open_delay;
   logic wr_open;
 
-  btrx_sync u_core_alive_sync (
-    .clk      (clk_smp),
-    .rst_n    (smp_reset_n),
-    .data_in  (core_reset_n),
-    .data_out (core_alive)
+  // The core reset clears the writer asynchronously, and the writer is released on clk_smp. A
+  // sampled copy would miss a core reset that is over between two clk_smp edges, and the reader
+  // would then wait for ever to see the writer closed.
+  assign any_reset_n = smp_reset_n && core_reset_n;
+
+  btrx_reset_sync u_writer_reset_sync (
+    .clk       (clk_smp),
+    .rst_in_n  (any_reset_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (writer_reset_n)
   );
 
-  // The writer reopens two cycles after it clears its pointer, so that the core sees the cleared
-  // pointer before it sees the writer open again.
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
-    if (!smp_reset_n) begin
-      alive_delay <= 1'b0;
-      wr_open     <= 1'b0;
+  // The writer reopens two cycles after the release. After a sample reset the reader clears its
+  // pointer only once it has seen wr_open low, and that cleared pointer must be back through its
+  // synchronizer before the first write.
+  always_ff @(posedge clk_smp or negedge writer_reset_n) begin
+    if (!writer_reset_n) begin
+      open_delay <= 1'b0;
+      wr_open    <= 1'b0;
     end else begin
-      alive_delay <= core_alive;
-      wr_open     <= core_alive && alive_delay;
+      open_delay <= 1'b1;
+      wr_open    <= open_delay;
     end
   end
 
@@ -91,8 +99,6 @@ module btrx_ingest (
     );
   end
 
-  // A pointer cleared by a reset must not arrive ahead of that reset's synchronizer, hence one
-  // register more on the pointer than on the reset.
   always_ff @(posedge clk_smp or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
       rd_gray_seen <= '0;
@@ -114,11 +120,8 @@ module btrx_ingest (
   assign beat_lost     = port_valid && wr_open && fifo_full;
   assign wr_count_next = wr_count + 4'd1;
 
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
-    if (!smp_reset_n) begin
-      wr_count <= '0;
-      wr_gray  <= '0;
-    end else if (!core_alive) begin
+  always_ff @(posedge clk_smp or negedge writer_reset_n) begin
+    if (!writer_reset_n) begin
       wr_count <= '0;
       wr_gray  <= '0;
     end else if (fifo_write) begin
@@ -156,11 +159,8 @@ module btrx_ingest (
 
   assign lost_count_next = lost_count + 8'd1;
 
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
-    if (!smp_reset_n) begin
-      lost_count <= '0;
-      lost_gray  <= '0;
-    end else if (!core_alive) begin
+  always_ff @(posedge clk_smp or negedge writer_reset_n) begin
+    if (!writer_reset_n) begin
       lost_count <= '0;
       lost_gray  <= '0;
     end else if (beat_lost) begin
