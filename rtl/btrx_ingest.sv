@@ -137,9 +137,11 @@ module btrx_ingest (
     logic             row_clk;
     logic [WIDTH-1:0] row_word;
 
+    // A row is clocked only when written, reset or not. The reader goes on reading rows until it
+    // sees the writer closed, so a gate opened by the sample reset would overwrite them under it.
     btrx_clock_gate u_gate (
       .clk         (clk_smp),
-      .rst_n       (smp_reset_n),
+      .rst_n       (1'b1),
       .enable      (fifo_write && wr_count[2:0] == 3'(row)),
       .test_enable (scan_en),
       .gated_clk   (row_clk)

@@ -101,6 +101,13 @@ set_output_delay {*}$smp_outside -min 0.0 [get_ports {scan_out[0]}]
 set_max_delay -ignore_clock_latency 9.708 -from [get_ports {rst_core_n rst_smp_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]
 
+# The synchronized core reset also clears the writer's reset synchronizer on clk_smp. It is
+# asserted asynchronously there and released through that synchronizer, so it is bounded like
+# the reset ports.
+set core_reset_state [get_cells -hierarchical u_core_reset_sync.stage2*]
+set_max_delay -ignore_clock_latency 9.708 -from $core_reset_state -to [get_clocks clk_smp]
+set_false_path -hold -from $core_reset_state -to [get_clocks clk_smp]
+
 # INGEST CROSSING
 # Gray pointers, the writer's open flag, the overflow count and the core's reset state reach
 # the other clock only through the first stage of a synchronizer. Their skew is bounded to
