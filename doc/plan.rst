@@ -174,9 +174,19 @@ Pre-trigger ring
 Every beat that leaves the front end is written to the ring in arrival order, one beat per half word: ring beat index r
 (9 bits, wrapping) is word r/2, the low half for even r. 512 beats hold 25.6 us of all 20 channels. When a burst opens on
 the beat with ring index r_t, the copy engine reads the ring beats r_t - 20(24 - m) for m = 0 to 24, oldest first, and
-writes them as burst beats 0 to 24 of the burst's first page. The copy of one burst takes 25 ring reads; ring writes go first,
-and the engine keeps a queue of four copy requests. This arithmetic needs exactly 20 beats per microsecond in channel order,
-which is why channel 79 is sent to ``u_part3``.
+writes them as burst beats 0 to 24 of the burst's first page. This arithmetic needs exactly 20 beats per microsecond in
+channel order, which is why channel 79 is sent to ``u_part3``.
+
+Ring writes take every cycle that carries a beat, and copies read in the free cycles. Each descriptor has its own entry for
+a copy request, so every request is kept until its copy ends or is cancelled. Pending copies take turns of four burst beats
+(0 to 3, 4 to 7 and on, with beat 24 alone), round-robin by descriptor, and a copy that has no other waiting keeps reading.
+Beat m of a copy is overwritten 32 + 20m beats after its trigger, more than (m + 1) us later, and at 103 MHz at least
+83m + 70 cycles are free between the request and then. A copy waits at most 11 turns of others (44 reads) before each of
+its own, even with all 12 descriptors copying, so beat m is read within 48(floor(m/4) + 1) free cycles, which meets the
+deadline for every m.
+
+Because beat m of every burst is in the same bank, a round-robin of single beats would send a round's copies into one
+bank's write queue in a row. A turn of four beats puts at most two copy writes in a row into one bank.
 
 Beats from before a gap marker are not in step with those after it, so the ring's older content is invalid after a gap.
 A burst that opens in round 24 or later after the marker copies ring beats back to round 0 at most, all written after the

@@ -18,7 +18,6 @@ module btrx_ring (
   output logic [11:0] copy_pending
 );
 
-  localparam int DEPTH = 4;
   localparam int DESCRIPTORS = 12;
 
   // WRITE POINTER
@@ -30,51 +29,20 @@ module btrx_ring (
     end
   end
 
-  // REQUEST QUEUE
-  // A cancelled request keeps its slot until it reaches the head and is discarded there.
-  logic [DEPTH-1:0]      queue_valid;
-  logic [DEPTH-1:0][8:0] queue_index;
-  logic [DEPTH-1:0][6:0] queue_page;
-  logic [DEPTH-1:0][3:0] queue_desc;
-  logic [2:0]            queue_count;
-  logic                  queue_pop;
-  logic [2:0]            queue_kept;
-  logic                  queue_push;
+  // REQUEST TABLE
+  // One entry per descriptor, so a request always finds its place. A burst has one copy at a time, and a
+  // descriptor is requested again only after its copy has finished or is cancelled in the same cycle.
+  logic [DESCRIPTORS-1:0]      entry_valid;
+  logic [DESCRIPTORS-1:0][8:0] entry_index;  // next ring beat to read
+  logic [DESCRIPTORS-1:0][4:0] entry_beat;
+  logic [DESCRIPTORS-1:0][6:0] entry_page;
+  logic [DESCRIPTORS-1:0]      request_hit;
+  logic [DESCRIPTORS-1:0]      cancel_hit;
 
-  assign queue_kept = queue_count - 3'(queue_pop);
-  assign queue_push = request_valid && queue_kept != 3'(DEPTH);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_count <= '0;
-      queue_valid <= '0;
-    end else begin
-      queue_count <= queue_kept + 3'(queue_push);
-      for (int k = 0; k < DEPTH; k++) begin
-        if (queue_push && queue_kept == 3'(k)) begin
-          queue_valid[k] <= 1'b1;
-        end else if (queue_pop && k < DEPTH - 1) begin
-          queue_valid[k] <= queue_valid[k + 1] && !(cancel_valid && queue_desc[k + 1] == cancel_desc);
-        end else if (queue_pop) begin
-          queue_valid[k] <= 1'b0;
-        end else begin
-          queue_valid[k] <= queue_valid[k] && !(cancel_valid && queue_desc[k] == cancel_desc);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (queue_push && queue_kept == 3'(k)) begin
-        queue_index[k] <= request_index;
-        queue_page[k] <= request_page;
-        queue_desc[k] <= request_desc;
-      end else if (queue_pop && k < DEPTH - 1) begin
-        queue_index[k] <= queue_index[k + 1];
-        queue_page[k] <= queue_page[k + 1];
-        queue_desc[k] <= queue_desc[k + 1];
-      end
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      request_hit[d] = request_valid && request_desc == 4'(d);
+      cancel_hit[d] = cancel_valid && cancel_desc == 4'(d);
     end
   end
 
@@ -86,14 +54,84 @@ module btrx_ring (
   logic [3:0] active_desc;
   logic       active_alive;
   logic       issue;
-  logic       head_alive;
+  logic       last_beat;
+  logic       turn_end;
 
-  assign active_alive = active && !(cancel_valid && active_desc == cancel_desc);
+  assign active_alive = active && !cancel_hit[active_desc];
   assign issue = active_alive && !beat_valid;
-  assign queue_pop = queue_count != 3'd0 && !(active_alive && !(issue && active_beat == 5'd24));
-  assign head_alive = queue_valid[0] && !(cancel_valid && queue_desc[0] == cancel_desc);
+  assign last_beat = active_beat == 5'd24;
+  assign turn_end = last_beat || active_beat[1:0] == 2'd3;
+
+  // TURN SELECTION
+  // Pending copies take turns of four beats, round-robin by descriptor from the one after the active copy.
+  // Beat m of every burst is in the same bank, so turns of one beat would fill that bank's write queue.
+  logic [DESCRIPTORS-1:0] waiting;
+  logic [DESCRIPTORS-1:0] after;
+  logic [DESCRIPTORS-1:0] first_after;
+  logic [DESCRIPTORS-1:0] first_any;
+  logic [DESCRIPTORS-1:0] grant;
+  logic                   load;
+  logic [8:0]             grant_index;
+  logic [4:0]             grant_beat;
+  logic [6:0]             grant_page;
+  logic [3:0]             grant_desc;
+
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      waiting[d] = entry_valid[d] && !cancel_hit[d] && !(active && active_desc == 4'(d));
+      after[d] = active_desc < 4'(d);
+    end
+    first_after = '0;
+    first_any = '0;
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      first_after[d] = waiting[d] && after[d] && (waiting & after & DESCRIPTORS'((1 << d) - 1)) == '0;
+      first_any[d] = waiting[d] && (waiting & DESCRIPTORS'((1 << d) - 1)) == '0;
+    end
+    grant = (waiting & after) != '0 ? first_after : first_any;
+    grant_index = '0;
+    grant_beat = '0;
+    grant_page = '0;
+    grant_desc = '0;
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      grant_index |= {9{grant[d]}} & entry_index[d];
+      grant_beat |= {5{grant[d]}} & entry_beat[d];
+      grant_page |= {7{grant[d]}} & entry_page[d];
+      grant_desc |= {4{grant[d]}} & 4'(d);
+    end
+  end
+
+  // A lone copy keeps its turn, so it is read in consecutive free slots.
+  assign load = waiting != '0 && (!active_alive || (issue && turn_end));
+
+  // TABLE UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int d = 0; d < DESCRIPTORS; d++) begin
+        if (request_hit[d]) begin
+          entry_valid[d] <= 1'b1;
+        end else if (cancel_hit[d] || (issue && last_beat && active_desc == 4'(d))) begin
+          entry_valid[d] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // The oldest beat r - 480 is r + 32 modulo the 512-beat ring.
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      if (request_hit[d]) begin
+        entry_index[d] <= request_index + 9'd32;
+        entry_beat[d] <= '0;
+        entry_page[d] <= request_page;
+      end else if (load && active_alive && active_desc == 4'(d)) begin
+        entry_index[d] <= active_index + 9'd20;
+        entry_beat[d] <= active_beat + 5'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -101,14 +139,14 @@ module btrx_ring (
       active_beat <= '0;
       active_page <= '0;
       active_desc <= '0;
-    end else if (queue_pop) begin
-      active <= head_alive;
-      active_index <= queue_index[0] + 9'd32;
-      active_beat <= '0;
-      active_page <= queue_page[0];
-      active_desc <= queue_desc[0];
+    end else if (load) begin
+      active <= 1'b1;
+      active_index <= grant_index;
+      active_beat <= grant_beat;
+      active_page <= grant_page;
+      active_desc <= grant_desc;
     end else if (issue) begin
-      active <= active_beat != 5'd24;
+      active <= !last_beat;
       active_index <= active_index + 9'd20;
       active_beat <= active_beat + 5'd1;
     end else begin
@@ -198,14 +236,10 @@ module btrx_ring (
   logic [DESCRIPTORS-1:0] pending;
 
   always_comb begin
-    pending = '0;
     for (int d = 0; d < DESCRIPTORS; d++) begin
-      pending[d] = (active && active_desc == 4'(d))
+      pending[d] = entry_valid[d]
                 || (read_valid && read_desc == 4'(d))
                 || (data_valid && data_desc == 4'(d));
-      for (int k = 0; k < DEPTH; k++) begin
-        pending[d] = pending[d] || (queue_valid[k] && queue_desc[k] == 4'(d));
-      end
     end
   end
 
