@@ -483,8 +483,9 @@ xprop-netlist: btrx_top-finish
 # BENCH WITH INTERNAL CHECKS
 # The sign-off bench may not look inside the design, so its runs are repeated here on the RTL with
 # tb/btrx_checks.sv bound into every partition: no record word is read back before its job has
-# written it, and no bank queue drops an ingest write. CHECK_RUNS takes plusargs entries (design.json's
-# by default), CHECK_FAULT a patch to a copy of the RTL (tests/cases/readback_fault.patch).
+# written it, no bank queue drops an ingest write, and every pre-trigger copy holds its own ring beats
+# and is neither lost nor left short. CHECK_RUNS takes plusargs entries (design.json's by default),
+# CHECK_FAULT a patch to a copy of the RTL (tests/cases/readback_fault.patch, tests/cases/ring_fault.patch).
 CHECK_DIR = $(BUILD)/bench_checks
 CHECK_JOBS ?= 3
 CHECK_RUNS ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -507,7 +508,9 @@ bench-checks:
 	  if grep -q '^BENCH PASS' "$$log" && ! grep -q 'BENCH FAIL\|%Error' "$$log"; then echo "bench-checks $$run: PASS"; \
 	  else echo "bench-checks $$run: FAIL, see $$log"; grep -h 'BENCH FAIL\|%Error' "$$log" | head -n 5; status=1; fi; \
 	done; grep -h 'record words read back' $(CHECK_DIR)/run*.log | awk '{words += $$2; jobs += $$8} \
-	  END {print "bench-checks: " words + 0 " record words read back over " jobs + 0 " jobs"}'; exit $$status
+	  END {print "bench-checks: " words + 0 " record words read back over " jobs + 0 " jobs"}'; \
+	grep -h 'pre-trigger copies complete' $(CHECK_DIR)/run*.log | awk '{done += $$2; all += $$4} \
+	  END {print "bench-checks: " done + 0 " of " all + 0 " pre-trigger copies complete"}'; exit $$status
 
 .PHONY: clean
 clean:

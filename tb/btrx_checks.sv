@@ -69,6 +69,124 @@ module btrx_queue_check (
 
 endmodule
 
+// PRE-TRIGGER COPIES
+module btrx_copy_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        beat_valid,
+  input logic [31:0] beat_data,
+  input logic [8:0]  beat_index,
+  input logic        request_valid,
+  input logic [8:0]  request_index,
+  input logic [6:0]  request_page,
+  input logic [3:0]  request_desc,
+  input logic        cancel_valid,
+  input logic [3:0]  cancel_desc,
+  input logic        copy_valid,
+  input logic [11:0] copy_addr,
+  input logic        copy_half,
+  input logic [31:0] copy_data,
+  input logic [11:0] copy_pending
+);
+
+  // A request takes its 25 beats from a shadow ring as they stand when it arrives. Each ring beat
+  // counts its writes, so a copy that differs from its beat tells a late read from a wrong one.
+  logic [31:0] ring [512];
+  int unsigned ring_writes [512];
+  logic [31:0] expected [12][25];
+  int unsigned expected_writes [12][25];
+  logic [8:0]  expected_beat [12][25];
+  logic [6:0]  page [12];
+  logic [24:0] seen [12];
+  logic [11:0] tracking = '0;
+  logic [11:0] pending_before = '0;
+  logic [1:0]  request_age [12];
+  int unsigned requests = 0;
+  int unsigned copies = 0;
+  int          match;
+  int          m;
+  string       name;
+
+  initial begin
+    name = $sformatf("%m");
+    for (int r = 0; r < 512; r++)
+      ring_writes[r] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tracking = '0;
+    end else begin
+      // copied beats
+      if (copy_valid) begin
+        match = -1;
+        for (int d = 0; d < 12; d++)
+          if (tracking[d] && page[d] == copy_addr[11:5])
+            match = d;
+        m = {copy_addr[3:0], copy_half};
+        if (match < 0 || copy_addr[4] || m > 24) begin
+          $error("BENCH FAIL %s: copy write to word %0d of page %0d belongs to no pending copy",
+                 name, copy_addr[4:0], copy_addr[11:5]);
+        end else begin
+          seen[match][m] = 1'b1;
+          if (copy_data !== expected[match][m] && expected_writes[match][m] != 0) begin
+            if (ring_writes[expected_beat[match][m]] != expected_writes[match][m])
+              $error("BENCH FAIL %s: burst beat %0d of descriptor %0d read from ring beat %0d after the ring overwrote it",
+                     name, m, match, expected_beat[match][m]);
+            else
+              $error("BENCH FAIL %s: burst beat %0d of descriptor %0d is %08h, ring beat %0d holds %08h",
+                     name, m, match, copy_data, expected_beat[match][m], expected[match][m]);
+          end
+        end
+      end
+
+      // lost and unfinished copies
+      for (int d = 0; d < 12; d++) begin
+        if (tracking[d] && request_age[d] != 2'd3) begin
+          request_age[d]++;
+          if (request_age[d] == 2'd2 && !copy_pending[d])
+            $error("BENCH FAIL %s: copy request of descriptor %0d (page %0d) was lost", name, d, page[d]);
+        end
+        if (tracking[d] && pending_before[d] && !copy_pending[d]) begin
+          if (seen[d] != '1)
+            $error("BENCH FAIL %s: copy of descriptor %0d ended with burst beats %07h missing", name, d, ~seen[d]);
+          else
+            copies++;
+          tracking[d] = 1'b0;
+        end
+      end
+
+      if (cancel_valid)
+        tracking[cancel_desc] = 1'b0;
+
+      // new requests
+      if (request_valid) begin
+        for (int k = 0; k < 25; k++) begin
+          expected_beat[request_desc][k] = request_index - 9'(20 * (24 - k));
+          expected[request_desc][k] = ring[expected_beat[request_desc][k]];
+          expected_writes[request_desc][k] = ring_writes[expected_beat[request_desc][k]];
+        end
+        page[request_desc] = request_page;
+        seen[request_desc] = '0;
+        request_age[request_desc] = 2'd0;
+        tracking[request_desc] = 1'b1;
+        requests++;
+      end
+
+      // ring writes
+      if (beat_valid) begin
+        ring[beat_index] = beat_data;
+        ring_writes[beat_index]++;
+      end
+    end
+    pending_before = copy_pending;
+  end
+
+  final
+    $display("%m: %0d of %0d pre-trigger copies complete", copies, requests);
+
+endmodule
+
 // BINDS
 bind btrx_part btrx_readback_check u_readback_check (
   .clk         (clk_core),
@@ -92,4 +210,23 @@ bind btrx_bank btrx_queue_check u_queue_check (
   .bank     (BANK),
   .push_hit (push_hit),
   .accept   (accept)
+);
+
+bind btrx_ring btrx_copy_check u_copy_check (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .beat_valid    (beat_valid),
+  .beat_data     (beat_data),
+  .beat_index    (beat_index),
+  .request_valid (request_valid),
+  .request_index (request_index),
+  .request_page  (request_page),
+  .request_desc  (request_desc),
+  .cancel_valid  (cancel_valid),
+  .cancel_desc   (cancel_desc),
+  .copy_valid    (copy_valid),
+  .copy_addr     (copy_addr),
+  .copy_half     (copy_half),
+  .copy_data     (copy_data),
+  .copy_pending  (copy_pending)
 );
