@@ -21,6 +21,7 @@
     "rtl/btrx_reciprocal.sv",
     "rtl/btrx_estimator.sv",
     "rtl/btrx_phase_acc.sv",
+    "rtl/btrx_midpoint.sv",
     "rtl/btrx_read_seq.sv",
     "rtl/btrx_demod.sv",
     "rtl/btrx_sync_align.sv",

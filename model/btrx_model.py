@@ -32,6 +32,9 @@ TYPES_3M = (0x7, 0x8, 0xB, 0xD, 0xF)
 ESTIMATE_LAST_SAMPLE = 252
 EVEN_WINDOW = 42
 CANDIDATE_ORDER = (1, 0, 2)
+# half-sample interpolator taps for samples k - 2, k - 1, k and k + 1, in 32nds
+MIDPOINT_TAPS = (-3, 19, 19, -3)
+STEP_ERROR_LIMIT = 64
 
 
 def s16(value):
@@ -278,11 +281,16 @@ def front_beat(state, beat, config, held=False):
 
 # DEMODULATOR
 def cordic_phase(i, q):
-    i = np.asarray(i, np.int64)
-    q = np.asarray(q, np.int64)
-    negative = i < 0
-    x = np.where(negative, -i, i) * 16
-    y = np.where(negative, -q, q) * 16
+    return cordic_vector(np.asarray(i, np.int64) * 16, np.asarray(q, np.int64) * 16)
+
+
+def cordic_vector(x, y):
+    """Phase of (x, y), which enter the iterations at their own scale."""
+    x = np.asarray(x, np.int64)
+    y = np.asarray(y, np.int64)
+    negative = x < 0
+    x = np.where(negative, -x, x)
+    y = np.where(negative, -y, y)
     z = np.where(negative, 32768, 0).astype(np.int64)
     for n, angle in enumerate(CORDIC_ANGLES):
         up = y >= 0
@@ -327,28 +335,45 @@ def estimate(phase):
     return offset, timing
 
 
-def slice_symbols(phase, offset, timing):
-    """GFSK bits and the DPSK steps of the three phase candidates, steps[c][j] in units of pi/4 and
-    quadrants[c][j] as the odd code of the quarter turn that holds the step."""
+def midpoint_phase(samples, sample):
+    """Phase of the sample interpolated halfway between samples sample - 1 and sample; samples outside the
+    burst count as zero."""
+    count = len(samples)
+    sums = []
+    for axis in range(2):
+        total = np.zeros(len(sample), np.int64)
+        for tap, weight in zip(range(-2, 2), MIDPOINT_TAPS):
+            index = sample + tap
+            inside = (index >= 0) & (index < count)
+            total += weight * np.where(inside, samples[np.clip(index, 0, max(count - 1, 0)), axis], 0)
+        sums.append(total >> 1)
+    return cordic_vector(sums[0], sums[1])
+
+
+def slice_symbols(phase, offset, timing, samples):
+    """GFSK bits and the DPSK steps of the three phase candidates: turns[c][j] as 16-bit phase steps,
+    steps[c][j] in units of pi/4 and quadrants[c][j] as the odd code of the quarter turn that holds the step."""
     count = len(phase)
     k = np.arange(count)
     corrected = (phase - k * offset) & 0xFFFF
     if count - 3 + timing < 0:
-        return [], [[], [], []], [[], [], []]
+        return [], [[], [], []], [[], [], []], [[], [], []]
     symbols = (count - 3 + timing) // 2 + 1
     sample = 2 * np.arange(symbols) + 2 - timing
     step = wrap16(corrected[sample] - corrected[sample - 1])
     bits = (step > 0).astype(int)
-    candidates = (corrected[sample - 1], corrected[sample - 1] + (step >> 1), corrected[sample])
+    middle = (midpoint_phase(np.asarray(samples, np.int64), sample) - (sample - 1) * offset - (offset >> 1)) & 0xFFFF
+    candidates = (corrected[sample - 1], middle, corrected[sample])
+    turns = []
     steps = []
     quadrants = []
     for theta in candidates:
         turn = np.zeros(symbols, np.int64)
         turn[1:] = (theta[1:] - theta[:-1]) & 0xFFFF
-        q = ((turn + 4096) & 0xFFFF) >> 13
-        steps.append(q.tolist())
+        turns.append(turn.tolist())
+        steps.append((((turn + 4096) & 0xFFFF) >> 13).tolist())
         quadrants.append((2 * (turn >> 14) + 1).tolist())
-    return bits.tolist(), steps, quadrants
+    return bits.tolist(), steps, quadrants, turns
 
 
 def align(bits, code):
@@ -365,21 +390,41 @@ def align(bits, code):
     return best[2]
 
 
-def detect_edr(steps, origin, reference_steps):
+def step_error(turn, target):
+    """Distance of a phase step from its target step, in units of 2^6 and at most STEP_ERROR_LIMIT."""
+    units = ((turn >> 6) - 128 * target) & 0x3FF
+    return min(units if units < 512 else 1024 - units, STEP_ERROR_LIMIT)
+
+
+def detect_edr(steps, turns, origin, reference_steps):
     """(t, c*) of the first matching reference position, or None."""
     for t in EDR_CANDIDATES:
         mismatches = []
-        for candidate in steps:
+        errors = []
+        for candidate, turn in zip(steps, turns):
             differ = 0
+            error = 0
             for i in range(1, 11):
                 j = origin + t + i
-                if j >= len(candidate) or candidate[j] != reference_steps[i - 1]:
+                if j >= len(candidate):
                     differ += 1
+                    error += STEP_ERROR_LIMIT
+                    continue
+                if candidate[j] != reference_steps[i - 1]:
+                    differ += 1
+                error += step_error(turn[j], reference_steps[i - 1])
             mismatches.append(differ)
-        least = min(mismatches)
-        if least <= 1:
-            return t, next(c for c in CANDIDATE_ORDER if mismatches[c] == least)
+            errors.append(error)
+        if min(mismatches) <= 1:
+            least = min(errors[c] for c in range(3) if mismatches[c] <= 1)
+            return t, next(c for c in CANDIDATE_ORDER if mismatches[c] <= 1 and errors[c] == least)
     return None
+
+
+def near_axis(turn):
+    """A step within pi/16 of a multiple of pi/2, which an 8DPSK step of even q is and a pi/4-DQPSK step
+    inside its own decision margin is not."""
+    return ((turn + 2048) & 0x3FFF) < 4096
 
 
 def evidence_rate(n_even, n_dpsk):
@@ -428,18 +473,20 @@ def demodulate(samples, code, uap, dpsk_sync=DPSK_SYNC_RESET):
     """Both passes over the stored samples (an N x 2 array of I, Q) and the record fields that follow."""
     phase = cordic_phase(samples[:, 0], samples[:, 1]) if len(samples) else np.zeros(0, np.int64)
     offset, timing = estimate(phase)
-    bits, steps, quadrants = slice_symbols(phase, offset, timing)
+    bits, steps, quadrants, turns = slice_symbols(phase, offset, timing, samples)
     origin = align(bits, code)
     count = len(bits)
-    match = detect_edr(steps, origin, dpsk_sync_steps(dpsk_sync))
+    match = detect_edr(steps, turns, origin, dpsk_sync_steps(dpsk_sync))
     reference, candidate = (None, None) if match is None else match
     if reference is None:
         gfsk = bits[origin:]
         dpsk = []
+        n_even = 0
     else:
         gfsk = bits[origin:origin + GFSK_SYMBOLS_EDR]
         dpsk = steps[candidate][origin + reference + 11:]
-    n_even = sum(1 for q in dpsk[:EVEN_WINDOW] if q % 2 == 0)
+        window = turns[candidate][origin + reference + 11:][:EVEN_WINDOW]
+        n_even = sum(1 for turn in window if near_axis(turn))
     evidence = 0 if reference is None else evidence_rate(n_even, len(dpsk))
     if evidence == 1:
         dpsk = quadrants[candidate][origin + reference + 11:]

@@ -1218,7 +1218,7 @@ def case_margin():
         assert sorted(channels) == [3, 7, 11, 15], f"case_margin: records of channels {sorted(channels)}"
         samples = m.burst_samples(captures[0].stream, channels[7]["burst"])
         phase = m.cordic_phase(samples[:, 0], samples[:, 1])
-        bits = m.slice_symbols(phase, *m.estimate(phase))[0]
+        bits = m.slice_symbols(phase, *m.estimate(phase), samples)[0]
         distances = offset_distances(bits, ALTERNATING)
         assert (distances[4], distances[6]) == (1, 1) and min(distances[2], distances[3], distances[5]) >= 2, \
             f"case_margin: channel 7 offset distances {distances}"
@@ -1316,7 +1316,7 @@ def case_corners():
             f"case_corners: EDR sync taken at {result['reference']} with candidate {result['candidate']}"
         samples = m.burst_samples(captures[0].stream, channels[65]["burst"])
         phase = m.cordic_phase(samples[:, 0], samples[:, 1])
-        steps = m.slice_symbols(phase, *m.estimate(phase))[1]
+        steps = m.slice_symbols(phase, *m.estimate(phase), samples)[1]
         first = result["origin"] + 126
         reference = m.dpsk_sync_steps()
         misses = [[n for n in range(10) if steps[c][first + 1 + n] != reference[n]] for c in range(3)]

@@ -1,8 +1,11 @@
-// One vectoring CORDIC lane: the phase of an 8-bit I/Q sample after a fold stage and 12 iterations.
-module btrx_cordic (
-  input  logic        clk,
-  input  logic [15:0] sample,   // I in [7:0], Q in [15:8]
-  output logic [15:0] phase
+// One vectoring CORDIC lane: the phase of an I/Q sample after a fold stage and 12 iterations.
+module btrx_cordic #(
+  parameter int WIDTH = 8,   // bits of I and of Q
+  parameter int SCALE = 4    // left shift into the 14-bit iterations
+) (
+  input  logic                 clk,
+  input  logic [2*WIDTH-1:0]   sample,   // I in the low half, Q in the high half
+  output logic [15:0]          phase
 );
 
   localparam int ITERATIONS = 12;
@@ -14,19 +17,24 @@ module btrx_cordic (
   logic [ITERATIONS:0][15:0]   z;
 
   // FOLD INTO THE RIGHT HALF PLANE
-  logic       negative;
-  logic [8:0] fold_i;
-  logic [8:0] fold_q;
+  logic             negative;
+  logic [WIDTH:0]   in_i;
+  logic [WIDTH:0]   in_q;
+  logic [WIDTH:0]   fold_i;
+  logic [WIDTH:0]   fold_q;
 
-  assign negative = sample[7];
+  assign in_i = {sample[WIDTH-1], sample[WIDTH-1:0]};
+  assign in_q = {sample[2*WIDTH-1], sample[2*WIDTH-1:WIDTH]};
 
-  assign fold_i = negative ? 9'd0 - {sample[7], sample[7:0]} : {sample[7], sample[7:0]};
+  assign negative = sample[WIDTH-1];
 
-  assign fold_q = negative ? 9'd0 - {sample[15], sample[15:8]} : {sample[15], sample[15:8]};
+  assign fold_i = negative ? '0 - in_i : in_i;
+
+  assign fold_q = negative ? '0 - in_q : in_q;
 
   always_ff @(posedge clk) begin
-    x[0] <= {fold_i[8], fold_i, 4'd0};
-    y[0] <= {fold_q[8], fold_q, 4'd0};
+    x[0] <= 14'($signed(fold_i)) <<< SCALE;
+    y[0] <= 14'($signed(fold_q)) <<< SCALE;
     z[0] <= {negative, 15'd0};
   end
 

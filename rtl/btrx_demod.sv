@@ -44,6 +44,8 @@ module btrx_demod #(
   output logic [LANES-1:0]       psi_valid,
   output logic [LANES-1:0][15:0] psi,
   output logic                   psi_last,
+  output logic                   mid_valid,
+  output logic [15:0]            mid_psi,
   output logic                   reread_valid,
   output logic [15:0]            reread_cycles
 );
@@ -54,9 +56,10 @@ module btrx_demod #(
   localparam int LANE_BITS = LANES == 4 ? 2 : LANES == 2 ? 1 : 0;
 
   // LANE COUNT CHECK
-  // An unsupported lane count instantiates a module that does not exist, so elaboration stops.
-  if (LANES != 1 && LANES != 2 && LANES != 4) begin : g_lanes_unsupported
-    btrx_demod_lanes_must_be_1_2_or_4 u_stop ();
+  // The midpoint interpolator takes its taps from sample pairs, so any other lane count
+  // instantiates a module that does not exist and elaboration stops.
+  if (LANES != 2) begin : g_lanes_unsupported
+    btrx_demod_lanes_must_be_2 u_stop ();
   end
 
   // JOB REGISTERS
@@ -327,6 +330,20 @@ module btrx_demod #(
     .psi_valid   (psi_valid),
     .psi         (psi),
     .psi_last    (psi_last)
+  );
+
+  // MIDPOINT PHASES
+  btrx_midpoint u_midpoint (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (accept),
+    .timing     (timing),
+    .offset     (offset),
+    .pair_valid (lane_valid[0] && word_pass2),
+    .pair_last  (|lane_end && word_pass2),
+    .pair       (sample[1:0]),
+    .mid_valid  (mid_valid),
+    .mid_psi    (mid_psi)
   );
 
   // ESTIMATES TO THE SLICER

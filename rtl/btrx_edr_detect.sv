@@ -8,6 +8,11 @@ module btrx_edr_detect (
   input  logic [2:0][35:0] steps,       // qc of record symbols 127 to 138 for c = 0, 1, 2
   input  logic [4:0]       step_fill,   // how many of them exist so far
   input  logic             ended,
+  input  logic             sym_valid,
+  input  logic [11:0]      sym_count,   // symbol index j of the sym_* inputs
+  input  logic [2:0]       o_star,
+  input  logic [2:0][2:0]  sym_step,    // qc of symbol j
+  input  logic [2:0][6:0]  sym_error,   // distance of its turn from qc, units of 2^6
   input  logic [29:0]      dpsk_sync,
   output logic             edr,
   output logic [1:0]       skip,        // t - 126
@@ -16,6 +21,34 @@ module btrx_edr_detect (
   output logic [11:0]      n_dpsk,
   output logic             decided
 );
+
+  // STEP CLOSENESS
+  // Each position t and candidate c sums 64 minus the error of each of its ten sync steps, and
+  // nothing for a step off its target or missing, so the closest candidate has the largest sum.
+  logic [11:0]          window;      // record symbol - 127
+  logic [2:0][2:0][9:0] closeness;   // [t - 126][c]
+
+  assign window = sym_count - {9'd0, o_star} - 12'd127;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closeness <= '0;
+    end else if (job_begin) begin
+      closeness <= '0;
+    end else if (sym_valid && aligned && window < 12'd12) begin
+      for (int t = 0; t < 3; t++) begin
+        for (int i = 1; i <= 10; i++) begin
+          if (window == 12'(t + i - 1)) begin
+            for (int c = 0; c < 3; c++) begin
+              if (sym_step[c] == dpsk_sync[3 * (i - 1) +: 3]) begin
+                closeness[t][c] <= closeness[t][c] + 10'd64 - {3'd0, sym_error[c]};
+              end
+            end
+          end
+        end
+      end
+    end
+  end
 
   // STEP COMPARISON
   logic searched;
@@ -37,6 +70,9 @@ module btrx_edr_detect (
 
   logic                 compare_valid;
   logic [2:0][2:0][9:0] compare;
+  logic [2:0]           one_over_zero;   // per t, candidate 1 at least as close as 0
+  logic [2:0]           one_over_two;
+  logic [2:0]           zero_over_two;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,6 +91,11 @@ module btrx_edr_detect (
 
   always_ff @(posedge clk) begin
     compare <= differ;
+    for (int t = 0; t < 3; t++) begin
+      one_over_zero[t] <= closeness[t][1] >= closeness[t][0];
+      one_over_two[t]  <= closeness[t][1] >= closeness[t][2];
+      zero_over_two[t] <= closeness[t][0] >= closeness[t][2];
+    end
   end
 
   // MISMATCH CLASSES
@@ -70,33 +111,26 @@ module btrx_edr_detect (
     return !twice;
   endfunction
 
-  logic [2:0][2:0] none;   // m_c = 0
   logic [2:0][2:0] few;    // m_c <= 1
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       for (int c = 0; c < 3; c++) begin
-        none[t][c] = compare[t][c] == 10'd0;
-        few[t][c]  = at_most_one(compare[t][c]);
+        few[t][c] = at_most_one(compare[t][c]);
       end
     end
   end
 
   // CANDIDATE CHOICE
-  // Ties prefer the midpoint phase, then the early end of the step.
+  // The closest candidate with at most one mismatch wins. Ties prefer the midpoint phase, then
+  // the early end of the step.
   logic [2:0][1:0] best;   // c* per position t
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      if (none[t][1]) begin
+      if (few[t][1] && (!few[t][0] || one_over_zero[t]) && (!few[t][2] || one_over_two[t])) begin
         best[t] = 2'd1;
-      end else if (none[t][0]) begin
-        best[t] = 2'd0;
-      end else if (none[t][2]) begin
-        best[t] = 2'd2;
-      end else if (few[t][1]) begin
-        best[t] = 2'd1;
-      end else if (few[t][0]) begin
+      end else if (few[t][0] && (!few[t][2] || zero_over_two[t])) begin
         best[t] = 2'd0;
       end else begin
         best[t] = 2'd2;

@@ -230,6 +230,8 @@ module btrx_part #(
   logic [CORDIC_LANES-1:0]       psi_valid;
   logic [CORDIC_LANES-1:0][15:0] psi;
   logic                          psi_last;
+  logic                          mid_valid;
+  logic [15:0]                   mid_psi;
   logic                          room;
   logic                          fetch;
   logic [7:0]                    fetch_index;
@@ -281,6 +283,8 @@ module btrx_part #(
     .psi_valid     (psi_valid),
     .psi           (psi),
     .psi_last      (psi_last),
+    .mid_valid     (mid_valid),
+    .mid_psi       (mid_psi),
     .reread_valid  (reread_valid),
     .reread_cycles (reread_cycles)
   );
@@ -304,6 +308,8 @@ module btrx_part #(
     .psi_valid  (psi_valid),
     .psi        (psi),
     .psi_last   (psi_last),
+    .mid_valid  (mid_valid),
+    .mid_psi    (mid_psi),
     .code0      (code0),
     .code1      (code1),
     .dpsk_sync  (dpsk_sync),

@@ -19,6 +19,7 @@ module btrx_rec_pack #(
   input  logic [SLOTS-1:0]      sym_gfsk,
   input  logic [SLOTS-1:0][2:0][2:0] sym_step,   // [slot][candidate]
   input  logic [SLOTS-1:0][2:0] sym_half,
+  input  logic [SLOTS-1:0][2:0] sym_axis,   // step within pi/16 of a multiple of pi/2
   input  logic [11:0]           sym_total,
   input  logic [2:0]            o_star,
   input  logic                  aligned,
@@ -129,16 +130,19 @@ module btrx_rec_pack #(
   logic                  gfsk_hit;
   logic [1:0]            gfsk_hit_bank;
   logic                  dpsk_hit;
-  logic [2:0][3:0]       lead_even;   // even qc in fields 12 to 20 of block 0
-  logic [5:0]            body_even;   // even q of words 0 and 1 in blocks 1 and 2
+  logic [2:0][3:0]       lead_even;   // axis steps of candidate c in fields 12 to 20 of block 0
+  logic [5:0]            body_even;   // axis steps of words 0 and 1 in blocks 1 and 2
+  logic [2:0][1:0]       lead_axis;   // axis flags of fields 10 and 11 of block 0
   logic [2:0][3:0]       lead_even_next;
   logic [5:0]            body_even_next;
+  logic [2:0][1:0]       lead_axis_next;
   logic [2:0][20:10]     lead_half_next;
   logic [2:1][20:0]      bank_half_next;
   logic [SLOTS-1:0][2:0][2:0] step_in;
   logic [SLOTS-1:0][2:0] half_in;
   logic [SLOTS-1:0][2:0] chosen;
   logic [SLOTS-1:0]      chosen_half;
+  logic [SLOTS-1:0]      chosen_axis;
 
   for (genvar m = 0; m < SLOTS; m++) begin : g_chosen
     for (genvar c = 0; c < 3; c++) begin : g_step
@@ -148,6 +152,7 @@ module btrx_rec_pack #(
 
     assign chosen[m]      = edr_phase[1] ? step_in[m][2] : step_in[m][edr_phase[0]];
     assign chosen_half[m] = edr_phase[1] ? half_in[m][2] : half_in[m][{1'b0, edr_phase[0]}];
+    assign chosen_axis[m] = edr_phase[1] ? sym_axis[m][2] : sym_axis[m][{1'b0, edr_phase[0]}];
   end
 
   always_comb begin
@@ -173,6 +178,7 @@ module btrx_rec_pack #(
     body_even_next = body_even;
     lead_half_next = lead_half;
     bank_half_next = bank_half;
+    lead_axis_next = lead_axis;
 
     for (int m = 0; m < SLOTS; m++) begin
       if (sym_valid[m]) begin
@@ -218,7 +224,12 @@ module btrx_rec_pack #(
                   lead_half_next[c][f] = half_in[m][c];
                 end
               end
-              if (!later_next && field_next >= 5'd12 && !sym_step[m][c][0]) begin
+              for (int f = 10; f < 12; f++) begin
+                if (field_next == 5'(f)) begin
+                  lead_axis_next[c][f - 10] = sym_axis[m][c];
+                end
+              end
+              if (!later_next && field_next >= 5'd12 && sym_axis[m][c]) begin
                 lead_even_next[c] = lead_even_next[c] + 4'd1;
               end
             end
@@ -236,7 +247,7 @@ module btrx_rec_pack #(
                 end
               end
             end
-            if (!wrapped_next && !chosen[m][0] &&
+            if (!wrapped_next && chosen_axis[m] &&
                 (dsel_next == 2'd1 || (dsel_next == 2'd2 && field_next < dpsk_first))) begin
               body_even_next = body_even_next + 6'd1;
             end
@@ -312,6 +323,7 @@ module btrx_rec_pack #(
     dpsk_bank <= bank_next;
     lead_half <= lead_half_next;
     bank_half <= bank_half_next;
+    lead_axis <= lead_axis_next;
   end
 
   // COMPLETED BODY WORDS
@@ -448,14 +460,16 @@ module btrx_rec_pack #(
   // and c* are known. The sum is frozen when words 0 to 2 are released.
   logic [5:0]  n_even;
   logic [62:0] lead_chosen;   // block 0 of c*
+  logic [1:0]  lead_axis_chosen;
   logic [3:0]  lead_even_chosen;
   logic        lead_ten;
   logic        lead_eleven;
 
   assign lead_chosen      = edr_phase[1] ? dpsk_lead[2] : dpsk_lead[edr_phase[0]];
+  assign lead_axis_chosen = edr_phase[1] ? lead_axis[2] : lead_axis[edr_phase[0]];
   assign lead_even_chosen = edr_phase[1] ? lead_even[2] : lead_even[edr_phase[0]];
-  assign lead_ten         = edr_skip == 2'd0 && (dpsk_later || dpsk_field > 5'd10) && !lead_chosen[30];
-  assign lead_eleven      = edr_skip != 2'd2 && (dpsk_later || dpsk_field > 5'd11) && !lead_chosen[33];
+  assign lead_ten         = edr_skip == 2'd0 && (dpsk_later || dpsk_field > 5'd10) && lead_axis_chosen[0];
+  assign lead_eleven      = edr_skip != 2'd2 && (dpsk_later || dpsk_field > 5'd11) && lead_axis_chosen[1];
 
   always_ff @(posedge clk) begin
     if (state == WAIT) begin

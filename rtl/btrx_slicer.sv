@@ -18,6 +18,8 @@ module btrx_slicer #(
   input  logic [LANES-1:0]       psi_valid,
   input  logic [LANES-1:0][15:0] psi,
   input  logic                   psi_last,
+  input  logic                   mid_valid,
+  input  logic [15:0]            mid_psi,
   input  logic [63:0]            code0,
   input  logic [63:0]            code1,
   input  logic [29:0]            dpsk_sync,
@@ -77,9 +79,6 @@ module btrx_slicer #(
   // LANE STEPS
   logic [LANES-1:0][15:0] step_one;
   logic [LANES-1:0][15:0] step_two;
-  logic [LANES-1:0][16:0] step_wide;
-  logic [LANES-1:0][16:0] pair_sum;
-  logic [LANES-1:0][15:0] middle;
   logic [LANES-1:0]       lane_symbol;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -99,19 +98,14 @@ module btrx_slicer #(
     assign step_one[i]    = psi[i] - previous[i];
     assign step_two[i]    = psi[i] - symbol_ago[i];
     assign lane_symbol[i] = psi_valid[i] && ((sample_odd ^ ODD) == timing_phase) && !(sample_first && i == 0);
-
-    // theta1 is the mean of psi(k - 1) and psi(k) with its top bit flipped when their signed
-    // difference wraps, which equals psi(k - 1) + (d >>> 1) without a second adder in series.
-    assign step_wide[i] = {1'b0, psi[i]} - {1'b0, previous[i]};
-    assign pair_sum[i]  = {1'b0, psi[i]} + {1'b0, previous[i]};
-    assign middle[i]    = pair_sum[i][16:1] ^ {step_wide[i][16] ^ step_wide[i][15], 15'd0};
   end
 
+  // Steps keep bits 15:6, enough for the pi/4 rounding, the quadrant, the axis test and the
+  // step error.
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0]       lane_decide;   // sample k is some k_j
   logic [LANES-1:0]       lane_gfsk;
-  logic [LANES-1:0][15:0] lane_middle;   // theta1 at sample k
-  logic [LANES-1:0][3:0]  lane_turn;     // top of psi(k) - psi(k - 2)
+  logic [LANES-1:0][9:0]  lane_turn;     // psi(k) - psi(k - 2)
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,99 +119,104 @@ module btrx_slicer #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      lane_gfsk[i]   <= !step_one[i][15] && (step_one[i] != 16'd0);
-      lane_middle[i] <= middle[i];
-      lane_turn[i]   <= step_two[i][15:12];
+      lane_gfsk[i] <= !step_one[i][15] && (step_one[i] != 16'd0);
+      lane_turn[i] <= step_two[i][15:6];
     end
   end
 
-  // CANDIDATE STEPS
+  // END CANDIDATES
   // Candidate 0 of symbol j is the psi(k - 1) - psi(k - 3) turn, which is the candidate 2 turn
   // of the sample before.
-  logic [15:0]            latest_middle;
-  logic [15:0]            earlier_middle;
-  logic [3:0]             latest_turn;
-  logic [LANES-1:0][15:0] middle_before;   // theta1 at sample k - 1
-  logic [LANES-1:0][15:0] middle_ago;      // theta1 at sample k - 2
-  logic [LANES-1:0][3:0]  turn_before;
-  logic [LANES-1:0][15:0] middle_step;
+  logic [9:0]            latest_turn;
+  logic [LANES-1:0][9:0] turn_before;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (lane_valid[i]) begin
-        latest_middle  <= lane_middle[i];
-        earlier_middle <= middle_before[i];
-        latest_turn    <= lane_turn[i];
+        latest_turn <= lane_turn[i];
       end
     end
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_candidate
     if (i == 0) begin : g_first
-      assign middle_before[i] = latest_middle;
-      assign middle_ago[i]    = earlier_middle;
-      assign turn_before[i]   = latest_turn;
-    end else if (i == 1) begin : g_second
-      assign middle_before[i] = lane_middle[0];
-      assign middle_ago[i]    = latest_middle;
-      assign turn_before[i]   = lane_turn[0];
+      assign turn_before[i] = latest_turn;
     end else begin : g_other
-      assign middle_before[i] = lane_middle[i - 1];
-      assign middle_ago[i]    = lane_middle[i - 2];
-      assign turn_before[i]   = lane_turn[i - 1];
+      assign turn_before[i] = lane_turn[i - 1];
     end
-
-    assign middle_step[i] = lane_middle[i] - middle_ago[i];
   end
 
-  logic [LANES-1:0]           cand_valid;
-  logic [LANES-1:0]           cand_gfsk;
-  logic [LANES-1:0][2:0][3:0] cand_turn;   // turns of candidates 0, 1 and 2
+  logic       cand_valid;
+  logic       cand_gfsk;
+  logic [9:0] cand_early;   // candidate 0 turn
+  logic [9:0] cand_late;    // candidate 2 turn
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand_valid <= '0;
+      cand_valid <= 1'b0;
     end else begin
-      cand_valid <= lane_decide;
+      cand_valid <= |lane_decide;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      cand_gfsk[i]    <= lane_gfsk[i];
-      cand_turn[i][0] <= turn_before[i];
-      cand_turn[i][1] <= middle_step[i][15:12];
-      cand_turn[i][2] <= lane_turn[i];
+      if (lane_decide[i]) begin
+        cand_gfsk  <= lane_gfsk[i];
+        cand_early <= turn_before[i];
+        cand_late  <= lane_turn[i];
+      end
+    end
+  end
+
+  // MIDPOINT CANDIDATE
+  // The midpoint of symbol j arrives with the end candidates of symbol j at p* = 0 and with
+  // those of symbol j + 1 at p* = 1, so at p* = 1 the end candidates wait one symbol.
+  logic [15:0] mid_before;
+  logic [9:0]  mid_turn;
+  logic        held_gfsk;
+  logic [9:0]  held_early;
+  logic [9:0]  held_late;
+
+  assign mid_turn = 10'((mid_psi - mid_before) >> 6);
+
+  always_ff @(posedge clk) begin
+    if (mid_valid) begin
+      mid_before <= mid_psi;
+    end
+    if (cand_valid) begin
+      held_gfsk  <= cand_gfsk;
+      held_early <= cand_early;
+      held_late  <= cand_late;
     end
   end
 
   // SYMBOL SLOTS
-  logic                       first_symbol;   // every q of symbol 0 is forced to 0
-  logic [SLOTS-1:0]           slot_valid;
-  logic [SLOTS-1:0]           slot_gfsk;
-  logic [SLOTS-1:0][2:0][2:0] slot_step;
-  logic [SLOTS-1:0][2:0]      slot_half;      // step rounded up onto a quadrant edge
+  function automatic logic [6:0] step_error(input logic [9:0] turn);
+    return turn[6] ? 7'd0 - turn[6:0] : turn[6:0];
+  endfunction
+
+  logic                  first_symbol;   // every step of symbol 0 is forced to 0
+  logic                  slot_gfsk;
+  logic [2:0][9:0]       slot_turn;
+  logic [2:0][2:0]       slot_step;
+  logic [2:0]            slot_half;      // step rounded up onto a quadrant edge
+  logic [2:0]            slot_axis;      // step within pi/16 of a multiple of pi/2
+  logic [2:0][6:0]       slot_error;     // distance from its pi/4 rounding, units of 2^6
 
   always_comb begin
-    int n;
-    n = 0;
-    slot_valid = '0;
-    slot_gfsk  = '0;
-    slot_step  = '0;
-    slot_half  = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (cand_valid[i] && n < SLOTS) begin
-        slot_valid[n] = 1'b1;
-        slot_gfsk[n]  = cand_gfsk[i];
-        for (int c = 0; c < 3; c++) begin
-          slot_step[n][c] = cand_turn[i][c][3:1] + {2'b00, cand_turn[i][c][0]};
-          slot_half[n][c] = &cand_turn[i][c][1:0];
-        end
-        n = n + 1;
-      end
-    end
+    slot_gfsk    = timing_phase ? held_gfsk : cand_gfsk;
+    slot_turn[0] = timing_phase ? held_early : cand_early;
+    slot_turn[1] = mid_turn;
+    slot_turn[2] = timing_phase ? held_late : cand_late;
     if (first_symbol) begin
-      slot_step[0] = '0;
+      slot_turn = '0;
+    end
+    for (int c = 0; c < 3; c++) begin
+      slot_step[c]  = slot_turn[c][9:7] + {2'b00, slot_turn[c][6]};
+      slot_half[c]  = &slot_turn[c][7:6];
+      slot_axis[c]  = slot_turn[c][7:5] == 3'b000 || slot_turn[c][7:5] == 3'b111;
+      slot_error[c] = step_error(slot_turn[c]);
     end
   end
 
@@ -225,6 +224,8 @@ module btrx_slicer #(
   logic [SLOTS-1:0]           sym_gfsk;
   logic [SLOTS-1:0][2:0][2:0] sym_step;
   logic [SLOTS-1:0][2:0]      sym_half;
+  logic [SLOTS-1:0][2:0]      sym_axis;
+  logic [2:0][6:0]            sym_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,17 +234,19 @@ module btrx_slicer #(
     end else begin
       if (start) begin
         first_symbol <= 1'b1;
-      end else if (slot_valid[0]) begin
+      end else if (mid_valid) begin
         first_symbol <= 1'b0;
       end
-      sym_valid <= slot_valid;
+      sym_valid <= mid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sym_gfsk <= slot_gfsk;
-    sym_step <= slot_step;
-    sym_half <= slot_half;
+    sym_gfsk  <= slot_gfsk;
+    sym_step  <= slot_step;
+    sym_half  <= slot_half;
+    sym_axis  <= slot_axis;
+    sym_error <= slot_error;
   end
 
   // JOB HAND-OVER
@@ -336,6 +339,11 @@ module btrx_slicer #(
     .steps     (dpsk_head),
     .step_fill (dpsk_fill),
     .ended     (ended),
+    .sym_valid (sym_valid[0]),
+    .sym_count (sym_count),
+    .o_star    (o_star),
+    .sym_step  (sym_step[0]),
+    .sym_error (sym_error),
     .dpsk_sync (dpsk_sync),
     .edr       (edr),
     .skip      (edr_skip),
@@ -365,6 +373,7 @@ module btrx_slicer #(
     .sym_gfsk  (sym_gfsk),
     .sym_step  (sym_step),
     .sym_half  (sym_half),
+    .sym_axis  (sym_axis),
     .sym_total (job_symbols),
     .o_star    (o_star),
     .aligned   (aligned),
