@@ -162,7 +162,7 @@ word        bits       field
 2           [63:48]    frequency offset estimate, signed, 2^16 per turn of phase per sample
 2           [47]       symbol timing phase (0 or 1)
 2           [46:35]    number of DPSK symbols in the record
-2           [34:23]    n_even: even phase steps among the first min(n_dpsk, 42) DPSK symbols
+2           [34:23]    n_even: DPSK steps within pi/16 of a multiple of pi/2 among the first min(n_dpsk, 42)
 2           [22:0]     zero
 3 onwards              GFSK words: symbol r of the record in bit r mod 64 of word 3 + r/64
 after them             DPSK words: 21 symbols a word, symbol s in bits [3s+2:3s] of its word, bit 63 zero

@@ -258,7 +258,8 @@ clock about 0.5 ns ahead of the bank registers, which helps this path and the SR
 Demodulator
 ~~~~~~~~~~~
 
-``CORDIC_LANES`` (L, 1, 2 or 4) samples a cycle, one CORDIC pipeline per lane. A job is one closed burst: first page,
+``CORDIC_LANES`` (L = 2) samples a cycle, one CORDIC pipeline per lane, and a third pipeline for the interpolated
+midpoint of each symbol in pass 2. The interpolator takes its taps from sample pairs, so no other L elaborates. A job is one closed burst: first page,
 packet start P, sample count N, channel, code, UAP, start time and cut flag. The read sequencer reads the burst words that
 hold samples P to P + N - 1, one word every 4/L cycles, walking the page chain through a read port of the next-page table.
 Samples outside P to P + N - 1 in the first and last word are marked invalid. Pass 2 reads start in the read slot after
@@ -352,15 +353,22 @@ The phase accumulator starts at a_0 = 0 and adds f each sample (a_k = a_(k-1) + 
 psi_k = phi_k - a_k. Symbol j uses sample k_j = 2j + 2 - p*, for all j with k_j <= N - 1 (J symbols in all).
 
 * GFSK bit: b_j = 1 when psi_(k_j) - psi_(k_j - 1), as a signed 16-bit number, is above zero.
-* DPSK phases: three candidates for the phase of symbol j, at the two ends and the middle of the step that lies inside
-  the symbol. With d = psi_(k_j) - psi_(k_j - 1) as a signed 16-bit number, they are theta0_j = psi_(k_j - 1),
-  theta1_j = psi_(k_j - 1) + (d >>> 1) and theta2_j = psi_(k_j). One of them is within an eighth of a symbol of the symbol
-  centre; EDR detection finds which.
-* DPSK steps (j >= 1): qc_j = ((thetac_j - thetac_(j-1) + 4096) mod 2^16) >> 13 for c = 0, 1, 2, 3 bits each, the phase
-  step rounded to units of pi/4. qc_0 is 0.
-* DPSK quadrants (j >= 1): uc_j = 2 (((thetac_j - thetac_(j-1)) mod 2^16) >> 14) + 1, the odd code of the quarter turn
-  that holds the step. These are the pi/4-DQPSK decisions, with edges at 0, 90 and 180 degrees, so a symbol keeps its full
-  margin of 45 degrees, where the rounding to pi/4 leaves only 22.5.
+* DPSK phases: three candidates for the phase of symbol j, a quarter symbol apart across the step that lies inside
+  the symbol, so one of them is within an eighth of a symbol of the symbol centre and EDR detection finds which. The
+  ends are theta0_j = psi_(k_j - 1) and theta2_j = psi_(k_j). The middle one is the phase of a sample interpolated
+  halfway between them. With z_k = (I_k, Q_k) for 0 <= k <= N - 1 and z_k = 0 outside the burst,
+  m_j = (-3 z_(k_j - 2) + 19 z_(k_j - 1) + 19 z_(k_j) - 3 z_(k_j + 1)) >>> 1 for I and Q alike, which is 16 times the
+  interpolated sample. m_j enters the CORDIC iterations at that scale (x and y are m_j, not 16 times the input), and
+  with mu_j its phase, theta1_j = mu_j - a_(k_j - 1) - (f >>> 1).
+* DPSK steps (j >= 1): the turn dc_j = (thetac_j - thetac_(j-1)) mod 2^16 for c = 0, 1, 2, and
+  qc_j = ((dc_j + 4096) mod 2^16) >> 13, 3 bits, the step rounded to units of pi/4. For j = 0, dc_0 and qc_0 are 0.
+* DPSK quadrants (j >= 1): uc_j = 2 (dc_j >> 14) + 1, the odd code of the quarter turn that holds the step. These are
+  the pi/4-DQPSK decisions, with edges at 0, 90 and 180 degrees, so a symbol keeps its full margin of 45 degrees, where
+  the rounding to pi/4 leaves only 22.5.
+
+The interpolator's taps suit the roll-off of 0.4 at two samples a symbol better than the cubic Lagrange taps
+(-1, 9, 9, -1)/16, whose midpoint is off by up to 8 degrees a step in clean 8DPSK. Because tap k_j + 1 of the last
+symbol at p* = 1 lies past the burst, that symbol's midpoint is taken one cycle after the last sample pair.
 
 Sync alignment
 ~~~~~~~~~~~~~~
@@ -373,16 +381,21 @@ EDR detection
 ~~~~~~~~~~~~~
 
 For t in the order 127, 126, 128, the candidate reference symbol is record symbol t. For each phase candidate c, m_c
-counts the i from 1 to 10 for which qc(t + i) differs from s_i of ``DPSK_SYNC``. The position t matches when the least m_c
-is at most one, and the candidate c* is the one with the least m_c (ties go to c = 1, then 0, then 2). The first t that
-matches makes the record EDR, with GFSK symbols 0 to 121 and DPSK symbols q = qc*(r) for record symbols r from t + 11 to the
-last. Without a match the record is basic rate and every record symbol is a
-GFSK symbol. The counts in words 0 and 2 follow: n_gfsk = 122 or J - o*, n_dpsk = J - o* - t - 11 or 0. Word 2 also
-carries n_even, the number of even q among the first min(n_dpsk, 42) DPSK symbols of the record, which tells 8DPSK (about
-half even) from pi/4-DQPSK (none even) when the header alone cannot. Words 0 to 2 wait until those symbols are decided.
+counts the i from 1 to 10 for which qc(t + i) differs from s_i of ``DPSK_SYNC``, and E_c sums the step errors
+e_i = min(abs(((dc(t + i) >> 6) - 128 s_i) as a signed 10-bit number), 64), in units of 2^6 (about 0.35 degrees). A
+step that does not exist counts as a mismatch with e_i = 64. The position t matches when the least m_c is at most one,
+and c* is the candidate with the least E_c among those with m_c at most one (ties go to c = 1, then 0, then 2). The
+mismatch count alone cannot tell a candidate 0.2 symbol off the centre from the best one, and the step errors can. The
+first t that matches makes the record EDR, with GFSK symbols 0 to 121 and DPSK symbols q = qc*(r) for record symbols r
+from t + 11 to the last. Without a match the record is basic rate and every record symbol is a GFSK symbol. The counts
+in words 0 and 2 follow: n_gfsk = 122 or J - o*, n_dpsk = J - o* - t - 11 or 0. Word 2 also carries n_even, the number
+of steps among the first min(n_dpsk, 42) DPSK symbols of the record that lie within pi/16 of a multiple of pi/2
+(((dc* + 2048) mod 2^14) < 4096). It tells 8DPSK, where about half the steps lie there, from pi/4-DQPSK, whose steps
+would have to be more than 33.75 degrees off to land there, when the header alone cannot. Words 0 to 2 wait until those
+symbols are decided.
 
-n_even is always counted from the qc*, but the DPSK symbols of the record follow the rate evidence of "Header check": they
-are the qc*(r) at 3 Mb/s and the quadrants uc*(r) at 2 Mb/s. The record format stays the same, with the 2 Mb/s symbols
+n_even is always counted from the turns dc*, but the DPSK symbols of the record follow the rate evidence of "Header
+check": they are the qc*(r) at 3 Mb/s and the quadrants uc*(r) at 2 Mb/s. The record format stays the same, with the 2 Mb/s symbols
 as the codes 1, 3, 5 and 7.
 
 Header check
@@ -438,12 +451,14 @@ pass 1 reads                                2,882
 pass 2 reads                                2,882
 read latency (edge 0 to edge 5)             5
 CORDIC pipeline                             14
-slicing and packing of the last symbol      4
-reserve                                     13
+slicing and packing of the last symbol      5
+reserve                                     12
 total                                       5,800
 ==========================================  ========
 
-The workload run of rel-4 measured 5,781 cycles for its five-slot packets. A 136-word record took 154 cycles from its last
+The last symbol of a job at p* = 1 leaves the slicer one cycle later than its corrected phase would allow, because its
+midpoint waits for the cycle after the last sample pair. That cycle is counted in the slicing row and taken from the
+reserve. The workload run of rel-4 measured 5,781 cycles for its five-slot packets. A 136-word record took 154 cycles from its last
 write to its last word in bench run ``edr``, including one restart while the merger checked the header, and records of
 partitions that finish together leave one after another through the merger. The demodulator takes its next job only
 once its record has left, which holds that job's start but not its re-read time.
