@@ -81,7 +81,7 @@
       "+test=ring+case_margin+case_list",
       "+test=config",
       "+test=reset_smp+case_pending+case_held",
-      "+test=reset_core",
+      "+test=reset_core+case_pulse",
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",

@@ -1113,9 +1113,12 @@ ALTERNATING = 0xAAAAAAAAAAAAAAAA
 EVENT_CORE_PULSE = 10
 
 
-def core_pulse(scenario, us, slot):
-    """A core reset of 2 ns, released through the synchronizer alone."""
-    scenario.events.append((us, slot, EVENT_CORE_PULSE, 0))
+def core_pulse(scenario, us, slot, widths=None):
+    """A core reset of 2 ns, released through the synchronizer alone. With widths (shortest, longest) in ps, the
+    bench waits from the slot for the clock phase that gives such a pulse from 0.2 ns after a clk_smp edge to
+    0.3 ns before a clk_core edge, which it finds within 72 slots."""
+    argument = 0 if widths is None else widths[0] | widths[1] << 11
+    scenario.events.append((us, slot, EVENT_CORE_PULSE, argument))
     key = (us, max(0, slot - 6))
     scenario.core_resets.append(key)
     scenario.gaps.append((key, (us + 1, 0)))
@@ -1478,6 +1481,49 @@ def case_held():
 
 
 RUNS.update(case_held=case_held)
+
+
+# FAULT CASES
+# Records are checked against the transmitted packets, and counters against the rule at stake, wherever the model
+# could share the fault.
+def case_pulse():
+    s = Scenario("case_pulse", 1020, 42)
+    s.configure(2)
+    _, first = s.packet(code=0, packet_type=0x4, length=150, seed=3, offset=-6e3, timing=0.2)
+    s.place(6, 40, first)
+
+    # Each pulse is shorter than the time from the start of a clk_smp cycle to its end, so no clk_smp edge can
+    # see the synchronized core reset low. A packet is on air across each one, and another follows it.
+    pulses = ((260, (1000, 1400)), (505, (1200, 1600)), (750, (1400, 1800)))
+    after = []
+    for n, (us, widths) in enumerate(pulses):
+        _, across = s.packet(code=n % 2, packet_type=0x4, length=150, seed=10 + n, offset=4e3, timing=0.3)
+        s.place(30 + 20 * n, us - 60, across)
+        core_pulse(s, us, 2, widths)
+        s.configure(us + 1)
+        s.command(us + 20, 40, 2, 4, 0x40 + n, 0x02, length=1)
+        packet, beats = s.packet(code=(n + 1) % 2, packet_type=0x4, length=150, seed=20 + n, offset=-3e3,
+                                 timing=0.1 + 0.1 * n)
+        s.place(5 + 20 * n, us + 30, beats)
+        after.append((5 + 20 * n, packet))
+    final_reads(s, 975)
+
+    def as_planned(records, counters, captures):
+        stored = sorted(r["burst"].channel for r in records)
+        assert stored == [5, 6, 25, 45], f"case_pulse: records on {stored}"
+
+    def from_air(records, responses):
+        model_errors("case_pulse", records, after)
+
+        # TIME_LO 20 us after the pulse, as the first channel-0 beat after the release is time 0
+        for n in range(len(pulses)):
+            register_field(responses, 0x40 + n, 0x02, 19)
+        return records
+
+    return finish(s, 995, as_planned, from_air)
+
+
+RUNS.update(case_pulse=case_pulse)
 
 
 def main():

@@ -184,6 +184,29 @@ module btrx_tb;
     join_none
   endtask
 
+  // A placed pulse starts 0.2 ns after a rising clk_smp edge and ends 0.3 ns before a rising clk_core edge. It waits
+  // for the first clk_smp edge whose clock phase gives a width between the event's limits (bits 10:0 and 21:11, ps).
+  int      placed_shortest_ps = 0;
+  int      placed_longest_ps = 0;
+  realtime core_rise_ns = 0;
+
+  always @(posedge clk_core)
+    core_rise_ns = $realtime;
+
+  task automatic place_core_reset();
+    realtime width_ns = core_rise_ns + core_period - $realtime - 0.5;
+    if (placed_longest_ps == 0 || width_ns * 1000.0 < placed_shortest_ps || width_ns * 1000.0 > placed_longest_ps)
+      return;
+    $display("core reset of %0.3f ns at %0d us, slot %0d", width_ns, now_us, slot);
+    placed_longest_ps = 0;
+    fork
+      begin
+        #0.2 rst_core_n = 1'b0;
+        #(width_ns) rst_core_n = 1'b1;
+      end
+    join_none
+  endtask
+
   function automatic longint event_us(int n);
     return longint'(events[n][59:40]);
   endfunction
@@ -210,7 +233,13 @@ module btrx_tb;
         EVENT_STALL: stall = 1'b1;
         EVENT_UNSTALL: stall = 1'b0;
         EVENT_END: stimulus_done = 1'b1;
-        EVENT_CORE_PULSE: pulse_core_reset();
+        EVENT_CORE_PULSE:
+          if (item[32:0] == 0) begin
+            pulse_core_reset();
+          end else begin
+            placed_shortest_ps = int'(item[10:0]);
+            placed_longest_ps = int'(item[21:11]);
+          end
         default: begin
           $display("BENCH FAIL unknown event %h", item);
           errors++;
@@ -234,6 +263,7 @@ module btrx_tb;
       if (now_us == 0 && slot == 0)
         us_zero_ns = $realtime;
       run_events();
+      place_core_reset();
       beat = '0;
       if (wave_left[slot] != 0) begin
         beat = waves[wave_pointer[slot]];
@@ -501,6 +531,7 @@ module btrx_tb;
     next_event = 0;
     stimulus_done = 1'b0;
     stall = 1'b0;
+    placed_longest_ps = 0;
     command_released = 0;
     command_sent = 0;
     word_index = 0;
