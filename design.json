@@ -79,7 +79,7 @@
       "+test=smoke",
       "+test=edr",
       "+test=ring+case_margin+case_list",
-      "+test=config",
+      "+test=config+case_word",
       "+test=reset_smp+case_pending+case_held",
       "+test=reset_core+case_pulse",
       "+test=backpressure",

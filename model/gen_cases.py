@@ -1526,6 +1526,51 @@ def case_pulse():
 RUNS.update(case_pulse=case_pulse)
 
 
+def shifted_word(sync, symbols):
+    """The sync word as seen that many symbols early, with the end of the preamble in its first bits."""
+    bits = m.access_code_bits(sync)[4 - symbols:4 - symbols + 64]
+    return m.bits_to_int(bits)
+
+
+def case_word():
+    s = Scenario("case_word", 420, 43)
+    s.configure(2, partitions=(1,))
+
+    # Partition 1: six packets end together and queue their jobs, then a seventh with code 0 closes behind them.
+    # They start in two groups, so that at most four are unconfirmed at a time. Code 0 changes while the last
+    # job waits, to the word that its own packet gives two symbols early.
+    for n, channel in enumerate((21, 23, 25, 27, 29, 31)):
+        start = 40 + n if n < 4 else 116 + n
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=266 - start, seed=60 + n, offset=(n - 3) * 5e3,
+                            timing=0.0625 * n)
+        s.place(channel, start, beats)
+    wanted, beats = s.packet(code=0, packet_type=0x4, length=150, seed=66, offset=7e3, timing=0.375)
+    s.place(33, 120, beats)
+    other = shifted_word(SYNC0, 2)
+    change = 290
+    s.command(change, 70, 1, 1, 0x30, 0x04, data=[other & 0xFFFFFFFF, other >> 32])
+    s.command(change, 70, 1, 1, 0x31, 0x09, data=[0])
+    final_reads(s, 380, partitions=(1,))
+
+    def as_planned(records, counters, captures):
+        record = next(r for r in records if r["burst"].channel == 33)
+        assert m.decode_errors(wanted, record["result"]) == 0, "case_word: channel 33 has bit errors"
+        for capture in captures:
+            if capture.job_rate is None:
+                continue
+            burst = next(b for b in capture.closed[1] if b.channel == 33)
+            assert burst.close_key[0] + 2 < change < burst.begin - 3, \
+                f"case_word: the job of channel 33 closes at {burst.close_key[0]} and starts at {burst.begin:.1f}"
+        samples = m.burst_samples(captures[0].stream, record["burst"])
+        moved = m.demodulate(samples, other, UAP0)
+        assert moved["origin"] == record["result"]["origin"] - 2, "case_word: the new word aligns alike"
+
+    return finish(s, 400, as_planned)
+
+
+RUNS.update(case_word=case_word)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
