@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=edr",
-      "+test=ring+case_margin+case_list",
+      "+test=ring+case_margin+case_list+case_young",
       "+test=config+case_word",
       "+test=reset_smp+case_pending+case_held",
       "+test=reset_core+case_pulse",

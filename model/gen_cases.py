@@ -540,19 +540,26 @@ def overfill():
     return finish(s, 3340)
 
 
-def workload(length_us=8300):
+def workload(length_us=8300, noise_seed=1, noise_bursts=320):
     s = Scenario("workload", length_us + 300, 19)
     s.configure(2)
     waves = dict(five=[], three=[], one=[], energy=[])
+    packets = {}
     for n in range(8):
-        waves["five"].append(s.packet(code=n % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=n * 5 % 64,
-                                      offset=(n - 4) * 8e3, timing=(0.0, 0.125, 0.25, 0.4)[n % 4])[1])
+        packet, beats = s.packet(code=n % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=n * 5 % 64,
+                                 offset=(n - 4) * 8e3, timing=(0.0, 0.125, 0.25, 0.4)[n % 4])
+        waves["five"].append(beats)
+        packets[id(beats)] = (n % 2, packet)
     for n in range(4):
-        waves["three"].append(s.packet(code=n % 2, packet_type=0xB, length=THREE_SLOT_US, seed=n * 7 + 1,
-                                       offset=(n - 2) * 10e3, timing=0.1 + 0.1 * n)[1])
+        packet, beats = s.packet(code=n % 2, packet_type=0xB, length=THREE_SLOT_US, seed=n * 7 + 1,
+                                 offset=(n - 2) * 10e3, timing=0.1 + 0.1 * n)
+        waves["three"].append(beats)
+        packets[id(beats)] = (n % 2, packet)
     for n in range(6):
-        waves["one"].append(s.packet(code=(n + 1) % 2, packet_type=0x4, length=ONE_SLOT_US, seed=n * 11 + 2,
-                                     offset=(n - 3) * 9e3, timing=0.05 * n)[1])
+        packet, beats = s.packet(code=(n + 1) % 2, packet_type=0x4, length=ONE_SLOT_US, seed=n * 11 + 2,
+                                 offset=(n - 3) * 9e3, timing=0.05 * n)
+        waves["one"].append(beats)
+        packets[id(beats)] = ((n + 1) % 2, packet)
     for n in range(6):
         waves["energy"].append(s.energy_only((90, 130, 160, 60, 200, 110)[n]))
     counter = dict(five=0, three=0, one=0, energy=0)
@@ -562,6 +569,7 @@ def workload(length_us=8300):
         counter[kind] += 1
         return wave
 
+    sent = []
     for p in range(4):
         peak = 3000 + 900 * p
         base = 20 * p
@@ -572,7 +580,9 @@ def workload(length_us=8300):
             while start - period >= 40:
                 start -= period
             while start + length + 30 <= length_us:
-                s.place(channel, start, take(kind))
+                beats = take(kind)
+                s.place(channel, start, beats)
+                sent.append((channel, start, len(beats)) + packets[id(beats)])
                 start += period
         for channel, offset in ((base + 3, 90), (base + 8, 60), (base + 13, 35)):
             s.place(channel, peak - offset, take("energy"))
@@ -582,10 +592,66 @@ def workload(length_us=8300):
                 channel = 78
             if abs(start - peak) > 500:
                 s.place(channel, start, take("energy"))
+
+    # Energy without an access code on the channels that carry neither packets nor the bursts above: bursts of
+    # 20 to 170 us at random times, at least 10 us apart on one channel.
+    spread = np.random.default_rng(noise_seed)
+    pool = [s.energy_only(length) for length in range(20, 171, 15)]
+    quiet = [c for c in range(79) if c % 20 in (0, 2, 5, 7, 10, 12, 15, 17, 18)]
+    placed = 0
+    while placed < noise_bursts:
+        channel = int(spread.choice(quiet))
+        beats = pool[int(spread.integers(len(pool)))]
+        start = int(spread.integers(40, length_us - 200))
+        if np.any(s.data[channel, start - 10:start + len(beats) + 10]):
+            continue
+        s.place(channel, start, beats)
+        placed += 1
+
     for p in range(4):
         s.command(length_us + 20, 70, 2, p, FIGURE_TAG + p, 0x11, length=8, final=True)
     final_reads(s, length_us + 20)
-    return finish(s, length_us + 40)
+    read_counters(s, length_us + 20, range(4))
+
+    hits = {}
+
+    def hit_times(records, counters, captures):
+        capture = captures[0]
+        for channel, start, length, *_ in sent:
+            air = capture.stream[channel][0]
+            hits[channel, start] = min(int(air[i]) for i, e in capture.events[channel].items()
+                                       if e["hit"] is not None and start <= air[i] < start + length)
+
+    def every_packet(records, responses):
+        # A packet that the model does not store is held to the air, with the start that its hit gives.
+        stored = {(r["burst"].channel, r["words"][0] & ((1 << 48) - 1)) for r in records}
+        expected = list(records)
+        for channel, start, length, code, packet in sent:
+            origin = hits[channel, start] - m.SYNC_END_BEATS
+            if (channel, origin) in stored:
+                continue
+            print(f"    workload: the model stores no record of the packet on channel {channel} at {start} us")
+            expected.append(truth_record(channel // 20, channel, code, packet, start + length + 460, start=origin))
+
+        # BURSTS, LOST, FREE_PAGES, RECORDS and NO_BURST by the rule. DROPPED, EXPIRED and NO_DESC count noise
+        # bursts, which the rule does not fix.
+        for p in range(4):
+            count = sum(1 for channel, *_ in sent if channel // 20 == p)
+            for register in range(0x10, 0x1A):
+                register_field(responses, LOSS_TAG + p, register)
+            for register in (0x11, 0x13, 0x14):
+                register_field(responses, 0x80 + p, register)
+                register_field(responses, FIGURE_TAG + p, register)
+            for register, value in ((0x10, count), (0x12, 0), (0x15, m.PAGES), (0x16, count), (0x19, 0)):
+                register_field(responses, LOSS_TAG + p, register, value)
+                if register < 0x17:
+                    register_field(responses, 0x80 + p, register, value)
+                if 0x10 < register < 0x19:
+                    register_field(responses, FIGURE_TAG + p, register, value)
+        register_field(responses, 0x84, 0x05, len(sent))
+        return expected
+
+    return finish(s, length_us + 40, hit_times, every_packet)
 
 
 def directed():
@@ -1569,6 +1635,65 @@ def case_word():
 
 
 RUNS.update(case_word=case_word)
+
+
+def hit_time(capture, channel):
+    stream = capture.stream[channel]
+    return min(int(stream[0][i]) for i, e in capture.events[channel].items() if e["hit"] is not None)
+
+
+def open_time(capture, channel):
+    stream = capture.stream[channel]
+    return min(int(stream[0][i]) for i, e in capture.events[channel].items() if e["opened"])
+
+
+def case_young():
+    s = Scenario("case_young", 520, 44)
+    s.configure(2, partitions=(0,))
+
+    # Partition 0: four channels show energy without an access code for 80 us from rounds T to T + 6, and a
+    # one-slot packet starts on a fifth at T + 20, while all four are still short of burst beat 96.
+    noise = (2, 4, 6, 8)
+    for n, channel in enumerate(noise):
+        s.place(channel, 40 + 2 * n, s.energy_only(80))
+    wanted, beats = s.packet(code=1, packet_type=0x4, seed=27, offset=-5e3, timing=0.2)
+    s.place(12, 60, beats)
+    final_reads(s, 480, partitions=(0,))
+    read_counters(s, 480, (0,))
+
+    hit = {}
+
+    def as_planned(records, counters, captures):
+        capture = captures[0]
+        opened = open_time(capture, 12)
+        ages = [opened - open_time(capture, c) + m.PRETRIGGER_BEATS - 1 for c in noise]
+        assert all(0 < age < m.GIVE_WAY_BEAT for age in ages), f"case_young: noise bursts at beats {ages}"
+        assert not any(e["hit"] is not None for c in noise for e in capture.events[c].values())
+        hit["us"] = hit_time(capture, 12)
+
+    def from_air(records, responses):
+        model_errors("case_young", records, ((12, wanted),))
+
+        # BURSTS, LOST, NO_DESC, RECORDS and NO_BURST by the rule. DROPPED and EXPIRED depend on which burst
+        # gives way, which the rule leaves open here.
+        for register in range(0x10, 0x1A):
+            register_field(responses, LOSS_TAG, register)
+        for register in (0x11, 0x13):
+            register_field(responses, 0x80, register)
+        for register, value in ((0x10, 1), (0x12, 0), (0x14, 0), (0x16, 1), (0x19, 0)):
+            register_field(responses, LOSS_TAG, register, value)
+            if register < 0x17:
+                register_field(responses, 0x80, register, value)
+        register_field(responses, 0x84, 0x05, 1)
+
+        # The packet starts 68 beats before its hit, as P = 2 (i_hit - 68).
+        start = hit["us"] - m.SYNC_END_BEATS
+        return [truth_record(0, 12, 1, wanted, 60 + len(beats) + 60, start=start)]
+
+    return finish(s, 500, as_planned, from_air)
+
+
+RUNS.update(case_young=case_young)
 
 
 def main():
