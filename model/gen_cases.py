@@ -717,7 +717,8 @@ COUNTED = 0x4
 LOSS_TAG = 0x90
 
 
-def truth_record(partition, channel, code, packet, finish, cut=False, symbols=None, start=None):
+def truth_record(partition, channel, code, packet, finish, cut=False, symbols=None, start=None, fields=False):
+    """fields: the seed and header fields are held to the packet's own, which the header check must pick."""
     edr = packet["edr_rate"] != 0
     rate = (0, 0, 1, 2)[packet["edr_rate"]]
     # The last symbol's closing sample can fall after the end of the waveform, so it is left out.
@@ -729,6 +730,12 @@ def truth_record(partition, channel, code, packet, finish, cut=False, symbols=No
     words = [(1 << 60) | (channel << 53) | (code << 52) | (int(edr) << 51) | (int(cut) << 50) | (1 << 48),
              (packet["uap"] << 56) | (rate << 30) | raw, 0]
     masks = [0xFFFF << 48, (0xFF << 56) | (3 << 30) | 0x3FFFF, 0]
+    if fields:
+        picked = m.header_check(sent[68:68 + m.HEADER_SYMBOLS], packet["uap"], rate)
+        assert picked["seed"] == packet["seed"], f"channel {channel}: seed {picked['seed']} passes ahead of its own"
+        words[1] |= (packet["seed"] << 50) | (packet["type"] << 46) | (packet["lt_addr"] << 43) \
+            | (packet["flow"] << 42) | (packet["arqn"] << 41) | (packet["seqn"] << 40) | (packet["hec"] << 32)
+        masks[1] |= 0xFFFFFF << 32
     if start is not None:
         words[0] |= start
         masks[0] |= (1 << 48) - 1
@@ -1694,6 +1701,43 @@ def case_young():
 
 
 RUNS.update(case_young=case_young)
+
+
+def dpsk_packet(code, packet_type, rate, symbols, seed, timing, offset=0.0, degrees=0.0):
+    """A clean EDR packet of raised-cosine pulses at amplitude 90, with its own generator, its steps optionally
+    off by uniform errors of up to the given degrees."""
+    rng = np.random.default_rng(seed)
+    sync, uap = ((SYNC0, UAP0), (SYNC1, UAP1))[code]
+    length = symbols + m.GFSK_SYMBOLS_EDR + 4 + 5 + 11 + 2
+    packet = m.build_packet(sync, uap, packet_type, length, rng, seed=32 + seed % 32, edr_rate=rate)
+    sent = step_errors(packet, rng, degrees) if degrees else packet
+    beats = m.transmit(sent, offset, timing, 90, 0.0, phase=rng.uniform(0, 2 * np.pi))
+    return packet, beats
+
+
+def case_centre():
+    s = Scenario("case_centre", 940, 45)
+    s.configure(2)
+
+    # 3-DH packets of 600 8DPSK symbols with the symbol centre at these fractions of a symbol after a sample.
+    # From 0.15 to 0.35 the three phase candidates are all too far from the centre.
+    timings = (0.0, 0.1, 0.15, 0.2, 0.3, 0.325, 0.4, 0.2)
+    sent = []
+    for n, timing in enumerate(timings):
+        channel = 3 + 20 * (n % 4) + 10 * (n // 4)
+        packet, beats = dpsk_packet(n % 2, 0xF, 3, 600, 450 + n, timing)
+        s.place(channel, 40 + 3 * n, beats)
+        sent.append((channel, n % 2, packet, 40 + 3 * n + len(beats)))
+    final_reads(s, 900)
+
+    def from_air(records, responses):
+        model_errors("case_centre", records, [(c, p) for c, _, p, _ in sent])
+        return [truth_record(c // 20, c, code, p, end + 60, fields=True) for c, code, p, end in sent]
+
+    return finish(s, 920, amend=from_air)
+
+
+RUNS.update(case_centre=case_centre)
 
 
 def main():
