@@ -77,7 +77,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke",
-      "+test=edr+case_centre",
+      "+test=edr+case_centre+case_evidence",
       "+test=ring+case_margin+case_list+case_young",
       "+test=config+case_word",
       "+test=reset_smp+case_pending+case_held",

@@ -1740,6 +1740,34 @@ def case_centre():
 RUNS.update(case_centre=case_centre)
 
 
+def case_evidence():
+    s = Scenario("case_evidence", 620, 46)
+    s.configure(2)
+
+    # 2-DH packets of 300 symbols whose payload steps are off by up to 25 degrees, each with its own sample
+    # timing (fraction of a symbol from a sample to the symbol centre) and carrier offset. The whitening seeds
+    # are above 31, so a wrong rate evidence picks the lower twin.
+    plan = ((501, 0.3, 10e3), (505, 0.15, 15e3), (509, 0.35, 20e3), (513, 0.2, -20e3), (519, 0.15, 10e3),
+            (527, 0.2, 20e3), (534, 0.2, -5e3), (504, 0.1, -20e3))
+    sent = []
+    for n, (seed, timing, offset) in enumerate(plan):
+        channel = 7 + 20 * (n % 4) + 10 * (n // 4)
+        packet, beats = dpsk_packet(seed % 2, (0x4, 0x6, 0xA, 0xC, 0xE)[seed % 5], 2, 300, seed, timing, offset,
+                                    degrees=25.0)
+        s.place(channel, 40 + 3 * n, beats)
+        sent.append((channel, seed % 2, packet, 40 + 3 * n + len(beats)))
+    final_reads(s, 580)
+
+    def from_air(records, responses):
+        model_errors("case_evidence", records, [(c, p) for c, _, p, _ in sent])
+        return [truth_record(c // 20, c, code, p, end + 60, fields=True) for c, code, p, end in sent]
+
+    return finish(s, 600, amend=from_air)
+
+
+RUNS.update(case_evidence=case_evidence)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
