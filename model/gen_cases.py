@@ -1768,6 +1768,54 @@ def case_evidence():
 RUNS.update(case_evidence=case_evidence)
 
 
+def case_copies():
+    s = Scenario("case_copies", 570, 47)
+    s.configure(2)
+
+    # Partition 0: ten packets end their access codes in microsecond 120, each with its energy rising on that
+    # beat, so ten bursts open confirmed in one round and ask for ten pre-trigger copies.
+    together = (1, 3, 5, 7, 9, 11, 13, 15, 17, 19)
+    for n, channel in enumerate(together):
+        beats, hit = opening_on_hit(s, channel % 2, 70 + n, (n - 5) * 3e3)
+        s.place(channel, 120 - hit, beats)
+
+    # Partition 2: a sample reset while three channels carry energy, and packets that start in rounds 8 to 17
+    # after the marker. All seven open in round 24 in channel order. The packet on 40 comes first, so its copy
+    # is still running when the later packets take the places of the carried-over bursts.
+    reset = 300
+    marker = reset + 1
+    carried = (41, 42, 43)
+    for channel in carried:
+        s.place(channel, reset - 30, s.energy_only(80))
+    late = (40, 45, 47, 49)
+    for n, channel in enumerate(late):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=150, seed=80 + n, offset=(n - 2) * 6e3,
+                            timing=0.125 * n)
+        s.place(channel, marker + 8 + 3 * n, beats)
+    s.control(reset, 8, EVENT_SMP_RESET)
+    s.control(reset, 10, EVENT_SMP_RELEASE)
+    final_reads(s, 530)
+
+    def as_planned(records, counters, captures):
+        capture = captures[0]
+        stream = capture.stream
+        first = {c: open_time(capture, c) for c in together}
+        assert set(first.values()) == {120} and all(hit_time(capture, c) == 120 for c in together), \
+            f"case_copies: partition 0 opens at {first}"
+        round24 = sorted(c for c in range(40, 60) for i, e in capture.events.get(c, {}).items()
+                         if e["opened"] and int(stream[c][0][i]) == marker + m.HOLD_ROUNDS)
+        assert round24 == sorted(carried + late), f"case_copies: partition 2 opens {round24} in round 24"
+        stored = sorted(r["burst"].channel for r in records)
+        assert stored == sorted(together + late), f"case_copies: records on {stored}"
+        assert all(r["burst"].start < 2 * (m.PRETRIGGER_BEATS - 1) for r in records), \
+            "case_copies: a record starts after the pre-trigger beats"
+
+    return finish(s, 550, as_planned)
+
+
+RUNS.update(case_copies=case_copies)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
