@@ -78,15 +78,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke",
-      "+test=edr",
-      "+test=ring+case_margin+case_list",
-      "+test=config",
+      "+test=edr+case_centre+case_evidence",
+      "+test=ring+case_margin+case_list+case_young",
+      "+test=config+case_word",
       "+test=reset_smp+case_pending+case_held",
-      "+test=reset_core",
+      "+test=reset_core+case_pulse",
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",
-      "+test=directed+case_corners",
+      "+test=directed+case_corners+case_copies",
       "+test=case_merge+case_noise+case_gap+case_carry",
       "+test=case_timing+case_dqpsk+case_quarter+case_shortage"
     ]

@@ -540,19 +540,26 @@ def overfill():
     return finish(s, 3340)
 
 
-def workload(length_us=8300):
+def workload(length_us=8300, noise_seed=1, noise_bursts=320):
     s = Scenario("workload", length_us + 300, 19)
     s.configure(2)
     waves = dict(five=[], three=[], one=[], energy=[])
+    packets = {}
     for n in range(8):
-        waves["five"].append(s.packet(code=n % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=n * 5 % 64,
-                                      offset=(n - 4) * 8e3, timing=(0.0, 0.125, 0.25, 0.4)[n % 4])[1])
+        packet, beats = s.packet(code=n % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=n * 5 % 64,
+                                 offset=(n - 4) * 8e3, timing=(0.0, 0.125, 0.25, 0.4)[n % 4])
+        waves["five"].append(beats)
+        packets[id(beats)] = (n % 2, packet)
     for n in range(4):
-        waves["three"].append(s.packet(code=n % 2, packet_type=0xB, length=THREE_SLOT_US, seed=n * 7 + 1,
-                                       offset=(n - 2) * 10e3, timing=0.1 + 0.1 * n)[1])
+        packet, beats = s.packet(code=n % 2, packet_type=0xB, length=THREE_SLOT_US, seed=n * 7 + 1,
+                                 offset=(n - 2) * 10e3, timing=0.1 + 0.1 * n)
+        waves["three"].append(beats)
+        packets[id(beats)] = (n % 2, packet)
     for n in range(6):
-        waves["one"].append(s.packet(code=(n + 1) % 2, packet_type=0x4, length=ONE_SLOT_US, seed=n * 11 + 2,
-                                     offset=(n - 3) * 9e3, timing=0.05 * n)[1])
+        packet, beats = s.packet(code=(n + 1) % 2, packet_type=0x4, length=ONE_SLOT_US, seed=n * 11 + 2,
+                                 offset=(n - 3) * 9e3, timing=0.05 * n)
+        waves["one"].append(beats)
+        packets[id(beats)] = ((n + 1) % 2, packet)
     for n in range(6):
         waves["energy"].append(s.energy_only((90, 130, 160, 60, 200, 110)[n]))
     counter = dict(five=0, three=0, one=0, energy=0)
@@ -562,6 +569,7 @@ def workload(length_us=8300):
         counter[kind] += 1
         return wave
 
+    sent = []
     for p in range(4):
         peak = 3000 + 900 * p
         base = 20 * p
@@ -572,7 +580,9 @@ def workload(length_us=8300):
             while start - period >= 40:
                 start -= period
             while start + length + 30 <= length_us:
-                s.place(channel, start, take(kind))
+                beats = take(kind)
+                s.place(channel, start, beats)
+                sent.append((channel, start, len(beats)) + packets[id(beats)])
                 start += period
         for channel, offset in ((base + 3, 90), (base + 8, 60), (base + 13, 35)):
             s.place(channel, peak - offset, take("energy"))
@@ -582,10 +592,66 @@ def workload(length_us=8300):
                 channel = 78
             if abs(start - peak) > 500:
                 s.place(channel, start, take("energy"))
+
+    # Energy without an access code on the channels that carry neither packets nor the bursts above: bursts of
+    # 20 to 170 us at random times, at least 10 us apart on one channel.
+    spread = np.random.default_rng(noise_seed)
+    pool = [s.energy_only(length) for length in range(20, 171, 15)]
+    quiet = [c for c in range(79) if c % 20 in (0, 2, 5, 7, 10, 12, 15, 17, 18)]
+    placed = 0
+    while placed < noise_bursts:
+        channel = int(spread.choice(quiet))
+        beats = pool[int(spread.integers(len(pool)))]
+        start = int(spread.integers(40, length_us - 200))
+        if np.any(s.data[channel, start - 10:start + len(beats) + 10]):
+            continue
+        s.place(channel, start, beats)
+        placed += 1
+
     for p in range(4):
         s.command(length_us + 20, 70, 2, p, FIGURE_TAG + p, 0x11, length=8, final=True)
     final_reads(s, length_us + 20)
-    return finish(s, length_us + 40)
+    read_counters(s, length_us + 20, range(4))
+
+    hits = {}
+
+    def hit_times(records, counters, captures):
+        capture = captures[0]
+        for channel, start, length, *_ in sent:
+            air = capture.stream[channel][0]
+            hits[channel, start] = min(int(air[i]) for i, e in capture.events[channel].items()
+                                       if e["hit"] is not None and start <= air[i] < start + length)
+
+    def every_packet(records, responses):
+        # A packet that the model does not store is held to the air, with the start that its hit gives.
+        stored = {(r["burst"].channel, r["words"][0] & ((1 << 48) - 1)) for r in records}
+        expected = list(records)
+        for channel, start, length, code, packet in sent:
+            origin = hits[channel, start] - m.SYNC_END_BEATS
+            if (channel, origin) in stored:
+                continue
+            print(f"    workload: the model stores no record of the packet on channel {channel} at {start} us")
+            expected.append(truth_record(channel // 20, channel, code, packet, start + length + 460, start=origin))
+
+        # BURSTS, LOST, FREE_PAGES, RECORDS and NO_BURST by the rule. DROPPED, EXPIRED and NO_DESC count noise
+        # bursts, which the rule does not fix.
+        for p in range(4):
+            count = sum(1 for channel, *_ in sent if channel // 20 == p)
+            for register in range(0x10, 0x1A):
+                register_field(responses, LOSS_TAG + p, register)
+            for register in (0x11, 0x13, 0x14):
+                register_field(responses, 0x80 + p, register)
+                register_field(responses, FIGURE_TAG + p, register)
+            for register, value in ((0x10, count), (0x12, 0), (0x15, m.PAGES), (0x16, count), (0x19, 0)):
+                register_field(responses, LOSS_TAG + p, register, value)
+                if register < 0x17:
+                    register_field(responses, 0x80 + p, register, value)
+                if 0x10 < register < 0x19:
+                    register_field(responses, FIGURE_TAG + p, register, value)
+        register_field(responses, 0x84, 0x05, len(sent))
+        return expected
+
+    return finish(s, length_us + 40, hit_times, every_packet)
 
 
 def directed():
@@ -651,7 +717,8 @@ COUNTED = 0x4
 LOSS_TAG = 0x90
 
 
-def truth_record(partition, channel, code, packet, finish, cut=False, symbols=None, start=None):
+def truth_record(partition, channel, code, packet, finish, cut=False, symbols=None, start=None, fields=False):
+    """fields: the seed and header fields are held to the packet's own, which the header check must pick."""
     edr = packet["edr_rate"] != 0
     rate = (0, 0, 1, 2)[packet["edr_rate"]]
     # The last symbol's closing sample can fall after the end of the waveform, so it is left out.
@@ -663,6 +730,12 @@ def truth_record(partition, channel, code, packet, finish, cut=False, symbols=No
     words = [(1 << 60) | (channel << 53) | (code << 52) | (int(edr) << 51) | (int(cut) << 50) | (1 << 48),
              (packet["uap"] << 56) | (rate << 30) | raw, 0]
     masks = [0xFFFF << 48, (0xFF << 56) | (3 << 30) | 0x3FFFF, 0]
+    if fields:
+        picked = m.header_check(sent[68:68 + m.HEADER_SYMBOLS], packet["uap"], rate)
+        assert picked["seed"] == packet["seed"], f"channel {channel}: seed {picked['seed']} passes ahead of its own"
+        words[1] |= (packet["seed"] << 50) | (packet["type"] << 46) | (packet["lt_addr"] << 43) \
+            | (packet["flow"] << 42) | (packet["arqn"] << 41) | (packet["seqn"] << 40) | (packet["hec"] << 32)
+        masks[1] |= 0xFFFFFF << 32
     if start is not None:
         words[0] |= start
         masks[0] |= (1 << 48) - 1
@@ -1113,9 +1186,12 @@ ALTERNATING = 0xAAAAAAAAAAAAAAAA
 EVENT_CORE_PULSE = 10
 
 
-def core_pulse(scenario, us, slot):
-    """A core reset of 2 ns, released through the synchronizer alone."""
-    scenario.events.append((us, slot, EVENT_CORE_PULSE, 0))
+def core_pulse(scenario, us, slot, widths=None):
+    """A core reset of 2 ns, released through the synchronizer alone. With widths (shortest, longest) in ps, the
+    bench waits from the slot for the clock phase that gives such a pulse from 0.2 ns after a clk_smp edge to
+    0.3 ns before a clk_core edge, which it finds within 72 slots."""
+    argument = 0 if widths is None else widths[0] | widths[1] << 11
+    scenario.events.append((us, slot, EVENT_CORE_PULSE, argument))
     key = (us, max(0, slot - 6))
     scenario.core_resets.append(key)
     scenario.gaps.append((key, (us + 1, 0)))
@@ -1478,6 +1554,266 @@ def case_held():
 
 
 RUNS.update(case_held=case_held)
+
+
+# FAULT CASES
+# Records are checked against the transmitted packets, and counters against the rule at stake, wherever the model
+# could share the fault.
+def case_pulse():
+    s = Scenario("case_pulse", 1020, 42)
+    s.configure(2)
+    _, first = s.packet(code=0, packet_type=0x4, length=150, seed=3, offset=-6e3, timing=0.2)
+    s.place(6, 40, first)
+
+    # Each pulse is shorter than the time from the start of a clk_smp cycle to its end, so no clk_smp edge can
+    # see the synchronized core reset low. A packet is on air across each one, and another follows it.
+    pulses = ((260, (1000, 1400)), (505, (1200, 1600)), (750, (1400, 1800)))
+    after = []
+    for n, (us, widths) in enumerate(pulses):
+        _, across = s.packet(code=n % 2, packet_type=0x4, length=150, seed=10 + n, offset=4e3, timing=0.3)
+        s.place(30 + 20 * n, us - 60, across)
+        core_pulse(s, us, 2, widths)
+        s.configure(us + 1)
+        s.command(us + 20, 40, 2, 4, 0x40 + n, 0x02, length=1)
+        packet, beats = s.packet(code=(n + 1) % 2, packet_type=0x4, length=150, seed=20 + n, offset=-3e3,
+                                 timing=0.1 + 0.1 * n)
+        s.place(5 + 20 * n, us + 30, beats)
+        after.append((5 + 20 * n, packet))
+    final_reads(s, 975)
+
+    def as_planned(records, counters, captures):
+        stored = sorted(r["burst"].channel for r in records)
+        assert stored == [5, 6, 25, 45], f"case_pulse: records on {stored}"
+
+    def from_air(records, responses):
+        model_errors("case_pulse", records, after)
+
+        # TIME_LO 20 us after the pulse, as the first channel-0 beat after the release is time 0
+        for n in range(len(pulses)):
+            register_field(responses, 0x40 + n, 0x02, 19)
+        return records
+
+    return finish(s, 995, as_planned, from_air)
+
+
+RUNS.update(case_pulse=case_pulse)
+
+
+def shifted_word(sync, symbols):
+    """The sync word as seen that many symbols early, with the end of the preamble in its first bits."""
+    bits = m.access_code_bits(sync)[4 - symbols:4 - symbols + 64]
+    return m.bits_to_int(bits)
+
+
+def case_word():
+    s = Scenario("case_word", 420, 43)
+    s.configure(2, partitions=(1,))
+
+    # Partition 1: six packets end together and queue their jobs, then a seventh with code 0 closes behind them.
+    # They start in two groups, so that at most four are unconfirmed at a time. Code 0 changes while the last
+    # job waits, to the word that its own packet gives two symbols early.
+    for n, channel in enumerate((21, 23, 25, 27, 29, 31)):
+        start = 40 + n if n < 4 else 116 + n
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=266 - start, seed=60 + n, offset=(n - 3) * 5e3,
+                            timing=0.0625 * n)
+        s.place(channel, start, beats)
+    wanted, beats = s.packet(code=0, packet_type=0x4, length=150, seed=66, offset=7e3, timing=0.375)
+    s.place(33, 120, beats)
+    other = shifted_word(SYNC0, 2)
+    change = 290
+    s.command(change, 70, 1, 1, 0x30, 0x04, data=[other & 0xFFFFFFFF, other >> 32])
+    s.command(change, 70, 1, 1, 0x31, 0x09, data=[0])
+    final_reads(s, 380, partitions=(1,))
+
+    def as_planned(records, counters, captures):
+        record = next(r for r in records if r["burst"].channel == 33)
+        assert m.decode_errors(wanted, record["result"]) == 0, "case_word: channel 33 has bit errors"
+        for capture in captures:
+            if capture.job_rate is None:
+                continue
+            burst = next(b for b in capture.closed[1] if b.channel == 33)
+            assert burst.close_key[0] + 2 < change < burst.begin - 3, \
+                f"case_word: the job of channel 33 closes at {burst.close_key[0]} and starts at {burst.begin:.1f}"
+        samples = m.burst_samples(captures[0].stream, record["burst"])
+        moved = m.demodulate(samples, other, UAP0)
+        assert moved["origin"] == record["result"]["origin"] - 2, "case_word: the new word aligns alike"
+
+    return finish(s, 400, as_planned)
+
+
+RUNS.update(case_word=case_word)
+
+
+def hit_time(capture, channel):
+    stream = capture.stream[channel]
+    return min(int(stream[0][i]) for i, e in capture.events[channel].items() if e["hit"] is not None)
+
+
+def open_time(capture, channel):
+    stream = capture.stream[channel]
+    return min(int(stream[0][i]) for i, e in capture.events[channel].items() if e["opened"])
+
+
+def case_young():
+    s = Scenario("case_young", 520, 44)
+    s.configure(2, partitions=(0,))
+
+    # Partition 0: four channels show energy without an access code for 80 us from rounds T to T + 6, and a
+    # one-slot packet starts on a fifth at T + 20, while all four are still short of burst beat 96.
+    noise = (2, 4, 6, 8)
+    for n, channel in enumerate(noise):
+        s.place(channel, 40 + 2 * n, s.energy_only(80))
+    wanted, beats = s.packet(code=1, packet_type=0x4, seed=27, offset=-5e3, timing=0.2)
+    s.place(12, 60, beats)
+    final_reads(s, 480, partitions=(0,))
+    read_counters(s, 480, (0,))
+
+    hit = {}
+
+    def as_planned(records, counters, captures):
+        capture = captures[0]
+        opened = open_time(capture, 12)
+        ages = [opened - open_time(capture, c) + m.PRETRIGGER_BEATS - 1 for c in noise]
+        assert all(0 < age < m.GIVE_WAY_BEAT for age in ages), f"case_young: noise bursts at beats {ages}"
+        assert not any(e["hit"] is not None for c in noise for e in capture.events[c].values())
+        hit["us"] = hit_time(capture, 12)
+
+    def from_air(records, responses):
+        model_errors("case_young", records, ((12, wanted),))
+
+        # BURSTS, LOST, NO_DESC, RECORDS and NO_BURST by the rule. DROPPED and EXPIRED depend on which burst
+        # gives way, which the rule leaves open here.
+        for register in range(0x10, 0x1A):
+            register_field(responses, LOSS_TAG, register)
+        for register in (0x11, 0x13):
+            register_field(responses, 0x80, register)
+        for register, value in ((0x10, 1), (0x12, 0), (0x14, 0), (0x16, 1), (0x19, 0)):
+            register_field(responses, LOSS_TAG, register, value)
+            if register < 0x17:
+                register_field(responses, 0x80, register, value)
+        register_field(responses, 0x84, 0x05, 1)
+
+        # The packet starts 68 beats before its hit, as P = 2 (i_hit - 68).
+        start = hit["us"] - m.SYNC_END_BEATS
+        return [truth_record(0, 12, 1, wanted, 60 + len(beats) + 60, start=start)]
+
+    return finish(s, 500, as_planned, from_air)
+
+
+RUNS.update(case_young=case_young)
+
+
+def dpsk_packet(code, packet_type, rate, symbols, seed, timing, offset=0.0, degrees=0.0):
+    """A clean EDR packet of raised-cosine pulses at amplitude 90, with its own generator, its steps optionally
+    off by uniform errors of up to the given degrees."""
+    rng = np.random.default_rng(seed)
+    sync, uap = ((SYNC0, UAP0), (SYNC1, UAP1))[code]
+    length = symbols + m.GFSK_SYMBOLS_EDR + 4 + 5 + 11 + 2
+    packet = m.build_packet(sync, uap, packet_type, length, rng, seed=32 + seed % 32, edr_rate=rate)
+    sent = step_errors(packet, rng, degrees) if degrees else packet
+    beats = m.transmit(sent, offset, timing, 90, 0.0, phase=rng.uniform(0, 2 * np.pi))
+    return packet, beats
+
+
+def case_centre():
+    s = Scenario("case_centre", 940, 45)
+    s.configure(2)
+
+    # 3-DH packets of 600 8DPSK symbols with the symbol centre at these fractions of a symbol after a sample.
+    # From 0.15 to 0.35 the three phase candidates are all too far from the centre.
+    timings = (0.0, 0.1, 0.15, 0.2, 0.3, 0.325, 0.4, 0.2)
+    sent = []
+    for n, timing in enumerate(timings):
+        channel = 3 + 20 * (n % 4) + 10 * (n // 4)
+        packet, beats = dpsk_packet(n % 2, 0xF, 3, 600, 450 + n, timing)
+        s.place(channel, 40 + 3 * n, beats)
+        sent.append((channel, n % 2, packet, 40 + 3 * n + len(beats)))
+    final_reads(s, 900)
+
+    def from_air(records, responses):
+        model_errors("case_centre", records, [(c, p) for c, _, p, _ in sent])
+        return [truth_record(c // 20, c, code, p, end + 60, fields=True) for c, code, p, end in sent]
+
+    return finish(s, 920, amend=from_air)
+
+
+RUNS.update(case_centre=case_centre)
+
+
+def case_evidence():
+    s = Scenario("case_evidence", 620, 46)
+    s.configure(2)
+
+    # 2-DH packets of 300 symbols whose payload steps are off by up to 25 degrees, each with its own sample
+    # timing (fraction of a symbol from a sample to the symbol centre) and carrier offset. The whitening seeds
+    # are above 31, so a wrong rate evidence picks the lower twin.
+    plan = ((501, 0.3, 10e3), (505, 0.15, 15e3), (509, 0.35, 20e3), (513, 0.2, -20e3), (519, 0.15, 10e3),
+            (527, 0.2, 20e3), (534, 0.2, -5e3), (504, 0.1, -20e3))
+    sent = []
+    for n, (seed, timing, offset) in enumerate(plan):
+        channel = 7 + 20 * (n % 4) + 10 * (n // 4)
+        packet, beats = dpsk_packet(seed % 2, (0x4, 0x6, 0xA, 0xC, 0xE)[seed % 5], 2, 300, seed, timing, offset,
+                                    degrees=25.0)
+        s.place(channel, 40 + 3 * n, beats)
+        sent.append((channel, seed % 2, packet, 40 + 3 * n + len(beats)))
+    final_reads(s, 580)
+
+    def from_air(records, responses):
+        model_errors("case_evidence", records, [(c, p) for c, _, p, _ in sent])
+        return [truth_record(c // 20, c, code, p, end + 60, fields=True) for c, code, p, end in sent]
+
+    return finish(s, 600, amend=from_air)
+
+
+RUNS.update(case_evidence=case_evidence)
+
+
+def case_copies():
+    s = Scenario("case_copies", 570, 47)
+    s.configure(2)
+
+    # Partition 0: ten packets end their access codes in microsecond 120, each with its energy rising on that
+    # beat, so ten bursts open confirmed in one round and ask for ten pre-trigger copies.
+    together = (1, 3, 5, 7, 9, 11, 13, 15, 17, 19)
+    for n, channel in enumerate(together):
+        beats, hit = opening_on_hit(s, channel % 2, 70 + n, (n - 5) * 3e3)
+        s.place(channel, 120 - hit, beats)
+
+    # Partition 2: a sample reset while three channels carry energy, and packets that start in rounds 8 to 17
+    # after the marker. All seven open in round 24 in channel order. The packet on 40 comes first, so its copy
+    # is still running when the later packets take the places of the carried-over bursts.
+    reset = 300
+    marker = reset + 1
+    carried = (41, 42, 43)
+    for channel in carried:
+        s.place(channel, reset - 30, s.energy_only(80))
+    late = (40, 45, 47, 49)
+    for n, channel in enumerate(late):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=150, seed=80 + n, offset=(n - 2) * 6e3,
+                            timing=0.125 * n)
+        s.place(channel, marker + 8 + 3 * n, beats)
+    s.control(reset, 8, EVENT_SMP_RESET)
+    s.control(reset, 10, EVENT_SMP_RELEASE)
+    final_reads(s, 530)
+
+    def as_planned(records, counters, captures):
+        capture = captures[0]
+        stream = capture.stream
+        first = {c: open_time(capture, c) for c in together}
+        assert set(first.values()) == {120} and all(hit_time(capture, c) == 120 for c in together), \
+            f"case_copies: partition 0 opens at {first}"
+        round24 = sorted(c for c in range(40, 60) for i, e in capture.events.get(c, {}).items()
+                         if e["opened"] and int(stream[c][0][i]) == marker + m.HOLD_ROUNDS)
+        assert round24 == sorted(carried + late), f"case_copies: partition 2 opens {round24} in round 24"
+        stored = sorted(r["burst"].channel for r in records)
+        assert stored == sorted(together + late), f"case_copies: records on {stored}"
+        assert all(r["burst"].start < 2 * (m.PRETRIGGER_BEATS - 1) for r in records), \
+            "case_copies: a record starts after the pre-trigger beats"
+
+    return finish(s, 550, as_planned)
+
+
+RUNS.update(case_copies=case_copies)
 
 
 def main():
