@@ -20,7 +20,7 @@ that test or run stands today.
      - Two five-slot, one three-slot and one one-slot burst hold 125 of 128 pages. Two energy-only bursts at 2 pages each
        make 129, so a confirmed burst is cut. With 8 descriptors five unconfirmed bursts also starve the next packet.
      - serious
-     - 12 descriptors, at most 4 unconfirmed. An empty free list takes back the youngest unconfirmed burst (``DROPPED``).
+     - 12 descriptors. An empty free list takes back the youngest unconfirmed burst (``DROPPED``).
        The workload is two five-slot, one three-slot and one one-slot burst. 18,188 samples of two five-slot and two
        three-slot bursts are a stated limit of the capacity.
      - bench ``workload`` (``FIGURE lost_bursts`` 0 with energy-only bursts at the peak), bench ``overfill``
@@ -196,15 +196,17 @@ other four held and are listed here. Each has a bench case that checks the recor
      - Energy without an access code on four channels takes all four unconfirmed descriptors, so a real packet that
        starts next cannot open a burst. The loss was not counted anywhere.
      - serious
-     - An access-code hit on a channel with capture enabled and no burst adds one to ``NO_BURST``. An open that finds
-       four unconfirmed bursts frees the oldest once it has reached burst beat 96, counts it in ``EXPIRED`` and gives
-       its first page to the new burst. A packet that opened its own burst ends its sync word by beat 92. A burst
-       opened on the hit itself would start 24 us before it, after the access code had begun, and in ``case_noise``
-       such records differ from the transmitted packets.
+     - An access-code hit on a channel with capture enabled and no burst adds one to ``NO_BURST``. Any descriptor can
+       hold an unconfirmed burst, because a limit of four kept a packet out behind four noise bursts younger than beat
+       96. An open that finds every descriptor used frees the oldest burst past burst beat 96, counts it in
+       ``EXPIRED`` and gives its descriptor and first page to the new burst. A packet that opened its own burst ends
+       its sync word by beat 92. A burst opened on the hit itself would start 24 us before it, after the access code
+       had begun, and in ``case_noise`` such records differ from the transmitted packets.
      - bench ``case_noise`` (four noise bursts, then an empty free list)
-     - passed: the packet behind the noise bursts is kept and checked against the transmitted packet, with partition
-       0's counters (``BURSTS`` 1, ``EXPIRED`` 4, ``NO_DESC`` 0, ``NO_BURST`` 0). A fifth noise burst that opens
-       while the oldest is at beat 84 still counts in ``NO_DESC``. The run fails on the allocator before the fix.
+     - passed: the packet beside the noise bursts is kept and checked against the transmitted packet, with partition
+       0's counters (``BURSTS`` 1, ``EXPIRED`` 4, ``NO_DESC`` 0, ``NO_BURST`` 0). A thirteenth noise burst that opens
+       while twelve hold every descriptor and the oldest is at beat 84 still counts in ``NO_DESC``. The run fails on
+       the allocator before the fix.
        Open: the packet behind the empty free list stays lost, because confirmed bursts keep their pages, and a
        packet that starts inside a noise burst later than beat 96 can lose that burst to a new one.
    * - DR-19

@@ -193,11 +193,11 @@ the sample time of its beat 0.
 * Spent bursts: an unconfirmed burst is spent once it has stored 96 beats (burst beats 0 to 95), or from its first beat
   when it is carried over. Wherever an unconfirmed burst must give way, the oldest spent one (the first opened) goes first and is counted in
   ``EXPIRED``, and the burst that asks never gives way while another unconfirmed burst exists (DR-22).
-* Open: on ``open`` of a channel with capture enabled and no burst, if a descriptor is free and fewer than four bursts are
-  unconfirmed. The burst gets a first page and a copy request; the beat that opened it is burst beat 24. When all 12
-  descriptors are used or four bursts are unconfirmed, and a spent burst exists, the oldest spent burst is freed and
-  counted in ``EXPIRED``, and the new burst opens with its descriptor and first page. Otherwise ``NO_DESC`` counts the
-  open.
+* Open: on ``open`` of a channel with capture enabled and no burst, if a descriptor is free. The burst gets a first page
+  and a copy request; the beat that opened it is burst beat 24. When all 12 descriptors are used and a spent burst
+  exists, the oldest spent burst is freed and counted in ``EXPIRED``, and the new burst opens with its descriptor and
+  first page. Otherwise ``NO_DESC`` counts the open. Any descriptor can hold an unconfirmed burst, so energy without an
+  access code keeps a packet out only while it holds every descriptor with none of its bursts spent.
 * Write: each later beat of the channel is burst beat i = 25, 26 and on. Beat 64k (k >= 1) first takes a new page.
 * Confirm: the first ``hit`` on the channel while its burst is unconfirmed, at burst beat i_hit, sets the packet start
   P = 2(i_hit - 68) samples, or 0 when i_hit < 68, and takes the code and UAP of the hit. ``BURSTS`` counts it.
@@ -451,7 +451,9 @@ once its record has left, which holds that job's start but not its re-read time.
 The sustained workload is defined on every partition: four channels with traffic for at least 8 ms, two with five-slot
 packets (5,742 samples), one with three-slot and one with one-slot packets, each with its own slot phase, while other
 channels show energy without an access code. At the worst instant the stored bursts hold 46 + 46 + 26 + 7 = 125 pages,
-and unconfirmed bursts share the other 3 or are taken back. Two five-slot and two three-slot bursts that end together need
+and unconfirmed bursts share the other 3 or are taken back. Each channel's record leaves before its next packet opens,
+so the packets hold at most four descriptors, and a packet is refused only when energy on other channels holds the other
+eight with none of its bursts past burst beat 96. Two five-slot and two three-slot bursts that end together need
 18,188 samples, more than the 16,384 of the buffer, which is a limit of the capacity. Once the map is empty and no
 unconfirmed burst is left to take back, every burst that needs a page is closed, cut and flagged when it needs it, so all
 four bursts of that case can be cut.
@@ -571,9 +573,9 @@ run               what it checks
                   a record shorter than the estimator window, an unmodulated tail, a record held by the stall
 ``case_merge``,   chained cases of the second reading of the plan, each checked against the transmitted packet:
 ``case_noise``,   bursts closing together in two and four partitions (re-read at most 5,800 cycles), a packet
-``case_gap``      behind four noise bursts that must be stored as the oldest burst gives way, a fifth noise burst
-                  that finds no descriptor before the oldest reaches burst beat 96, the allocator counters of those
-                  partitions, a sample reset in the middle of a five-slot burst
+``case_gap``      opening beside four noise bursts, a thirteenth noise burst that finds every descriptor held by
+                  twelve younger than burst beat 96, the allocator counters of those partitions, a sample reset in
+                  the middle of a five-slot burst
 ``case_timing``,  one-slot packets with symbol edges in the middle of either phase's steps, 2 Mb/s steps off by up
 ``case_dqpsk``,   to 25 degrees, a 2-DH5 at +20 kHz and quarter-symbol timing
 ``case_quarter``
@@ -581,7 +583,7 @@ run               what it checks
                   no turn at all at the largest distance, two sync offsets one mismatch each, a job shorter than
                   the estimator window, 2 Mb/s steps rounded onto a quadrant edge
 ``case_corners``  after ``directed``: a core reset shorter than a core period in loud traffic, a burst confirming
-                  from the third place of the unconfirmed list before a spent one gives way, an EDR sync one step
+                  from the third place of the unconfirmed list, an EDR sync one step
                   off at t = 126, sample resets whose sweeps queue a job ahead of its pre-trigger copy and fill the
                   job queue with all 12 descriptors
 ``case_list``     after ``case_margin``: in partition 0, a burst confirming from the third place of four

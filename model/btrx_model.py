@@ -8,7 +8,6 @@ PART_CHANNELS = 20
 PAGES = 128
 PAGE_BEATS = 64
 DESCRIPTORS = 12
-MAX_UNCONFIRMED = 4
 PRETRIGGER_BEATS = 25
 CLOSE_SAMPLES = 5760
 CONFIRM_BEATS = 100
@@ -919,10 +918,10 @@ class Capture:
                 continue
             if channel in open_bursts or not event["capture"]:
                 continue
-            # With every descriptor used or four bursts unconfirmed, the oldest spent burst hands over its descriptor
-            # and first page. Otherwise a new burst that finds the map empty asks for a page like any other.
+            # With every descriptor used, the oldest spent burst hands over its descriptor and first page. Otherwise
+            # a new burst that finds the map empty asks for a page like any other.
             unconfirmed = [b for b in open_bursts.values() if not b.confirmed]
-            if state["descriptors"] >= DESCRIPTORS or len(unconfirmed) >= MAX_UNCONFIRMED:
+            if state["descriptors"] >= DESCRIPTORS:
                 entry = note("open", key, channel)
                 spent = [b for b in unconfirmed if b.spent()]
                 if not spent:

@@ -770,8 +770,7 @@ def case_noise():
     s = Scenario("case_noise", 1600, 33)
     s.configure(2)
 
-    # Partition 0: four energy-only bursts hold every unconfirmed descriptor when the packet opens. The oldest is
-    # at burst beat 105 by then, so it gives way to the packet.
+    # Partition 0: four energy-only bursts are unconfirmed when the packet opens, and it takes a free descriptor.
     for n, channel in enumerate((2, 6, 10, 14)):
         s.place(channel, 40 + 20 * n, s.energy_only(140))
     wanted0, beats = s.packet(code=0, packet_type=0x4, seed=12, offset=5e3, timing=0.3)
@@ -790,10 +789,10 @@ def case_noise():
     wanted1, beats = s.packet(code=0, packet_type=0x4, seed=5, offset=5e3, timing=0.3)
     s.place(39, opens, beats)
 
-    # Partition 2: a fifth energy-only burst opens while the oldest of four is at burst beat 84, short of 96,
-    # so it finds no descriptor.
-    for channel, start in ((42, 40), (46, 50), (50, 60), (54, 70), (58, 100)):
-        s.place(channel, start, s.energy_only(140))
+    # Partition 2: twelve energy-only bursts hold every descriptor, and a thirteenth opens while the oldest is at
+    # burst beat 84, short of 96, so it finds no descriptor.
+    for n in range(13):
+        s.place(40 + n, 40 + 5 * n if n < 12 else 100, s.energy_only(140))
     final_reads(s, 1560)
 
     # The bench takes a missing packet as counted when LOST or NO_BURST of its partition has risen.
@@ -803,7 +802,7 @@ def case_noise():
     # BURSTS, DROPPED, LOST, EXPIRED, NO_DESC, RECORDS and NO_BURST
     names = ("bursts", "dropped", "lost", "expired", "no_desc", "records", "no_burst")
     registers = (0x10, 0x11, 0x12, 0x13, 0x14, 0x16, 0x19)
-    totals = {0: (1, 0, 0, 4, 0, 1, 0), 1: (8, 3, 0, 0, 0, 8, 1), 2: (0, 0, 0, 4, 1, 0, 0)}
+    totals = {0: (1, 0, 0, 4, 0, 1, 0), 1: (8, 3, 0, 0, 0, 8, 1), 2: (0, 0, 0, 12, 1, 0, 0)}
 
     def as_planned(records, counters, captures):
         for p, values in totals.items():
@@ -971,8 +970,8 @@ def case_carry():
     final_reads(s, 2960)
     read_counters(s, 2960, (0,))
 
-    # Four confirmed bursts. Six expire: those of 1 and 2 stopped by the marker, the carried-over burst of 1 as it
-    # gives way to 17, and those of 2, 4 and 9 at burst beat 124.
+    # Four confirmed bursts. Six expire: those of 1 and 2 stopped by the marker, and the carried-over bursts of 1,
+    # 2, 4 and 9 at burst beat 124. Burst 17 opens beside them on a free descriptor.
     totals = {0: (4, 0, 0, 6, 0, 4, 0)}
 
     def as_planned(records, counters, captures):
@@ -981,10 +980,7 @@ def case_carry():
         carried = sorted(c for c in (1, 2, 4, 9, 13, 17)
                          if any(e["opened"] and e["carried"] for e in capture.events[c].values()))
         assert carried == [1, 2, 4, 9], f"case_carry: channels {carried} open carried over"
-        entry = only_entry("case_carry", capture.trace[0])
-        assert entry["kind"] == "open" and entry["channel"] == 17 and entry["key"][0] == marker + 24, \
-            f"case_carry: {entry['kind']} of channel {entry['channel']} at {entry['key'][0]} found no room"
-        assert entry["outcome"] == ("expired", 1), f"case_carry: 17 opens with {entry['outcome']}"
+        assert not capture.trace[0], "case_carry: an open or page request in partition 0 found no room"
 
     def from_air(records, responses):
         model_errors("case_carry", records, [(c, p) for c, p, _ in sent] + [(13, three), (17, wanted)])
@@ -1239,7 +1235,7 @@ def case_corners():
 
     # Partition 2: every channel is loud when a short core reset arrives, faint below ENERGY_ON after it and loud
     # again 30 us later. A channel whose last beat before the reset reached its state after it would still be
-    # active then and open no burst, so NO_DESC counts 16 opens beyond the four unconfirmed bursts.
+    # active then and open no burst, so NO_DESC counts the 8 opens beyond the twelve descriptors.
     loud = constant((120, 120, 120, 120), 9)
     faint = constant((32, 32, 32, 31), 29)
     again = constant((120, 120, 120, 120), 30)
@@ -1250,8 +1246,8 @@ def case_corners():
     core_pulse(s, 10, 55)
     s.configure(11)
 
-    # Partition 0: four unconfirmed bursts, and the third of them confirms. Once the first two have expired
-    # and three more have opened, a fifth opens while the fourth is spent, and it must take the fourth's place.
+    # Partition 0: four unconfirmed bursts, and the third of them confirms from the third place of the list. Once
+    # the first two have expired, three more open, and a fifth opens beside them while the fourth is spent.
     for channel, start in ((1, 40), (3, 42), (7, 98), (9, 146), (11, 147), (13, 148), (15, 185)):
         s.place(channel, start, s.energy_only(140))
     _, confirmed = s.packet(code=0, packet_type=0x4, seed=23, offset=3e3, timing=0.25)
@@ -1309,7 +1305,7 @@ def case_corners():
         assert sum(1 for r in records if r["partition"] == 3 and r["burst"].cut) == 12
         assert all(e["hit"] is not None for c in range(60, 79) for i, e in captures[0].events.get(c, {}).items()
                    if e["opened"] and stream[c][0][i] > 540), "case_corners: a partition-3 burst opens unconfirmed"
-        assert (counters[2]["expired"][0], counters[2]["no_desc"][0]) == (4, 16), \
+        assert (counters[2]["expired"][0], counters[2]["no_desc"][0]) == (12, 8), \
             f"case_corners: partition 2 EXPIRED and NO_DESC {counters[2]['expired'][0]} {counters[2]['no_desc'][0]}"
         result = channels[65]["result"]
         assert (result["reference"], result["candidate"]) == (126, 1), \
@@ -1335,8 +1331,8 @@ def case_list():
     s.configure(2, partitions=(0,))
 
     # Partition 0: A, B, C and D open unconfirmed in that order, and C confirms from the third place of the list
-    # while the others are young. E opens before any of them is spent or expires, so it finds three unconfirmed
-    # bursts and takes a free descriptor. A list that still held C would be full, with nothing to give way.
+    # while the others are young. E opens before any of them is spent or expires, beside three unconfirmed
+    # bursts, and takes a free descriptor.
     channels = dict(A=2, B=4, C=6, D=8, E=10)
     s.place(channels["A"], 50, s.energy_only(140))
     s.place(channels["B"], 52, s.energy_only(140))

@@ -55,7 +55,10 @@ module btrx_alloc (
 );
 
   localparam int DESCRIPTORS = 12;
-  localparam int UNCONFIRMED = 4;
+  localparam int UNCONFIRMED = DESCRIPTORS;   // any descriptor can hold an unconfirmed burst
+
+  typedef logic [$clog2(UNCONFIRMED + 1)-1:0] count_t;
+  typedef logic [$clog2(UNCONFIRMED)-1:0]     slot_t;
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] UNCONF = 3'd1;
@@ -277,7 +280,7 @@ module btrx_alloc (
   // UNCONFIRMED BURSTS IN ORDER OF OPENING
   logic [UNCONFIRMED-1:0][3:0] young_desc;
   logic [UNCONFIRMED-1:0][6:0] young_page;
-  logic [2:0]                  young_count;
+  count_t                      young_count;
   logic [3:0]                  youngest_desc;
   logic [6:0]                  youngest_page;
   logic [3:0]                  second_desc;     // youngest but one
@@ -289,7 +292,7 @@ module btrx_alloc (
     second_desc = young_desc[0];
     second_page = young_page[0];
     for (int k = 1; k < UNCONFIRMED; k++) begin
-      if (young_count == 3'(k + 1)) begin
+      if (young_count == count_t'(k + 1)) begin
         youngest_desc = young_desc[k];
         youngest_page = young_page[k];
         second_desc = young_desc[k - 1];
@@ -309,7 +312,7 @@ module btrx_alloc (
   logic                   open_request;
   logic [DESCRIPTORS-1:0] spent_vec;
   logic                   spent;
-  logic [1:0]             spent_slot;
+  slot_t                  spent_slot;
   logic [3:0]             spent_desc;
   logic [6:0]             spent_page;
   logic [6:0]             spent_last;
@@ -326,7 +329,7 @@ module btrx_alloc (
   logic                   write_request;
   logic                   need_page;
   logic                   shortage;
-  logic [2:0]             other_count;
+  count_t                 other_count;
   logic                   self_youngest;
   logic                   self_drop;
   logic                   other_expire;
@@ -336,7 +339,7 @@ module btrx_alloc (
   logic [3:0]             victim_desc;
   logic [6:0]             victim_page;
   logic                   give_way;
-  logic [1:0]             give_slot;
+  slot_t                  give_slot;
   logic                   write_fire;
   logic [6:0]             write_page;
   logic                   confirmed;
@@ -375,9 +378,9 @@ module btrx_alloc (
     spent_desc = young_desc[0];
     spent_page = young_page[0];
     for (int k = UNCONFIRMED - 1; k >= 0; k--) begin
-      if (3'(k) < young_count && spent_vec[young_desc[k]] && !(alive_unconf && young_desc[k] == s2_desc)) begin
+      if (count_t'(k) < young_count && spent_vec[young_desc[k]] && !(alive_unconf && young_desc[k] == s2_desc)) begin
         spent = 1'b1;
-        spent_slot = 2'(k);
+        spent_slot = slot_t'(k);
         spent_desc = young_desc[k];
         spent_page = young_page[k];
       end
@@ -387,15 +390,15 @@ module btrx_alloc (
   assign spent_last = desc_last[spent_desc];
 
   // Open
-  // With all descriptors used or four unconfirmed bursts, or with no free page, the oldest spent burst is freed
-  // and the new burst takes over its descriptor and first page. Otherwise a shortage takes the first page of the
-  // youngest unconfirmed burst, and an open with no unconfirmed burst to take it from is counted as dropped.
+  // With all descriptors used, or with no free page, the oldest spent burst is freed and the new burst takes over
+  // its descriptor and first page. Otherwise a shortage takes the first page of the youngest unconfirmed burst, and
+  // an open with no unconfirmed burst to take it from is counted as dropped.
   assign open_request = s2_valid && s2_open && !has_burst && capture_enable;
-  assign full = !(|free_vec) || young_count == 3'(UNCONFIRMED);
+  assign full = !(|free_vec);
   assign reclaim = open_request && spent && (full || !page_ready);
-  assign open_fire = open_request && (reclaim || (!full && (page_ready || young_count != 3'd0)));
+  assign open_fire = open_request && (reclaim || (!full && (page_ready || young_count != '0)));
   assign open_victim = open_fire && !reclaim && !page_ready;
-  assign open_drop = open_request && !full && !page_ready && young_count == 3'd0;
+  assign open_drop = open_request && !full && !page_ready && young_count == '0;
   assign no_desc = open_request && full && !spent;
   assign reclaim_slot = reclaim ? DESCRIPTORS'(1) << spent_desc : '0;
   assign open_slot = reclaim ? reclaim_slot : free_slot;
@@ -413,12 +416,12 @@ module btrx_alloc (
   assign write_request = has_burst;
   assign need_page = write_request && s2_cross;
   assign shortage = need_page && !page_ready;
-  assign other_count = young_count - 3'(alive_unconf);
+  assign other_count = young_count - count_t'(alive_unconf);
   assign self_youngest = alive_unconf && youngest_desc == s2_desc;
   assign other_expire = shortage && spent;
-  assign other_drop = shortage && !spent && other_count != 3'd0;
-  assign self_drop = shortage && other_count == 3'd0 && alive_unconf;
-  assign cut = shortage && other_count == 3'd0 && alive_conf;
+  assign other_drop = shortage && !spent && other_count != '0;
+  assign self_drop = shortage && other_count == '0 && alive_unconf;
+  assign cut = shortage && other_count == '0 && alive_conf;
   assign write_fire = write_request && (!shortage || other_expire || other_drop);
   assign take = ((open_fire && !reclaim) || need_page) && page_ready;
 
@@ -470,12 +473,13 @@ module btrx_alloc (
 
   // UNCONFIRMED LIST UPDATE
   // The burst that asks and the one that gives way can both leave in one cycle, and the others close up in
-  // opening order.
+  // opening order, so each place takes its own entry or one of the next two.
   logic [UNCONFIRMED-1:0]      young_hit;
   logic [UNCONFIRMED-1:0]      young_gone;
+  logic [UNCONFIRMED-1:0][1:0] gone_through;   // entries gone up to this place
   logic [UNCONFIRMED-1:0][3:0] kept_desc;
   logic [UNCONFIRMED-1:0][6:0] kept_page;
-  logic [2:0]                  kept_count;
+  count_t                      kept_count;
   logic                        remove_self;
   logic                        append;
 
@@ -484,25 +488,38 @@ module btrx_alloc (
   assign give_way = reclaim || victim;
 
   always_comb begin
-    give_slot = 2'(young_count - 3'd1);
+    give_slot = slot_t'(young_count - count_t'(1));
     if (reclaim || other_expire) begin
       give_slot = spent_slot;
     end else if (self_youngest) begin
-      give_slot = 2'(young_count - 3'd2);
+      give_slot = slot_t'(young_count - count_t'(2));
+    end
+  end
+
+  always_comb begin
+    logic [1:0] gone;
+    gone = '0;
+    kept_count = '0;
+    for (int k = 0; k < UNCONFIRMED; k++) begin
+      young_hit[k] = count_t'(k) < young_count && young_desc[k] == s2_desc;
+      young_gone[k] = (remove_self && young_hit[k]) || (give_way && give_slot == slot_t'(k));
+      gone = gone + 2'(young_gone[k]);
+      gone_through[k] = gone;
+      kept_count = kept_count + count_t'(count_t'(k) < young_count && !young_gone[k]);
     end
   end
 
   always_comb begin
     kept_desc = young_desc;
     kept_page = young_page;
-    kept_count = '0;
     for (int k = 0; k < UNCONFIRMED; k++) begin
-      young_hit[k] = 3'(k) < young_count && young_desc[k] == s2_desc;
-      young_gone[k] = (remove_self && young_hit[k]) || (give_way && give_slot == 2'(k));
-      if (3'(k) < young_count && !young_gone[k]) begin
-        kept_desc[kept_count[1:0]] = young_desc[k];
-        kept_page[kept_count[1:0]] = young_page[k];
-        kept_count = kept_count + 3'd1;
+      if (k + 1 < UNCONFIRMED && gone_through[k + 1] == 2'd1 && !young_gone[k + 1]) begin
+        kept_desc[k] = young_desc[k + 1];
+        kept_page[k] = young_page[k + 1];
+      end
+      if (k + 2 < UNCONFIRMED && gone_through[k + 2] == 2'd2 && !young_gone[k + 2]) begin
+        kept_desc[k] = young_desc[k + 2];
+        kept_page[k] = young_page[k + 2];
       end
     end
   end
@@ -513,12 +530,12 @@ module btrx_alloc (
       young_desc <= '0;
       young_page <= '0;
     end else begin
-      young_count <= s2_gap ? 3'd0 : kept_count + 3'(append);
+      young_count <= s2_gap ? '0 : kept_count + count_t'(append);
       young_desc <= kept_desc;
       young_page <= kept_page;
       if (append) begin
-        young_desc[kept_count[1:0]] <= open_desc;
-        young_page[kept_count[1:0]] <= open_page;
+        young_desc[kept_count] <= open_desc;
+        young_page[kept_count] <= open_page;
       end
     end
   end
