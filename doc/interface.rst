@@ -289,8 +289,8 @@ record back-pressure                          records wait in the partition and 
                                               descriptor, so the next job starts only after the last record word
                                               has left the partition
 configuration during traffic                  a new access code applies to beats on the partition pins from the
-                                              cycle of the ``APPLY`` write on;
-                                              a record keeps the UAP in force when its code matched
+                                              cycle of the ``APPLY`` write on; a record keeps the sync word and
+                                              UAP that its access code matched, and is aligned with that word
 ``TIME_LO`` write during traffic              records of open bursts keep the 32-bit start times taken before
 ``rst_smp_n`` alone                           the ingest FIFO is emptied and held, beats are dropped until both
                                               resets are released and a channel-0 beat arrives; then a gap

@@ -140,9 +140,9 @@ A pipeline that takes one beat per cycle and keeps the state of each of the 20 c
 (13 bits), the hang counter (8 bits), the active flag, the previous beat (32 bits) and the 64-symbol correlator history. A
 channel's beats are at least a microsecond apart, so its state is never read and written in the same cycle. The front end
 passes each beat on with the events that it caused: ``open`` (energy rose), ``close`` (energy fell), and ``hit`` with the code
-index and its UAP. The top sends channel 79 to ``u_part3`` as local channel 31. Beats of local channels 20 to 31 are written
-to the ring and passed on like the others, but they have no channel state and never open a burst, so the four partitions
-stay identical.
+index, its UAP and its sync word, as the correlator met them. The top sends channel 79 to ``u_part3`` as local channel 31.
+Beats of local channels 20 to 31 are written to the ring and passed on like the others, but they have no channel state and
+never open a burst, so the four partitions stay identical.
 
 The gap marker is recognized in stage 1. It is neither written to the ring nor counted as a beat, and it reaches the
 allocator as ``close`` without a valid beat. After a marker, beats arrive in rounds of one per channel in channel order,
@@ -187,8 +187,8 @@ Region allocator
 
 The buffer holds 128 pages of 32 words. Burst beat i is in burst word i/2 (low half for even i), and burst word w is in word
 w mod 32 of the burst's page number w/32. The pages of a burst form a chain in the next-page table. The free pages are a
-128-bit map. A burst descriptor holds its state, channel, first page, last page, beats stored, packet start, code, UAP and
-the sample time of its beat 0.
+128-bit map. A burst descriptor holds its state, channel, first page, last page, beats stored, packet start, code, UAP,
+sync word and the sample time of its beat 0.
 
 * Spent bursts: an unconfirmed burst is spent once it has stored 96 beats (burst beats 0 to 95), or from its first beat
   when it is carried over. Wherever an unconfirmed burst must give way, the oldest spent one (the first opened) goes first and is counted in
@@ -200,7 +200,8 @@ the sample time of its beat 0.
   access code keeps a packet out only while it holds every descriptor with none of its bursts spent.
 * Write: each later beat of the channel is burst beat i = 25, 26 and on. Beat 64k (k >= 1) first takes a new page.
 * Confirm: the first ``hit`` on the channel while its burst is unconfirmed, at burst beat i_hit, sets the packet start
-  P = 2(i_hit - 68) samples, or 0 when i_hit < 68, and takes the code and UAP of the hit. ``BURSTS`` counts it.
+  P = 2(i_hit - 68) samples, or 0 when i_hit < 68, and takes the code, UAP and sync word of the hit. ``BURSTS`` counts
+  it.
 * Expire: an unconfirmed burst is freed at its ``close`` or when it reaches burst beat 124 (100 us after it opened), and
   counted in ``EXPIRED``. A packet whose own energy opened the burst ends its sync word by burst beat 92, so a burst that
   is still unconfirmed at beat 96 holds energy without an access code and is spent.
@@ -259,8 +260,9 @@ Demodulator
 ~~~~~~~~~~~
 
 ``CORDIC_LANES`` (L, 1, 2 or 4) samples a cycle, one CORDIC pipeline per lane. A job is one closed burst: first page,
-packet start P, sample count N, channel, code, UAP, start time and cut flag. The read sequencer reads the burst words that
-hold samples P to P + N - 1, one word every 4/L cycles, walking the page chain through a read port of the next-page table.
+packet start P, sample count N, channel, code, UAP, start time and cut flag. The slicer reads the job's sync word from
+its descriptor, which keeps it until the job is done. The read sequencer reads the burst words that hold samples P to
+P + N - 1, one word every 4/L cycles, walking the page chain through a read port of the next-page table.
 Samples outside P to P + N - 1 in the first and last word are marked invalid. Pass 2 reads start in the read slot after
 pass 1's last read once the estimate is ready. For jobs of more than about 480 samples it always is, and shorter jobs wait
 for it. Pass-2 reads pause while the record packer has fewer than four free words. When pass 2 has left the slicer, the

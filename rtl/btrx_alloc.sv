@@ -13,6 +13,7 @@ module btrx_alloc (
   input  logic        fe_hit,
   input  logic        fe_code,
   input  logic [7:0]  fe_uap,
+  input  logic [63:0] fe_word,
   input  logic        capture_enable,
   input  logic [8:0]  beat_index,
   output logic        request_valid,
@@ -43,6 +44,7 @@ module btrx_alloc (
   output logic        job_cut,
   input  logic        done_valid,
   input  logic [3:0]  done_desc,
+  output logic [63:0] done_word,     // sync word of the demodulator's job
   input  logic [6:0]  np_page,
   output logic [6:0]  np_next,
   output logic        ev_burst,
@@ -79,6 +81,7 @@ module btrx_alloc (
   logic [DESCRIPTORS-1:0][11:0] desc_limit;   // burst beat that closes the burst
   logic [DESCRIPTORS-1:0]       desc_code;
   logic [DESCRIPTORS-1:0][7:0]  desc_uap;
+  logic [DESCRIPTORS-1:0][63:0] desc_word;
   logic [DESCRIPTORS-1:0][11:0] desc_beats;
   logic [DESCRIPTORS-1:0][6:0]  desc_last;
   logic [DESCRIPTORS-1:0]       desc_cut;
@@ -155,6 +158,7 @@ module btrx_alloc (
   logic [31:0]            s1_time;
   logic                   s1_code;
   logic [7:0]             s1_uap;
+  logic [63:0]            s1_word;
   logic [8:0]             s1_index;
   logic [DESCRIPTORS-1:0] match;
   logic [DESCRIPTORS-1:0] reclaim_slot;
@@ -191,6 +195,7 @@ module btrx_alloc (
     s1_time <= fe_time;
     s1_code <= fe_code;
     s1_uap <= fe_uap;
+    s1_word <= fe_word;
     s1_index <= beat_index;
   end
 
@@ -234,6 +239,7 @@ module btrx_alloc (
   logic [31:0]            s2_time;
   logic                   s2_code;
   logic [7:0]             s2_uap;
+  logic [63:0]            s2_word;
   logic [8:0]             s2_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -274,6 +280,7 @@ module btrx_alloc (
     s2_time <= s1_time;
     s2_code <= s1_code;
     s2_uap <= s1_uap;
+    s2_word <= s1_word;
     s2_index <= s1_index;
   end
 
@@ -743,18 +750,21 @@ module btrx_alloc (
     logic [11:0] limit;
     logic        code;
     logic [7:0]  uap;
+    logic [63:0] word;
 
     always_ff @(posedge confirm_clk) begin
       half <= half_new;
       limit <= limit_new;
       code <= s2_code;
       uap <= s2_uap;
+      word <= s2_word;
     end
 
     assign desc_half[d] = half;
     assign desc_limit[d] = limit;
     assign desc_code[d] = code;
     assign desc_uap[d] = uap;
+    assign desc_word[d] = word;
 
     // Fields loaded on each stored beat, and the cut flag of a burst stopped by a gap
     btrx_clock_gate u_beat_gate (
@@ -953,5 +963,10 @@ module btrx_alloc (
       end
     endcase
   end
+
+  // SYNC WORD OF THE DEMODULATOR'S JOB
+  // The slicer aligns the record with the word read straight from the job's descriptor, which keeps it until the
+  // record has left and the demodulator reports the job done. A job register would only copy it.
+  assign done_word = desc_word[done_desc];
 
 endmodule

@@ -26,7 +26,8 @@ module btrx_front
   output logic        fe_close,
   output logic        fe_hit,
   output logic        fe_code,
-  output logic [7:0]  fe_uap
+  output logic [7:0]  fe_uap,
+  output logic [63:0] fe_word
 );
 
   // BEAT PIPELINE
@@ -235,9 +236,16 @@ module btrx_front
   );
 
   // CORRELATOR
-  logic       hit;
-  logic       code;
-  logic [7:0] uap;
+  logic              hit;
+  logic              code;
+  logic [7:0]        uap;
+  logic [4:2][127:0] stage_words;
+
+  // Both sync words travel beside the correlator's pipeline from the cycle that it meets them, so that a hit
+  // carries the word that it matched even when an APPLY follows within the pipeline.
+  always_ff @(posedge clk) begin
+    stage_words <= {stage_words[3:2], code1, code0};
+  end
 
   btrx_correlator u_correlator (
     .clk         (clk),
@@ -284,6 +292,7 @@ module btrx_front
     fe_time <= stage_time[4];
     fe_code <= code;
     fe_uap  <= uap;
+    fe_word <= code ? stage_words[4][127:64] : stage_words[4][63:0];
   end
 
 endmodule

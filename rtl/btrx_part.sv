@@ -113,6 +113,7 @@ module btrx_part #(
   logic        fe_hit;
   logic        fe_code;
   logic [7:0]  fe_uap;
+  logic [63:0] fe_word;
 
   btrx_front u_front (
     .clk         (clk_core),
@@ -139,7 +140,8 @@ module btrx_part #(
     .fe_close    (fe_close),
     .fe_hit      (fe_hit),
     .fe_code     (fe_code),
-    .fe_uap      (fe_uap)
+    .fe_uap      (fe_uap),
+    .fe_word     (fe_word)
   );
 
   // BURST BUFFER
@@ -156,6 +158,7 @@ module btrx_part #(
   logic        job_cut;
   logic        done_valid;
   logic [3:0]  done_desc;
+  logic [63:0] done_word;
   logic        rd_valid;
   logic [11:0] rd_addr;
   logic [63:0] rd_data;
@@ -183,6 +186,7 @@ module btrx_part #(
     .fe_hit         (fe_hit),
     .fe_code        (fe_code),
     .fe_uap         (fe_uap),
+    .fe_word        (fe_word),
     .capture_enable (capture_enable),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
@@ -197,6 +201,7 @@ module btrx_part #(
     .job_cut        (job_cut),
     .done_valid     (done_valid),
     .done_desc      (done_desc),
+    .done_word      (done_word),
     .rd_valid       (rd_valid),
     .rd_addr        (rd_addr),
     .rd_data        (rd_data),
@@ -304,8 +309,7 @@ module btrx_part #(
     .psi_valid  (psi_valid),
     .psi        (psi),
     .psi_last   (psi_last),
-    .code0      (code0),
-    .code1      (code1),
+    .sync_word  (done_word),
     .dpsk_sync  (dpsk_sync),
     .room        (room),
     .store_valid (store_valid),

@@ -18,8 +18,7 @@ module btrx_slicer #(
   input  logic [LANES-1:0]       psi_valid,
   input  logic [LANES-1:0][15:0] psi,
   input  logic                   psi_last,
-  input  logic [63:0]            code0,
-  input  logic [63:0]            code1,
+  input  logic [63:0]            sync_word,      // matched word of the job, held by its descriptor
   input  logic [29:0]            dpsk_sync,
   output logic                   room,
   output logic                   store_valid,
@@ -311,7 +310,7 @@ module btrx_slicer #(
     .ended     (ended),
     .sym_total (job_symbols),
     .head_bits (gfsk_head),
-    .code      (job_code ? code1 : code0),
+    .code      (sync_word),
     .o_star    (o_star),
     .n_record  (n_record),
     .aligned   (aligned)
