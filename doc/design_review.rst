@@ -235,11 +235,11 @@ other four held and are listed here. Each has a bench case that checks the recor
      - Energy at the threshold in rounds 0 to 7 after the marker marks the channel, and its open in round 24 makes a
        carried-over burst, which is spent from its first beat and gives way first (DR-22). An RTL change after the
        freeze, with ``case_carry`` as its reason.
-     - bench ``case_carry`` (partition 0 of the workload, a 10 us sample reset while 1, 2, 4 and 9 carry energy, a
-       one-slot packet on 17 from round 10)
-     - passed on the fixed RTL: 17's record matches the transmitted packet, ``BURSTS`` 4, ``EXPIRED`` 6. Failed before
-       the fix (17 missing, ``NO_DESC`` 1, ``NO_BURST`` 1). A strong packet that starts in rounds 0 to about 5 is
-       marked as carried and can give way.
+     - bench ``case_carry`` (partition 0 of the workload, a 10 us sample reset while channels 1 to 10 carry energy,
+       so that with the two cut jobs every descriptor is held, and a one-slot packet on 17 from round 10)
+     - passed on the fixed RTL: 17's record matches the transmitted packet, ``BURSTS`` 4, ``EXPIRED`` 18. With the
+       carried flag left out of the spent test the run fails (17 missing). A strong packet that starts in rounds 0 to
+       about 5 is marked as carried and can give way.
    * - DR-22
      - A page shortage freed the youngest unconfirmed burst, often a real packet that had just opened, while a burst
        past beat 96 kept its pages. A burst could free itself while others were unconfirmed, and an open with every

@@ -946,7 +946,7 @@ def case_carry():
     s.configure(2)
 
     # Partition 0 carries the sustained workload: five-slot packets on 4 and 9, a three-slot on 13 that ends
-    # before the gap, energy without an access code on 1 and 2.
+    # before the gap, energy without an access code on 1, 2, 3, 5, 6, 7, 8 and 10.
     sent = []
     for channel, start, seed in ((4, 40, 22), (9, 70, 23)):
         packet, beats = s.packet(code=channel % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=seed,
@@ -958,29 +958,35 @@ def case_carry():
     s.place(1, 1740, s.energy_only(240))
     s.place(2, 1760, s.energy_only(200))
 
-    # A 10 us sample reset while 1, 2, 4 and 9 are on air. Round 0 after the marker is microsecond 1811, and the
-    # one-slot packet on 17 starts its preamble in round 10, so five channels open in round 24 with four of them
-    # carried over.
+    # A 10 us sample reset while 1 to 10 are on air. Round 0 after the marker is microsecond 1811, and the one-slot
+    # packet on 17 starts its preamble in round 10, so eleven channels open in round 24 with ten of them carried
+    # over. With the two cut five-slot jobs they hold every descriptor when 17 opens.
     reset = 1800
     s.control(reset, 30, EVENT_SMP_RESET)
     s.control(reset + 10, 30, EVENT_SMP_RELEASE)
     marker = reset + 11
     wanted, beats = s.packet(code=0, packet_type=0x4, seed=25, offset=6e3, timing=0.125)
     s.place(17, marker + 10, beats)
+    for n, channel in enumerate((3, 5, 6, 7, 8, 10)):
+        s.place(channel, 1742 + 3 * n, s.energy_only(220))
     final_reads(s, 2960)
     read_counters(s, 2960, (0,))
 
-    # Four confirmed bursts. Six expire: those of 1 and 2 stopped by the marker, and the carried-over bursts of 1,
-    # 2, 4 and 9 at burst beat 124. Burst 17 opens beside them on a free descriptor.
-    totals = {0: (4, 0, 0, 6, 0, 4, 0)}
+    # Four confirmed bursts. Eighteen expire: the eight energy-only bursts stopped by the marker, the carried-over
+    # burst of 1 as it gives way to 17, and the other nine carried-over bursts at burst beat 124.
+    totals = {0: (4, 0, 0, 18, 0, 4, 0)}
 
     def as_planned(records, counters, captures):
         planned_counters("case_carry", counters, totals)
         capture = captures[0]
-        carried = sorted(c for c in (1, 2, 4, 9, 13, 17)
+        carried = sorted(c for c in (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 13, 17)
                          if any(e["opened"] and e["carried"] for e in capture.events[c].values()))
-        assert carried == [1, 2, 4, 9], f"case_carry: channels {carried} open carried over"
-        assert not capture.trace[0], "case_carry: an open or page request in partition 0 found no room"
+        assert carried == [1, 2, 3, 4, 5, 6, 7, 8, 9, 10], f"case_carry: channels {carried} open carried over"
+        entry = only_entry("case_carry", capture.trace[0])
+        assert entry["kind"] == "open" and entry["channel"] == 17 and entry["key"][0] == marker + 24, \
+            f"case_carry: {entry['kind']} of channel {entry['channel']} at {entry['key'][0]} found no room"
+        assert entry["descriptors"] == 12, f"case_carry: 17 opens with {entry['descriptors']} descriptors used"
+        assert entry["outcome"] == ("expired", 1), f"case_carry: 17 opens with {entry['outcome']}"
 
     def from_air(records, responses):
         model_errors("case_carry", records, [(c, p) for c, p, _ in sent] + [(13, three), (17, wanted)])
