@@ -284,7 +284,7 @@ free list empty, a page is needed             the oldest spent unconfirmed burst
                                               burst is freed and counted in ``DROPPED``; with no other unconfirmed
                                               burst an unconfirmed requester is freed (``DROPPED``) and a confirmed
                                               one is closed, flagged cut and counted in ``LOST``
-all 12 descriptors used, or 4 unconfirmed     the oldest spent unconfirmed burst is freed and counted in
+all 12 descriptors used                      the oldest spent unconfirmed burst is freed and counted in
                                               ``EXPIRED``, and the new burst opens in its place; with no spent
                                               burst the new burst is not opened and is counted in ``NO_DESC``
 two access codes match in one beat            code 0 is taken
@@ -296,8 +296,8 @@ record back-pressure                          records wait in the partition and 
                                               descriptor, so the next job starts only after the last record word
                                               has left the partition
 configuration during traffic                  a new access code applies to beats on the partition pins from the
-                                              cycle of the ``APPLY`` write on;
-                                              a record keeps the UAP in force when its code matched;
+                                              cycle of the ``APPLY`` write on; a record keeps the sync word and
+                                              UAP that its access code matched, and is aligned with that word;
                                               ``CTRL``, ``ENERGY_ON`` and ``HANG`` act on beats on the partition
                                               pins from the cycle of their write on, and may act on beats of up
                                               to eight cycles before it

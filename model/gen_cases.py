@@ -843,8 +843,7 @@ def case_noise():
     s = Scenario("case_noise", 1600, 33)
     s.configure(2)
 
-    # Partition 0: four energy-only bursts hold every unconfirmed descriptor when the packet opens. The oldest is
-    # at burst beat 105 by then, so it gives way to the packet.
+    # Partition 0: four energy-only bursts are unconfirmed when the packet opens, and it takes a free descriptor.
     for n, channel in enumerate((2, 6, 10, 14)):
         s.place(channel, 40 + 20 * n, s.energy_only(140))
     wanted0, beats = s.packet(code=0, packet_type=0x4, seed=12, offset=5e3, timing=0.3)
@@ -863,10 +862,10 @@ def case_noise():
     wanted1, beats = s.packet(code=0, packet_type=0x4, seed=5, offset=5e3, timing=0.3)
     s.place(39, opens, beats)
 
-    # Partition 2: a fifth energy-only burst opens while the oldest of four is at burst beat 84, short of 96,
-    # so it finds no descriptor.
-    for channel, start in ((42, 40), (46, 50), (50, 60), (54, 70), (58, 100)):
-        s.place(channel, start, s.energy_only(140))
+    # Partition 2: twelve energy-only bursts hold every descriptor, and a thirteenth opens while the oldest is at
+    # burst beat 84, short of 96, so it finds no descriptor.
+    for n in range(13):
+        s.place(40 + n, 40 + 5 * n if n < 12 else 100, s.energy_only(140))
     final_reads(s, 1560)
 
     # The bench takes a missing packet as counted when LOST or NO_BURST of its partition has risen.
@@ -876,7 +875,7 @@ def case_noise():
     # BURSTS, DROPPED, LOST, EXPIRED, NO_DESC, RECORDS and NO_BURST
     names = ("bursts", "dropped", "lost", "expired", "no_desc", "records", "no_burst")
     registers = (0x10, 0x11, 0x12, 0x13, 0x14, 0x16, 0x19)
-    totals = {0: (1, 0, 0, 4, 0, 1, 0), 1: (8, 3, 0, 0, 0, 8, 1), 2: (0, 0, 0, 4, 1, 0, 0)}
+    totals = {0: (1, 0, 0, 4, 0, 1, 0), 1: (8, 3, 0, 0, 0, 8, 1), 2: (0, 0, 0, 12, 1, 0, 0)}
 
     def as_planned(records, counters, captures):
         for p, values in totals.items():
@@ -1020,7 +1019,7 @@ def case_carry():
     s.configure(2)
 
     # Partition 0 carries the sustained workload: five-slot packets on 4 and 9, a three-slot on 13 that ends
-    # before the gap, energy without an access code on 1 and 2.
+    # before the gap, energy without an access code on 1, 2, 3, 5, 6, 7, 8 and 10.
     sent = []
     for channel, start, seed in ((4, 40, 22), (9, 70, 23)):
         packet, beats = s.packet(code=channel % 2, packet_type=0xF, length=FIVE_SLOT_US, seed=seed,
@@ -1032,31 +1031,34 @@ def case_carry():
     s.place(1, 1740, s.energy_only(240))
     s.place(2, 1760, s.energy_only(200))
 
-    # A 10 us sample reset while 1, 2, 4 and 9 are on air. Round 0 after the marker is microsecond 1811, and the
-    # one-slot packet on 17 starts its preamble in round 10, so five channels open in round 24 with four of them
-    # carried over.
+    # A 10 us sample reset while 1 to 10 are on air. Round 0 after the marker is microsecond 1811, and the one-slot
+    # packet on 17 starts its preamble in round 10, so eleven channels open in round 24 with ten of them carried
+    # over. With the two cut five-slot jobs they hold every descriptor when 17 opens.
     reset = 1800
     s.control(reset, 30, EVENT_SMP_RESET)
     s.control(reset + 10, 30, EVENT_SMP_RELEASE)
     marker = reset + 11
     wanted, beats = s.packet(code=0, packet_type=0x4, seed=25, offset=6e3, timing=0.125)
     s.place(17, marker + 10, beats)
+    for n, channel in enumerate((3, 5, 6, 7, 8, 10)):
+        s.place(channel, 1742 + 3 * n, s.energy_only(220))
     final_reads(s, 2960)
     read_counters(s, 2960, (0,))
 
-    # Four confirmed bursts. Six expire: those of 1 and 2 stopped by the marker, the carried-over burst of 1 as it
-    # gives way to 17, and those of 2, 4 and 9 at burst beat 124.
-    totals = {0: (4, 0, 0, 6, 0, 4, 0)}
+    # Four confirmed bursts. Eighteen expire: the eight energy-only bursts stopped by the marker, the carried-over
+    # burst of 1 as it gives way to 17, and the other nine carried-over bursts at burst beat 124.
+    totals = {0: (4, 0, 0, 18, 0, 4, 0)}
 
     def as_planned(records, counters, captures):
         planned_counters("case_carry", counters, totals)
         capture = captures[0]
-        carried = sorted(c for c in (1, 2, 4, 9, 13, 17)
+        carried = sorted(c for c in (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 13, 17)
                          if any(e["opened"] and e["carried"] for e in capture.events[c].values()))
-        assert carried == [1, 2, 4, 9], f"case_carry: channels {carried} open carried over"
+        assert carried == [1, 2, 3, 4, 5, 6, 7, 8, 9, 10], f"case_carry: channels {carried} open carried over"
         entry = only_entry("case_carry", capture.trace[0])
         assert entry["kind"] == "open" and entry["channel"] == 17 and entry["key"][0] == marker + 24, \
             f"case_carry: {entry['kind']} of channel {entry['channel']} at {entry['key'][0]} found no room"
+        assert entry["descriptors"] == 12, f"case_carry: 17 opens with {entry['descriptors']} descriptors used"
         assert entry["outcome"] == ("expired", 1), f"case_carry: 17 opens with {entry['outcome']}"
 
     def from_air(records, responses):
@@ -1315,7 +1317,7 @@ def case_corners():
 
     # Partition 2: every channel is loud when a short core reset arrives, faint below ENERGY_ON after it and loud
     # again 30 us later. A channel whose last beat before the reset reached its state after it would still be
-    # active then and open no burst, so NO_DESC counts 16 opens beyond the four unconfirmed bursts.
+    # active then and open no burst, so NO_DESC counts the 8 opens beyond the twelve descriptors.
     loud = constant((120, 120, 120, 120), 9)
     faint = constant((32, 32, 32, 31), 29)
     again = constant((120, 120, 120, 120), 30)
@@ -1326,8 +1328,8 @@ def case_corners():
     core_pulse(s, 10, 55)
     s.configure(11)
 
-    # Partition 0: four unconfirmed bursts, and the third of them confirms. Once the first two have expired
-    # and three more have opened, a fifth opens while the fourth is spent, and it must take the fourth's place.
+    # Partition 0: four unconfirmed bursts, and the third of them confirms from the third place of the list. Once
+    # the first two have expired, three more open, and a fifth opens beside them while the fourth is spent.
     for channel, start in ((1, 40), (3, 42), (7, 98), (9, 146), (11, 147), (13, 148), (15, 185)):
         s.place(channel, start, s.energy_only(140))
     _, confirmed = s.packet(code=0, packet_type=0x4, seed=23, offset=3e3, timing=0.25)
@@ -1385,7 +1387,7 @@ def case_corners():
         assert sum(1 for r in records if r["partition"] == 3 and r["burst"].cut) == 12
         assert all(e["hit"] is not None for c in range(60, 79) for i, e in captures[0].events.get(c, {}).items()
                    if e["opened"] and stream[c][0][i] > 540), "case_corners: a partition-3 burst opens unconfirmed"
-        assert (counters[2]["expired"][0], counters[2]["no_desc"][0]) == (4, 16), \
+        assert (counters[2]["expired"][0], counters[2]["no_desc"][0]) == (12, 8), \
             f"case_corners: partition 2 EXPIRED and NO_DESC {counters[2]['expired'][0]} {counters[2]['no_desc'][0]}"
         result = channels[65]["result"]
         assert (result["reference"], result["candidate"]) == (126, 1), \
@@ -1411,8 +1413,8 @@ def case_list():
     s.configure(2, partitions=(0,))
 
     # Partition 0: A, B, C and D open unconfirmed in that order, and C confirms from the third place of the list
-    # while the others are young. E opens before any of them is spent or expires, so it finds three unconfirmed
-    # bursts and takes a free descriptor. A list that still held C would be full, with nothing to give way.
+    # while the others are young. E opens before any of them is spent or expires, beside three unconfirmed
+    # bursts, and takes a free descriptor.
     channels = dict(A=2, B=4, C=6, D=8, E=10)
     s.place(channels["A"], 50, s.energy_only(140))
     s.place(channels["B"], 52, s.energy_only(140))
