@@ -482,9 +482,11 @@ xprop-netlist: btrx_top-finish
 
 # BENCH WITH INTERNAL CHECKS
 # The sign-off bench may not look inside the design, so its runs are repeated here on the RTL with
-# tb/btrx_checks.sv bound into every partition: no record word is read back before its job has
-# written it, and no bank queue drops an ingest write. CHECK_RUNS takes plusargs entries (design.json's
-# by default), CHECK_FAULT a patch to a copy of the RTL (tests/cases/readback_fault.patch).
+# tb/btrx_checks.sv bound into every partition and into btrx_ingest: no record word is read back before
+# its job has written it, no bank queue drops an ingest write, and the ingest FIFO delivers the beats
+# that its port accepted in order, each once and unchanged, missing only those that a reset or
+# OVERFLOWS accounts for. CHECK_RUNS takes plusargs entries (design.json's by default), CHECK_FAULT a
+# patch to a copy of the RTL (tests/cases/readback_fault.patch).
 CHECK_DIR = $(BUILD)/bench_checks
 CHECK_JOBS ?= 3
 CHECK_RUNS ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
