@@ -486,7 +486,7 @@ xprop-netlist: btrx_top-finish
 # its job has written it, no bank queue drops an ingest write, and the ingest FIFO delivers the beats
 # that its port accepted in order, each once and unchanged, missing only those that a reset or
 # OVERFLOWS accounts for. CHECK_RUNS takes plusargs entries (design.json's by default), CHECK_FAULT a
-# patch to a copy of the RTL (tests/cases/readback_fault.patch).
+# patch to a copy of the RTL (tests/cases/readback_fault.patch, tests/cases/ingest_row_gate_fault.patch).
 CHECK_DIR = $(BUILD)/bench_checks
 CHECK_JOBS ?= 3
 CHECK_RUNS ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
