@@ -558,11 +558,16 @@ about five points (56.4% after routing in run part-1).
 The RTL is frozen at commit ec530b4, with the fixes of DR-16 and DR-19 to DR-20; run ``rel-1`` in ``runs/`` builds it
 through both levels and the sign-off command. The outline above is frozen with it: partition
 3,218.88 x 1,512.00 um, die 6,524.16 x 3,262.14 um. Later RTL changes need a reason from a report, a review finding or a
-failing test, and are listed in ``runs/``. Seven followed: the fixes of DR-17 and DR-18, the configuration decoder's
+failing test, and are listed in ``runs/``. Seven followed at first: the fixes of DR-17 and DR-18, the configuration decoder's
 registered address (``rel-3``), a reset on the demodulator's ``last_sample`` and the estimator's ``last_phase`` for the
 partition's rtl check (``eco-2``), the fixes of DR-21 (``case_carry``) and DR-22 (``case_shortage``), and registered
-selects for the configuration decoder's slot clock gates for the top's setup path of ``rel-4`` (``rel-5``). Each run
-builds the RTL of its time with the same outline.
+selects for the configuration decoder's slot clock gates for the top's setup path of ``rel-4`` (``rel-5``). The mends
+of six faults found by driving both levels against the packets sent followed (``rel-9``): the interpolated DPSK
+candidates and the rate evidence (``case_centre``), the pre-trigger copies of more than five bursts a round
+(``case_copies``), the job's matched sync word (``case_word``), opens beside young unconfirmed bursts
+(``case_young``), a core reset of any width (``case_pulse``), and FIFO rows clocked only when written. They grow the
+placed partition from 51.5% to about 57% in the frozen outline, over the 53% of the specification. Each run builds the
+RTL of its time with the same outline.
 
 Inside ``btrx_part`` (R0 view), banks 0 to 2 sit along the north edge with their pins facing south, and bank 3 and the ring
 sit along the south (spine) edge at the west end, mirrored so that their pins face north. The logic band between the
@@ -606,7 +611,8 @@ run               what it checks
 ``backpressure``  long ``rec_ready`` low across a wrap of the low time bits, stamps and stale flag
 ``overfill``      two five-slot and two three-slot bursts ending together in partitions 0 and 1, the right burst
                   cut and flagged
-``workload``      the sustained workload for 8 ms, prints ``FIGURE reread_cycles`` and ``FIGURE lost_bursts``
+``workload``      the sustained workload for 8 ms with 320 energy-only bursts of 20 to 170 us on the other
+                  channels, every packet's record, prints ``FIGURE reread_cycles`` and ``FIGURE lost_bursts``
 ``directed``      a sync word one error past the distance, an EDR sync one step off, ten open descriptors,
                   a record shorter than the estimator window, an unmodulated tail, a record held by the stall
 ``case_merge``,   chained cases of the second reading of the plan, each checked against the transmitted packet:
@@ -627,7 +633,19 @@ run               what it checks
 ``case_list``     after ``case_margin``: in partition 0, a burst confirming from the third place of four
                   unconfirmed ones, then an open while the other three are young, which must find room
 ``case_pending``  after ``reset_smp``: the sample reset of ``case_corners`` in partitions 1 to 3 in turn, each
-                  sweep queueing a job while its pre-trigger copy is third in the ring's queue
+                  sweep queueing a job while its pre-trigger copy is still pending behind two others
 ``case_held``     after ``case_pending``: the same sample reset in partition 0 behind three confirmed bursts
                   that are still open, so the queued job is on descriptor 9
+``case_centre``   after ``edr``, against the transmitted packets: clean 3-DH packets with 600 8DPSK symbols at
+                  symbol centres from 0 to 0.4 symbol after a sample, then in ``case_evidence`` 2-DH packets
+                  with every step off by up to 25 degrees at 0.1 to 0.35, each with its own seed, TYPE, rate
+                  and payload bits
+``case_copies``   after ``case_corners``: ten bursts opening on their access code in one round of partition 0,
+                  and seven opening together in round 24 after a sample reset in partition 2
+``case_word``     after ``config``: code 0 rewritten with APPLY while a job of the old word waits for the
+                  demodulator, the record aligned with the word that matched
+``case_young``    after ``case_list``: a one-slot packet opening beside four energy-only bursts younger than
+                  burst beat 96, stored, with ``NO_DESC`` and ``NO_BURST`` at 0
+``case_pulse``    after ``reset_core``: core resets of 1.37 to 1.63 ns placed between the clock edges, after which
+                  the time counter runs and later packets give their records
 ================  ============================================================================================
