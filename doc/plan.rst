@@ -433,10 +433,11 @@ left by one, and r is XORed with A7 (hex) when the feedback is 1. The seed passe
 
 Seeds c and c xor 63 always pass together, because the difference of their whitening sequences is itself a header with a
 valid HEC, and their TYPEs differ. For an EDR record the symbols settle it: the evidence is 3 Mb/s when
-4 n_even >= min(n_dpsk, 42), else 2 Mb/s. The checker reports the lowest passing seed whose TYPE has the rate of the evidence, and
-when there is none, or the record is basic rate, the lowest passing seed. With no passing seed, the fields of seed 0 are
-reported and the HEC flag is 0. A basic-rate record therefore has two equally valid seeds and TYPEs, of which the host
-keeps the one that fits the clock of the link.
+8 n_even >= min(n_dpsk, 42), else 2 Mb/s. The threshold is an eighth of the window because random 8DPSK data can put as
+few as 10 of 42 steps on an axis, while a 2 Mb/s step must be more than 33.75 degrees off to count at all. The checker
+reports the lowest passing seed whose TYPE has the rate of the evidence, and when there is none, or the record is basic
+rate, the lowest passing seed. With no passing seed, the fields of seed 0 are reported and the HEC flag is 0. A basic-rate
+record therefore has two equally valid seeds and TYPEs, of which the host keeps the one that fits the clock of the link.
 
 Symbol mapping
 ~~~~~~~~~~~~~~

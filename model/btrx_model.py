@@ -427,7 +427,7 @@ def near_axis(turn):
 
 
 def evidence_rate(n_even, n_dpsk):
-    return 2 if 4 * n_even >= min(n_dpsk, EVEN_WINDOW) else 1
+    return 2 if 8 * n_even >= min(n_dpsk, EVEN_WINDOW) else 1
 
 
 def header_check(symbols, uap, evidence=0):

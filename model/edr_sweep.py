@@ -1,4 +1,5 @@
 import argparse
+import multiprocessing
 import pathlib
 import sys
 
@@ -39,27 +40,51 @@ def packet_at(rate, timing, n, rng):
     return packet, stored_samples(packet, offset, timing, 1000 * n + 7, dict(packet, dpsk_steps=steps)), 300
 
 
+def chosen_turns(samples, result):
+    """The 16-bit payload turns of the DPSK candidate that the record took."""
+    phase = m.cordic_phase(samples[:, 0], samples[:, 1])
+    turns = m.slice_symbols(phase, result["offset"], result["timing"], samples)[3]
+    return turns[result["candidate"]][result["origin"] + result["reference"] + 11:]
+
+
+def sweep_timing(job):
+    rate, timing, index, packets, seed = job
+    rng = np.random.default_rng([seed, rate, index])
+    wrong = worst = evidence = header = 0
+    error = 0.0
+    for n in range(packets):
+        packet, samples, count = packet_at(rate, timing, n, rng)
+        result = m.demodulate(samples, SYNC, UAP)
+        sent = packet["dpsk_steps"][10:10 + count]
+        got = result["dpsk"][:count] if result["edr"] else []
+        errors = sum(a != b for a, b in zip(got, sent)) + count - len(got)
+        wrong += errors
+        worst = max(worst, errors)
+        evidence += not result["edr"] or m.evidence_rate(result["n_even"], len(result["dpsk"])) != rate - 1
+        header += (result["header"]["seed"], result["header"]["type"]) != (packet["seed"], packet["type"])
+        if result["edr"]:
+            turns = np.array(chosen_turns(samples, result)[:count], np.int64)
+            off = m.wrap16(turns - 8192 * np.array(sent[:len(turns)], np.int64))
+            error = max(error, float(np.abs(off).max()) * 360 / 65536)
+        else:
+            error = 180.0
+    return timing, wrong, worst, evidence, header, error
+
+
 def main():
     parser = argparse.ArgumentParser(description="EDR payload steps against the symbol timing")
     parser.add_argument("rate", type=int, choices=(2, 3))
-    parser.add_argument("--packets", type=int, default=8)
+    parser.add_argument("--packets", type=int, default=32)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--step", type=float, default=0.0125, help="timing step in symbols, from 0 to 0.5")
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    rng = np.random.default_rng(args.seed)
-    print("timing  wrong steps  worst packet  3 Mb/s evidence  wrong seed or TYPE")
-    for timing in [round(0.025 * i, 3) for i in range(21)]:
-        wrong = worst = evidence = header = 0
-        for n in range(args.packets):
-            packet, samples, count = packet_at(args.rate, timing, n, rng)
-            result = m.demodulate(samples, SYNC, UAP)
-            sent = packet["dpsk_steps"][10:10 + count]
-            got = result["dpsk"][:count] if result["edr"] else []
-            errors = sum(a != b for a, b in zip(got, sent)) + count - len(got)
-            wrong += errors
-            worst = max(worst, errors)
-            evidence += result["edr"] and m.evidence_rate(result["n_even"], len(result["dpsk"])) == 2
-            header += (result["header"]["seed"], result["header"]["type"]) != (packet["seed"], packet["type"])
-        print(f"{timing:6.3f}  {wrong:11d}  {worst:12d}  {evidence:15d}  {header:18d}", flush=True)
+    count = int(round(0.5 / args.step)) + 1
+    jobs = [(args.rate, round(args.step * i, 4), i, args.packets, args.seed) for i in range(count)]
+    print("timing  wrong steps  worst packet  wrong evidence  wrong seed or TYPE  worst step error")
+    with multiprocessing.Pool(args.jobs) as pool:
+        for timing, wrong, worst, evidence, header, error in pool.imap(sweep_timing, jobs):
+            print(f"{timing:6.4f}  {wrong:11d}  {worst:12d}  {evidence:14d}  {header:18d}  {error:16.1f}", flush=True)
 
 
 if __name__ == "__main__":
