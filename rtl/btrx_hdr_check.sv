@@ -119,7 +119,7 @@ module btrx_hdr_check (
     vote1     <= vote;
     syndrome1 <= hec_remainder(uap0, vote[9:0]) ^ received_hec(vote);
     edr1      <= edr0;
-    evidence1 <= {even0, 2'b00} >= {2'b00, dpsk0};
+    evidence1 <= {even0, 3'b000} >= {3'b000, dpsk0};
   end
 
   // STAGE 2: SEED MATCH, LOWEST PASSING SEED AND TYPE FIT

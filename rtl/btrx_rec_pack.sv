@@ -488,7 +488,7 @@ module btrx_rec_pack #(
     end else if (job_begin) begin
       quad <= 1'b0;
     end else if (state == HEAD0) begin
-      quad <= edr && {n_even, 2'b00} < {2'b00, even_window};
+      quad <= edr && {n_even, 3'b000} < {3'b000, even_window};
     end
   end
 
