@@ -57,10 +57,6 @@ module btrx_alloc (
 );
 
   localparam int DESCRIPTORS = 12;
-  localparam int UNCONFIRMED = DESCRIPTORS;   // any descriptor can hold an unconfirmed burst
-
-  typedef logic [$clog2(UNCONFIRMED + 1)-1:0] count_t;
-  typedef logic [$clog2(UNCONFIRMED)-1:0]     slot_t;
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] UNCONF = 3'd1;
@@ -284,30 +280,6 @@ module btrx_alloc (
     s2_index <= s1_index;
   end
 
-  // UNCONFIRMED BURSTS IN ORDER OF OPENING
-  logic [UNCONFIRMED-1:0][3:0] young_desc;
-  logic [UNCONFIRMED-1:0][6:0] young_page;
-  count_t                      young_count;
-  logic [3:0]                  youngest_desc;
-  logic [6:0]                  youngest_page;
-  logic [3:0]                  second_desc;     // youngest but one
-  logic [6:0]                  second_page;
-
-  always_comb begin
-    youngest_desc = young_desc[0];
-    youngest_page = young_page[0];
-    second_desc = young_desc[0];
-    second_page = young_page[0];
-    for (int k = 1; k < UNCONFIRMED; k++) begin
-      if (young_count == count_t'(k + 1)) begin
-        youngest_desc = young_desc[k];
-        youngest_page = young_page[k];
-        second_desc = young_desc[k - 1];
-        second_page = young_page[k - 1];
-      end
-    end
-  end
-
   // STAGE 2: DECISION
   logic                   alive_unconf;
   logic                   alive_conf;
@@ -319,7 +291,7 @@ module btrx_alloc (
   logic                   open_request;
   logic [DESCRIPTORS-1:0] spent_vec;
   logic                   spent;
-  slot_t                  spent_slot;
+  logic [DESCRIPTORS-1:0] spent_pick;
   logic [3:0]             spent_desc;
   logic [6:0]             spent_page;
   logic [6:0]             spent_last;
@@ -336,8 +308,10 @@ module btrx_alloc (
   logic                   write_request;
   logic                   need_page;
   logic                   shortage;
-  count_t                 other_count;
-  logic                   self_youngest;
+  logic                   unconf_any;
+  logic                   other_any;
+  logic [3:0]             youngest_desc;
+  logic [6:0]             youngest_page;
   logic                   self_drop;
   logic                   other_expire;
   logic                   other_drop;
@@ -346,7 +320,7 @@ module btrx_alloc (
   logic [3:0]             victim_desc;
   logic [6:0]             victim_page;
   logic                   give_way;
-  slot_t                  give_slot;
+  logic                   append;
   logic                   write_fire;
   logic [6:0]             write_page;
   logic                   confirmed;
@@ -378,23 +352,56 @@ module btrx_alloc (
     end
   end
 
-  // The oldest spent burst other than the one that asks gives way first.
+  // Oldest spent and youngest other unconfirmed burst
+  // The burst that asks is left out of both choices.
+  logic [DESCRIPTORS-1:0][DESCRIPTORS-1:0] older;   // [i][j]: burst i opened before burst j
+  logic [DESCRIPTORS-1:0]                  asker;
+  logic [DESCRIPTORS-1:0]                  spent_other;
+  logic [DESCRIPTORS-1:0]                  unconf_other;
+  logic [DESCRIPTORS-1:0]                  young_pick;
+
   always_comb begin
-    spent = 1'b0;
-    spent_slot = '0;
-    spent_desc = young_desc[0];
-    spent_page = young_page[0];
-    for (int k = UNCONFIRMED - 1; k >= 0; k--) begin
-      if (count_t'(k) < young_count && spent_vec[young_desc[k]] && !(alive_unconf && young_desc[k] == s2_desc)) begin
-        spent = 1'b1;
-        spent_slot = slot_t'(k);
-        spent_desc = young_desc[k];
-        spent_page = young_page[k];
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      asker[d] = alive_unconf && s2_desc == 4'(d);
+    end
+    spent_other = spent_vec & ~asker;
+    unconf_other = unconf_vec & ~asker;
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      spent_pick[d] = spent_other[d];
+      young_pick[d] = unconf_other[d];
+      for (int e = 0; e < DESCRIPTORS; e++) begin
+        if (spent_other[e] && older[e][d]) begin
+          spent_pick[d] = 1'b0;
+        end
+        if (unconf_other[e] && older[d][e]) begin
+          young_pick[d] = 1'b0;
+        end
       end
     end
   end
 
-  assign spent_last = desc_last[spent_desc];
+  always_comb begin
+    spent_desc = '0;
+    spent_page = '0;
+    spent_last = '0;
+    youngest_desc = '0;
+    youngest_page = '0;
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      if (spent_pick[d]) begin
+        spent_desc = spent_desc | 4'(d);
+        spent_page = spent_page | desc_first[d];
+        spent_last = spent_last | desc_last[d];
+      end
+      if (young_pick[d]) begin
+        youngest_desc = youngest_desc | 4'(d);
+        youngest_page = youngest_page | desc_first[d];
+      end
+    end
+  end
+
+  assign spent = |spent_other;
+  assign unconf_any = |unconf_vec;
+  assign other_any = |unconf_other;
 
   // Open
   // With all descriptors used, or with no free page, the oldest spent burst is freed and the new burst takes over
@@ -403,11 +410,11 @@ module btrx_alloc (
   assign open_request = s2_valid && s2_open && !has_burst && capture_enable;
   assign full = !(|free_vec);
   assign reclaim = open_request && spent && (full || !page_ready);
-  assign open_fire = open_request && (reclaim || (!full && (page_ready || young_count != '0)));
+  assign open_fire = open_request && (reclaim || (!full && (page_ready || unconf_any)));
   assign open_victim = open_fire && !reclaim && !page_ready;
-  assign open_drop = open_request && !full && !page_ready && young_count == '0;
+  assign open_drop = open_request && !full && !page_ready && !unconf_any;
   assign no_desc = open_request && full && !spent;
-  assign reclaim_slot = reclaim ? DESCRIPTORS'(1) << spent_desc : '0;
+  assign reclaim_slot = reclaim ? spent_pick : '0;
   assign open_slot = reclaim ? reclaim_slot : free_slot;
   assign open_desc = reclaim ? spent_desc : free_desc;
   assign open_page = reclaim ? spent_page : (page_ready ? ready_page : youngest_page);
@@ -423,12 +430,10 @@ module btrx_alloc (
   assign write_request = has_burst;
   assign need_page = write_request && s2_cross;
   assign shortage = need_page && !page_ready;
-  assign other_count = young_count - count_t'(alive_unconf);
-  assign self_youngest = alive_unconf && youngest_desc == s2_desc;
   assign other_expire = shortage && spent;
-  assign other_drop = shortage && !spent && other_count != '0;
-  assign self_drop = shortage && other_count == '0 && alive_unconf;
-  assign cut = shortage && other_count == '0 && alive_conf;
+  assign other_drop = shortage && !spent && other_any;
+  assign self_drop = shortage && !other_any && alive_unconf;
+  assign cut = shortage && !other_any && alive_conf;
   assign write_fire = write_request && (!shortage || other_expire || other_drop);
   assign take = ((open_fire && !reclaim) || need_page) && page_ready;
 
@@ -441,9 +446,6 @@ module btrx_alloc (
     if (other_expire) begin
       victim_desc = spent_desc;
       victim_page = spent_page;
-    end else if (self_youngest) begin
-      victim_desc = second_desc;
-      victim_page = second_page;
     end
   end
 
@@ -478,72 +480,30 @@ module btrx_alloc (
   assign link_page = s2_last;
   assign link_next = write_page;
 
-  // UNCONFIRMED LIST UPDATE
-  // The burst that asks and the one that gives way can both leave in one cycle, and the others close up in
-  // opening order, so each place takes its own entry or one of the next two.
-  logic [UNCONFIRMED-1:0]      young_hit;
-  logic [UNCONFIRMED-1:0]      young_gone;
-  logic [UNCONFIRMED-1:0][1:0] gone_through;   // entries gone up to this place
-  logic [UNCONFIRMED-1:0][3:0] kept_desc;
-  logic [UNCONFIRMED-1:0][6:0] kept_page;
-  count_t                      kept_count;
-  logic                        remove_self;
-  logic                        append;
-
-  assign remove_self = alive_unconf && (confirm || expire || self_drop);
+  // OPENING ORDER
+  // Every unconfirmed burst has its place, so only an unconfirmed open changes the order, which puts the new burst
+  // after all others. Bursts that leave keep their stale bits until they open again.
   assign append = open_fire && !s2_hit;
   assign give_way = reclaim || victim;
 
-  always_comb begin
-    give_slot = slot_t'(young_count - count_t'(1));
-    if (reclaim || other_expire) begin
-      give_slot = spent_slot;
-    end else if (self_youngest) begin
-      give_slot = slot_t'(young_count - count_t'(2));
-    end
-  end
+  for (genvar i = 0; i < DESCRIPTORS; i++) begin : gen_order
+    assign older[i][i] = 1'b0;
 
-  always_comb begin
-    logic [1:0] gone;
-    gone = '0;
-    kept_count = '0;
-    for (int k = 0; k < UNCONFIRMED; k++) begin
-      young_hit[k] = count_t'(k) < young_count && young_desc[k] == s2_desc;
-      young_gone[k] = (remove_self && young_hit[k]) || (give_way && give_slot == slot_t'(k));
-      gone = gone + 2'(young_gone[k]);
-      gone_through[k] = gone;
-      kept_count = kept_count + count_t'(count_t'(k) < young_count && !young_gone[k]);
-    end
-  end
+    for (genvar j = i + 1; j < DESCRIPTORS; j++) begin : gen_pair
+      logic earlier;
 
-  always_comb begin
-    kept_desc = young_desc;
-    kept_page = young_page;
-    for (int k = 0; k < UNCONFIRMED; k++) begin
-      if (k + 1 < UNCONFIRMED && gone_through[k + 1] == 2'd1 && !young_gone[k + 1]) begin
-        kept_desc[k] = young_desc[k + 1];
-        kept_page[k] = young_page[k + 1];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          earlier <= 1'b0;
+        end else if (append && open_slot[j]) begin
+          earlier <= 1'b1;
+        end else if (append && open_slot[i]) begin
+          earlier <= 1'b0;
+        end
       end
-      if (k + 2 < UNCONFIRMED && gone_through[k + 2] == 2'd2 && !young_gone[k + 2]) begin
-        kept_desc[k] = young_desc[k + 2];
-        kept_page[k] = young_page[k + 2];
-      end
-    end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      young_count <= '0;
-      young_desc <= '0;
-      young_page <= '0;
-    end else begin
-      young_count <= s2_gap ? '0 : kept_count + count_t'(append);
-      young_desc <= kept_desc;
-      young_page <= kept_page;
-      if (append) begin
-        young_desc[kept_count] <= open_desc;
-        young_page[kept_count] <= open_page;
-      end
+      assign older[i][j] = earlier;
+      assign older[j][i] = !earlier;
     end
   end
 
