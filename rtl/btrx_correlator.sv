@@ -19,24 +19,24 @@ module btrx_correlator (
   // ACTIVE SET SNAPSHOT
   typedef struct packed {
     logic [1:0] last_bit;
-    logic [1:0] enable;
-    logic [5:0] max_dist;
     logic [7:0] uap0;
     logic [7:0] uap1;
   } setting_t;
 
-  setting_t setting_2;
-  setting_t setting_3;
-  setting_t setting_4;
+  setting_t   setting_2;
+  setting_t   setting_3;
+  setting_t   setting_4;
+  logic [1:0] enable_2;
+  logic [5:0] max_dist_2;
 
   // The rest of the active set travels with the beat from the cycle its histories meet the codes. An APPLY in between
   // then cannot pair an old sync word with a new distance, enable, last bit or UAP.
   always_ff @(posedge clk) begin
     setting_2.last_bit <= {code1[63], code0[63]};
-    setting_2.enable   <= code_enable;
-    setting_2.max_dist <= max_dist;
     setting_2.uap0     <= uap0;
     setting_2.uap1     <= uap1;
+    enable_2           <= code_enable;
+    max_dist_2         <= max_dist;
     setting_3          <= setting_2;
     setting_4          <= setting_3;
   end
@@ -72,18 +72,26 @@ module btrx_correlator (
     .count (count_b1)
   );
 
+  // DISTANCE AGAINST THE LIMIT
+  // The newest symbol adds at most one, so the older symbols' count is reduced to two flags in stage 2. Under the
+  // limit matches with either decision, at the limit only with the decision equal to the code's last bit.
+  typedef struct packed {
+    logic under;
+    logic at;
+  } margin_t;
+
+  margin_t [3:0] margin_3;     // a0, a1, b0, b1
+  margin_t [3:0] margin_4;
+
+  always_ff @(posedge clk) begin
+    margin_3[0] <= '{under: enable_2[0] && count_a0 < max_dist_2, at: enable_2[0] && count_a0 == max_dist_2};
+    margin_3[1] <= '{under: enable_2[1] && count_a1 < max_dist_2, at: enable_2[1] && count_a1 == max_dist_2};
+    margin_3[2] <= '{under: enable_2[0] && count_b0 < max_dist_2, at: enable_2[0] && count_b0 == max_dist_2};
+    margin_3[3] <= '{under: enable_2[1] && count_b1 < max_dist_2, at: enable_2[1] && count_b1 == max_dist_2};
+    margin_4    <= margin_3;
+  end
+
   // NEWEST SYMBOL
-  logic [6:0] distance_a0;
-  logic [6:0] distance_a1;
-  logic [6:0] distance_b0;
-  logic [6:0] distance_b1;
-
-  assign distance_a0 = 7'(count_a0) + 7'(decision_a ^ setting_4.last_bit[0]);
-  assign distance_a1 = 7'(count_a1) + 7'(decision_a ^ setting_4.last_bit[1]);
-  assign distance_b0 = 7'(count_b0) + 7'(decision_b ^ setting_4.last_bit[0]);
-  assign distance_b1 = 7'(count_b1) + 7'(decision_b ^ setting_4.last_bit[1]);
-
-  // THRESHOLD IN EITHER HISTORY
   logic within_a0;
   logic within_a1;
   logic within_b0;
@@ -91,12 +99,12 @@ module btrx_correlator (
   logic match0;
   logic match1;
 
-  assign within_a0 = (distance_a0 <= 7'(setting_4.max_dist));
-  assign within_a1 = (distance_a1 <= 7'(setting_4.max_dist));
-  assign within_b0 = (distance_b0 <= 7'(setting_4.max_dist));
-  assign within_b1 = (distance_b1 <= 7'(setting_4.max_dist));
-  assign match0    = setting_4.enable[0] & (within_a0 | within_b0);
-  assign match1    = setting_4.enable[1] & (within_a1 | within_b1);
+  assign within_a0 = margin_4[0].under || (margin_4[0].at && decision_a == setting_4.last_bit[0]);
+  assign within_a1 = margin_4[1].under || (margin_4[1].at && decision_a == setting_4.last_bit[1]);
+  assign within_b0 = margin_4[2].under || (margin_4[2].at && decision_b == setting_4.last_bit[0]);
+  assign within_b1 = margin_4[3].under || (margin_4[3].at && decision_b == setting_4.last_bit[1]);
+  assign match0    = within_a0 | within_b0;
+  assign match1    = within_a1 | within_b1;
 
   // CODE 0 FIRST
   assign hit  = match0 | match1;

@@ -1,22 +1,19 @@
-// Pipelined population count of 63 bits.
+// Population count of 63 bits, with the group sums registered and their total formed in the next cycle.
 module btrx_popcount (
   input  logic        clk,
   input  logic [62:0] bits,
   output logic [5:0]  count
 );
 
-  // GROUPS OF EIGHT
-  logic [63:0]     padded;
-  logic [7:0][3:0] group_sum;
-  logic [7:0][3:0] group_count;
-
-  assign padded = {1'b0, bits};
+  // GROUPS OF 21
+  logic [2:0][4:0] group_sum;
+  logic [2:0][4:0] group_count;
 
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
+    for (int g = 0; g < 3; g++) begin
       group_sum[g] = '0;
-      for (int b = 0; b < 8; b++) begin
-        group_sum[g] = group_sum[g] + 4'(padded[8*g+b]);
+      for (int b = 0; b < 21; b++) begin
+        group_sum[g] = group_sum[g] + 5'(bits[21*g+b]);
       end
     end
   end
@@ -25,18 +22,7 @@ module btrx_popcount (
     group_count <= group_sum;
   end
 
-  // HALVES
-  logic [1:0][5:0] half_count;
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      half_count[h] <= 6'(group_count[4*h]) + 6'(group_count[4*h+1]) + 6'(group_count[4*h+2]) + 6'(group_count[4*h+3]);
-    end
-  end
-
   // TOTAL
-  always_ff @(posedge clk) begin
-    count <= half_count[0] + half_count[1];
-  end
+  assign count = 6'(group_count[0]) + 6'(group_count[1]) + 6'(group_count[2]);
 
 endmodule
