@@ -284,7 +284,7 @@ free list empty, a page is needed             the oldest spent unconfirmed burst
                                               burst is freed and counted in ``DROPPED``; with no other unconfirmed
                                               burst an unconfirmed requester is freed (``DROPPED``) and a confirmed
                                               one is closed, flagged cut and counted in ``LOST``
-all 12 descriptors used                      the oldest spent unconfirmed burst is freed and counted in
+all 12 descriptors used                       the oldest spent unconfirmed burst is freed and counted in
                                               ``EXPIRED``, and the new burst opens in its place; with no spent
                                               burst the new burst is not opened and is counted in ``NO_DESC``
 two access codes match in one beat            code 0 is taken

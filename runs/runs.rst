@@ -10,7 +10,8 @@ the partition's ECO round when those fixes came in). eco-2 holds trials on a cop
 decks on rel-3 (5 TM2.bR markers, which the narrower straps answer). rel-4 builds the fixes of eco-2 from an empty
 build folder, and both levels pass sign-off. rel-7 finishes rel-6's top and rebuilds it with a slew target and
 timing views without input drivers; rel-7b runs rel-7's top ECO again with its check rounds. rel-8 is the first release build from an empty folder;
-its partition passes with the release bars, and it was stopped in the top's ECO for the strict antenna deck's miss.
+its partition passes with the release bars, and it was stopped in the top's ECO for the strict antenna deck's miss. model-2 sweeps the EDR slicing over the symbol timing in the model, part-3 is a
+trial of the RTL with the mends of six faults found at the ports (``rel-9``), and rel-9 builds that RTL.
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -49,4 +50,7 @@ rel-7      c2ba65a  btrx_top   GDS, electrical fails  +0.279  0.00     +0.025  0
 rel-7b     af41261  btrx_top   ECO again, part sign.  +0.241  0.00     +0.025  0         --     --
 rel-8      af41261  btrx_part  GDS, release PASS      +0.481  0.00     +0.027  0         0      55.9% of 4.83 mm2
 rel-8      af41261  btrx_top   stopped in ECO         --      --       --      0         --     --
+model-2    2bcd557  model      EDR timing sweep       --      --       --      --        --     --
+part-3     a831bb4  btrx_part  detailed placement     --      --       --      --        --     57.2% of 4.83 mm2
+part-3     a831bb4  btrx_part  global route, repaired -0.006  --       --      0         --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -1,0 +1,76 @@
+rel-9: the mends of six faults found at the ports, and the first layout of their RTL
+====================================================================================
+
+Six faults were found by driving ``btrx_top`` and ``btrx_part`` from their ports against the packets sent. Each has a
+bench case that failed on the RTL before its mend (9c655bf) and passes after it, checked against the transmitted
+packet, the reference model or the rule of the specification:
+
+=====================  ====================================================  =======================================
+case                   failure before the mend                               mend
+=====================  ====================================================  =======================================
+``case_centre``        five of eight clean 3-DH packets at symbol centres    the middle DPSK candidate is the phase
+                       0.15 to 0.325 lost 8DPSK steps                        of an interpolated sample, and c* is
+                                                                             chosen by the summed sync step error
+``case_evidence``      five 2-DH packets with steps off by up to 25          n_even counts steps within pi/16 of an
+                       degrees came back at 3 Mb/s with the twin seed        axis, 3 Mb/s at 8 n_even >= min(n, 42)
+``case_copies``        the sixth and later bursts opening in one round       one copy request per descriptor, served
+                       got other channels' pre-trigger beats                 in turns of four beats
+``case_word``          a record aligned with a word written by APPLY         the hit carries the word it matched,
+                       while its job waited                                  kept in the burst's descriptor
+``case_young``,        a packet beside four young energy-only bursts was     any free descriptor opens a burst, the
+``workload``           refused (``NO_DESC`` 1, ``NO_BURST`` 1); the noisy    cap of four unconfirmed bursts is gone
+                       workload lost a five-slot packet
+``case_pulse``         a core reset of 1.37 to 1.63 ns between the clock     the core reset clears the FIFO writer
+                       edges left ``TIME_LO`` at 0 and the ingest stopped    and a synchronizer on clk_smp releases it
+=====================  ====================================================  =======================================
+
+The core-reset trials also showed the FIFO's rows rewritten with port data while a sample reset held the writer, so
+that stale or repeated beats reached the partitions ahead of the gap marker. The rows are now clocked only when
+written. The bench's internal checks (``make bench-checks``) gained an order check on the FIFO's output, which fails
+on ``tests/cases/ingest_row_gate_fault.patch``, and a check of every pre-trigger copy against the ring, which fails on
+``tests/cases/ring_fault.patch``.
+
+After the merges, every bench run passes on the RTL (``make bench-checks CHECK_JOBS=4`` at 0fa0fd3: 12 of 12, 5,438
+record words read back over 259 jobs, 753 of 769 pre-trigger copies complete, the rest cancelled when their bursts
+ended), and the top's sign-off bench passes 16 of 16 with ``FIGURE reread_cycles 5781`` and ``FIGURE lost_bursts 0``.
+
+What stays open
+---------------
+
+* EDR timing. The longer model sweep of ``runs/model-2.rst`` still finds five wrong 8DPSK steps of 19,200 and one
+  2 Mb/s step at a symbol centre 0.1375 symbol after a sample. The nearest candidate can be an eighth of a symbol off
+  the centre, and the ten sync steps do not tell the candidates apart. No bench case sits at that timing.
+* Size. The mends add about 0.27 mm2 of placed cells to the partition in its frozen outline.
+
+Size and a first placement (part-3)
+-----------------------------------
+
+The sign-off size check (``signoff run signoff/btrx_part.toml --only size``) counts, buffers and ties aside:
+
+==================================================  ==========  ==========
+partition RTL                                       cells       registers
+==================================================  ==========  ==========
+before the mends (rel-6, sign-off)                  44,512      --
+a831bb4 (every mend but the evidence threshold)     53,259      15,730
+55ad4f6 (age matrix, earlier correlator compare)    52,288      15,532
+limit (1.5 times the 36,000 planned)                54,000
+==================================================  ==========  ==========
+
+Trial part-3 took a831bb4 through placement, the clock tree and global routing (``make btrx_part-route``, eight
+threads) in the release build folder, and was stopped in detailed routing when the trimmed RTL came in. The outline
+check on its ``3_place.odb``::
+
+    OUTLINE_UTILIZATION FAIL 57.2% (cells 1614161 um2, macros 1148965 um2, core 4831058 um2, fill 0 um2 left out; limit 53%)
+
+against 51.5% to 52.1% in every earlier run. Global routing had no overflow (Metal2 49.8%, Metal3 41.6%), and the
+repair after it went from -0.522 ns to -0.006 ns of setup slack (``RSZ-0099``), the worst endpoints in the
+allocator's unconfirmed list and a descriptor's confirm clock gate, the logic that the age matrix of 55ad4f6 replaces.
+The clock tree step inserted 1,185 hold buffers. Detailed routing had reached 3,937 violations at 40% of its first
+pass when it was stopped.
+
+The release build
+-----------------
+
+``make -j2 signoff`` was started at 55ad4f6 in an empty build folder (eight threads a stage), with the top's function
+checks (``signoff run -j 6 signoff/btrx_top.toml --only lock,design,bench,coverage,mutants``) and the partition's
+beside it.
