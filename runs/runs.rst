@@ -52,5 +52,5 @@ rel-8      af41261  btrx_part  GDS, release PASS      +0.481  0.00     +0.027  0
 rel-8      af41261  btrx_top   stopped in ECO         --      --       --      0         --     --
 model-2    2bcd557  model      EDR timing sweep       --      --       --      --        --     --
 part-3     a831bb4  btrx_part  detailed placement     --      --       --      --        --     57.2% of 4.83 mm2
-part-3     a831bb4  btrx_part  global route, repaired -0.006  --       --      0         --     --
+part-3     a831bb4  btrx_part  global route repaired  -0.006  --       --      0         --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
