@@ -16,25 +16,21 @@ partitions around the spine, the clock pin at the northwest corner and the scan 
 pictures are rel-6's partition and rel-7's top (drawn again from rel-7's `3_place.odb`, the same image as rel-6's at
 this scale).
 
-**The design is not signed off at the current commit, and this is not a release.** rel-4 (f4911ec) passed at both
-levels. At the current RTL the partition passes sign-off in rel-6 (`runs/rel-6.rst`, SIGNOFF PASS, 30 of 30 and 17 of 20
-mutants). rel-7 (`runs/rel-7.rst`) rebuilt the top with two flow changes: its repair keeps every net to 1.0 ns of slew,
-which takes the top's sign-off setup slack from +0.177 to +0.279 ns at the slow corner (the closure asks 0.2 ns), and
-the timing views are written without input drivers, after which the top's sign-off hold (+0.025 ns fast) equals flat
-timing's. The rebuilt top failed electrical on one pin, a buf_1 that the last ECO round sized on estimated wires
-(340.1 fF against 300 fF), so the ECO now ends with check rounds on extracted wires. rel-7b (`runs/rel-7b.rst`) ran
-that ECO on rel-7's routed top: one check round mended the pin, and every sign-off check run on it passes (23, lvs,
-gatesim, rtl, ir and power among them; electrical failed only on its pending row, now removed) at +0.241 ns of setup,
-equal in flat timing. Its drc was not run. The release build rel-8 (`runs/rel-8.rst`), from an empty folder with the
-release bars, passed the partition's sign-off run (SIGNOFF PASS, 30 checks, the same partition as rel-6), but the
-strict antenna deck then found two gates inside one SRAM of the partition at a ratio of 228.4 (220 may stand), which
-the sign-off command's and OpenROAD's antenna checks pass. The partition's ECO now puts a diode beside each SRAM input
-net (a trial with one on every such net passes the strict deck on the partition), which no run has yet taken to
-sign-off, so the build was stopped in the top's ECO and no whole top sign-off run
-exists at the current commit.
+**The design is not signed off at the current commit, and this is not a release.** The current RTL mends six faults
+that were found by driving both levels from their ports against the packets sent (`runs/rel-9.rst`): 3 Mb/s symbols
+lost at about 45% of sample timings, 2 Mb/s packets taken for 3 Mb/s, wrong pre-trigger beats when more than five bursts
+open in one round, records aligned with a sync word written after their match, packets refused beside four young
+energy-only bursts, and an ingest that stopped after a core reset shorter than about 2.8 ns. Each has a bench case that
+failed before its mend and passes now, and the FIFO rows are now clocked only when written. No layout of this RTL has
+been finished: the release build rel-9 was started at 55ad4f6. A trial placement of it reached 57.2% partition
+utilization, over the 53% of the specification, and a longer model sweep still finds a few wrong EDR steps at a symbol
+centre 0.1375 symbol after a sample (`runs/model-2.rst`). Both stand in `signoff/pending`. Before the mends, rel-4
+(f4911ec) passed at both levels, and the partition of rel-6 and rel-8 passed sign-off (rel-8 with the release bars);
+rel-7b's top passed every check that was run on it but drc, record, bench, coverage and mutants were not run, and the
+strict antenna deck found two gates inside one SRAM of the partition at a ratio of 228.4 (220 may stand), which the
+partition's ECO now answers with a diode beside each SRAM input net, a step not yet judged by that deck.
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
-die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason. The testbench gained
-`case_held` (mutants-3), which kills the top's mutant 2.
+die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason, and then the mends of rel-9.
 
 ## Targets
 
@@ -49,7 +45,7 @@ until a run at the current RTL passes at both levels.
 | hold, slow and fast corners | 50 ps uncertainty | partition +0.062 ns, top +0.051 ns in sign-off; flat +0.239 ns slow, +0.037 ns fast | rel-4 | f4911ec | met |
 | re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase; the record leaves after it (154 cycles for a 136-word record), the re-read is the two passes, as the specification now defines it | rel-4 | f4911ec | met |
 | slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | met at both levels in sign-off; the top's clock slew at most 112.4 ps | rel-4 | f4911ec | met |
-| sustained workload | no burst lost | 0 in the workload run; a packet behind four noise bursts is kept (`case_noise`) | rel-4 | f4911ec | met |
+| sustained workload | no burst lost | 0 in the workload run of its day, whose energy-only bursts came at the traffic peak; a packet beside four energy-only bursts younger than burst beat 96 was refused there (mended at the current RTL, `case_young`) | rel-4 | f4911ec | met in its run |
 | partition utilization | 53% after placement | 51.8% (own check) | rel-4 | f4911ec | met |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 43,881 | rel-4 | f4911ec | met |
 | top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 7,880 of the top's own, passed in sign-off | rel-4 | f4911ec | met |
@@ -64,7 +60,19 @@ until a run at the current RTL passes at both levels.
 | coverage (lines, branches) | 90% | partition 99.2%, 98.2%; top 99.4%, 98.2% | rel-4 | f4911ec | met |
 | mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 28 of 30 and 16 of 20; top 26 of 30 and 14 of 20, on the bars | rel-4 | f4911ec | met |
 
-At the current RTL (`signoff/pending`, `runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`):
+At the current RTL (`runs/rel-9.rst`, `runs/model-2.rst`, `signoff/pending`):
+
+| target | specification | measured | run | commit | status |
+|---|---|---|---|---|---|
+| bench at the top, with the six new cases | every run passes | 16 of 16 in the sign-off bench; 12 of 12 runs with the internal checks (`make bench-checks`) | rel-9 | 0fa0fd3 | met |
+| sustained workload | no burst lost | 0 lost with 320 energy-only bursts of 20 to 170 us over the other channels; any free descriptor opens a burst, so a packet opens beside young energy-only bursts (`case_young`) | rel-9 | 0fa0fd3 | met |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run | rel-9 | 0fa0fd3 | met |
+| EDR symbols at any sample timing | every symbol of a clean packet | model sweep, 32 packets at each of 41 timings: every 3 Mb/s and 2 Mb/s packet has its own rate, seed and TYPE; 5 wrong 8DPSK steps of 19,200 and one 2 Mb/s step at 0.1375 symbol after a sample | model-2 | 2bcd557 | missed |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,288 (sign-off size check) | rel-9 | 55ad4f6 | met |
+| partition utilization | 53% after placement | 57.2% in trial part-3 (own check), on the RTL before the last 971 cells were saved | part-3 | a831bb4 | missed |
+| layout and sign-off at both levels | SIGNOFF PASS | release build rel-9 started; no level finished | rel-9 | 55ad4f6 | missed |
+
+On the RTL before the mends (`runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`, `runs/rel-8.rst`):
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
@@ -91,8 +99,9 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 (whose bench runs every module), runs the partition through global placement with the constraint, macro and supply
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
-time. The bench runs take about 290 s of processor time together at the top, over the 40 s that the sign-off command
-aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 16b3012 passed in 4,498 s (75 minutes, exit 0), beside the release build's top flow, most of it the top's mutants (4,492 s); at de087a9 it took 4,762 s alone. The bench's `case_held` adds about 2 s to one top run.
+time. The bench runs take about 300 s of processor time together at the top, over the 40 s that the sign-off command
+aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 16b3012, before the
+six new cases, passed in 4,498 s (75 minutes, exit 0), most of it the top's mutants (4,492 s).
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
@@ -122,7 +131,7 @@ Outside `make signoff`:
 | target | what it does |
 |---|---|
 | `formal-cfg-dec` | induction proof that the configuration decoder's registered selects equal the offset and target they stand for (in CI) |
-| `bench-checks` | every top run on the RTL with the bench's internal assertions: record read-back order (DR-17) and dropped bank writes (in CI) |
+| `bench-checks` | every top run on the RTL with the bench's internal assertions: record read-back order (DR-17), dropped bank writes, every pre-trigger copy against the ring, and the ingest FIFO's delivery order (in CI) |
 | `views-check` | each view alone in OpenSTA with its own SDC and SPEF, against the sign-off run's worst slack per corner and mode |
 | `btrx_top-abstract-accuracy` | the partitions' abstracts against their netlists in the top's timing |
 | `btrx_top-antenna-strict` | the kit's antenna deck in its strict form on the top's GDS (about 40 minutes) |
