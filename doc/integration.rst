@@ -3,8 +3,8 @@ Roach-BTRX integration notes
 
 ``btrx_top`` goes into the protocol analyzer chip as one hard block. It holds four copies of the partition
 ``btrx_part`` in two rows of two, with the top's own logic in a spine between the rows, and it brings its supplies
-out on TopMetal2. Every figure in these notes is from the current RTL: the partition of run rel-6 (commit 196ff87)
-and the top of run rel-7b (af41261), which took rel-7's top (built from synthesis at c2ba65a on rel-6's partition)
+out on TopMetal2. Every figure in these notes is from the RTL before the mends of rel-9: the partition of run rel-6
+(commit 196ff87) and the top of run rel-7b (af41261), which took rel-7's top (built from synthesis at c2ba65a on rel-6's partition)
 through the ECO with its check rounds. Figures are taken from those runs' build folders, their sign-off reports or a
 query on their final databases, unless another run is named. The behaviour of the ports is in the interface note
 (Roach-BTRX interface), section Top ports.
@@ -14,7 +14,9 @@ release bars in rel-8, the first release build from an empty folder. The top of 
 that was run on it (all but drc, record, bench, coverage and mutants; the runs rel-7b and rel-7 record what was run).
 rel-8 was stopped in the top's ECO, because the strict antenna deck found two gates inside an SRAM of the partition
 over the ratio that may stand (Antennas). The partition's ECO has since gained a diode beside each SRAM input net, so
-the partition's figures here are those from before that step, and the next release build replaces them.
+the partition's figures here are those from before that step. The current RTL (rel-9) mends six faults found at the
+ports and grows the partition by about 8,000 cells in the same outline and pins; no layout of it has been finished,
+and its release build replaces these figures.
 
 Outline and pins
 ----------------
