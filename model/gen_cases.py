@@ -785,6 +785,14 @@ def model_errors(name, records, sent):
         print(f"    {name}: model on channel {channel}: {errors}")
 
 
+def header_from_air(name, sent):
+    """Amend that expects every packet of (channel, code, packet, last beat) with its header fields as sent."""
+    def from_air(records, responses):
+        model_errors(name, records, [(c, p) for c, _, p, _ in sent])
+        return [truth_record(c // 20, c, code, p, end + 60, fields=True) for c, code, p, end in sent]
+    return from_air
+
+
 def case_merge():
     s = Scenario("case_merge", 3320, 31)
     s.configure(2)
@@ -1722,7 +1730,7 @@ def case_centre():
     s.configure(2)
 
     # 3-DH packets of 600 8DPSK symbols with the symbol centre at these fractions of a symbol after a sample.
-    # From 0.15 to 0.35 the three phase candidates are all too far from the centre.
+    # Centres from 0.15 to 0.35 lie between the samples, nearest the interpolated candidate.
     timings = (0.0, 0.1, 0.15, 0.2, 0.3, 0.325, 0.4, 0.2)
     sent = []
     for n, timing in enumerate(timings):
@@ -1732,11 +1740,7 @@ def case_centre():
         sent.append((channel, n % 2, packet, 40 + 3 * n + len(beats)))
     final_reads(s, 900)
 
-    def from_air(records, responses):
-        model_errors("case_centre", records, [(c, p) for c, _, p, _ in sent])
-        return [truth_record(c // 20, c, code, p, end + 60, fields=True) for c, code, p, end in sent]
-
-    return finish(s, 920, amend=from_air)
+    return finish(s, 920, amend=header_from_air("case_centre", sent))
 
 
 RUNS.update(case_centre=case_centre)
@@ -1760,11 +1764,7 @@ def case_evidence():
         sent.append((channel, seed % 2, packet, 40 + 3 * n + len(beats)))
     final_reads(s, 580)
 
-    def from_air(records, responses):
-        model_errors("case_evidence", records, [(c, p) for c, _, p, _ in sent])
-        return [truth_record(c // 20, c, code, p, end + 60, fields=True) for c, code, p, end in sent]
-
-    return finish(s, 600, amend=from_air)
+    return finish(s, 600, amend=header_from_air("case_evidence", sent))
 
 
 RUNS.update(case_evidence=case_evidence)
