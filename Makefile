@@ -432,7 +432,8 @@ btrx_top-flat-timing: views-btrx_top views-btrx_part
 # IR DROP AND OUTLINE
 # Static IR drop on each level's final database, against the level's share in its locked
 # limits. The top draws for each partition the power that the partition's own run reported.
-# CHECK_CASE names a planted fault (tests/cases/ir_*.tcl, tests/cases/outline_*.tcl).
+# CHECK_CASE names a planted fault (tests/cases/ir_*.tcl, tests/cases/outline_*.tcl). A utilization
+# miss that signoff/pending lists is reported as open; CHECK_PENDING=/dev/null judges without the list.
 CHECK_TIMEOUT ?= 3600
 ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
 

@@ -71,6 +71,14 @@ pass when it was stopped.
 The release build
 -----------------
 
-``make -j2 signoff`` was started at 55ad4f6 in an empty build folder (eight threads a stage), with the top's function
-checks (``signoff run -j 6 signoff/btrx_top.toml --only lock,design,bench,coverage,mutants``) and the partition's
-beside it.
+``make -j2 signoff`` was started at 55ad4f6 in the build folder of part-3, whose stage stamps no longer matched, so
+every stage runs again from synthesis (eight threads a stage). The top's function checks (``signoff run -j 6
+signoff/btrx_top.toml --only lock,design,bench,coverage,mutants``) and the partition's ran beside it.
+
+Its placed partition (``3_place.odb``, stages of 155, 64, 252 and 235 s from synthesis to placement)::
+
+    OUTLINE_UTILIZATION OPEN 56.6% (cells 1587791 um2, macros 1148965 um2, core 4831058 um2, fill 0 um2 left out; limit 53%)
+
+The outline and floorplan checks now report a utilization miss that ``signoff/pending`` lists as open and exit 0, so
+that CI and the own checks run on; with ``CHECK_PENDING=/dev/null`` the same database fails both
+(``OUTLINE_UTILIZATION FAIL 56.6%``, ``FLOORPLAN FAIL utilization 56.6% is above 53%`` at global placement).

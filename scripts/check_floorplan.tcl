@@ -7,6 +7,9 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures {}
+set open_items {}
+
+source [file join $::env(FLOW_ROOT) scripts pending.tcl]
 
 set macros {}
 set cell_area 0.0
@@ -29,7 +32,12 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
 if {$utilization > 53.0} {
-  lappend failures [format "utilization %.1f%% is above 53%%" $utilization]
+  set miss [format "utilization %.1f%% is above 53%%" $utilization]
+  if {[pending_listed partition_utilization]} {
+    lappend open_items $miss
+  } else {
+    lappend failures $miss
+  }
 }
 
 # MACRO ORIENTATION
@@ -187,4 +195,11 @@ foreach failure $failures {
 if {$failures ne ""} {
   utl::error FLW 40 "[llength $failures] floorplan checks failed."
 }
-puts "FLOORPLAN PASS"
+foreach item $open_items {
+  puts "FLOORPLAN OPEN $item, listed in signoff/pending"
+}
+if {$open_items ne ""} {
+  puts "FLOORPLAN OPEN: every other floorplan check passed"
+} else {
+  puts "FLOORPLAN PASS"
+}

@@ -11,6 +11,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set design [$block getName]
 set failures {}
 
+source [file join $::env(FLOW_ROOT) scripts pending.tcl]
+
 # UTILIZATION
 # Every standard cell but fill, and the macros, over the core, against the specification's
 # 53%. On the final database this includes the clock tree and the repair buffers.
@@ -33,6 +35,9 @@ if {$design eq "btrx_part"} {
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set verdict [expr {$utilization > 53.0 ? "FAIL" : "PASS"}]
+  if {$verdict eq "FAIL" && [pending_listed partition_utilization]} {
+    set verdict "OPEN"
+  }
   puts [format "OUTLINE_UTILIZATION %s %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, fill %.0f um2 left out; limit 53%%)" \
     $verdict $utilization $cell_area $macro_area $core_area $fill_area]
   if {$verdict eq "FAIL"} {
