@@ -12,9 +12,9 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 `btrx_part` routed (run rel-8, at 695d396, with the diodes beside the SRAM inputs): banks 0 to 2 along the north edge,
 bank 3 and the ring along the spine edge at the west end, pins on the spine edge at the east end. The routed top
 (`runs/btrx_top_final.png`) is rel-7b's, on rel-6's partition, with the four
-partitions around the spine, the clock pin at the northwest corner and the scan pins on the south edge. The placement
-pictures are rel-6's partition and rel-7's top (drawn again from rel-7's `3_place.odb`, the same image as rel-6's at
-this scale).
+partitions around the spine, the clock pin at the northwest corner and the scan pins on the south edge. The placed
+partition (`runs/btrx_part_place.png`) is rel-9's, of the current RTL (56.6% utilization), and the placed top is
+rel-7's.
 
 **The design is not signed off at the current commit, and this is not a release.** The current RTL mends six faults
 that were found by driving both levels from their ports against the packets sent (`runs/rel-9.rst`): 3 Mb/s symbols
