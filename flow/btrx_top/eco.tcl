@@ -26,26 +26,8 @@ foreach round {1 2} {
   source [file join [file dirname [info script]] .. common eco_round.tcl]
 }
 
-# CHECK ROUNDS
-# The last round sizes its new buffers on estimated wires. In rel-7 a buf_1 that the third
-# round put on a 900 um net to the south edge read 340.1 fF against 300 fF once routed. The
-# result is extracted again, and while any pin breaks its capacitance or slew limit, another
-# round repairs on those wires, up to three more. The fanout count is left out, since
-# sta::max_fanout_violation_count crashed in CheckFanouts on this database.
-for {set round 3} {$round <= 5} {incr round} {
-  set check 5_4_eco_$round.odb
-  write_db $::env(RESULTS_DIR)/$check
-  set ::env(EXTRACT_ODB) $check
-  exec openroad -no_splash -exit $::env(FLOW_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $check]_$corner.spef
-  }
-  set violators [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-  utl::info FLW 73 "ECO check before round $round: $violators pins over a capacitance or slew limit."
-  if {$violators == 0} break
-  set eco_start $check
-  source [file join [file dirname [info script]] .. common eco_round.tcl]
-}
+set first_check_round 3
+source [file join [file dirname [info script]] .. common eco_check_rounds.tcl]
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
