@@ -82,3 +82,28 @@ Its placed partition (``3_place.odb``, stages of 155, 64, 252 and 235 s from syn
 The outline and floorplan checks now report a utilization miss that ``signoff/pending`` lists as open and exit 0, so
 that CI and the own checks run on; with ``CHECK_PENDING=/dev/null`` the same database fails both
 (``OUTLINE_UTILIZATION FAIL 56.6%``, ``FLOORPLAN FAIL utilization 56.6% is above 53%`` at global placement).
+
+The partition went on through the clock tree (270 s, worst setup -0.93 ns before its repair), routing (2,208 s, about
+half of rel-8's 4,600 s; global routing with no overflow, the repair after it from -0.006 to +0.198 ns on two
+front-end clock gates, detailed routing to 0 violations) and the ECO round (1,359 s)::
+
+    [INFO FLW-0071] 55 SRAM outputs buffered beside their pins.
+    [INFO FLW-0074] 372 diodes beside SRAM inputs.
+    [INFO FLW-0070] ECO round: 641 nets to route again.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Finishing took 396 s. The flow's final report then read a setup miss and four slew violators, where rel-8's had none::
+
+    worst slack max -0.09        rst_n to u_front.g_channel[13].u_gate (clock gating check)
+    u_buffer.u_bank2.u_sram.u_macro/A_DIN[61]    0.60    0.90   -0.31 (VIOLATED)
+    u_buffer.u_bank2.u_sram.u_macro/A_DIN[29]    0.60    0.90   -0.31 (VIOLATED)
+    u_buffer.u_bank2.u_sram.u_macro/A_DIN[60]    0.60    0.80   -0.20 (VIOLATED)
+    u_buffer.u_bank2.u_sram.u_macro/A_DIN[28]    0.60    0.79   -0.20 (VIOLATED)
+
+Each pair of data pins is one net (the half-word write puts the same data on both halves), driven by a buf_1 that the
+round's repair placed on estimated wires, with the new diode beside the macro. The partition's ECO had a single round,
+while the top's ends with check rounds on extracted wires since rel-7b. The check rounds are now one common step of
+both levels, and they repair again while any pin breaks its capacitance or slew limit or a setup path fails. The build
+was stopped (the partition's sign-off run and the top's routing had begun on this partition) and started again; it
+resumed from the partition's ECO.
