@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=edr+case_centre+case_evidence",
-      "+test=ring+case_margin+case_list+case_young",
+      "+test=ring+case_margin+case_list+case_young+case_errors",
       "+test=config+case_word",
       "+test=reset_smp+case_pending+case_held",
       "+test=reset_core+case_pulse",

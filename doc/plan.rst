@@ -649,4 +649,6 @@ run               what it checks
                   burst beat 96, stored, with ``NO_DESC`` and ``NO_BURST`` at 0
 ``case_pulse``    after ``reset_core``: core resets of 1.37 to 1.63 ns placed between the clock edges, after which
                   the time counter runs and later packets give their records
+``case_errors``   after ``case_young``: in partition 0, sync words sent with three and four bits wrong and
+                  sampled on the symbol edges, so that only the a-phase history finds them within the distance of 6
 ================  ============================================================================================

@@ -1818,6 +1818,40 @@ def case_copies():
 RUNS.update(case_copies=case_copies)
 
 
+def a_phase_only(scenario, errors, offset):
+    """A short packet with code 0's sync word sent wrong in the given bits, sampled on the symbol edges so that
+    only the a-phase history finds it, and the index of its sync word's last beat."""
+    sent = SYNC0 ^ sum(1 << bit for bit in errors)
+    for seed in range(64):
+        packet = m.build_packet(sent, UAP0, 0x4, 160, scenario.rng, seed=seed)
+        beats = m.transmit(packet, offset, 0.0, 100, 1.5, phase=scenario.rng.uniform(0, 2 * np.pi),
+                           rng=scenario.rng)
+        a_phase, b_phase = decisions(beats, 0), decisions(beats, 1)
+        if distance_at(a_phase, 68, SYNC0) == len(errors) \
+                and min(distance_at(b_phase, end, SYNC0) for end in range(63, len(beats))) > DISTANCE:
+            return packet, beats
+    raise AssertionError(f"no packet with errors in bits {errors} is found in the a-phase alone")
+
+
+def case_errors():
+    s = Scenario("case_errors", 340, 48)
+    s.configure(2, partitions=(0,))
+
+    # Partition 0: sync words with three and four bits wrong, each found only in the a-phase history, below the
+    # largest distance of 6 but past half of it.
+    sent = []
+    for n, (channel, errors) in enumerate(((5, (10, 25, 40, 55)), (9, (7, 30, 48)), (14, (1, 33, 45, 62)))):
+        packet, beats = a_phase_only(s, errors, (n - 1) * 6e3)
+        s.place(channel, 40 + 7 * n, beats)
+        sent.append((channel, 0, packet, 40 + 7 * n + len(beats)))
+    final_reads(s, 300, partitions=(0,))
+
+    return finish(s, 320, amend=header_from_air("case_errors", sent))
+
+
+RUNS.update(case_errors=case_errors)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
