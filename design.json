@@ -80,7 +80,7 @@
       "+test=smoke",
       "+test=edr+case_centre+case_evidence",
       "+test=ring+case_margin+case_list+case_young+case_errors",
-      "+test=config+case_word",
+      "+test=config+case_word+case_groups",
       "+test=reset_smp+case_pending+case_held",
       "+test=reset_core+case_pulse",
       "+test=backpressure",

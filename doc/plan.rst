@@ -651,4 +651,6 @@ run               what it checks
                   the time counter runs and later packets give their records
 ``case_errors``   after ``case_young``: in partition 0, sync words sent with three and four bits wrong and
                   sampled on the symbol edges, so that only the a-phase history finds them within the distance of 6
+``case_groups``   after ``case_word``: in partition 2, a word 35 bits off code 1's sync word, all of them in its
+                  first 42 bits on air, sent on the symbol edges of either phase, which confirms no burst
 ================  ============================================================================================

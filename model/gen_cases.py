@@ -1852,6 +1852,40 @@ def case_errors():
 RUNS.update(case_errors=case_errors)
 
 
+def case_groups():
+    s = Scenario("case_groups", 300, 49)
+    s.configure(2, partitions=(2,))
+
+    # Partition 2: a word that differs from code 1's sync word in 35 of its first 42 bits on air and in none of
+    # the rest, far past the distance, sent once on the symbol edges of each sample phase.
+    flips = [int(bit) for bit in s.rng.permutation([1] * 35 + [0] * 7)]
+    word = SYNC1 ^ m.bits_to_int(flips + [0] * 22)
+    bits = [1, 0, 1, 0] + m.int_to_bits(word, 64) + [int(v) for v in s.rng.integers(2, size=40)]
+    for channel, timing in ((45, 0.0), (52, 0.5)):
+        beats = m.transmit(dict(gfsk_bits=bits, dpsk_steps=[]), 3e3, timing, 100, 1.5,
+                           phase=s.rng.uniform(0, 2 * np.pi), rng=s.rng)
+        phase = decisions(beats, int(timing > 0))
+        assert distance_at(phase, 68, word) == 0, f"case_groups: channel {channel} does not send the word"
+        s.place(channel, 40 + 3 * (channel - 45), beats)
+    final_reads(s, 260, partitions=(2,))
+    read_counters(s, 260, (2,))
+
+    # No hit, so both bursts expire when their energy ends.
+    totals = {2: (0, 0, 0, 2, 0, 0, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_groups", counters, totals)
+
+    def from_air(records, responses):
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 280, as_planned, from_air)
+
+
+RUNS.update(case_groups=case_groups)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
