@@ -653,4 +653,6 @@ run               what it checks
                   sampled on the symbol edges, so that only the a-phase history finds them within the distance of 6
 ``case_groups``   after ``case_word``: in partition 2, a word 35 bits off code 1's sync word, all of them in its
                   first 42 bits on air, sent on the symbol edges of either phase, which confirms no burst
+``case_late``     after ``smoke``: twelve packets in partition 1 whose energy rises on their access code, so
+                  that every descriptor holds one and each record starts in the pre-trigger beats
 ================  ============================================================================================

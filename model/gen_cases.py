@@ -1886,6 +1886,34 @@ def case_groups():
 RUNS.update(case_groups=case_groups)
 
 
+def case_late():
+    s = Scenario("case_late", 430, 50)
+    s.configure(2, partitions=(1,))
+
+    # Partition 1: twelve packets whose energy rises on the beat of their access code, two rounds apart, so that
+    # every descriptor holds one and each record starts in the pre-trigger beats, which are read back long after
+    # the ring has wrapped.
+    together = (21, 23, 25, 27, 29, 31, 33, 35, 37, 39, 20, 26)
+    for n, channel in enumerate(together):
+        beats, hit = opening_on_hit(s, n % 2, 90 + n, (n % 5 - 2) * 4e3)
+        s.place(channel, 100 + 2 * n - hit, beats)
+    final_reads(s, 390, partitions=(1,))
+
+    def as_planned(records, counters, captures):
+        capture = captures[0]
+        assert all(open_time(capture, c) == hit_time(capture, c) == 100 + 2 * n for n, c in enumerate(together)), \
+            "case_late: an open apart from its hit"
+        stored = sorted(r["burst"].channel for r in records)
+        assert stored == sorted(together), f"case_late: records on {stored}"
+        assert all(r["burst"].start < 2 * (m.PRETRIGGER_BEATS - 1) for r in records), \
+            "case_late: a record starts after the pre-trigger beats"
+
+    return finish(s, 410, as_planned)
+
+
+RUNS.update(case_late=case_late)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
