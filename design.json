@@ -82,7 +82,7 @@
       "+test=ring+case_margin+case_list+case_young+case_errors",
       "+test=config+case_word+case_groups",
       "+test=reset_smp+case_pending+case_held",
-      "+test=reset_core+case_pulse",
+      "+test=reset_core+case_pulse+case_spent",
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",

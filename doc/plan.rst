@@ -655,4 +655,6 @@ run               what it checks
                   first 42 bits on air, sent on the symbol edges of either phase, which confirms no burst
 ``case_late``     after ``smoke``: twelve packets in partition 1 whose energy rises on their access code, so
                   that every descriptor holds one and each record starts in the pre-trigger beats
+``case_spent``    after ``case_pulse``: twelve energy-only bursts in partition 2, all past burst beat 96 when
+                  a packet opens, so the oldest gives way with both pages and the map is full again at the end
 ================  ============================================================================================

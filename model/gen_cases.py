@@ -1914,6 +1914,42 @@ def case_late():
 RUNS.update(case_late=case_late)
 
 
+def case_spent():
+    s = Scenario("case_spent", 460, 51)
+    s.configure(2, partitions=(2,))
+
+    # Partition 2: twelve energy-only bursts two rounds apart hold every descriptor, and a packet opens when all
+    # of them are past burst beat 96, so the oldest gives way with both of its pages.
+    for n in range(12):
+        s.place(40 + n, 40 + 2 * n, s.energy_only(140))
+    wanted, beats = s.packet(code=0, packet_type=0x4, length=200, seed=31, offset=4e3, timing=0.25)
+    s.place(55, 135, beats)
+    final_reads(s, 420, partitions=(2,))
+    read_counters(s, 420, (2,))
+
+    # BURSTS the packet; EXPIRED the twelve noise bursts, the first giving way.
+    totals = {2: (1, 0, 0, 12, 0, 1, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_spent", counters, totals)
+        entry = only_entry("case_spent", captures[0].trace[2])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 55, 12), \
+            f"case_spent: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+        assert entry["outcome"] == ("expired", 40), f"case_spent: 55 opens with {entry['outcome']}"
+        assert all(b["spent"] and b["pages"] == 2 for c, b in entry["bursts"].items() if c != 55), \
+            "case_spent: a noise burst is short of beat 96 when the packet opens"
+
+    def from_air(records, responses):
+        model_errors("case_spent", records, ((55, wanted),))
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 440, as_planned, from_air)
+
+
+RUNS.update(case_spent=case_spent)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
