@@ -81,7 +81,7 @@
       "+test=edr+case_centre+case_evidence",
       "+test=ring+case_margin+case_list+case_young+case_errors",
       "+test=config+case_word+case_groups",
-      "+test=reset_smp+case_pending+case_held",
+      "+test=reset_smp+case_pending+case_held+case_order",
       "+test=reset_core+case_pulse+case_spent",
       "+test=backpressure",
       "+test=overfill",

@@ -657,4 +657,7 @@ run               what it checks
                   that every descriptor holds one and each record starts in the pre-trigger beats
 ``case_spent``    after ``case_pulse``: twelve energy-only bursts in partition 2, all past burst beat 96 when
                   a packet opens, so the oldest gives way with both pages and the map is full again at the end
+``case_order``    after ``case_held``: in partition 1, two spent unconfirmed bursts among ten confirmed ones when
+                  a packet opens, the younger of them in a place that the older opened before, so the older
+                  gives way and the younger confirms later
 ================  ============================================================================================

@@ -1950,6 +1950,66 @@ def case_spent():
 RUNS.update(case_spent=case_spent)
 
 
+def close_time(capture, channel):
+    stream = capture.stream[channel]
+    return min(int(stream[0][i]) for i, e in capture.events[channel].items() if e["closed"])
+
+
+def case_order():
+    s = Scenario("case_order", 540, 52)
+    s.configure(2, partitions=(1,))
+
+    # Partition 1: a short energy-only burst B0 opens first and six packets follow. The energy-only burst A opens
+    # while B0 still holds its place, and B0 ends before a packet with 20 us of energy ahead of it opens as B1.
+    # Four more packets fill the descriptors. When the last packet opens, A and B1 are both past burst beat 96
+    # and B1 has not yet met its access code, so A, the older, gives way and B1 confirms later.
+    s.place(20, 40, s.energy_only(12))
+    for n, channel in enumerate((21, 22, 23, 24, 25, 26)):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=100 + n, offset=(n - 3) * 4e3,
+                            timing=0.0625 * n)
+        s.place(channel, 42 + 2 * n, beats)
+    s.place(27, 56, s.energy_only(140))
+    late, beats = s.packet(code=1, packet_type=0x4, length=200, seed=17, offset=-3e3, timing=0.125)
+    lead = s.energy_only(20)
+    s.place(32, 72, np.concatenate([lead, beats]).astype(np.int16))
+    for n, channel in enumerate((33, 34, 35, 36)):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=110 + n, offset=(n - 2) * 4e3,
+                            timing=0.1 + 0.0625 * n)
+        s.place(channel, 76 + 2 * n, beats)
+    _, beats = s.packet(code=0, packet_type=0x4, length=200, seed=121, offset=5e3, timing=0.3)
+    s.place(37, 146, beats)
+    final_reads(s, 500, partitions=(1,))
+    read_counters(s, 500, (1,))
+
+    # BURSTS the eleven packets and B1; EXPIRED B0 at its close, A giving way.
+    totals = {1: (12, 0, 0, 2, 0, 12, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_order", counters, totals)
+        capture = captures[0]
+        opens = {c: open_time(capture, c) for c in range(20, 38) if c not in (28, 29, 30, 31)}
+        order = sorted(opens, key=lambda c: opens[c])
+        assert order == [20, 21, 22, 23, 24, 25, 26, 27, 32, 33, 34, 35, 36, 37], f"case_order: opens {opens}"
+        assert opens[27] < close_time(capture, 20) < opens[32], "case_order: B0 does not end between A and B1"
+        entry = only_entry("case_order", capture.trace[1])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 37, 12), \
+            f"case_order: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+        assert entry["outcome"] == ("expired", 27), f"case_order: 37 opens with {entry['outcome']}"
+        spent = sorted(c for c, b in entry["bursts"].items() if b["spent"])
+        assert spent == [27, 32], f"case_order: spent bursts {spent} when 37 opens"
+        assert hit_time(capture, 32) > opens[37], "case_order: B1 confirms before 37 opens"
+
+    def from_air(records, responses):
+        model_errors("case_order", records, ((32, late),))
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 520, as_planned, from_air)
+
+
+RUNS.update(case_order=case_order)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
