@@ -86,7 +86,7 @@
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",
-      "+test=directed+case_corners+case_copies",
+      "+test=directed+case_corners+case_copies+case_steps",
       "+test=case_merge+case_noise+case_gap+case_carry",
       "+test=case_timing+case_dqpsk+case_quarter+case_shortage"
     ]

@@ -660,4 +660,7 @@ run               what it checks
 ``case_order``    after ``case_held``: in partition 1, two spent unconfirmed bursts among ten confirmed ones when
                   a packet opens, the younger of them in a place that the older opened before, so the older
                   gives way and the younger confirms later
+``case_steps``    after ``case_copies``: 3-DH packets in partitions 0, 2 and 3 with every step off by up to
+                  24 degrees at five symbol timings, partition 3 with a DPSK sync sequence of its own, the
+                  records held to the model, because the three candidates differ near the rounding edges
 ================  ============================================================================================

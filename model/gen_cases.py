@@ -2010,6 +2010,40 @@ def case_order():
 RUNS.update(case_order=case_order)
 
 
+STEPS_SYNC = sum(step << (3 * n) for n, step in enumerate((1, 6, 3, 0, 5, 2, 7, 4, 6, 3)))
+
+
+def case_steps():
+    s = Scenario("case_steps", 420, 53)
+    s.configure(2, partitions=(0, 2, 3))
+
+    # Partition 3 looks for its own DPSK sync sequence, which does not repeat after eight steps.
+    s.command(2, 70, 1, 3, 0x23, 0x0A, data=[STEPS_SYNC])
+
+    # Partitions 0, 2 and 3: 3-DH packets with every step off by up to 24 degrees, so that many steps lie near a
+    # rounding edge and the three phase candidates disagree on some of them. The record holds the steps of the
+    # candidate that EDR detection picks.
+    plan = ((0.125, 3e3), (0.2, -6e3), (0.25, 8e3), (0.3, -2e3), (0.375, 5e3))
+    for p in (0, 2, 3):
+        for n, (timing, offset) in enumerate(plan):
+            rng = np.random.default_rng(600 + 10 * p + n)
+            sync, uap = ((SYNC0, UAP0), (SYNC1, UAP1))[n % 2]
+            packet = m.build_packet(sync, uap, (0x7, 0x8, 0xB, 0xD, 0xF)[n], 204, rng, seed=40 + n, edr_rate=3,
+                                    dpsk_sync=STEPS_SYNC if p == 3 else m.DPSK_SYNC_RESET)
+            beats = m.transmit(step_errors(packet, rng, 24.0), offset, timing, 90, 0.0,
+                               phase=rng.uniform(0, 2 * np.pi))
+            s.place(20 * p + 2 + 3 * n, 40 + 4 * n + p, beats)
+    final_reads(s, 380, partitions=(0, 2, 3))
+
+    def as_planned(records, counters, captures):
+        assert len(records) == 15 and all(r["result"]["edr"] for r in records), "case_steps: a record is not EDR"
+
+    return finish(s, 400, as_planned)
+
+
+RUNS.update(case_steps=case_steps)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
