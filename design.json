@@ -80,7 +80,7 @@
       "+test=smoke+case_late",
       "+test=edr+case_centre+case_evidence",
       "+test=ring+case_margin+case_list+case_young+case_errors",
-      "+test=config+case_word+case_groups",
+      "+test=config+case_word+case_groups+case_axis",
       "+test=reset_smp+case_pending+case_held+case_order",
       "+test=reset_core+case_pulse+case_spent",
       "+test=backpressure",

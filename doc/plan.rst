@@ -663,4 +663,7 @@ run               what it checks
 ``case_steps``    after ``case_copies``: 3-DH packets in partitions 0, 2 and 3 with every step off by up to
                   24 degrees at five symbol timings, partition 3 with a DPSK sync sequence of its own, the
                   records held to the model, because the three candidates differ near the rounding edges
+``case_axis``     after ``case_groups``: clean 3-DH packets in partition 2 whose first DPSK symbols lie on an
+                  axis or between axes, with the DPSK sync at t = 127 and 126 and each candidate picked, so
+                  that ``n_even`` depends on the first one or two symbols
 ================  ============================================================================================

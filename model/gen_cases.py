@@ -2044,6 +2044,52 @@ def case_steps():
 RUNS.update(case_steps=case_steps)
 
 
+def first_steps(on_axis, early, timing, seed):
+    """A clean 3-DH packet whose first one or two payload steps (two when its DPSK sync comes a symbol early)
+    are all multiples of pi/2 or all odd multiples of pi/4."""
+    count = 2 if early else 1
+    for attempt in range(200):
+        rng = np.random.default_rng(seed + 1000 * attempt)
+        packet = m.build_packet(SYNC1, UAP1, 0xF, 200, rng, seed=41, edr_rate=3)
+        if all((step % 2 == 0) == on_axis for step in packet["dpsk_steps"][10:10 + count]):
+            break
+    if early:
+        packet["gfsk_bits"] = packet["gfsk_bits"][:-1]
+    beats = m.transmit(packet, 2e3, timing, 90, 0.0, phase=rng.uniform(0, 2 * np.pi))
+    return packet, beats
+
+
+def case_axis():
+    s = Scenario("case_axis", 460, 54)
+    s.configure(2, partitions=(2,))
+
+    # Partition 2: 3-DH packets whose first DPSK symbols lie on an axis or between axes, with the DPSK sync at
+    # t = 127 and, a symbol early, at t = 126, where the first two DPSK symbols count towards n_even. Symbol
+    # timings near a sample and halfway between samples let each phase candidate be the one picked.
+    references = {}
+    n = 0
+    for timing in (0.05, 0.25, 0.45):
+        for early in (True, False):
+            for on_axis in (True, False):
+                channel = 40 + n
+                _, beats = first_steps(on_axis, early, timing, 700 + n)
+                s.place(channel, 40 + 4 * n, beats)
+                references[channel] = 126 if early else 127
+                n += 1
+    final_reads(s, 420, partitions=(2,))
+
+    def as_planned(records, counters, captures):
+        found = {r["burst"].channel: r["result"]["reference"] for r in records}
+        assert found == references, f"case_axis: EDR sync found at {found}"
+        picked = sorted({r["result"]["candidate"] for r in records})
+        assert picked == [0, 1, 2], f"case_axis: candidates {picked} picked"
+
+    return finish(s, 440, as_planned)
+
+
+RUNS.update(case_axis=case_axis)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
