@@ -77,16 +77,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke+case_late",
       "+test=edr+case_centre+case_evidence",
-      "+test=ring+case_margin+case_list+case_young",
-      "+test=config+case_word",
-      "+test=reset_smp+case_pending+case_held",
-      "+test=reset_core+case_pulse",
+      "+test=ring+case_margin+case_list+case_young+case_errors",
+      "+test=config+case_word+case_groups+case_axis",
+      "+test=reset_smp+case_pending+case_held+case_order",
+      "+test=reset_core+case_pulse+case_spent",
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",
-      "+test=directed+case_corners+case_copies",
+      "+test=directed+case_corners+case_copies+case_steps",
       "+test=case_merge+case_noise+case_gap+case_carry",
       "+test=case_timing+case_dqpsk+case_quarter+case_shortage"
     ]

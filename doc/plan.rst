@@ -649,4 +649,21 @@ run               what it checks
                   burst beat 96, stored, with ``NO_DESC`` and ``NO_BURST`` at 0
 ``case_pulse``    after ``reset_core``: core resets of 1.37 to 1.63 ns placed between the clock edges, after which
                   the time counter runs and later packets give their records
+``case_errors``   after ``case_young``: in partition 0, sync words sent with three and four bits wrong and
+                  sampled on the symbol edges, so that only the a-phase history finds them within the distance of 6
+``case_groups``   after ``case_word``: in partition 2, a word 35 bits off code 1's sync word, all of them in its
+                  first 42 bits on air, sent on the symbol edges of either phase, which confirms no burst
+``case_late``     after ``smoke``: twelve packets in partition 1 whose energy rises on their access code, so
+                  that every descriptor holds one and each record starts in the pre-trigger beats
+``case_spent``    after ``case_pulse``: twelve energy-only bursts in partition 2, all past burst beat 96 when
+                  a packet opens, so the oldest gives way with both pages and the map is full again at the end
+``case_order``    after ``case_held``: in partition 1, two spent unconfirmed bursts among ten confirmed ones when
+                  a packet opens, the younger of them in a place that the older opened before, so the older
+                  gives way and the younger confirms later
+``case_steps``    after ``case_copies``: 3-DH packets in partitions 0, 2 and 3 with every step off by up to
+                  24 degrees at five symbol timings, partition 3 with a DPSK sync sequence of its own, the
+                  records held to the model, because the three candidates differ near the rounding edges
+``case_axis``     after ``case_groups``: clean 3-DH packets in partition 2 whose first DPSK symbols lie on an
+                  axis or between axes, with the DPSK sync at t = 127 and 126 and each candidate picked, so
+                  that ``n_even`` depends on the first one or two symbols
 ================  ============================================================================================

@@ -1818,6 +1818,278 @@ def case_copies():
 RUNS.update(case_copies=case_copies)
 
 
+def a_phase_only(scenario, errors, offset):
+    """A short packet with code 0's sync word sent wrong in the given bits, sampled on the symbol edges so that
+    only the a-phase history finds it, and the index of its sync word's last beat."""
+    sent = SYNC0 ^ sum(1 << bit for bit in errors)
+    for seed in range(64):
+        packet = m.build_packet(sent, UAP0, 0x4, 160, scenario.rng, seed=seed)
+        beats = m.transmit(packet, offset, 0.0, 100, 1.5, phase=scenario.rng.uniform(0, 2 * np.pi),
+                           rng=scenario.rng)
+        a_phase, b_phase = decisions(beats, 0), decisions(beats, 1)
+        if distance_at(a_phase, 68, SYNC0) == len(errors) \
+                and min(distance_at(b_phase, end, SYNC0) for end in range(63, len(beats))) > DISTANCE:
+            return packet, beats
+    raise AssertionError(f"no packet with errors in bits {errors} is found in the a-phase alone")
+
+
+def case_errors():
+    s = Scenario("case_errors", 340, 48)
+    s.configure(2, partitions=(0,))
+
+    # Partition 0: sync words with three and four bits wrong, each found only in the a-phase history, below the
+    # largest distance of 6 but past half of it.
+    sent = []
+    for n, (channel, errors) in enumerate(((5, (10, 25, 40, 55)), (9, (7, 30, 48)), (14, (1, 33, 45, 62)))):
+        packet, beats = a_phase_only(s, errors, (n - 1) * 6e3)
+        s.place(channel, 40 + 7 * n, beats)
+        sent.append((channel, 0, packet, 40 + 7 * n + len(beats)))
+    final_reads(s, 300, partitions=(0,))
+
+    return finish(s, 320, amend=header_from_air("case_errors", sent))
+
+
+RUNS.update(case_errors=case_errors)
+
+
+def case_groups():
+    s = Scenario("case_groups", 300, 49)
+    s.configure(2, partitions=(2,))
+
+    # Partition 2: a word that differs from code 1's sync word in 35 of its first 42 bits on air and in none of
+    # the rest, far past the distance, sent once on the symbol edges of each sample phase.
+    flips = [int(bit) for bit in s.rng.permutation([1] * 35 + [0] * 7)]
+    word = SYNC1 ^ m.bits_to_int(flips + [0] * 22)
+    bits = [1, 0, 1, 0] + m.int_to_bits(word, 64) + [int(v) for v in s.rng.integers(2, size=40)]
+    for channel, timing in ((45, 0.0), (52, 0.5)):
+        beats = m.transmit(dict(gfsk_bits=bits, dpsk_steps=[]), 3e3, timing, 100, 1.5,
+                           phase=s.rng.uniform(0, 2 * np.pi), rng=s.rng)
+        phase = decisions(beats, int(timing > 0))
+        assert distance_at(phase, 68, word) == 0, f"case_groups: channel {channel} does not send the word"
+        s.place(channel, 40 + 3 * (channel - 45), beats)
+    final_reads(s, 260, partitions=(2,))
+    read_counters(s, 260, (2,))
+
+    # No hit, so both bursts expire when their energy ends.
+    totals = {2: (0, 0, 0, 2, 0, 0, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_groups", counters, totals)
+
+    def from_air(records, responses):
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 280, as_planned, from_air)
+
+
+RUNS.update(case_groups=case_groups)
+
+
+def case_late():
+    s = Scenario("case_late", 430, 50)
+    s.configure(2, partitions=(1,))
+
+    # Partition 1: twelve packets whose energy rises on the beat of their access code, two rounds apart, so that
+    # every descriptor holds one and each record starts in the pre-trigger beats, which are read back long after
+    # the ring has wrapped.
+    together = (21, 23, 25, 27, 29, 31, 33, 35, 37, 39, 20, 26)
+    for n, channel in enumerate(together):
+        beats, hit = opening_on_hit(s, n % 2, 90 + n, (n % 5 - 2) * 4e3)
+        s.place(channel, 100 + 2 * n - hit, beats)
+    final_reads(s, 390, partitions=(1,))
+
+    def as_planned(records, counters, captures):
+        capture = captures[0]
+        assert all(open_time(capture, c) == hit_time(capture, c) == 100 + 2 * n for n, c in enumerate(together)), \
+            "case_late: an open apart from its hit"
+        stored = sorted(r["burst"].channel for r in records)
+        assert stored == sorted(together), f"case_late: records on {stored}"
+        assert all(r["burst"].start < 2 * (m.PRETRIGGER_BEATS - 1) for r in records), \
+            "case_late: a record starts after the pre-trigger beats"
+
+    return finish(s, 410, as_planned)
+
+
+RUNS.update(case_late=case_late)
+
+
+def case_spent():
+    s = Scenario("case_spent", 460, 51)
+    s.configure(2, partitions=(2,))
+
+    # Partition 2: twelve energy-only bursts two rounds apart hold every descriptor, and a packet opens when all
+    # of them are past burst beat 96, so the oldest gives way with both of its pages.
+    for n in range(12):
+        s.place(40 + n, 40 + 2 * n, s.energy_only(140))
+    wanted, beats = s.packet(code=0, packet_type=0x4, length=200, seed=31, offset=4e3, timing=0.25)
+    s.place(55, 135, beats)
+    final_reads(s, 420, partitions=(2,))
+    read_counters(s, 420, (2,))
+
+    # BURSTS the packet; EXPIRED the twelve noise bursts, the first giving way.
+    totals = {2: (1, 0, 0, 12, 0, 1, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_spent", counters, totals)
+        entry = only_entry("case_spent", captures[0].trace[2])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 55, 12), \
+            f"case_spent: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+        assert entry["outcome"] == ("expired", 40), f"case_spent: 55 opens with {entry['outcome']}"
+        assert all(b["spent"] and b["pages"] == 2 for c, b in entry["bursts"].items() if c != 55), \
+            "case_spent: a noise burst is short of beat 96 when the packet opens"
+
+    def from_air(records, responses):
+        model_errors("case_spent", records, ((55, wanted),))
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 440, as_planned, from_air)
+
+
+RUNS.update(case_spent=case_spent)
+
+
+def close_time(capture, channel):
+    stream = capture.stream[channel]
+    return min(int(stream[0][i]) for i, e in capture.events[channel].items() if e["closed"])
+
+
+def case_order():
+    s = Scenario("case_order", 540, 52)
+    s.configure(2, partitions=(1,))
+
+    # Partition 1: a short energy-only burst B0 opens first and six packets follow. The energy-only burst A opens
+    # while B0 still holds its place, and B0 ends before a packet with 20 us of energy ahead of it opens as B1.
+    # Four more packets fill the descriptors. When the last packet opens, A and B1 are both past burst beat 96
+    # and B1 has not yet met its access code, so A, the older, gives way and B1 confirms later.
+    s.place(20, 40, s.energy_only(12))
+    for n, channel in enumerate((21, 22, 23, 24, 25, 26)):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=100 + n, offset=(n - 3) * 4e3,
+                            timing=0.0625 * n)
+        s.place(channel, 42 + 2 * n, beats)
+    s.place(27, 56, s.energy_only(140))
+    late, beats = s.packet(code=1, packet_type=0x4, length=200, seed=17, offset=-3e3, timing=0.125)
+    lead = s.energy_only(20)
+    s.place(32, 72, np.concatenate([lead, beats]).astype(np.int16))
+    for n, channel in enumerate((33, 34, 35, 36)):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=110 + n, offset=(n - 2) * 4e3,
+                            timing=0.1 + 0.0625 * n)
+        s.place(channel, 76 + 2 * n, beats)
+    _, beats = s.packet(code=0, packet_type=0x4, length=200, seed=121, offset=5e3, timing=0.3)
+    s.place(37, 146, beats)
+    final_reads(s, 500, partitions=(1,))
+    read_counters(s, 500, (1,))
+
+    # BURSTS the eleven packets and B1; EXPIRED B0 at its close, A giving way.
+    totals = {1: (12, 0, 0, 2, 0, 12, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_order", counters, totals)
+        capture = captures[0]
+        opens = {c: open_time(capture, c) for c in range(20, 38) if c not in (28, 29, 30, 31)}
+        order = sorted(opens, key=lambda c: opens[c])
+        assert order == [20, 21, 22, 23, 24, 25, 26, 27, 32, 33, 34, 35, 36, 37], f"case_order: opens {opens}"
+        assert opens[27] < close_time(capture, 20) < opens[32], "case_order: B0 does not end between A and B1"
+        entry = only_entry("case_order", capture.trace[1])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 37, 12), \
+            f"case_order: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+        assert entry["outcome"] == ("expired", 27), f"case_order: 37 opens with {entry['outcome']}"
+        spent = sorted(c for c, b in entry["bursts"].items() if b["spent"])
+        assert spent == [27, 32], f"case_order: spent bursts {spent} when 37 opens"
+        assert hit_time(capture, 32) > opens[37], "case_order: B1 confirms before 37 opens"
+
+    def from_air(records, responses):
+        model_errors("case_order", records, ((32, late),))
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 520, as_planned, from_air)
+
+
+RUNS.update(case_order=case_order)
+
+
+STEPS_SYNC = sum(step << (3 * n) for n, step in enumerate((1, 6, 3, 0, 5, 2, 7, 4, 6, 3)))
+
+
+def case_steps():
+    s = Scenario("case_steps", 420, 53)
+    s.configure(2, partitions=(0, 2, 3))
+
+    # Partition 3 looks for its own DPSK sync sequence, which does not repeat after eight steps.
+    s.command(2, 70, 1, 3, 0x23, 0x0A, data=[STEPS_SYNC])
+
+    # Partitions 0, 2 and 3: 3-DH packets with every step off by up to 24 degrees, so that many steps lie near a
+    # rounding edge and the three phase candidates disagree on some of them. The record holds the steps of the
+    # candidate that EDR detection picks.
+    plan = ((0.125, 3e3), (0.2, -6e3), (0.25, 8e3), (0.3, -2e3), (0.375, 5e3))
+    for p in (0, 2, 3):
+        for n, (timing, offset) in enumerate(plan):
+            rng = np.random.default_rng(600 + 10 * p + n)
+            sync, uap = ((SYNC0, UAP0), (SYNC1, UAP1))[n % 2]
+            packet = m.build_packet(sync, uap, (0x7, 0x8, 0xB, 0xD, 0xF)[n], 204, rng, seed=40 + n, edr_rate=3,
+                                    dpsk_sync=STEPS_SYNC if p == 3 else m.DPSK_SYNC_RESET)
+            beats = m.transmit(step_errors(packet, rng, 24.0), offset, timing, 90, 0.0,
+                               phase=rng.uniform(0, 2 * np.pi))
+            s.place(20 * p + 2 + 3 * n, 40 + 4 * n + p, beats)
+    final_reads(s, 380, partitions=(0, 2, 3))
+
+    def as_planned(records, counters, captures):
+        assert len(records) == 15 and all(r["result"]["edr"] for r in records), "case_steps: a record is not EDR"
+
+    return finish(s, 400, as_planned)
+
+
+RUNS.update(case_steps=case_steps)
+
+
+def first_steps(on_axis, early, timing, seed):
+    """A clean 3-DH packet whose first one or two payload steps (two when its DPSK sync comes a symbol early)
+    are all multiples of pi/2 or all odd multiples of pi/4."""
+    count = 2 if early else 1
+    for attempt in range(200):
+        rng = np.random.default_rng(seed + 1000 * attempt)
+        packet = m.build_packet(SYNC1, UAP1, 0xF, 200, rng, seed=41, edr_rate=3)
+        if all((step % 2 == 0) == on_axis for step in packet["dpsk_steps"][10:10 + count]):
+            break
+    if early:
+        packet["gfsk_bits"] = packet["gfsk_bits"][:-1]
+    beats = m.transmit(packet, 2e3, timing, 90, 0.0, phase=rng.uniform(0, 2 * np.pi))
+    return packet, beats
+
+
+def case_axis():
+    s = Scenario("case_axis", 460, 54)
+    s.configure(2, partitions=(2,))
+
+    # Partition 2: 3-DH packets whose first DPSK symbols lie on an axis or between axes, with the DPSK sync at
+    # t = 127 and, a symbol early, at t = 126, where the first two DPSK symbols count towards n_even. Symbol
+    # timings near a sample and halfway between samples let each phase candidate be the one picked.
+    references = {}
+    n = 0
+    for timing in (0.05, 0.25, 0.45):
+        for early in (True, False):
+            for on_axis in (True, False):
+                channel = 40 + n
+                _, beats = first_steps(on_axis, early, timing, 700 + n)
+                s.place(channel, 40 + 4 * n, beats)
+                references[channel] = 126 if early else 127
+                n += 1
+    final_reads(s, 420, partitions=(2,))
+
+    def as_planned(records, counters, captures):
+        found = {r["burst"].channel: r["result"]["reference"] for r in records}
+        assert found == references, f"case_axis: EDR sync found at {found}"
+        picked = sorted({r["result"]["candidate"] for r in records})
+        assert picked == [0, 1, 2], f"case_axis: candidates {picked} picked"
+
+    return finish(s, 440, as_planned)
+
+
+RUNS.update(case_axis=case_axis)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
