@@ -107,3 +107,23 @@ while the top's ends with check rounds on extracted wires since rel-7b. The chec
 both levels, and they repair again while any pin breaks its capacitance or slew limit or a setup path fails. The build
 was stopped (the partition's sign-off run and the top's routing had begun on this partition) and started again; it
 resumed from the partition's ECO.
+
+Mutants
+-------
+
+The top's function checks at 55ad4f6 (``signoff run -j 6 signoff/btrx_top.toml --only
+lock,design,bench,coverage,mutants``) passed lock, design, bench (16 of 16) and coverage, and failed mutants::
+
+    FAIL  mutants      0 of 2 items passed, 2683 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
+
+Seven new bench cases, each checked against the packets sent, the model or the specification's counter rules, kill
+seven survivors: ``case_errors`` (23, the correlator's distance bit), ``case_groups`` (21, a word 35 bits off code 1 in
+its first 42 bits), ``case_late`` (90, twelve records starting in their pre-trigger beats), ``case_spent`` (94) and
+``case_order`` (105, the age matrix's choice of the spent burst that gives way), ``case_steps`` (8 and 1, EDR steps off
+by up to 24 degrees and a DPSK sync sequence that does not repeat) and ``case_axis`` (7, n_even's axis flags). The same
+command at fb3684a passed: 30 of 30 and 16 of 20 (mutants 2,031 s). Survivors 98, 99, 108 and 109 are left; our reading
+of the RTL is that no input reaches them (a job's channel reloaded from its own descriptor, a pass-1 gap that the read
+sequencer never makes, the cut flag of a descriptor being freed, and an event register that is zero whenever its counter
+leaves reset), which no proof has confirmed. The bench's runs now take about 430 s together.

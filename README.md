@@ -67,6 +67,7 @@ At the current RTL (`runs/rel-9.rst`, `runs/model-2.rst`, `signoff/pending`):
 | bench at the top, with the six new cases | every run passes | 16 of 16 in the sign-off bench; 12 of 12 runs with the internal checks (`make bench-checks`) | rel-9 | 0fa0fd3 | met |
 | sustained workload | no burst lost | 0 lost with 320 energy-only bursts of 20 to 170 us over the other channels; any free descriptor opens a burst, so a packet opens beside young energy-only bursts (`case_young`) | rel-9 | 0fa0fd3 | met |
 | re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run | rel-9 | 0fa0fd3 | met |
+| top coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage passes; 30 of 30 and 16 of 20 after seven new cases (`case_errors` to `case_axis`), against 25 and 13 before them; survivors 98, 99, 108 and 109 | rel-9 | fb3684a | met |
 | EDR symbols at any sample timing | every symbol of a clean packet | model sweep, 32 packets at each of 41 timings: every 3 Mb/s and 2 Mb/s packet has its own rate, seed and TYPE; 5 wrong 8DPSK steps of 19,200 and one 2 Mb/s step at 0.1375 symbol after a sample | model-2 | 2bcd557 | missed |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,288 (sign-off size check) | rel-9 | 55ad4f6 | met |
 | partition utilization | 53% after placement | 56.6% (own check; 57.2% in trial part-3 before the last 971 cells were saved). The own checks report a miss that `signoff/pending` lists as open, and fail on it with `CHECK_PENDING=/dev/null` | rel-9 | 55ad4f6 | missed |
@@ -99,7 +100,7 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 (whose bench runs every module), runs the partition through global placement with the constraint, macro and supply
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
-time. The bench runs take about 300 s of processor time together at the top, over the 40 s that the sign-off command
+time. The bench runs take about 430 s of processor time together at the top, over the 40 s that the sign-off command
 aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 16b3012, before the
 six new cases, passed in 4,498 s (75 minutes, exit 0), most of it the top's mutants (4,492 s).
 
