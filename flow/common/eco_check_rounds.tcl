@@ -2,10 +2,12 @@
 # The last round sizes its new buffers on estimated wires. In rel-7 a buf_1 that the top's
 # third round put on a 900 um net to the south edge read 340.1 fF against 300 fF once routed,
 # and in rel-9 the partition's single round left two SRAM data nets at 0.90 ns of slew against
-# 0.60 ns and a setup miss of 0.09 ns at a front-end clock gate. The result is extracted again,
-# and while any pin breaks its capacitance or slew limit or a setup path fails, another round
-# repairs on those wires, up to three more. The fanout count is left out, since
-# sta::max_fanout_violation_count crashed in CheckFanouts on the top's database.
+# 0.60 ns. The result is extracted again, and while any pin breaks its capacitance or slew
+# limit, another round repairs on those wires, up to three more. Setup alone starts no round:
+# in rel-9 a round started for a 0.17 ns miss at a front-end clock gate stopped in
+# repair_timing (RSZ-0074, a tree that the incremental global route could not build). The
+# fanout count is left out, since sta::max_fanout_violation_count crashed in CheckFanouts on
+# the top's database.
 for {set round $first_check_round} {$round < $first_check_round + 3} {incr round} {
   set check 5_4_eco_$round.odb
   write_db $::env(RESULTS_DIR)/$check
@@ -15,9 +17,8 @@ for {set round $first_check_round} {$round < $first_check_round + 3} {incr round
     read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $check]_$corner.spef
   }
   set violators [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-  set setup_slack [worst_slack -max]
-  utl::info FLW 73 "ECO check before round $round: $violators pins over a capacitance or slew limit, worst setup slack [format %.3f $setup_slack] ns."
-  if {$violators == 0 && $setup_slack >= 0.0} break
+  utl::info FLW 73 "ECO check before round $round: $violators pins over a capacitance or slew limit, worst setup slack [format %.3f [worst_slack -max]] ns."
+  if {$violators == 0} break
   set eco_start $check
   source [file join $::env(FLOW_ROOT) flow common eco_round.tcl]
 }
