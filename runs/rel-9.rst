@@ -127,3 +127,20 @@ command at fb3684a passed: 30 of 30 and 16 of 20 (mutants 2,031 s). Survivors 98
 of the RTL is that no input reaches them (a job's channel reloaded from its own descriptor, a pass-1 gap that the read
 sequencer never makes, the cut flag of a descriptor being freed, and an event register that is zero whenever its counter
 leaves reset), which no proof has confirmed. The bench's runs now take about 430 s together.
+
+Check rounds
+------------
+
+Started again from the ECO, the partition's round left the same four slew violators on extracted wires, and a check
+round mended them::
+
+    [INFO FLW-0073] ECO check before round 1: 4 pins over a capacitance or slew limit, worst setup slack -0.260 ns.
+    [INFO FLW-0070] ECO round: 15 nets to route again.
+    [INFO FLW-0073] ECO check before round 2: 0 pins over a capacitance or slew limit, worst setup slack -0.168 ns.
+
+The first version of the step also started a round while setup failed. That round, for the flow's -0.168 ns from the
+partition pin ``rst_n`` to the front end's channel clock gates (their enable is opened by the reset), stopped in
+``repair_timing`` with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place36714/X'``. Setup now
+starts no round, and the build was started a third time from the ECO. Whether the reset path misses in sign-off,
+whose port budget for ``rst_n`` is the same half period, is for the partition's sign-off run to show; rel-8's
+partition met it.
