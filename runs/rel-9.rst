@@ -144,3 +144,21 @@ partition pin ``rst_n`` to the front end's channel clock gates (their enable is 
 starts no round, and the build was started a third time from the ECO. Whether the reset path misses in sign-off,
 whose port budget for ``rst_n`` is the same half period, is for the partition's sign-off run to show; rel-8's
 partition met it.
+
+The third start resumed at the ECO (2,164 s with its check round), then finishing (257 s) and the abstract (85 s). The
+flow's final report now reads a worst setup slack of +0.01 ns, no negative slack and no slew, capacitance or fanout
+violator. ``runs/btrx_part_final.png`` is drawn from this ``6_final.odb`` (39a4e65). The partition's sign-off run and
+the top's flow then started; at landing the top was routing and the partition's sign-off had not ended.
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck in its strict form (the sign-off command's closing notes) ran on the partition GDS of the second
+start (the same diode step, before the check round rerouted 15 nets), six threads, 45 minutes::
+
+    28 markers
+    Ant.b_Metal4: 6 markers, worst ratio 203.3, limit 200.0
+    ANTENNA_STRICT PASS: 28 markers at 6 places, 0 beyond what may stand (metal ratio 220 against the limit of 200)
+
+The two gates inside bank 2's SRAM at 228.4 (rel-6, rel-7b) are gone with the committed diode step, which leaves out
+the byte-mask nets of eight loads. The top's GDS has not been judged.

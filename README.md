@@ -9,8 +9,8 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 ![btrx_part routed](runs/btrx_part_final.png)
 
-`btrx_part` routed (run rel-8, at 695d396, with the diodes beside the SRAM inputs): banks 0 to 2 along the north edge,
-bank 3 and the ring along the spine edge at the west end, pins on the spine edge at the east end. The routed top
+`btrx_part` routed (run rel-9, at 39a4e65, the current RTL with the ECO's check round): banks 0 to 2 along the north
+edge, bank 3 and the ring along the spine edge at the west end, pins on the spine edge at the east end. The routed top
 (`runs/btrx_top_final.png`) is rel-7b's, on rel-6's partition, with the four
 partitions around the spine, the clock pin at the northwest corner and the scan pins on the south edge. The placed
 partition (`runs/btrx_part_place.png`) is rel-9's, of the current RTL (56.6% utilization), and the placed top is
