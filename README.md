@@ -21,9 +21,10 @@ that were found by driving both levels from their ports against the packets sent
 lost at about 45% of sample timings, 2 Mb/s packets taken for 3 Mb/s, wrong pre-trigger beats when more than five bursts
 open in one round, records aligned with a sync word written after their match, packets refused beside four young
 energy-only bursts, and an ingest that stopped after a core reset shorter than about 2.8 ns. Each has a bench case that
-failed before its mend and passes now, and the FIFO rows are now clocked only when written. No layout of this RTL has
-been finished: the release build rel-9 was started at 55ad4f6. Its placed partition reaches 56.6% utilization, over
-the 53% of the specification, and a longer model sweep still finds a few wrong EDR steps at a symbol
+failed before its mend and passes now, and the FIFO rows are now clocked only when written. The release build rel-9 of
+this RTL took the partition to GDS (the flow's final report has +0.01 ns of setup slack and no slew, capacitance or
+fanout violator, and the strict antenna deck passes on it), but neither level has a sign-off run yet. Its placed
+partition reaches 56.6% utilization, over the 53% of the specification, and a longer model sweep still finds a few wrong EDR steps at a symbol
 centre 0.1375 symbol after a sample (`runs/model-2.rst`). Both stand in `signoff/pending`. Before the mends, rel-4
 (f4911ec) passed at both levels, and the partition of rel-6 and rel-8 passed sign-off (rel-8 with the release bars);
 rel-7b's top passed every check that was run on it but drc, record, bench, coverage and mutants were not run, and the
@@ -71,7 +72,7 @@ At the current RTL (`runs/rel-9.rst`, `runs/model-2.rst`, `signoff/pending`):
 | EDR symbols at any sample timing | every symbol of a clean packet | model sweep, 32 packets at each of 41 timings: every 3 Mb/s and 2 Mb/s packet has its own rate, seed and TYPE; 5 wrong 8DPSK steps of 19,200 and one 2 Mb/s step at 0.1375 symbol after a sample | model-2 | 2bcd557 | missed |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,288 (sign-off size check) | rel-9 | 55ad4f6 | met |
 | partition utilization | 53% after placement | 56.6% (own check; 57.2% in trial part-3 before the last 971 cells were saved). The own checks report a miss that `signoff/pending` lists as open, and fail on it with `CHECK_PENDING=/dev/null` | rel-9 | 55ad4f6 | missed |
-| layout and sign-off at both levels | SIGNOFF PASS | release build rel-9 started; no level finished | rel-9 | 55ad4f6 | missed |
+| layout and sign-off at both levels | SIGNOFF PASS | partition at GDS with a clean flow report (+0.01 ns); no sign-off run ended at either level, and the top was routing at landing | rel-9 | 39a4e65 | missed |
 
 On the RTL before the mends (`runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`, `runs/rel-8.rst`):
 
