@@ -23,7 +23,8 @@ open in one round, records aligned with a sync word written after their match, p
 energy-only bursts, and an ingest that stopped after a core reset shorter than about 2.8 ns. Each has a bench case that
 failed before its mend and passes now, and the FIFO rows are now clocked only when written. The release build rel-9 of
 this RTL took the partition to GDS (the flow's final report has +0.01 ns of setup slack and no slew, capacitance or
-fanout violator, and the strict antenna deck passes on it), but neither level has a sign-off run yet. Its placed
+fanout violator, and the strict antenna deck passes on it), and its sign-off run so far fails only setup, by 0.164 ns
+at three clock gates behind one weak driver; the top has no sign-off run yet. Its placed
 partition reaches 56.6% utilization, over the 53% of the specification, and a longer model sweep still finds a few wrong EDR steps at a symbol
 centre 0.1375 symbol after a sample (`runs/model-2.rst`). Both stand in `signoff/pending`. Before the mends, rel-4
 (f4911ec) passed at both levels, and the partition of rel-6 and rel-8 passed sign-off (rel-8 with the release bars);
@@ -72,7 +73,7 @@ At the current RTL (`runs/rel-9.rst`, `runs/model-2.rst`, `signoff/pending`):
 | EDR symbols at any sample timing | every symbol of a clean packet | model sweep, 32 packets at each of 41 timings: every 3 Mb/s and 2 Mb/s packet has its own rate, seed and TYPE; 5 wrong 8DPSK steps of 19,200 and one 2 Mb/s step at 0.1375 symbol after a sample | model-2 | 2bcd557 | missed |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,288 (sign-off size check) | rel-9 | 55ad4f6 | met |
 | partition utilization | 53% after placement | 56.6% (own check; 57.2% in trial part-3 before the last 971 cells were saved). The own checks report a miss that `signoff/pending` lists as open, and fail on it with `CHECK_PENDING=/dev/null` | rel-9 | 55ad4f6 | missed |
-| layout and sign-off at both levels | SIGNOFF PASS | partition at GDS with a clean flow report (+0.01 ns); no sign-off run ended at either level, and the top was routing at landing | rel-9 | 39a4e65 | missed |
+| layout and sign-off at both levels | SIGNOFF PASS | partition at GDS; its sign-off run had, at landing, passed 18 checks (electrical, equiv, crossings and bench among them) and failed slack at -0.164 ns (the pin rst_n to three front-end clock gates through one weak driver); drc, lvs, gatesim, power, ir and mutants had not ended; the top was routing | rel-9 | 39a4e65 | missed |
 
 On the RTL before the mends (`runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`, `runs/rel-8.rst`):
 
