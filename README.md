@@ -26,11 +26,11 @@ this RTL took the partition to GDS (the flow's final report has +0.01 ns of setu
 fanout violator, and the strict antenna deck passes on it), and its sign-off run so far fails only setup, by 0.164 ns
 at three clock gates behind one weak driver; the top has no sign-off run yet. Its placed
 partition reaches 56.6% utilization, over the 53% of the specification, and a longer model sweep still finds a few wrong EDR steps at a symbol
-centre 0.1375 symbol after a sample (`runs/model-2.rst`). Both stand in `signoff/pending`. Before the mends, rel-4
+centre 0.1375 symbol after a sample (`runs/model-2.rst`). These misses stand in `signoff/pending`. Before the mends, rel-4
 (f4911ec) passed at both levels, and the partition of rel-6 and rel-8 passed sign-off (rel-8 with the release bars);
 rel-7b's top passed every check that was run on it but drc, record, bench, coverage and mutants were not run, and the
 strict antenna deck found two gates inside one SRAM of the partition at a ratio of 228.4 (220 may stand), which the
-partition's ECO now answers with a diode beside each SRAM input net, a step not yet judged by that deck.
+partition's ECO now answers with a diode beside each SRAM input net, a step that passes the deck on rel-9's partition.
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
 die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason, and then the mends of rel-9.
 
