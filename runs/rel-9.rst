@@ -168,12 +168,12 @@ Partition sign-off, first results
 
 ``signoff run -j 7 signoff/btrx_part.toml`` on the partition of 39a4e65 had, at landing, passed lock, design, size,
 structure, placement, equiv, antenna, crossings, parasitics, electrical (19 of 19), corners, bench, grid, coverage,
-exceptions, constrained, clocks and sdc, and failed slack::
+exceptions, constrained, clocks, sdc, drc (1,155 s), lvs (1,272 s), routing, macros and power, and failed slack::
 
     FAIL  slack        41 of 42 items passed, 279 s
             fail setup/func/slow_1p08V_125C: -0.16367 ns (at least 0), rst_n to u_front.g_channel[14].u_gate.u_cell/GATE; 3 of 31969 endpoints miss, by 0.1715 ns in all
 
-drc, lvs, gatesim, power, ir, mutants and record had not ended. The worst path runs from the pin ``rst_n`` (input
+gatesim, ir, mutants and record had not ended. The worst path runs from the pin ``rst_n`` (input
 budget 4.854 ns) down the reset tree to an ``o21ai_1`` that forms a channel clock gate's enable with the reset
 (``enable | ~rst_n``). That cell drives 140 fF at 1.34 ns of slew, inside the kit's limits, and takes 1.04 ns of the
 path; the repair of the flow's check round tried to rebuffer the reset tree instead (``RSZ-0075``, ``RSZ-0062``). A

@@ -73,7 +73,7 @@ At the current RTL (`runs/rel-9.rst`, `runs/model-2.rst`, `signoff/pending`):
 | EDR symbols at any sample timing | every symbol of a clean packet | model sweep, 32 packets at each of 41 timings: every 3 Mb/s and 2 Mb/s packet has its own rate, seed and TYPE; 5 wrong 8DPSK steps of 19,200 and one 2 Mb/s step at 0.1375 symbol after a sample | model-2 | 2bcd557 | missed |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,288 (sign-off size check) | rel-9 | 55ad4f6 | met |
 | partition utilization | 53% after placement | 56.6% (own check; 57.2% in trial part-3 before the last 971 cells were saved). The own checks report a miss that `signoff/pending` lists as open, and fail on it with `CHECK_PENDING=/dev/null` | rel-9 | 55ad4f6 | missed |
-| layout and sign-off at both levels | SIGNOFF PASS | partition at GDS; its sign-off run had, at landing, passed 18 checks (electrical, equiv, crossings and bench among them) and failed slack at -0.164 ns (the pin rst_n to three front-end clock gates through one weak driver); drc, lvs, gatesim, power, ir and mutants had not ended; the top was routing | rel-9 | 39a4e65 | missed |
+| layout and sign-off at both levels | SIGNOFF PASS | partition at GDS; its sign-off run had, at landing, passed 23 checks (drc, lvs, electrical, equiv, crossings, routing, power and bench among them) and failed slack at -0.164 ns (the pin rst_n to three front-end clock gates through one weak driver); gatesim, ir and mutants had not ended; the top was in its ECO | rel-9 | 39a4e65 | missed |
 
 On the RTL before the mends (`runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`, `runs/rel-8.rst`):
 
