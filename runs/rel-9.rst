@@ -178,3 +178,38 @@ budget 4.854 ns) down the reset tree to an ``o21ai_1`` that forms a channel cloc
 (``enable | ~rst_n``). That cell drives 140 fF at 1.34 ns of slew, inside the kit's limits, and takes 1.04 ns of the
 path; the repair of the flow's check round tried to rebuffer the reset tree instead (``RSZ-0075``, ``RSZ-0062``). A
 larger driver there, or a slew target for the partition's repair like the top's 1.0 ns of rel-7, is the next step.
+
+The top, the own checks and more of the partition's sign-off
+------------------------------------------------------------
+
+The top then ran to GDS on this partition: routing 811 s, the ECO with its rounds 938 s (``ECO check before round 3:
+0 pins over a capacitance or slew limit, worst setup slack 0.392 ns``), finishing 78 s, the abstract 23 s.
+``runs/btrx_top_final.png`` and ``runs/btrx_top_place.png`` are drawn from it. The own checks (``make own-checks``)
+all ran and passed but the utilization, which they report as open (listed):
+
+=====================================  ==================================================
+own check                              figure
+=====================================  ==================================================
+flat timing, slow func                 setup +0.392 ns, hold +0.182 ns
+flat timing, fast func                 setup +2.696 ns, hold +0.025 ns
+flat clock insertion, spread (slow)    3.943 ns, 0.466 ns (limits 5.1, 0.7)
+IR drop, partition                     VDD 0.44%, VSS 0.30% (limit 2%)
+IR drop, top                           VDD 0.35%, VSS 0.21% (limit 1%)
+channels between partitions            48.00 um north and south (limit 50)
+scan                                   every chain of both levels shifts
+four-state runs                        RTL and the top's netlist, 601 cycles
+partition utilization                  56.6%, open (limit 53%)
+=====================================  ==================================================
+
+Flat timing reads both netlists together, and there the partition's reset path of the sign-off miss meets, because
+the top's synchronized reset reaches the partition pin well inside the half period that the partition's port budget
+allows. The partition's sign-off run then also passed ir, and failed rtl::
+
+    FAIL  rtl          5 of 6 items passed, 2316 s
+            fail registers: 107 of 15843 registers' next states differ from the RTL: u_buffer.u_alloc.job_adjust[0], ...
+            note: 2 registers of the final netlist have no partner: u_buffer.u_alloc.job_state[2], u_buffer.u_alloc.job_state[3]
+
+Synthesis recoded the allocator's two-bit job state into more bits, so the register correspondence of the netlist
+with the RTL breaks there (equiv, which proves the netlist against the RTL, passes). The job machine must keep its
+encoding through synthesis. The top's sign-off run was not started: the build was stopped at landing to give the
+clean-clone CI run the machine, with the partition's gatesim and mutants still running.

@@ -11,7 +11,9 @@ decks on rel-3 (5 TM2.bR markers, which the narrower straps answer). rel-4 build
 build folder, and both levels pass sign-off. rel-7 finishes rel-6's top and rebuilds it with a slew target and
 timing views without input drivers; rel-7b runs rel-7's top ECO again with its check rounds. rel-8 is the first release build from an empty folder;
 its partition passes with the release bars, and it was stopped in the top's ECO for the strict antenna deck's miss. model-2 sweeps the EDR slicing over the symbol timing in the model, part-3 is a
-trial of the RTL with the mends of six faults found at the ports (``rel-9``), and rel-9 builds that RTL.
+trial of the RTL with the mends of six faults found at the ports (``rel-9``), and rel-9 builds that RTL (its
+partition row gives sign-off's setup figures, its top row flat timing's at the slow corner; neither level has a whole
+sign-off run).
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -53,4 +55,6 @@ rel-8      af41261  btrx_top   stopped in ECO         --      --       --      0
 model-2    2bcd557  model      EDR timing sweep       --      --       --      --        --     --
 part-3     a831bb4  btrx_part  detailed placement     --      --       --      --        --     57.2% of 4.83 mm2
 part-3     a831bb4  btrx_part  global route repaired  -0.006  --       --      0         --     --
+rel-9      39a4e65  btrx_part  GDS, sign-off partial  -0.164  -0.17    >=0     0         0      56.6% of 4.83 mm2
+rel-9      39a4e65  btrx_top   GDS, own checks        +0.392  0.00     +0.182  0         --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -11,10 +11,9 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 `btrx_part` routed (run rel-9, at 39a4e65, the current RTL with the ECO's check round): banks 0 to 2 along the north
 edge, bank 3 and the ring along the spine edge at the west end, pins on the spine edge at the east end. The routed top
-(`runs/btrx_top_final.png`) is rel-7b's, on rel-6's partition, with the four
-partitions around the spine, the clock pin at the northwest corner and the scan pins on the south edge. The placed
-partition (`runs/btrx_part_place.png`) is rel-9's, of the current RTL (56.6% utilization), and the placed top is
-rel-7's.
+(`runs/btrx_top_final.png`, rel-9) shows the four partitions around the spine, the clock pin at the northwest corner
+and the scan pins on the south edge. The placed partition and top (`runs/btrx_part_place.png`,
+`runs/btrx_top_place.png`) are rel-9's too (56.6% partition utilization).
 
 **The design is not signed off at the current commit, and this is not a release.** The current RTL mends six faults
 that were found by driving both levels from their ports against the packets sent (`runs/rel-9.rst`): 3 Mb/s symbols
@@ -23,8 +22,9 @@ open in one round, records aligned with a sync word written after their match, p
 energy-only bursts, and an ingest that stopped after a core reset shorter than about 2.8 ns. Each has a bench case that
 failed before its mend and passes now, and the FIFO rows are now clocked only when written. The release build rel-9 of
 this RTL took the partition to GDS (the flow's final report has +0.01 ns of setup slack and no slew, capacitance or
-fanout violator, and the strict antenna deck passes on it), and its sign-off run so far fails only setup, by 0.164 ns
-at three clock gates behind one weak driver; the top has no sign-off run yet. Its placed
+fanout violator, and the strict antenna deck passes on it), and its sign-off run so far fails setup, by 0.164 ns at
+three clock gates behind one weak driver, and the rtl check on the allocator's job machine. The top reached GDS and
+passes every own check (flat setup +0.392 ns), but has no sign-off run yet. Its placed
 partition reaches 56.6% utilization, over the 53% of the specification, and a longer model sweep still finds a few wrong EDR steps at a symbol
 centre 0.1375 symbol after a sample (`runs/model-2.rst`). These misses stand in `signoff/pending`. Before the mends, rel-4
 (f4911ec) passed at both levels, and the partition of rel-6 and rel-8 passed sign-off (rel-8 with the release bars);
@@ -73,7 +73,13 @@ At the current RTL (`runs/rel-9.rst`, `runs/model-2.rst`, `signoff/pending`):
 | EDR symbols at any sample timing | every symbol of a clean packet | model sweep, 32 packets at each of 41 timings: every 3 Mb/s and 2 Mb/s packet has its own rate, seed and TYPE; 5 wrong 8DPSK steps of 19,200 and one 2 Mb/s step at 0.1375 symbol after a sample | model-2 | 2bcd557 | missed |
 | partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,288 (sign-off size check) | rel-9 | 55ad4f6 | met |
 | partition utilization | 53% after placement | 56.6% (own check; 57.2% in trial part-3 before the last 971 cells were saved). The own checks report a miss that `signoff/pending` lists as open, and fail on it with `CHECK_PENDING=/dev/null` | rel-9 | 55ad4f6 | missed |
-| layout and sign-off at both levels | SIGNOFF PASS | partition at GDS; its sign-off run had, at landing, passed 23 checks (drc, lvs, electrical, equiv, crossings, routing, power and bench among them) and failed slack at -0.164 ns (the pin rst_n to three front-end clock gates through one weak driver); gatesim, ir and mutants had not ended; the top was in its ECO | rel-9 | 39a4e65 | missed |
+| partition sign-off run | SIGNOFF PASS | 24 checks passed (drc, lvs, electrical, equiv, crossings, routing, power, ir and bench among them); slack fails at -0.164 ns (the pin rst_n to three front-end clock gates through one weak driver, within the half-period port budget) and rtl fails on the allocator's job machine, recoded by synthesis; gatesim and mutants had not ended | rel-9 | 39a4e65 | missed |
+| top sign-off run | SIGNOFF PASS | not run; the top reached GDS | rel-9 | 39a4e65 | missed |
+| flat timing, slow corner | 0 ns setup and hold; at least 0.2 ns setup at the top (closure) | setup +0.392 ns, hold +0.182 ns; fast hold +0.025 ns (own check) | rel-9 | 39a4e65 | met |
+| flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.943 ns, 0.466 ns | rel-9 | 39a4e65 | met |
+| static IR drop | 2% partition, 1% top | partition VDD 0.44%, VSS 0.30%; top VDD 0.35%, VSS 0.21% (own check) | rel-9 | 39a4e65 | met |
+| scan, four-state, channels | every chain shifts; no unknown control output; 50 um | all pass; channels 48.00 um (own checks) | rel-9 | 39a4e65 | met |
+| strict antenna deck | ratio at most 220 | partition GDS: worst 203.3; the top's GDS not judged | rel-9 | c63c12c | open |
 
 On the RTL before the mends (`runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`, `runs/rel-8.rst`):
 
