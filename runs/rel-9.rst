@@ -213,3 +213,12 @@ Synthesis recoded the allocator's two-bit job state into more bits, so the regis
 with the RTL breaks there (equiv, which proves the netlist against the RTL, passes). The job machine must keep its
 encoding through synthesis. The top's sign-off run was not started: the build was stopped at landing to give the
 clean-clone CI run the machine, with the partition's gatesim and mutants still running.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone at 53ec80a with an empty HOME passed in 1,374 s (no make target failed): the top's
+lock, design, bench, coverage and mutants (30 of 30 and 16 of 20, 1,372 s), the partition's function checks, both early
+runs, the flow through global placement with its checks (the floorplan check reports the listed utilization as open),
+the decoder's proof, and the bench's internal checks (12 of 12 runs). The lock check was not applicable there, since
+the clone had no lock beside it.
