@@ -29,5 +29,36 @@ foreach round {1 2} {
 set first_check_round 3
 source [file join [file dirname [info script]] .. common eco_check_rounds.tcl]
 
+# CLOCK WINDOW ROUNDS
+# The first round centres the top's window on the partitions' (clock_balance.tcl) with the
+# buffers it adds still unrouted, and later rounds route those and other clock nets again.
+# In rel-10 the first round read an offset of +0.03 ns, and flat timing of the finished top at
+# the slow corner read the top's flip-flops from 3.772 to 4.335 ns and the partitions' from
+# 3.603 to 4.097 ns, a spread of 0.732 ns against 0.7. Read with these procedures on rel-10's
+# routed top, the top's window matched flat timing and its centre was 0.170 ns late; cutting
+# two chain buffers brought the offset to -0.044 ns. So the window is read again on the
+# extracted wires of the last round. While its centre is over 50 ps off, a round cuts or
+# grows the delay chain ahead of the top's root and routes the nets that changed, up to two
+# rounds; the third reading is logged as it stands.
+source [file join [file dirname [info script]] clock_window.tcl]
+lassign [top_clock_groups] free_flops groups
+set top_flops $free_flops
+dict for {gate flops} $groups { lappend top_flops {*}$flops }
+for {set window_round 0} {$window_round < 3} {incr window_round} {
+  set check 5_4_eco_window_$window_round.odb
+  write_db $::env(RESULTS_DIR)/$check
+  set ::env(EXTRACT_ODB) $check
+  exec openroad -no_splash -exit $::env(FLOW_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $check]_$corner.spef
+  }
+  set window [window_offset $top_flops]
+  utl::info FLW 105 "Clock window before window round $window_round: [window_line $window]"
+  if {abs([lindex $window 0]) <= 0.05 || $window_round == 2} break
+  set round_edit {centre_window $top_flops}
+  set eco_start $check
+  source [file join [file dirname [info script]] .. common eco_round.tcl]
+}
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -62,6 +62,12 @@ if {[info exists eco_edit_tcl] && $eco_start eq "5_3_fillcell.odb"} {
 if {[info exists ::env(ECO_CLOCK_TCL)] && $eco_start eq "5_3_fillcell.odb"} {
   source $::env(ECO_CLOCK_TCL)
 }
+# A later round can bring an edit of its own, made on its extracted wires, such as the top's
+# clock window round (flow/btrx_top/eco.tcl).
+if {[info exists round_edit]} {
+  eval $round_edit
+  unset round_edit
+}
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 if {[info exists reset_port]} {
   source [file join $::env(FLOW_ROOT) flow common reset_tree.tcl]
