@@ -46,12 +46,7 @@ set top_flops $free_flops
 dict for {gate flops} $groups { lappend top_flops {*}$flops }
 for {set window_round 0} {$window_round < 3} {incr window_round} {
   set check 5_4_eco_window_$window_round.odb
-  write_db $::env(RESULTS_DIR)/$check
-  set ::env(EXTRACT_ODB) $check
-  exec openroad -no_splash -exit $::env(FLOW_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $check]_$corner.spef
-  }
+  extract_check $check
   set window [window_offset $top_flops]
   utl::info FLW 105 "Clock window before window round $window_round: [window_line $window]"
   if {abs([lindex $window 0]) <= 0.05 || $window_round == 2} break

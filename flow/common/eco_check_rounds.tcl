@@ -8,14 +8,21 @@
 # repair_timing (RSZ-0074, a tree that the incremental global route could not build). The
 # fanout count is left out, since sta::max_fanout_violation_count crashed in CheckFanouts on
 # the top's database.
-for {set round $first_check_round} {$round < $first_check_round + 3} {incr round} {
-  set check 5_4_eco_$round.odb
+
+# Writes the database as the named check, extracts it in a session of its own and reads its
+# parasitics at both corners.
+proc extract_check {check} {
   write_db $::env(RESULTS_DIR)/$check
   set ::env(EXTRACT_ODB) $check
   exec openroad -no_splash -exit $::env(FLOW_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $check]_$corner.spef
   }
+}
+
+for {set round $first_check_round} {$round < $first_check_round + 3} {incr round} {
+  set check 5_4_eco_$round.odb
+  extract_check $check
   set violators [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
   utl::info FLW 73 "ECO check before round $round: $violators pins over a capacitance or slew limit, worst setup slack [format %.3f [worst_slack -max]] ns."
   if {$violators == 0} break
