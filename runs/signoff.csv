@@ -1,18 +1,18 @@
 name,figure,value
 btrx_part,bench_lost_bursts,0
 btrx_part,bench_reread_cycles,5781
-btrx_part,cell_area_um2,1.54954e+06
+btrx_part,cell_area_um2,1.81731e+06
 btrx_part,core_area_um2,4.83106e+06
 btrx_part,die_area_um2,4.86695e+06
 btrx_part,excepted_endpoints,0
 btrx_part,exceptions,4
-btrx_part,hold_slack_ns,0.026834
+btrx_part,hold_slack_ns,0.046433
 btrx_part,period_ns,9.708
-btrx_part,power_mw,67.1661
-btrx_part,setup_slack_ns,0.481248
-btrx_part,synth_cells,93610
-btrx_part,timed_endpoints,65846
-btrx_part,wire_length_um,3.84874e+06
+btrx_part,power_mw,78.314
+btrx_part,setup_slack_ns,0.708181
+btrx_part,synth_cells,110207
+btrx_part,timed_endpoints,74882
+btrx_part,wire_length_um,4.43826e+06
 btrx_top,bench_lost_bursts,0
 btrx_top,bench_reread_cycles,5781
 btrx_top,cell_area_um2,335604
