@@ -329,7 +329,7 @@ passed the strict deck on the partition (run rel-8). The committed version has n
 sign-off yet.
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
-inputs, and the chip team can place one sg13g2_antennanp beside each of them, as the top does for its partitions.
+inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.
 
 Views
 -----

@@ -551,7 +551,7 @@ placed standard cells in all                66,664          14,004          280,
 SRAMs                                       5               none            20
 ==========================================  ==============  ==============  ==============
 
-Each partition is therefore planned at 44,500 cells and the top at 7,800, about 186,000 in all, against the architecture's
+We therefore plan each partition at 44,500 cells and the top at 7,800, about 186,000 in all, against the architecture's
 86,000. The partitions account for the difference. A partition holds 13,398 flip-flops where the architecture counted
 about 5,600, and the unit breakdown below shows where: the two correlator histories of each channel, the DPSK
 candidates and the rate evidence came from the design review and were not in the estimate. The top's own units

@@ -1,10 +1,10 @@
 bench-4: give-way cases and the record read-back check
 ======================================================
 
-The reference model was brought to the amended rules of DR-21 and DR-22, and two bench cases were added for them, both
-checked against the transmitted packets and the partition counters. An assertion for the write-before-read argument of
-DR-17 was also added. Every run below is on the RTL of d35f196, which has neither fix, so the new cases are expected to
-fail there.
+We brought the reference model to the amended rules of DR-21 and DR-22 and added two bench cases for them, both
+checked against the transmitted packets and the partition counters. We also added an assertion for the write-before-read
+argument of DR-17. Every run below is on the RTL of d35f196, which has neither fix, so the new cases are expected to fail
+there.
 
 Model
 -----
@@ -17,7 +17,7 @@ unconfirmed and at a page shortage, and the asking burst gives way only when no 
 specification, section "Region allocator"). The model now also keeps a trace of every open or page request that found no
 room, with the beats and pages of every burst at that moment.
 
-Every case was regenerated with ``python3 model/gen_cases.py``. Only ``workload/expect.hex`` moved. In partitions 0, 1
+We regenerated every case with ``python3 model/gen_cases.py``. Only ``workload/expect.hex`` moved. In partitions 0, 1
 and 3 of the workload, a noise burst that was dropped as the youngest now expires as spent (nominal DROPPED 2 to 1,
 EXPIRED 18 to 19 in partition 0). When jobs are taken to finish at once, the same burst is never taken back, so DROPPED
 and EXPIRED of those partitions now vary with the demodulator's speed and are masked in the final reads. Their sum
@@ -52,7 +52,7 @@ partition 2, nine confirmed one-slot bursts and three noise bursts hold all 12 d
 340 us. The noise burst on 50 has stored beats 0 to 110 and must give way, and those on 52 and 54 have stored 0 to 70
 and 0 to 50.
 
-The beats were checked in two ways. First, the generator asserts each of these moments from the model's trace: the asker
+We checked the beats in two ways. First, the generator asserts each of these moments from the model's trace: the asker
 and its beat, the stored beats, pages and states of every open burst, C inside its job and E queued, the free-page count
 and the burst that gives way. A case that drifts off its plan stops the generator. Second, the bench reads
 ``FREE_PAGES`` of partitions 0 and 1 at 2896 and 2892 us, in the stall, and expects 0 from the RTL. Both reads pass on
@@ -128,8 +128,8 @@ of the last word. Each word is then fetched as soon as the word before it is sto
     btrx_tb.dut.u_part0.u_readback_check: word 7 of page 0 read back before job 1 wrote it (halves from jobs 0, 0)
 
 The bench without the checks also fails on this fault, but only at its watchdog (961 us, 14 records missing). The fault
-shows that the assertion works, not that it finds faults that the records miss. No fault was planted on the queue
-margin that the argument of the specification (section "Record packer") rests on.
+shows that the assertion works, not that it finds faults that the records miss. We planted no fault on the queue margin
+that the argument of the specification (section "Record packer") rests on.
 
 Open points
 -----------
@@ -139,7 +139,7 @@ Open points
 * The specification says a burst is spent once it "has reached burst beat 96". The model takes that to be after storing
   beat 96, while today's allocator marks a burst late after storing beat 95. The cases stay at least eight beats away
   from either reading.
-* "N1 at beat 104" is read as N1 having stored beats 0 to 104 when the request is decided. A channel above the asker's
+* We read "N1 at beat 104" as N1 having stored beats 0 to 104 when the request is decided. A channel above the asker's
   has not yet stored that microsecond's beat.
 * The nine confirmed bursts of the descriptor case are open bursts. Closed bursts waiting for the demodulator hold
   descriptors too, and that variant is not built.

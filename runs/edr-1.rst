@@ -22,7 +22,7 @@ Fix
 Cases
 -----
 
-Every case was regenerated with ``python3 model/gen_cases.py``. Only ``case_steps/expect.hex`` moved, and every
+We regenerated every case with ``python3 model/gen_cases.py``. Only ``case_steps/expect.hex`` moved, and every
 generator assertion still holds. The candidates that the model takes in the EDR records (reference t, c*, records):
 
 =================  ==============================================

@@ -56,8 +56,8 @@ where tau is the timing of the centre after sample k_j - 1. G falls from +67.5 d
 symbol. The signs alternate over an even number of symbols, which cancels a residual carrier offset. The inside steps
 are the GFSK bit steps that the slicer already forms.
 
-The inside steps of record symbols t + 3 to t + 6 are summed. Windows that start at t + 1 are pulled by the constant
-guard phase before the reference, and windows that end at t + 9 pick up the payload:
+We sum the inside steps of record symbols t + 3 to t + 6. Windows that start at t + 1 are pulled by the constant guard
+phase before the reference, and windows that end at t + 9 pick up the payload:
 
 =================  ==================================  =================
 sync symbols       deviation from G, degrees a symbol  mean
@@ -125,7 +125,7 @@ GFSK timing from access code and header, nearest of five       0       15.8     
 * The GFSK timing (the edge steps of the access code and header against their neighbouring bit decisions, fitted to
   this seed) works in the model only because the model's transmitter starts the DPSK symbols exactly on the GFSK grid.
   A transmitter whose guard time is not a whole number of microseconds would move the DPSK centre by the difference,
-  so it was not taken.
+  so we did not take it.
 
 Sweep
 -----
@@ -285,7 +285,7 @@ unit                   change                                                   
 ``btrx_midpoint``      none                                                            0
 =====================  ==============================================================  ==============
 
-That is about 100 flip-flops net and an estimated 500 to 1,000 cells, which has not been synthesized. The partition
+That is about 100 flip-flops net and, we estimate, 500 to 1,000 cells, which has not been synthesized. The partition
 is at 52,288 of its 54,000 cells and over its utilization target, so the count must be checked before the RTL is taken.
 
 Not run

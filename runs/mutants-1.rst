@@ -2,7 +2,7 @@ mutants-1: tests for the mutant survivors of rel-4
 ===================================================
 
 rel-4's mutant check left ten survivors at the top (26 of 30 and 14 of 20, on the bars) and six in the partition
-(28 of 30 and 16 of 20). For each of them the mutant was written by hand into a patch of its own
+(28 of 30 and 16 of 20). For each of them we wrote the mutant by hand into a patch of its own
 (``tests/mutants/top_N_*.patch`` and ``part_N_*.patch``), limited to the instance that the check mutated. The patches
 apply to a copy of the RTL outside the repository, and ``tests/mutants/run.sh OUT PATCH RUN...`` builds the bench on
 that copy and runs the given cases from random register values, as the mutant check does. ``none`` in place of the
@@ -181,8 +181,8 @@ Repeated on the RTL of 3c585dd
 ------------------------------
 
 The front end and the allocator changed for DR-21 and DR-22 after the kills above, and three patches no longer
-applied. ``part_21_front_previous8.patch``, ``top_0_stage_valid_reset.patch`` and
-``top_105_alloc_young_hit2.patch`` were rewritten against the RTL of 3c585dd, each with the same change as before:
+applied. We rewrote ``part_21_front_previous8.patch``, ``top_0_stage_valid_reset.patch`` and
+``top_105_alloc_young_hit2.patch`` against the RTL of 3c585dd, each with the same change as before:
 
 * mutant 0 moves ``stage_valid`` of ``u_part2.u_front`` into a flop of its own whose reset is held off, and
   ``stage_gap`` and the new ``stage_early`` keep theirs;
@@ -233,7 +233,7 @@ part 108  part_108_alloc_job_page      the partition's nine   9 of 9 PASS       
 ========  ===========================  =====================  ==================================================  =======
 
 Eight of the nine kills hold on the new RTL, with the same failing lines as before. The seven argued mutants pass
-every run, as their arguments expect. The arguments were not reworked for DR-21 and DR-22. The beat gate of mutant
+every run, as their arguments expect. We did not rework the arguments for DR-21 and DR-22. The beat gate of mutant
 104 and the ``JOB_READ`` loads of mutants 96 and 108 are unchanged, but the give-way paths around them are new.
 
 Mutant 105 is no longer killed, neither by ``case_corners`` nor by any other top run. A monitor of the list in a

@@ -4,9 +4,9 @@ mutants-2: cases for the survivors after DR-21 and DR-22
 After the list update of DR-22, mutant 105 (the slot-2 compare of ``young_hit`` inverted in ``u_part0``) survived
 every top run, as the last part of mutants-1 found. rel-5's partition run left ``btrx_ring.sv:97`` (``active_index``
 never reset) without a test, and the top's mutant check in CI left six survivors, the ring's ``queue_valid[2]`` stuck
-at 0 in the pending copies and the five that mutants-1 argued (29, 96, 98, 104 and 106). Two cases were added, one
-patch was written for the ring's lost reset and three for the pending copies of partitions 1 to 3, and the arguments
-were read again on the current RTL. The RTL was not changed.
+at 0 in the pending copies and the five that mutants-1 argued (29, 96, 98, 104 and 106). We added two cases, wrote
+one patch for the ring's lost reset and three for the pending copies of partitions 1 to 3, and went over the arguments
+again on the current RTL. The RTL was not changed.
 
 All mutant runs used ``tests/mutants/run.sh`` (registers from random values, ``+verilator+rand+reset+1``), with the
 outputs under ``/var/cache/btrx/h_mut3/runs``.
@@ -40,7 +40,7 @@ Kills
 -----
 
 CI's note for ``btrx_ring.sv:207`` did not name the partition. ``top_2_ring_pending_slot2.patch`` (``u_part0``) is still
-killed by ``case_corners``, so the same change was written for ``u_part1``, ``u_part2`` and ``u_part3``
+killed by ``case_corners``, so we wrote the same change for ``u_part1``, ``u_part2`` and ``u_part3``
 (``top_2_ring_pending_slot2_part1.patch`` to ``_part3.patch``). ``case_corners`` and ``ring+case_margin+case_list``
 pass on all three, and ``case_pending`` kills each of them.
 
@@ -79,7 +79,7 @@ does not prove them.
   request queue, and that pop loads ``active_index`` from the queued trigger index in the same cycle. Without a reset
   the index therefore differs only while no copy runs, where it drives the SRAM's address with ``A_MEN`` low and a
   ``copy_data`` half that no write takes. A random start value does not change this,
-  so no case is expected to kill it.
+  so we do not expect any case to kill it.
 * Top 29, ``u_ingest.beat_data[12]`` stuck at 0 on the hold path. Unchanged from mutants-1. The bit clears only in a
   cycle without a FIFO read, and ``read_valid`` is low in the next cycle. Every store of beat data downstream is
   qualified by that valid, and the gap marker, which carries whatever the register holds, is never stored.
@@ -130,7 +130,7 @@ partition's draw did not pick.
             note: the runs took 779 s in all; over 40 s makes gatesim and mutants slow
     figures: bench_reread_cycles=5781 bench_lost_bursts=0
 
-The 779 s were measured at a load of about nine and compare with 286 s in mutants-1, also under load. A separate
+The 779 s were measured at a load of about nine and compare with 286 s in mutants-1, also under load. Our own
 sequential run of the twelve top runs, before ``case_pending`` was added, took 344 s.
 
 Runs and times

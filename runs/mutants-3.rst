@@ -4,8 +4,8 @@ mutants-3: top mutant 2, the pending term of descriptor 9
 The top's mutant check at eebb910 left one survivor of its full draw, mutant 2: ``queue_valid[2]`` of
 ``u_part0.u_buffer.u_ring`` stuck at 0 in the logic of ``pending``. mutants-2 counted this mutant as killed by
 ``directed+case_corners`` through ``top_2_ring_pending_slot2.patch``, but that patch masks slot 2 of the ring's request
-queue for every descriptor. The command mutates far less. An exact patch was written and confirmed to survive
-every top run, and a case that kills it was added. The RTL was not changed.
+queue for every descriptor. The command mutates far less. We wrote an exact patch, confirmed that it survives every
+top run, and added a case that kills it. The RTL was not changed.
 
 The patch runs used ``tests/mutants/run.sh`` with ``JOBS=1`` (registers from random values,
 ``+verilator+rand+reset+1``), with the outputs under ``/var/cache/btrx/h_mut4/runs``. Timings and the runs on the
@@ -83,7 +83,7 @@ The first versions of the case held their bursts on channels 5, 7 and 9 and fail
 T = 160 us and in the chain with T = 200 us. Channel 7's record had one GFSK symbol more than the model's (word 1,
 ``...02601a4e`` where ``...025c1a4e`` in the chain), which is two samples, one beat. Ending the held waves a
 microsecond before the reset did not change it, because the bench sends a beat on every channel in every
-microsecond. The RTL is taken to have kept channel 7's beat in slot 7 of the reset's microsecond, which the model
+microsecond. We take it that the RTL kept channel 7's beat in slot 7 of the reset's microsecond, which the model
 counts as lost. The reset may or may not drop the beats of slots 2 to 7 in its own microsecond, and ``case_corners``
 keeps its open bursts off those channels for the same reason. With the held bursts moved to channels 9, 11 and 13
 the case passes alone and in the chain.
@@ -123,10 +123,10 @@ Without the patch, all twelve runs of the new bench list pass::
 With the patch the job of channel 1 pops as soon as the sweep queues it, and pass 1 reads words of its first page
 that the copy has not written yet, so the frequency offset in word 2 comes out as zero.
 
-The bench was also built on the command's mutated netlist (``signoff_mutated.v``, with the SRAM and clock-gate models
-of ``run.sh``) and run with and without ``+signoff_mutant=2``. The netlist passes the new run string without the
+We also built the bench on the command's mutated netlist (``signoff_mutated.v``, with the SRAM and clock-gate models
+of ``run.sh``) and ran it with and without ``+signoff_mutant=2``. The netlist passes the new run string without the
 mutant and fails it with the mutant on the same record and word as the patched RTL, so the kill holds for the mutant
-that the command drew and not only for the patch that models it.
+that the command drew and not only for our model of it.
 
 ``case_held`` simulates 340 us and took 2.3 to 2.4 s alone. Run twice each on a machine at a load of about 6,
 ``reset_smp+case_pending`` took 12.5 and 9.8 s and ``reset_smp+case_pending+case_held`` 11.7 and 13.1 s, so the load
@@ -136,7 +136,7 @@ second reset sequence, about 2 s against the 344 s of the top's runs in mutants-
 Patches of the other survivors
 ------------------------------
 
-Each patch that mutants-2 used at the top was compared with the mutated netlist. The patches are numbered after the
+We compared each patch that mutants-2 used at the top with the mutated netlist. The patches are numbered after the
 draw they were written for, so four of them carry a number one above or below the survivor they model in this draw.
 The partition of a register was read from its position among the four copies, which the ring's SRAM addresses anchor
 (``_14338_``, ``_15632_``, ``_16927_`` and ``_18221_`` for partitions 0 to 3).
@@ -171,7 +171,7 @@ Not run
 The sign-off command's mutant check, coverage and gatesim were not run, so the check's own verdict on mutant 2 at
 this commit has not been seen. The mutated netlist was run on ``reset_smp+case_pending+case_held`` with and without
 mutant 2 and on ``case_held`` with it, and not on the other runs or other mutants. The bench's internal checks
-(``make bench-checks``) were not run. No new cases were written for survivors 29, 95, 97, 105 and 106, whose
+(``make bench-checks``) were not run. We did not write new cases for survivors 29, 95, 97, 105 and 106, whose
 arguments stand as in mutants-2, and the patches listed as broader or with no mutant in this draw were left as they
 are. The cause of channel 7's extra symbol in the first versions of the case was inferred from the symbol count and
 not traced in a waveform.

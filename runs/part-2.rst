@@ -3,8 +3,8 @@ part-2: partition clock tree inside its budget
 
 In part-1 the partition's clock insertion was 3.18 to 3.57 ns against the 2.8 ns budget. The worst clock path showed why:
 after the root, 20 of its 26 buffers were single-fanout repeaters, because the tree builder placed one every 100 um over
-a 3.2 mm partition. The tree builder was run alone on part-1's placement, four ways, and the register
-arrivals were read (placement parasitics, slow corner):
+a 3.2 mm partition. We ran the tree builder alone on part-1's placement, four ways, and read the register arrivals
+(placement parasitics, slow corner):
 
 ==========================================  ==============  ==============  =============
 repeater distance and clock wire estimate   first register  last register   clock buffers

@@ -57,7 +57,7 @@ Partition sign-off
             fail wire_length_um: 4.4296e+06, recorded as 3.8487e+06 (within 7.7e+04)
 
 The record in ``runs/signoff.csv`` is rel-4's, from before the mends of rel-9. These five figures grew with those
-mends, and no run with ``--record`` has been made since. That is left to the run of the final RTL.
+mends, and no run with ``--record`` has been made since. We leave that to the run of the final RTL.
 
 =====================================  ==========================  ==========================
 figure (sign-off)                      rel-9                       rel-10
@@ -102,7 +102,7 @@ and the latest a skid register of the top's merger at 4.335 ns::
     CLOCK_SPREAD FAIL slow: 0.732 ns over flip-flops, u_part0/u_demod.g_lane[1].u_cordic.y[102]$_DFF_P_/CLK at 3.603 to u_merger.g_input[4].u_skid.down_data[6]$_DFF_P_/CLK at 4.335 (limit 0.7)
 
 rel-9 had 3.943 ns of insertion and 0.466 ns of spread. The top's registers now come 0.39 ns later while the
-partition's latency moved little, so the top's tree is late against the partitions. The cause has not been found in
+partition's latency moved little, so the top's tree is late against the partitions. We have not found the cause in
 this session. The own-checks target was stopped by hand once its last check had printed, so it wrote no exit status.
 
 The top's sign-off run was not run. The strict antenna deck ran on the top's GDS of rel-9 (one thread, 34 minutes: 30

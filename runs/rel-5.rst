@@ -15,8 +15,8 @@ How the run went
 
 * ``make views`` built the partition to GDS and its views. While it built the top, a first start of the partition's
   sign-off made the partition's synthesis run again, because the stage stamp hashed the whole design description and
-  the bench had gained a run (``case_margin``) in between. It and the top's flow were stopped, the partition's bench
-  was put back as it had been for the build, and ``make views`` was started again. The partition's synthesis came out byte for
+  the bench had gained a run (``case_margin``) in between. We stopped it and the top's flow, put the partition's bench
+  back as it had been for the build, and started ``make views`` again. The partition's synthesis came out byte for
   byte the same (md5 4c8d280d...), its floorplan ran again, and every later stage kept its stamp. The top, whose stamp
   had taken the description of the moment, was built again from synthesis with the current bench. Stamps now hash only
   the listed sources, so bench entries no longer touch the layout (commit after the run).

@@ -35,7 +35,7 @@ The buffers were legalized at y = 136.08 um, 13.5 um above the ring's pin edge (
 face north at y = 122.4 um).
 
 The first start of the partition's sign-off run failed electrical on the pending row alone (``nothing fails under the
-pending row btrx_part:electrical: remove the row``). The row was removed and the run started again.
+pending row btrx_part:electrical: remove the row``). We removed the row and started the run again.
 
 Partition
 ---------
@@ -88,8 +88,8 @@ The top's first ECO round, with the 30% margin, found 119 capacitance violations
 then sat in ``global_route -end_incremental`` for 58 minutes at one thread. The log showed ten ``GRT-0273`` lines
 (``Disabled NDR (to reduce congestion) for net: clknet_0_u_cfg_dec.g_slot[9].slot_clk`` and others) and nothing after
 them. This is the global router's known behaviour with the tree's soft non-default rules: it disables one net's rule
-at a time and restarts its overflow loop after each. It was stopped, and the round was run on two copies of the
-routed top up to the end of the global route:
+at a time and restarts its overflow loop after each. We stopped it and ran the round on two copies of the routed top
+up to the end of the global route:
 
 ==========================================  ====================  ===========================================
 copy                                        repair                global route
@@ -102,8 +102,8 @@ On the second copy's global-route estimates no net was over its capacitance or s
 non-default rules off every net before its rounds (``flow/btrx_top/eco.tcl``). Clock nets that a round rips up are
 routed again at the default rule, which nothing in sign-off measures. The first round of the rebuilt ECO (from 08:00)
 routed globally at once, its repair ended at +0.276 ns on its own setup estimate, and its detailed route went from
-9,176 violations to none in five passes by 08:40. Its antenna repair was rerouting (1,365 to 89 violations) when it
-was stopped at 08:46, with two rounds still to come, to give the clean-clone CI run the machine before landing, so the top's ECO, finish, views, sign-off run and own checks of rel-6
+9,176 violations to none in five passes by 08:40. Its antenna repair was rerouting (1,365 to 89 violations) when we
+stopped it at 08:46, with two rounds still to come, to give the clean-clone CI run the machine before landing, so the top's ECO, finish, views, sign-off run and own checks of rel-6
 did not run. They are the first work of the next run, from the top's routed database, whose stages before the ECO
 keep their stamps.
 

@@ -149,7 +149,7 @@ Its survivor 2 is the one that mutants-3 then killed with ``case_held``. The lay
     PASS  gatesim      24 of 24 items passed, 1780 s
 
 At 18:15 the run was in its drc check alone, its own process at 38 GB, with rtl, ir, lvs, levels, goals, faults and
-record not reported. It was stopped at 18:22, since its drc would not end before this work landed, to give the slow
+record not reported. We stopped it at 18:22, since its drc would not end before this work landed, to give the slow
 func flat session the machine. ``runs/signoff.csv`` therefore keeps rel-4's top figures.
 
 Own checks

@@ -123,8 +123,8 @@ seven survivors: ``case_errors`` (23, the correlator's distance bit), ``case_gro
 its first 42 bits), ``case_late`` (90, twelve records starting in their pre-trigger beats), ``case_spent`` (94) and
 ``case_order`` (105, the age matrix's choice of the spent burst that gives way), ``case_steps`` (8 and 1, EDR steps off
 by up to 24 degrees and a DPSK sync sequence that does not repeat) and ``case_axis`` (7, n_even's axis flags). The same
-command at fb3684a passed: 30 of 30 and 16 of 20 (mutants 2,031 s). Survivors 98, 99, 108 and 109 are left; by a reading
-of the RTL, no input reaches them (a job's channel reloaded from its own descriptor, a pass-1 gap that the read
+command at fb3684a passed: 30 of 30 and 16 of 20 (mutants 2,031 s). Survivors 98, 99, 108 and 109 are left; our reading
+of the RTL is that no input reaches them (a job's channel reloaded from its own descriptor, a pass-1 gap that the read
 sequencer never makes, the cut flag of a descriptor being freed, and an event register that is zero whenever its counter
 leaves reset), which no proof has confirmed. The bench's runs now take about 430 s together.
 

@@ -11,7 +11,7 @@ Standalone SDC
 ``make views`` used to copy each level's flow SDC, which sources the sign-off installation's ``sdc.tcl`` and takes its
 mode from ``SIGNOFF_MODE``. It now writes one SDC for each mode and corner (``btrx_part_func_slow.sdc`` and so on)
 from an OpenROAD session that reads what sign-off reads: the routed database, the corner's SPEF and the flow's SDC in
-that mode with ``clock_tree_built`` set, then propagated clocks and ``write_sdc``. A file per corner is needed because
+that mode with ``clock_tree_built`` set, then propagated clocks and ``write_sdc``. We need a file per corner because
 the port budgets count from the register nearest the mean clock arrival (``-reference_pin``), and that register is
 another one at each corner. The three files of a mode differ in those pins only, which the views' ``README.txt``
 lists. The README also states which Liberty files each corner reads, and that the three SPEFs are one extraction
@@ -151,7 +151,7 @@ shift  typ     6.511 / 5.208 (-1304..-1271)  0.419 / 0.375 (-47..+37)  35.381 / 
 shift  fast    7.712 / 6.842 (-885..-866)    0.215 / 0.188 (-35..+21)  37.034 / 37.040 (+7)        0.303 / 0.254 (-52..-6)
 =====  ======  ============================  ========================  ==========================  =========================
 
-What was read from these runs:
+What we read from these runs:
 
 * Reset into the partitions in shift mode. The worst path runs from ``rst_core_n`` to each ``u_partN/rst_n``, where
   the top bounds the reset with ``set_max_delay -ignore_clock_latency 9.708``. The partition's view gives ``rst_n`` a
@@ -163,7 +163,7 @@ What was read from these runs:
   func slow the abstract needs the data 1.090 ns after the clock edge at the partition's clock pin, where the netlist
   in place needs it 0.919 ns after (the input buffer, 0.42 ns, and setup at the first scan flop, 0.43 ns, less 1.77
   ns of clock from the pin). The abstract is about 170 ps optimistic there and up to 350 ps elsewhere. The partition's arcs
-  are scalar, so the driver and slew that the top gives them do not enter. The rest of the gap has not been traced.
+  are scalar, so the driver and slew that the top gives them do not enter. We have not traced the rest of the gap.
 * Out of the partitions. Setup is 7 to 27 ps pessimistic in the abstract. Hold is up to 159 ps optimistic (func slow,
   ``u_part0``, whose worst abstract path is ``rec_data[15]`` into ``u_merger``), and the smallest flat hold out of a
   partition is still 0.254 ns.
@@ -190,7 +190,7 @@ report database again::
 
 The 18 places are the two gate shapes of 9 top-level cells. A gate over the limit at Metal4 stays over at every
 layer above, since no diode joins there. All 9 sit on ``part_rec_data`` nets, driven from a partition's ``rec_data``
-output, and none of those nets has an antenna diode. They were looked up in ``6_final.odb``:
+output, and none of those nets has an antenna diode. We looked them up in ``6_final.odb``:
 
 =========  ===================  ==========================================  =====================
 ratio      net                  gate                                        driver
@@ -208,13 +208,13 @@ ratio      net                  gate                                        driv
 
 Eight gates on seven nets are beyond 220, and the mux at 208.2 may stand. Six of the gates are hold delay cells
 whose names come from hold repair, which suggests that they were added after the diodes had been placed beside each
-gate that a partition drives. That was not checked in the stage logs, and nothing was changed.
+gate that a partition drives. We did not check that in the stage logs, and nothing was changed.
 
 What was not run
 ----------------
 
 * No sign-off run. The comparisons read rel-4's ``report.json`` and ``effective.sdc`` files.
-* The flat sessions of the accuracy target are the project's own. ``make btrx_top-flat-timing`` was not run again, and its
+* The flat sessions of the accuracy target are our own. ``make btrx_top-flat-timing`` was not run again, and its
   figures above come from rel-4's logs on ``6_final.v``.
 * The difference on the ``scan_in`` setup arcs and on the output hold arcs was measured, not explained.
 * The antenna deck was run once, on the top only. The partition's GDS was not run alone.
