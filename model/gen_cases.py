@@ -2121,6 +2121,66 @@ def case_axis():
 RUNS.update(case_axis=case_axis)
 
 
+def b_phase_only(scenario, errors, offset):
+    """A short packet with code 1's sync word sent wrong in the given bits, sampled on the symbol edges of the a
+    phase so that only the b-phase history can find it, and its b-phase decisions."""
+    sent = SYNC1 ^ sum(1 << bit for bit in errors)
+    for seed in range(64):
+        packet = m.build_packet(sent, UAP1, 0x4, 160, scenario.rng, seed=seed)
+        beats = m.transmit(packet, offset, 0.5, 100, 1.5, phase=scenario.rng.uniform(0, 2 * np.pi),
+                           rng=scenario.rng)
+        a_phase, b_phase = decisions(beats, 0), decisions(beats, 1)
+        ends = range(63, len(beats))
+        if distance_at(b_phase, 68, sent) == 0 \
+                and min(distance_at(a_phase, end, code) for end in ends for code in (SYNC0, SYNC1)) > DISTANCE \
+                and min(distance_at(b_phase, end, SYNC0) for end in ends) > DISTANCE:
+            return packet, beats, b_phase
+    raise AssertionError(f"no packet with errors in bits {errors} is found in the b-phase alone")
+
+
+def case_limit():
+    s = Scenario("case_limit", 360, 55)
+    s.configure(2, partitions=(3,))
+
+    # Partition 3: code 1's sync word found only in the b-phase history, with its errors at the largest distance
+    # of 6 or one past it. Sync bits 44 and 54 decide: a word that matches only while bit 54 is right, and words
+    # that miss only while bit 44 is counted wrong.
+    plan = ((62, (3, 17, 29, 41, 50, 60), True),
+            (65, (2, 15, 27, 38, 51, 57), True),
+            (68, (8, 21, 33, 44, 49, 58, 63), False),
+            (71, (5, 19, 31, 44, 47, 56, 61), False))
+    sent = []
+    for n, (channel, errors, found) in enumerate(plan):
+        packet, beats, b_phase = b_phase_only(s, errors, (n - 1.5) * 4e3)
+        ends = range(63, len(beats))
+        if found:
+            assert min(distance_at(b_phase, end, SYNC1 ^ 1 << 54) for end in ends) > DISTANCE, \
+                f"case_limit: channel {channel} is within the distance with sync bit 54 wrong"
+            sent.append((channel, 1, packet, 40 + 30 * n + len(beats)))
+        else:
+            assert min(distance_at(b_phase, end, SYNC1) for end in ends) > DISTANCE, \
+                f"case_limit: channel {channel} is within the distance"
+        assert distance_at(b_phase, 68, SYNC1) == len(errors)
+        s.place(channel, 40 + 30 * n, beats)
+    final_reads(s, 320, partitions=(3,))
+    read_counters(s, 320, (3,))
+
+    # BURSTS and records the two words at the distance; EXPIRED the two past it.
+    totals = {3: (2, 0, 0, 2, 0, 2, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_limit", counters, totals)
+
+    def from_air(records, responses):
+        expect_counters(responses, totals)
+        return header_from_air("case_limit", sent)(records, responses)
+
+    return finish(s, 340, as_planned, from_air)
+
+
+RUNS.update(case_limit=case_limit)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
