@@ -2181,6 +2181,67 @@ def case_limit():
 RUNS.update(case_limit=case_limit)
 
 
+def case_lower():
+    s = Scenario("case_lower", 540, 56)
+    s.configure(2, partitions=(1,))
+
+    # Partition 1: the same give-way as case_order, with the older spent burst A on descriptor 2 and the younger
+    # B1 on descriptor 0. Bursts take the lowest free descriptor, so B0 opens first, a packet second and the short
+    # burst Y third. Y ends before A opens, and B0 ends after A and before B1.
+    s.place(20, 40, s.energy_only(16))
+    _, beats = s.packet(code=1, packet_type=0x4, length=250, seed=130, offset=-8e3, timing=0.1)
+    s.place(21, 41, beats)
+    s.place(28, 42, s.energy_only(8))
+    for n, channel in enumerate((22, 23, 24, 25, 26)):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=131 + n, offset=(n - 2) * 4e3,
+                            timing=0.0625 * (n + 1))
+        s.place(channel, 44 + 2 * n, beats)
+    s.place(27, 58, s.energy_only(140))
+    late, beats = s.packet(code=1, packet_type=0x4, length=200, seed=18, offset=3e3, timing=0.375)
+    lead = s.energy_only(20)
+    s.place(32, 72, np.concatenate([lead, beats]).astype(np.int16))
+    for n, channel in enumerate((33, 34, 35, 36)):
+        _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=140 + n, offset=(n - 2) * 4e3,
+                            timing=0.15 + 0.0625 * n)
+        s.place(channel, 76 + 2 * n, beats)
+    _, beats = s.packet(code=0, packet_type=0x4, length=200, seed=122, offset=-5e3, timing=0.2)
+    s.place(37, 150, beats)
+    final_reads(s, 500, partitions=(1,))
+    read_counters(s, 500, (1,))
+
+    # BURSTS the eleven packets and B1; EXPIRED B0 and Y at their close, A giving way.
+    totals = {1: (12, 0, 0, 3, 0, 12, 0)}
+
+    def as_planned(records, counters, captures):
+        planned_counters("case_lower", counters, totals)
+        capture = captures[0]
+        opens = {c: open_time(capture, c) for c in range(20, 38) if c not in (29, 30, 31)}
+        order = sorted(opens, key=lambda c: (opens[c], c))
+        assert order == [20, 21, 28, 22, 23, 24, 25, 26, 27, 32, 33, 34, 35, 36, 37], f"case_lower: opens {opens}"
+        assert close_time(capture, 28) < opens[27] < close_time(capture, 20) < opens[32], \
+            "case_lower: Y and B0 do not end on either side of A"
+        closes = {c: close_time(capture, c) for c in opens if any(e["closed"] for e in capture.events[c].values())}
+        assert all(closes[c] > opens[37] for c in closes if c not in (20, 28)), \
+            f"case_lower: a burst other than B0 and Y ends before 37 opens, closes {closes}"
+        entry = only_entry("case_lower", capture.trace[1])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 37, 12), \
+            f"case_lower: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+        assert entry["outcome"] == ("expired", 27), f"case_lower: 37 opens with {entry['outcome']}"
+        spent = sorted(c for c, b in entry["bursts"].items() if b["spent"])
+        assert spent == [27, 32], f"case_lower: spent bursts {spent} when 37 opens"
+        assert hit_time(capture, 32) > opens[37], "case_lower: B1 confirms before 37 opens"
+
+    def from_air(records, responses):
+        model_errors("case_lower", records, ((32, late),))
+        expect_counters(responses, totals)
+        return records
+
+    return finish(s, 520, as_planned, from_air)
+
+
+RUNS.update(case_lower=case_lower)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
