@@ -80,9 +80,9 @@
       "+test=smoke+case_late",
       "+test=edr+case_centre+case_evidence+case_eighth",
       "+test=ring+case_margin+case_list+case_young+case_errors",
-      "+test=config+case_word+case_groups+case_axis",
+      "+test=config+case_word+case_groups+case_axis+case_limit",
       "+test=reset_smp+case_pending+case_held+case_order",
-      "+test=reset_core+case_pulse+case_spent",
+      "+test=reset_core+case_pulse+case_spent+case_lower",
       "+test=backpressure",
       "+test=overfill",
       "+test=workload",
