@@ -2242,6 +2242,44 @@ def case_lower():
 RUNS.update(case_lower=case_lower)
 
 
+def case_lone():
+    s = Scenario("case_lone", 400, 57)
+    s.configure(2, partitions=(2,))
+
+    # Partition 2: a carrier whose steps from an a sample to the next b sample are all -120 degrees but one of
+    # +100, and whose steps from b to a spell code 0's access code and random bits in both histories. The steps
+    # of odd k carry more energy, so p* is 1 and the positive cluster of the estimate holds exactly one step.
+    air = [1, 0, 1, 0] + m.int_to_bits(SYNC0, 64) + [int(v) for v in s.rng.integers(2, size=130)]
+    lone = 100
+    angle = 0.0
+    beats = []
+    for j, bit in enumerate(air):
+        a = angle
+        b = a + (100.0 if j == lone else -120.0)
+        angle = b + (170.0 if bit else 60.0)
+        beats.append([round(100 * f(np.radians(v))) for v in (a, b) for f in (np.cos, np.sin)])
+    beats = np.array(beats, np.int16)
+    assert distance_at(decisions(beats, 0), 68, SYNC0) == 0, "case_lone: the a-phase history does not hold the word"
+    s.place(44, 60, beats)
+    final_reads(s, 360, partitions=(2,))
+
+    def as_planned(records, counters, captures):
+        assert [r["burst"].channel for r in records] == [44], "case_lone: no single record on channel 44"
+        samples = m.burst_samples(captures[0].stream, records[0]["burst"])
+        phase = m.cordic_phase(samples[:, 0], samples[:, 1])
+        last = min(len(phase) - 1, m.ESTIMATE_LAST_SAMPLE)
+        delta = m.wrap16(phase[1:last + 1] - phase[:last])
+        odd = delta[np.arange(1, last + 1) % 2 == 1]
+        assert m.estimate(phase)[1] == 1, "case_lone: p* is 0"
+        assert int((odd > 0).sum()) == 1 and int((odd <= 0).sum()) >= 2, \
+            f"case_lone: {int((odd > 0).sum())} rising steps of odd k"
+
+    return finish(s, 380, as_planned)
+
+
+RUNS.update(case_lone=case_lone)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
