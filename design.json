@@ -77,7 +77,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke+case_late",
+      "+test=smoke+case_late+case_lone",
       "+test=edr+case_centre+case_evidence+case_eighth",
       "+test=ring+case_margin+case_list+case_young+case_errors",
       "+test=config+case_word+case_groups+case_axis+case_limit",
