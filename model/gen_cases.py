@@ -2140,15 +2140,15 @@ def b_phase_only(scenario, errors, offset):
 
 def case_limit():
     s = Scenario("case_limit", 360, 55)
-    s.configure(2, partitions=(3,))
+    s.configure(2, partitions=(0,))
 
-    # Partition 3: code 1's sync word found only in the b-phase history, with its errors at the largest distance
+    # Partition 0: code 1's sync word found only in the b-phase history, with its errors at the largest distance
     # of 6 or one past it. Sync bits 44 and 54 decide: a word that matches only while bit 54 is right, and words
     # that miss only while bit 44 is counted wrong.
-    plan = ((62, (3, 17, 29, 41, 50, 60), True),
-            (65, (2, 15, 27, 38, 51, 57), True),
-            (68, (8, 21, 33, 44, 49, 58, 63), False),
-            (71, (5, 19, 31, 44, 47, 56, 61), False))
+    plan = ((2, (3, 17, 29, 41, 50, 60), True),
+            (5, (2, 15, 27, 38, 51, 57), True),
+            (8, (8, 21, 33, 44, 49, 58, 63), False),
+            (11, (5, 19, 31, 44, 47, 56, 61), False))
     sent = []
     for n, (channel, errors, found) in enumerate(plan):
         packet, beats, b_phase = b_phase_only(s, errors, (n - 1.5) * 4e3)
@@ -2162,11 +2162,11 @@ def case_limit():
                 f"case_limit: channel {channel} is within the distance"
         assert distance_at(b_phase, 68, SYNC1) == len(errors)
         s.place(channel, 40 + 30 * n, beats)
-    final_reads(s, 320, partitions=(3,))
-    read_counters(s, 320, (3,))
+    final_reads(s, 320, partitions=(0,))
+    read_counters(s, 320, (0,))
 
     # BURSTS and records the two words at the distance; EXPIRED the two past it.
-    totals = {3: (2, 0, 0, 2, 0, 2, 0)}
+    totals = {0: (2, 0, 0, 2, 0, 2, 0)}
 
     def as_planned(records, counters, captures):
         planned_counters("case_limit", counters, totals)
@@ -2183,56 +2183,56 @@ RUNS.update(case_limit=case_limit)
 
 def case_lower():
     s = Scenario("case_lower", 540, 56)
-    s.configure(2, partitions=(1,))
+    s.configure(2, partitions=(0,))
 
-    # Partition 1: the same give-way as case_order, with the older spent burst A on descriptor 2 and the younger
+    # Partition 0: the same give-way as case_order, with the older spent burst A on descriptor 2 and the younger
     # B1 on descriptor 0. Bursts take the lowest free descriptor, so B0 opens first, a packet second and the short
     # burst Y third. Y ends before A opens, and B0 ends after A and before B1.
-    s.place(20, 40, s.energy_only(16))
+    s.place(0, 40, s.energy_only(16))
     _, beats = s.packet(code=1, packet_type=0x4, length=250, seed=130, offset=-8e3, timing=0.1)
-    s.place(21, 41, beats)
-    s.place(28, 42, s.energy_only(8))
-    for n, channel in enumerate((22, 23, 24, 25, 26)):
+    s.place(1, 41, beats)
+    s.place(8, 42, s.energy_only(8))
+    for n, channel in enumerate((2, 3, 4, 5, 6)):
         _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=131 + n, offset=(n - 2) * 4e3,
                             timing=0.0625 * (n + 1))
         s.place(channel, 44 + 2 * n, beats)
-    s.place(27, 58, s.energy_only(140))
+    s.place(7, 58, s.energy_only(140))
     late, beats = s.packet(code=1, packet_type=0x4, length=200, seed=18, offset=3e3, timing=0.375)
     lead = s.energy_only(20)
-    s.place(32, 72, np.concatenate([lead, beats]).astype(np.int16))
-    for n, channel in enumerate((33, 34, 35, 36)):
+    s.place(12, 72, np.concatenate([lead, beats]).astype(np.int16))
+    for n, channel in enumerate((13, 14, 15, 16)):
         _, beats = s.packet(code=n % 2, packet_type=0x4, length=250, seed=140 + n, offset=(n - 2) * 4e3,
                             timing=0.15 + 0.0625 * n)
         s.place(channel, 76 + 2 * n, beats)
     _, beats = s.packet(code=0, packet_type=0x4, length=200, seed=122, offset=-5e3, timing=0.2)
-    s.place(37, 150, beats)
-    final_reads(s, 500, partitions=(1,))
-    read_counters(s, 500, (1,))
+    s.place(17, 150, beats)
+    final_reads(s, 500, partitions=(0,))
+    read_counters(s, 500, (0,))
 
     # BURSTS the eleven packets and B1; EXPIRED B0 and Y at their close, A giving way.
-    totals = {1: (12, 0, 0, 3, 0, 12, 0)}
+    totals = {0: (12, 0, 0, 3, 0, 12, 0)}
 
     def as_planned(records, counters, captures):
         planned_counters("case_lower", counters, totals)
         capture = captures[0]
-        opens = {c: open_time(capture, c) for c in range(20, 38) if c not in (29, 30, 31)}
+        opens = {c: open_time(capture, c) for c in range(18) if c not in (9, 10, 11)}
         order = sorted(opens, key=lambda c: (opens[c], c))
-        assert order == [20, 21, 28, 22, 23, 24, 25, 26, 27, 32, 33, 34, 35, 36, 37], f"case_lower: opens {opens}"
-        assert close_time(capture, 28) < opens[27] < close_time(capture, 20) < opens[32], \
+        assert order == [0, 1, 8, 2, 3, 4, 5, 6, 7, 12, 13, 14, 15, 16, 17], f"case_lower: opens {opens}"
+        assert close_time(capture, 8) < opens[7] < close_time(capture, 0) < opens[12], \
             "case_lower: Y and B0 do not end on either side of A"
         closes = {c: close_time(capture, c) for c in opens if any(e["closed"] for e in capture.events[c].values())}
-        assert all(closes[c] > opens[37] for c in closes if c not in (20, 28)), \
-            f"case_lower: a burst other than B0 and Y ends before 37 opens, closes {closes}"
-        entry = only_entry("case_lower", capture.trace[1])
-        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 37, 12), \
+        assert all(closes[c] > opens[17] for c in closes if c not in (0, 8)), \
+            f"case_lower: a burst other than B0 and Y ends before 17 opens, closes {closes}"
+        entry = only_entry("case_lower", capture.trace[0])
+        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 17, 12), \
             f"case_lower: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
-        assert entry["outcome"] == ("expired", 27), f"case_lower: 37 opens with {entry['outcome']}"
+        assert entry["outcome"] == ("expired", 7), f"case_lower: 17 opens with {entry['outcome']}"
         spent = sorted(c for c, b in entry["bursts"].items() if b["spent"])
-        assert spent == [27, 32], f"case_lower: spent bursts {spent} when 37 opens"
-        assert hit_time(capture, 32) > opens[37], "case_lower: B1 confirms before 37 opens"
+        assert spent == [7, 12], f"case_lower: spent bursts {spent} when 17 opens"
+        assert hit_time(capture, 12) > opens[17], "case_lower: B1 confirms before 17 opens"
 
     def from_air(records, responses):
-        model_errors("case_lower", records, ((32, late),))
+        model_errors("case_lower", records, ((12, late),))
         expect_counters(responses, totals)
         return records
 
@@ -2244,9 +2244,9 @@ RUNS.update(case_lower=case_lower)
 
 def case_lone():
     s = Scenario("case_lone", 400, 57)
-    s.configure(2, partitions=(2,))
+    s.configure(2, partitions=(0,))
 
-    # Partition 2: a carrier whose steps from an a sample to the next b sample are all -120 degrees but one of
+    # Partition 0: a carrier whose steps from an a sample to the next b sample are all -120 degrees but one of
     # +100, and whose steps from b to a spell code 0's access code and random bits in both histories. The steps
     # of odd k carry more energy, so p* is 1 and the positive cluster of the estimate holds exactly one step.
     air = [1, 0, 1, 0] + m.int_to_bits(SYNC0, 64) + [int(v) for v in s.rng.integers(2, size=130)]
@@ -2260,11 +2260,11 @@ def case_lone():
         beats.append([round(100 * f(np.radians(v))) for v in (a, b) for f in (np.cos, np.sin)])
     beats = np.array(beats, np.int16)
     assert distance_at(decisions(beats, 0), 68, SYNC0) == 0, "case_lone: the a-phase history does not hold the word"
-    s.place(44, 60, beats)
-    final_reads(s, 360, partitions=(2,))
+    s.place(4, 60, beats)
+    final_reads(s, 360, partitions=(0,))
 
     def as_planned(records, counters, captures):
-        assert [r["burst"].channel for r in records] == [44], "case_lone: no single record on channel 44"
+        assert [r["burst"].channel for r in records] == [4], "case_lone: no single record on channel 4"
         samples = m.burst_samples(captures[0].stream, records[0]["burst"])
         phase = m.cordic_phase(samples[:, 0], samples[:, 1])
         last = min(len(phase) - 1, m.ESTIMATE_LAST_SAMPLE)
