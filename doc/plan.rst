@@ -702,11 +702,11 @@ run               what it checks
 ``case_axis``     after ``case_groups``: clean 3-DH packets in partition 2 whose first DPSK symbols lie on an
                   axis or between axes, with the DPSK sync at t = 127 and 126 and candidates 0, 1 and 2 each
                   picked, so that ``n_even`` depends on the first one or two symbols
-``case_limit``    after ``case_axis``: in partition 3, code 1's sync word found in the b-phase history alone,
+``case_limit``    after ``case_axis``: in partition 0, code 1's sync word found in the b-phase history alone,
                   two words at the distance of 6 with sync bit 54 right and two one past it with sync bit 44
                   wrong, so only the first two confirm
-``case_lower``    after ``case_spent``: the give-way of ``case_order`` with the older spent burst on
-                  descriptor 2 and the younger on descriptor 0
-``case_lone``     after ``case_late``: in partition 2, a carrier with code 0's access code whose steps of odd k
+``case_lower``    after ``case_spent``: the give-way of ``case_order`` in partition 0, with the older spent
+                  burst on descriptor 2 and the younger on descriptor 0
+``case_lone``     after ``case_late``: in partition 0, a carrier with code 0's access code whose steps of odd k
                   in the estimate window are all negative but one, so the positive cluster holds one step
 ================  ============================================================================================
