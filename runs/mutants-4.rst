@@ -10,7 +10,8 @@ top let through:
 * 101 (control), ``sample_index + {6'd0, arriving} > 9'd252`` stuck at 1 in ``u_demod.u_estimator.closing``
 
 We added three cases, and each kills its mutants on the command's mutated netlist. The cases are built by
-``model/gen_cases.py`` and checked against the model and, where a packet is stored, against the transmitted packet.
+``model/gen_cases.py`` and checked against the model, and the records of ``case_limit`` also against the transmitted
+packets.
 Mutant 101 is the mutant of "Partition 98" in mutants-1, whose argument does not hold in general (see below). The RTL
 was not changed, and neither was the testbench, so the netlist runs use the command's bench binary as it is.
 
@@ -18,10 +19,10 @@ Runs on the netlist were started from the worktree root, with and without the mu
 
     /var/cache/btrx/mut11/part_mutated_bench +verilator+seed+1 +test=RUN +period_ns=9.708 [+signoff_mutant=N]
 
-The RTL runs used ``JOBS=3 tests/mutants/run.sh /var/cache/btrx/h_mut11/none none RUN...`` (registers from random
+The RTL runs used ``JOBS=3 tests/mutants/run.sh /var/cache/btrx/h_mut11/none2 none RUN...`` (registers from random
 values). Logs are in ``/var/cache/btrx/h_mut11``, those of the final cases in ``p0``. The cases were first built
 in partitions 1 to 3 and killed their mutants there as well. We moved all three to partition 0, because the
-partition's own bench replaces only ``u_part0`` by the netlist, and ran everything again.
+partition's configuration names ``dut.u_part0`` as the instance of its netlist, and ran everything again.
 
 Correlator at the distance limit
 --------------------------------
