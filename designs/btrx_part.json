@@ -65,15 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
-      "+test=edr",
-      "+test=ring+case_margin+case_list",
-      "+test=config",
-      "+test=reset_smp+case_carry",
-      "+test=reset_core",
+      "+test=smoke+case_late+case_lone",
+      "+test=edr+case_centre+case_evidence+case_eighth",
+      "+test=ring+case_margin+case_list+case_young+case_errors",
+      "+test=config+case_word+case_groups+case_axis+case_limit",
+      "+test=reset_smp+case_pending+case_held+case_order",
+      "+test=reset_core+case_pulse+case_spent+case_lower",
       "+test=backpressure",
-      "+test=overfill+case_shortage",
-      "+test=workload"
+      "+test=overfill",
+      "+test=workload",
+      "+test=directed+case_corners+case_copies+case_steps",
+      "+test=case_merge+case_noise+case_gap+case_carry",
+      "+test=case_timing+case_dqpsk+case_quarter+case_shortage"
     ],
     "instance": "dut.u_part0"
   },
