@@ -16,7 +16,9 @@ partition row gives sign-off's setup figures, its top row flat timing's at the s
 sign-off run). model-3 takes c* from the timing of the DPSK sync tone in the model, and edr-1 puts that choice into
 the RTL, synthesizes the partition and runs the bench. rel-10 builds the RTL of rel-9 (before edr-1) with the
 partition's reset tree, clock-gate enables and state encodings mended, and its partition passes every sign-off check
-but record.
+but record. rel-11 builds the RTL of edr-1 at both levels with the top's clock window round; the partition passes
+sign-off and the top fails only rtl (its row gives sign-off's figures). mutants-4 adds the bench cases that kill the
+partition's survivors of rel-11.
 
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run        commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -64,4 +66,7 @@ model-3    0f1b175  model      EDR timing sweep       --      --       --      -
 edr-1      cb70dbb  btrx_part  synthesis, bench       --      --       --      --        --     52,573 cells
 rel-10     75a0c49  btrx_part  GDS, sign-off          +0.531  0.00     +0.023  0         0      56.5% of 4.83 mm2
 rel-10     75a0c49  btrx_top   GDS, own checks        +0.531  0.00     +0.021  0         --     --
+rel-11     e102b51  btrx_part  GDS, sign-off          +0.708  0.00     +0.046  0         0      56.8% of 4.83 mm2
+rel-11     e102b51  btrx_top   GDS, sign-off          +0.542  0.00     +0.021  0         0      --
+mutants-4  8abcc99  bench      mutant kills           --      --       --      --        --     --
 =========  =======  =========  =====================  ======  =======  ======  ========  =====  ==================

@@ -9,100 +9,69 @@ first architecture is withdrawn; each partition holds four 1024x64 banks and one
 
 ![btrx_part routed](runs/btrx_part_final.png)
 
-`btrx_part` routed (run rel-10, at 75a0c49, the RTL of rel-9 before the sync-tone choice of c*): banks 0 to 2 along
-the north edge, bank 3 and the ring along the spine edge at the west end, pins on the spine edge at the east end. The
-routed top (`runs/btrx_top_final.png`, rel-10) shows the four partitions around the spine, the clock pin at the
-northwest corner and the scan pins on the south edge. The placed partition and top (`runs/btrx_part_place.png`,
-`runs/btrx_top_place.png`) are rel-10's too (56.5% partition utilization).
+`btrx_part` routed in run rel-11: banks 0 to 2 along the north edge, bank 3 and the ring along the spine edge at the
+west end, pins on the spine edge at the east end. The routed top (`runs/btrx_top_final.png`) shows the four partitions
+around the spine, the clock pin at the northwest corner and the scan pins on the south edge. The placed partition and
+top (`runs/btrx_part_place.png`, `runs/btrx_top_place.png`) are rel-11's too.
 
-**The design is not signed off at the current commit, and this is not a release.** The current RTL mends six faults
-that were found by driving both levels from their ports against the packets sent (`runs/rel-9.rst`): 3 Mb/s symbols
-lost at about 45% of sample timings, 2 Mb/s packets taken for 3 Mb/s, wrong pre-trigger beats when more than five bursts
-open in one round, records aligned with a sync word written after their match, packets refused beside four young
-energy-only bursts, and an ingest that stopped after a core reset shorter than about 2.8 ns. Each has a bench case that
-failed before its mend and passes now, and the FIFO rows are now clocked only when written. The EDR mend was finished
-afterwards: c* now comes from the DPSK sync tone among five candidates an eighth of a symbol apart, which loses no step
-in the model sweep of 41 timings at either rate (`runs/model-3.rst`), and the bench case `case_eighth`, at 0.1375 and
-0.375 symbol after a sample, fails on the three-candidate RTL and passes now (`runs/edr-1.rst`). That last change has
-no layout yet.
+## Status
 
-The latest layout, rel-10 (`runs/rel-10.rst`), builds the RTL before the sync-tone choice with three flow fixes: the
-partition's reset tree in `buf_4`, a buffer beside each far clock-gate enable driver, and state encodings kept through
-synthesis. Its partition sign-off run passes 29 checks, slack (+0.531 ns setup, +0.023 ns hold), rtl, drc, lvs,
-gatesim and mutants among them, and fails only `record`, whose figures grew with the mends and were not recorded
-again. Its top reached GDS and passes every own check but the flat clock spread (0.732 ns against 0.7 ns at the slow
-corner). The top's sign-off run was not started. The placed partition reaches 56.5% to 56.8% utilization, over the 53%
-of the specification. These misses stand in `signoff/pending`. Before the mends, rel-4 (f4911ec) passed at both levels,
-and the partition of rel-6 and rel-8 passed sign-off (rel-8 with the release bars); rel-7b's top passed every check
-that was run on it but drc, record, bench, coverage and mutants were not run, and the strict antenna deck found two
-gates inside one SRAM of the partition at a ratio of 228.4 (220 may stand), which the partition's ECO now answers with
-a diode beside each SRAM input net, a step that passes the deck on rel-9's partition and top (worst 203.3 and 202.7) and on rel-10's top (205.2).
+**The design is not signed off, and this is not a release.** Run rel-11 (`runs/rel-11.rst`) built both levels from
+the current RTL, which mends six faults found by driving both levels from their ports against the packets sent
+(`runs/rel-9.rst`) and takes c* from the DPSK sync tone (`runs/edr-1.rst`). Each mend has a bench case that failed
+before it and passes now.
+
+* The partition passes its whole sign-off run: SIGNOFF PASS btrx_part, 29 checks, with the figures recorded in
+  `runs/signoff.csv`.
+* The top's sign-off run fails one check, `rtl`: 1,009 of 2,913 registers are not proved against the RTL. The merger's
+  rate register reads two flip-flops that synthesis made without names in the header checker, and the ingest's read
+  side sits behind the counters' top bits that synthesis merges. Gate-level simulation (24 of 24 runs) and `equiv`
+  pass. The other 29 checks pass, among them slack (setup +0.542 ns, hold +0.021 ns), DRC, LVS, coverage and mutants. The cause is not found yet; it stands in `signoff/pending`.
+* Every own check passes but partition utilization: 56.8% after placement against 53%, in the outline frozen with the
+  RTL and the locked die area (listed in `signoff/pending`). The flat clock spread is 0.494 ns (0.7 ns), after the top's
+  ECO gained a round that re-centres its clock window on the partitions' (rel-10 missed at 0.732 ns).
+* STRICTLINE
+* The bench gained three cases after rel-11's sign-off runs (`case_limit`, `case_lower`, `case_lone`, run mutants-4),
+  and the partition's sign-off bench now runs the top's twelve run lines. They change no RTL. Together they kill the
+  six partition mutants that survived rel-11's partition run, on the sign-off command's own mutated netlist. A partial
+  partition run of `bench` with the new lines passed (15 of 15 items); PMUTLINE
+
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
-die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason, then the mends of rel-9 and the sync-tone choice of c* (edr-1).
+die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason, then the mends of
+rel-9 and the sync-tone choice of c* (edr-1). Every layout is built by `make` from the RTL; no ECO script or metal patch
+of an earlier layout is applied or kept. The last run that signed off both levels is rel-4 (f4911ec), on the RTL before
+the mends.
 
 ## Targets
 
-Figures are from the runs named in `runs/`, built from the commit given. Run rel-4 signed off both levels at f4911ec;
-no level has a passing run at the current RTL (above), so these rows stand for rel-4 until a run at the current RTL
-passes at both levels.
+Figures are from run rel-11 (`runs/rel-11.rst`), which built both levels from the RTL at e102b51 with
+`SIGNOFF_RECORD=--record make -j2 signoff`, unless the row names another run.
 
-| target | specification | measured | run | commit | status |
-|---|---|---|---|---|---|
-| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV | partition +0.336 ns, top +0.042 ns in sign-off; flat +0.042 ns at a clock gate's enable in the configuration decoder | rel-4 | f4911ec | met |
-| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-4 | f4911ec | met |
-| hold, slow and fast corners | 50 ps uncertainty | partition +0.062 ns, top +0.051 ns in sign-off; flat +0.239 ns slow, +0.037 ns fast | rel-4 | f4911ec | met |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run and with four partitions closing together (`case_merge`), counted to the last corrected phase; the record leaves after it (154 cycles for a 136-word record), the re-read is the two passes, as the specification now defines it | rel-4 | f4911ec | met |
-| slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | met at both levels in sign-off; the top's clock slew at most 112.4 ps | rel-4 | f4911ec | met |
-| sustained workload | no burst lost | 0 in the workload run of its day, whose energy-only bursts came at the traffic peak; a packet beside four energy-only bursts younger than burst beat 96 was refused there (mended at the current RTL, `case_young`) | rel-4 | f4911ec | met in its run |
-| partition utilization | 53% after placement | 51.8% (own check) | rel-4 | f4911ec | met |
-| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 43,881 | rel-4 | f4911ec | met |
-| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 7,880 of the top's own, passed in sign-off | rel-4 | f4911ec | met |
-| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-4 | f4911ec | met |
-| core clock insertion, flat with derates | 5.1 ns | 3.966 ns at the slow corner | rel-4 | f4911ec | met |
-| core clock skew over every flip-flop, flat | 0.7 ns | 0.655 ns at the slow corner | rel-4 | f4911ec | met |
-| static IR drop per rail | 2% partition, 1% top | partition VDD 0.22%, VSS 0.32%; top VDD 0.24%, VSS 0.25% (own check) | rel-4 | f4911ec | met |
-| routing, antennas | no DRC, no antenna violation | clean at both levels in sign-off | rel-4 | f4911ec | met |
-| DRC, LVS | clean, no waiver | clean at both levels in sign-off (kit's decks, extra ones left out as at a release) | rel-4 | f4911ec | met |
-| scan | every chain shifts | partition's two chains and the top's eight through the partitions (own check) | rel-4 | f4911ec | met |
-| control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-4 | f4911ec | met |
-| coverage (lines, branches) | 90% | partition 99.2%, 98.2%; top 99.4%, 98.2% | rel-4 | f4911ec | met |
-| mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 28 of 30 and 16 of 20; top 26 of 30 and 14 of 20, on the bars | rel-4 | f4911ec | met |
+| target | specification | measured | run | status |
+|---|---|---|---|---|
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV; at least 0.2 ns at the top (closure) | partition +0.708 ns, top +0.542 ns in sign-off; flat +0.515 ns at the record output's clock gate | rel-11 | met |
+| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-11 | met |
+| hold, slow and fast corners | 50 ps uncertainty | partition +0.046 ns, top +0.021 ns in sign-off; flat +0.203 ns slow, +0.021 ns fast | rel-11 | met |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run of both sign-off benches, counted to the last corrected phase | rel-11 | met |
+| sustained workload | no burst lost | 0 lost in the workload run (320 energy-only bursts of 20 to 170 us over the other channels); a packet beside four young energy-only bursts is stored (`case_young`) | rel-11 | met |
+| EDR symbols at any sample timing | every symbol of a clean packet | model sweep of 41 timings and three seeds: no wrong step, rate, seed or TYPE at either rate (worst 8DPSK step 13.7 degrees, worst 2 Mb/s step 36.6); `case_eighth` passes on the RTL | model-3, edr-1 | met |
+| slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | no pin over its limits at either level in sign-off; the top's worst load 164.7 fF against 300 fF | rel-11 | met |
+| partition utilization | 53% after placement | 56.8% (own check; cells 1.595 mm2, macros 1.149 mm2, core 4.831 mm2) | rel-11 | missed |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,573 | rel-11 | met |
+| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 8,007 of the top's own (sign-off size check) | rel-11 | met |
+| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-11 | met |
+| core clock insertion, flat with derates | 5.1 ns | 3.922 ns at the slow corner | rel-11 | met |
+| core clock skew over every flip-flop, flat | 0.7 ns | 0.494 ns at the slow corner (0.273 ns fast) | rel-11 | met |
+| static IR drop per rail | 2% partition, 1% top | partition VDD 0.36%, VSS 0.38%; top VDD 0.23%, VSS 0.40% (own check); partition 0.071% in sign-off | rel-11 | met |
+| routing, antennas | no DRC, no antenna violation | no router violation, open or short, and no antenna violation, at both levels in sign-off | rel-11 | met |
+| DRC, LVS | clean, no waiver | clean at both levels in sign-off (the kit's decks; the extra decks left out, as at a release) | rel-11 | met |
+| strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | STRICT | rel-11 | STRICTSTATUS |
+| register comparison with the RTL (sign-off `rtl`) | every register proved | partition: passes; top: 1,009 of 2,913 registers not proved (Status) | rel-11 | missed |
+| scan | every chain shifts | partition's two chains (7,797 flip-flops each) and the top's eight through the partitions (own check) | rel-11 | met |
+| control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-11 | met |
+| coverage (lines, branches) | 90% | partition 99.24%, 98.78%; top 99.58%, 98.76% | rel-11 | met |
+| mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 27 of 30 and 17 of 20; top 30 of 30 and 16 of 20 (two more proved equivalent; survivors 98, 99, 108 and 109). The partition's six survivors are killed by cases added after the run (Status) | rel-11 | met on the bars |
 
-At the current RTL and in rel-10 (`runs/rel-9.rst`, `runs/edr-1.rst`, `runs/rel-10.rst`, `signoff/pending`):
-
-| target | specification | measured | run | commit | status |
-|---|---|---|---|---|---|
-| bench at the top | every run passes | 16 of 16 in the sign-off bench; 12 of 12 runs with the internal checks (`make bench-checks`), `case_eighth` included | edr-1 | 337e744 | met |
-| sustained workload | no burst lost | 0 lost with 320 energy-only bursts of 20 to 170 us over the other channels; any free descriptor opens a burst, so a packet opens beside young energy-only bursts (`case_young`) | edr-1 | 337e744 | met |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run | edr-1 | 337e744 | met |
-| top coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage passes; 30 of 30 and 16 of 20; survivors 98, 99, 108 and 109 | edr-1 | dbee91d | met |
-| EDR symbols at any sample timing | every symbol of a clean packet | model sweep, 32 packets at each of 41 timings and three seeds: no wrong step, rate, seed or TYPE at either rate (worst 8DPSK step 13.7 degrees, worst 2 Mb/s step 36.6); `case_eighth` passes on the RTL | model-3, edr-1 | 337e744 | met in the RTL, no layout |
-| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,573 (sign-off size check); 52,188 in rel-10 | edr-1, rel-10 | cb70dbb, 75a0c49 | met |
-| partition utilization | 53% after placement | 56.8% after global placement (CI's floorplan check); 56.5% in rel-10. The own checks report a miss that `signoff/pending` lists as open, and fail on it with `CHECK_PENDING=/dev/null` | edr-1, rel-10 | dbee91d, 75a0c49 | missed |
-| partition sign-off run | SIGNOFF PASS | 29 checks passed, slack (setup +0.531 ns, hold +0.023 ns), rtl, drc, lvs, gatesim and mutants (28 of 30, 18 of 20) among them; record fails on five figures grown since rel-4's record | rel-10 | 75a0c49 | missed (record) |
-| top sign-off run | SIGNOFF PASS | not run; the top reached GDS | rel-10 | 75a0c49 | missed |
-| flat timing | 0 ns setup and hold; at least 0.2 ns setup at the top (closure) | slow setup +0.531 ns, hold +0.092 ns; fast hold +0.021 ns (own check) | rel-10 | 75a0c49 | met |
-| flat clock insertion, spread | 5.1 ns, 0.7 ns | 4.335 ns, 0.732 ns at the slow corner (the top's registers late against the partitions') | rel-10 | 75a0c49 | missed |
-| static IR drop | 2% partition, 1% top | partition VDD 0.39%, VSS 0.29%; top VDD 0.40%, VSS 0.28% (own check); partition 0.098% in sign-off | rel-10 | 75a0c49 | met |
-| scan, four-state, channels | every chain shifts; no unknown control output; 50 um | all pass; channels 48.00 um (own checks) | rel-10 | 75a0c49 | met |
-| strict antenna deck | ratio at most 220 | rel-10's top GDS: 10 markers at 2 places inside the partitions, worst 205.2 (one thread, 50 minutes); rel-9's top GDS: worst 202.7 | rel-10 | 75a0c49 | met |
-
-On the RTL before the mends (`runs/rel-6.rst`, `runs/rel-7.rst`, `runs/rel-7b.rst`, `runs/rel-8.rst`):
-
-| target | specification | measured | run | commit | status |
-|---|---|---|---|---|---|
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; with the release bars in rel-8, 30 passed (before the SRAM input diodes, which change the partition) | rel-6, rel-8 | 196ff87, af41261 | met before the diode step |
-| SRAM output load, partition | 64 fF | 14.72 fF on the ring's A_DOUT[62] (78.86 fF in rel-5) | rel-6 | 196ff87 | met |
-| partition setup, hold | 0 ns | +0.481 ns, +0.027 ns in sign-off | rel-6 | 196ff87 | met |
-| partition mutants | 85% and 70% | 30 of 30, 17 of 20 | rel-6 | 196ff87 | met |
-| top sign-off run | SIGNOFF PASS | no whole run; in rel-7b every check run passes (23, with gatesim, rtl, routing, power, ir and lvs) but electrical, which failed only on its now-removed pending row, and goals, which had no figures in a partial run; drc, record, bench, coverage and mutants were not run on it | rel-7b | af41261 | missed |
-| long-wire load, top | 300 fF | every pin within its limits in sign-off's electrical check, after the ECO's check round on extracted wires mended wire8606/X (340.1 fF in rel-7) | rel-7b | af41261 | met |
-| core clock setup, top | at least 0.2 ns (closure) | +0.241 ns in sign-off at the slow corner after the check round (rel-7b); +0.279 ns in sign-off and in flat timing before it (rel-7; +0.177 ns before the slew target). The flat session had crashed on a freed path in its own script, now corrected (`runs/rel-7.rst`) | rel-7, rel-7b | c2ba65a, af41261 | met |
-| hold, top | 0 ns | +0.025 ns fast in sign-off and in flat timing | rel-7b | af41261 | met |
-| flat clock insertion, spread | 5.1 ns, 0.7 ns | 3.919 ns, 0.551 ns | rel-7b | af41261 | met |
-| static IR drop, top | 1% | VDD 0.29%, VSS 0.35% (own check, rel-7); 0.045%, 0.057% in sign-off (rel-7b) | rel-7, rel-7b | c2ba65a, af41261 | met |
-| strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | 228.4 at two gates inside bank 2's SRAM of each partition; rel-4's 18 top-level places are gone | rel-7b | af41261 | missed |
-| top mutants | 85% and 70% | 28 of 30, 16 of 20 before `case_held`, which kills survivor 2 (mutants-3) | rel-7 | 460785a | met |
 
 ## Use
 
