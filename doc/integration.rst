@@ -3,21 +3,18 @@ Roach-BTRX integration notes
 
 ``btrx_top`` goes into the protocol analyzer chip as one hard block. It holds four copies of the partition
 ``btrx_part`` in two rows of two, with the top's own logic in a spine between the rows, and it brings its supplies
-out on TopMetal2. Every figure in these notes is from the RTL before the mends of rel-9: the partition of run rel-6
-(commit 196ff87) and the top of run rel-7b (af41261), which took rel-7's top (built from synthesis at c2ba65a on rel-6's partition)
-through the ECO with its check rounds. Figures are taken from those runs' build folders, their sign-off reports or a
-query on their final databases, unless another run is named. The behaviour of the ports is in the interface note
-(Roach-BTRX interface), section Top ports.
+out on TopMetal2. The behaviour of the ports is in the interface note (Roach-BTRX interface), section Top ports.
 
-These notes are not yet those of a release. The partition passed a whole sign-off run in rel-6, and again with the
-release bars in rel-8, the first release build from an empty folder. The top of rel-7b passed every sign-off check
-that was run on it (all but drc, record, bench, coverage and mutants; the runs rel-7b and rel-7 record what was run).
-rel-8 was stopped in the top's ECO, because the strict antenna deck found two gates inside an SRAM of the partition
-over the ratio that may stand (Antennas). The partition's ECO has since gained a diode beside each SRAM input net, so
-the partition's figures here are those from before that step. The current RTL mends six faults found at the ports
-(rel-9) and takes c* from the DPSK sync tone (edr-1), which grows the partition by about 8,000 cells in the same
-outline and pins. rel-10 built that RTL before the sync-tone change to GDS at both levels, and its partition passed
-every sign-off check but record; its top has no sign-off run. The release build of the current RTL replaces these
+The figures in these notes are from run rel-11, which built both levels at e102b51. That RTL holds the six port mends
+of rel-9 and takes c* from the DPSK sync tone (edr-1). Figures are taken from rel-11's build folder, its two sign-off
+reports and its own checks, unless another run is named. The supply straps and the strict antenna deck were not
+measured again in rel-11, and their figures keep the run that made them.
+
+These notes are not yet those of a release. In rel-11 the partition passed its sign-off run (29 checks). The top
+passed 29 checks and failed rtl, which could not prove the next state of 1,009 of the top's 2,913 registers against
+the RTL. The cause has not been found. Gate-level simulation (24 of 24 runs) and the equivalence check of the final
+netlist against the synthesized one pass. Neither run used the release bars. The partition's utilization is 56.8%,
+over the 53% of the specification, and stands as an open point. The release build of this RTL replaces these
 figures.
 
 Outline and pins
@@ -63,8 +60,8 @@ scan           ``scan_en``, ``scan_mode``,                 18    south  Metal2  
                ``scan_in[7:0]``, ``scan_out[7:0]``                              3,282.87
 =============  ==========================================  ====  =====  ======  =================  =====
 
-Positions are from a query on rel-7b's ``6_final.odb`` (the same as rel-4's) and match ``btrx_top.lef``. The LEF
-also carries ``VDD`` and ``VSS`` as TopMetal2 pins (see Power).
+Positions were read again from rel-11's ``6_final.def``, and they are the same as rel-7b's and rel-4's. They match
+``btrx_top.lef``, which also carries ``VDD`` and ``VSS`` as TopMetal2 pins (see Power).
 
 Core clock
 ----------
@@ -72,46 +69,49 @@ Core clock
 ``clk_core`` enters at the northwest corner. The pin drives about 400 um of wire down the west margin to the first of
 seven sg13g2_buf_16, which stand about every 800 um down the margin to the spine and then along the spine to the die
 centre. There each partition pin gets a buf_16 of its own beside the pin, and the top's registers hang on a root
-buffer of their own behind two buf_8, which are what the ECO stage left of the tree step's delay chain (it cut seven,
-``FLW-0102``).
+buffer of their own behind a delay chain. In rel-11 the tree step built that chain of ten buffers (``FLW-0062``), the
+ECO stage cut seven (``FLW-0102``), and three buf_8 remain in the final netlist. The window read after the ECO's
+last round was centred (``FLW-0105``, offset +0.005 ns), so no window round ran.
 
-The flat timing run of rel-7b (``FLAT_THREADS=1 make btrx_top-flat-timing``) reads both levels' netlists and
-extracted parasitics in one session, with the SDC's sg13g2_buf_4 driving the clock pin and no source latency.
-Arrivals are late arrivals after the pin, with the 5% derates:
+The flat timing run (``make btrx_top-flat-timing``) reads both levels' netlists and extracted parasitics in one
+session, with the SDC's sg13g2_buf_4 driving the clock pin and no source latency. Arrivals are late arrivals after
+the pin, with the 5% derates, from rel-11's run:
 
 ===========================================  ====================  ====================
 ``clk_core`` arrival, flat                   slow                  fast
 ===========================================  ====================  ====================
-top flip-flops (2,467)                       3.453 to 3.919 ns     1.599 to 1.869 ns
-partition flip-flops (13,398 in each)        3.368 to 3.880 ns     1.580 to 1.847 ns
-SRAM clock pins (20)                         3.171 to 3.348 ns     1.487 to 1.591 ns
-spread over flip-flops                       0.551 ns              0.288 ns
-earliest early arrival, any sink             2.869 ns              1.345 ns
+top flip-flops (2,460)                       3.514 to 3.899 ns     1.615 to 1.839 ns
+partition flip-flops (15,594 in each)        3.429 to 3.922 ns     1.591 to 1.864 ns
+SRAM clock pins                              3.188 to 3.339 ns     1.484 to 1.569 ns
+spread over flip-flops                       0.494 ns              0.273 ns
+earliest early arrival, any sink             2.885 ns              1.343 ns
 ===========================================  ====================  ====================
 
-The limits are 5.1 ns of insertion and 0.7 ns of spread at the slow corner, so the spread has 149 ps to spare. The
-earliest flip-flop is ``u_part0/u_front.history_mask[26]`` and the latest ``u_cfg_dec.cfg_wdata[1]``, at both
-corners. The same run gave setup slack of +0.241 ns (slow func, equal to the sign-off run's) and hold slack of
-+0.025 ns (fast func). The SRAM clock pins lead their bank registers on purpose (the specification,
-section Clocks).
+The limits are 5.1 ns of insertion and 0.7 ns of spread at the slow corner. The insertion is 3.922 ns and the
+spread has 206 ps to spare. Both ends of the spread lie in the partitions. The earliest flip-flop is in
+``u_part0``'s slicer (``u_slicer.u_pack.g_entry[9].stored``) at both corners, and the latest is in ``u_part3``,
+``u_demod.word[54]`` at the slow corner and ``u_front.g_channel[8].channel[85]`` at the fast one. The same run gave
+setup slack of +0.515 ns (slow func, against +0.542 ns in sign-off) and hold slack of +0.021 ns (fast func, equal to
+sign-off's). The SRAM clock pins lead their bank registers on purpose (the specification, section Clocks).
 
-The sign-off run times the top with the partitions as Liberty views. Its mean clock arrival at the top's registers,
-which the port budgets below count from, is 3.477 ns slow, 2.305 ns typical and 1.629 ns fast for ``clk_core``, and
-1.122 ns, 0.727 ns and 0.497 ns for ``clk_smp``.
+The sign-off run times the top with the partitions as Liberty views. In rel-11 its mean clock arrival at the top's
+registers, which the port budgets below count from, was 3.507 ns slow, 2.311 ns typical and 1.625 ns fast for
+``clk_core``, and 1.152 ns, 0.755 ns and 0.521 ns for ``clk_smp``.
 
 The chip's clock divider must give the following at the pin:
 
 * A period of 9.708 ns in func and 40 ns in shift.
 * No more than the uncertainty the block assumed, 0.3 ns for setup and 0.05 ns for hold, which has to hold the
   divider's jitter and any skew the chip adds between the block and its neighbours.
-* A drive at least that of a sg13g2_buf_4. The pin loads 51.1 fF at the slow corner (48.5 fF typical, 46.0 fF
-  fast), and with a buf_4 its slew read 102 ps at the slow corner in the sign-off run's setup report (63 ps typical,
+* A drive at least that of a sg13g2_buf_4. The pin loads 51.0 fF at the slow corner (48.4 fF typical, 46.0 fF
+  fast), and with a buf_4 its slew read 102 ps at the slow corner in rel-11's sign-off setup report (63 ps typical,
   40 ps fast).
 
 ``clk_smp`` is the channelizer's forwarded clock, 12.5 ns in func with 0.35 ns of setup and hold uncertainty and 40 ns
-in shift with 0.3 ns and 0.05 ns. Its pin loads 85.2 fF, and the same report read 157 ps of slew at it. Both
-clocks are declared with the default 50% waveform and no other duty cycle was timed. The worst pulse-width slack was
-4.444 ns in func at the slow corner.
+in shift with 0.3 ns and 0.05 ns. Its pin loads 81.9 fF at the slow corner, and the same report read 151 ps of slew
+at it. Both clocks are declared with the default 50% waveform and no other duty cycle was timed. In func at the slow
+corner the worst pulse-width slack was 4.481 ns at the top's registers and 4.444 ns at an SRAM clock pin in the
+partition's run.
 
 Port budgets
 ------------
@@ -141,15 +141,15 @@ ports                                        mode    input max / min   output ma
 Only rising edges count, since both clocks have the default waveform and no budget names a falling edge. "Mean"
 means that the delay is set with a reference pin, the clock pin of the register nearest the mean clock arrival
 (``at_mean_arrival`` of the sign-off installation's ``sdc.tcl``). The chip must therefore see these ports as launched
-and captured at the block's mean register arrival, 3.370 ns after the ``clk_core`` pin at the slow corner and
-1.575 ns at the fast one, and not at the pin. A minimum of 0.0 ns means the chip must hold an input until that
+and captured at the block's mean register arrival, 3.507 ns after the ``clk_core`` pin at the slow corner and
+1.625 ns at the fast one in rel-11, and not at the pin. A minimum of 0.0 ns means the chip must hold an input until that
 arrival. The sample port in func is the exception. It comes with its forwarded clock and counts from the
 ``clk_smp`` pin.
 
-The port registers stay close to the mean. In sign-off the 140 ``clk_core`` port registers were within 0.239 ns of it
-and the 41 ``clk_smp`` ones within 0.046 ns (slow). The record outputs held by 0.583 ns at the slow corner and 0.181 ns
-at the fast one (``rec_data[63]`` at both). In func ``scan_en`` and ``scan_mode`` are held at 0, so their
-budget binds only in shift.
+The port registers stay close to the mean. In rel-11's sign-off the 139 ``clk_core`` port registers were within
+0.206 ns of it and the 41 ``clk_smp`` ones within 0.081 ns (slow). The record outputs held by 0.658 ns at the slow
+corner and 0.245 ns at the fast one (``rec_data[11]`` at both). In func ``scan_en`` and ``scan_mode`` are held at 0,
+so their budget binds only in shift.
 
 Resets
 ------
@@ -176,8 +176,8 @@ The specification, section Clocks, resets and modes, gives the full behaviour. W
 synchronizer is bypassed (``rst_out_n = scan_mode ? rst_in_n : stage2``), so the tester drives both resets straight
 to the flip-flops. Both reset pins are bounded by a ``set_max_delay -ignore_clock_latency`` of 9.708 ns with no hold
 check and no input delay, so the chip's own path to the pin is not part of any budget. In shift mode the bound covers
-the whole reset tree, and its worst path (``rst_core_n`` to the enable of a clock gate in ``u_part0``'s allocator) had
-3.017 ns to spare in the flat run at the slow corner.
+the whole reset tree, and its worst path (``rst_core_n`` to the reset pin of
+``u_part3/u_front.g_channel[3].channel[62]``) had 2.524 ns to spare in rel-11's flat run at the slow corner.
 
 Power
 -----
@@ -209,9 +209,10 @@ lower edges of the full straps lie at y = 15.58 + 75.6 k um for VSS and 53.38 + 
 Every strap runs from x 3.84 to 6,520.32 um.
 
 TopMetal2 is the kit's last routing layer and the abstract blocks every layer over the whole outline, so the chip's
-grid can reach the straps only at their west and east ends, 3.84 um inside the outline. Both IR checks of rel-4 fed
-every TopMetal2 pin shape as an ideal source. The chip should therefore join every strap, at both ends. A grid that
-feeds fewer straps or one end only will drop more than the figures below, and that case was not analysed.
+grid can reach the straps only at their west and east ends, 3.84 um inside the outline. Both IR checks of rel-11 fed
+every TopMetal2 pin shape as an ideal source (45 of VDD and 44 of VSS in sign-off). The chip should therefore join
+every strap, at both ends. A grid that feeds fewer straps or one end only will drop more than the figures below, and
+that case was not analysed.
 
 Each level has its own share of the supply, 2% in the partition from its TopMetal1 pins and 1% at the top from its
 TopMetal2 pins (the locked limits of each level, and the Targets section of the readme). The shares add, so the
@@ -220,41 +221,41 @@ block takes up to 3% from its pins and the rest belongs to the chip.
 ==================================  =======  ===========================  =================================
 static IR drop                      limit    own check, VDD / VSS         sign-off, VDD / VSS
 ==================================  =======  ===========================  =================================
-btrx_part (rel-6)                   2%       3.3 mV 0.30% / 3.7 mV 0.35%  0.094% / 0.093%
-btrx_top, partitions loaded         1%       3.1 mV 0.29% / 3.7 mV 0.35%  0.045% / 0.057%
+btrx_part                           2%       3.9 mV 0.36% / 4.2 mV 0.38%  0.067% / 0.071%
+btrx_top, partitions loaded         1%       2.5 mV 0.23% / 4.3 mV 0.40%  0.047% / 0.047%
 ==================================  =======  ===========================  =================================
 
-The own checks' figures are from rel-7's own-check run (rel-6's partition, and the top before rel-7b's fourth ECO
-round, which rebuffered 35 nets), and the sign-off figures from rel-6's partition run and rel-7b's top. The project's own check assumes 0.2 toggles a
-cycle on every signal with the slow corner's Liberty, which gives 161 mW a partition and 677 mW for the whole block,
-with each partition drawing the power of its own run. The sign-off command's power check ran the bench's workload at
-the typical corner and gave 67.2 mW a partition (34.7 mW of it clock) and 279.0 mW for the whole block. Its IR check
-is static with ideal supplies and does not say which power it spread.
+Every figure in the table is from rel-11, the own checks from its own-check run and the others from its two
+sign-off runs. The project's own check assumes 0.2 toggles a cycle on every signal with the slow corner's Liberty,
+which gives 184 mW a partition and 769 mW for the whole block, with each partition drawing the power of its own run.
+The sign-off command's power check ran the bench's workload at the typical corner and gave 78.31 mW a partition
+(39.53 mW of it clock) and 323.3 mW for the whole block. Its IR check is static with ideal supplies and does not say
+which power it spread.
 
 Layers and keep-outs
 --------------------
 
 The top routes signals on Metal2 to TopMetal2 and clocks on Metal4 to TopMetal2. The partitions stop at TopMetal1
-and have their pins on Metal4 along their spine edges. Signal wire by layer, from the sign-off reports of rel-7b's
-top and rel-6's partition:
+and have their pins on Metal4 along their spine edges. Signal wire by layer, from rel-11's sign-off reports of both
+levels:
 
 =========  ============  ============
 layer      btrx_top      btrx_part
 =========  ============  ============
-Metal2     301.3 mm      1,074.5 mm
-Metal3     902.9 mm      1,499.0 mm
-Metal4     96.7 mm       648.2 mm
-Metal5     458.4 mm      626.2 mm
-TopMetal1  1.2 mm        0.8 mm
-TopMetal2  31.3 mm       none
+Metal2     297.1 mm      1,222.1 mm
+Metal3     875.0 mm      1,728.3 mm
+Metal4     84.7 mm       709.0 mm
+Metal5     469.2 mm      777.4 mm
+TopMetal1  2.1 mm        1.4 mm
+TopMetal2  20.5 mm       none
 =========  ============  ============
 
 ``btrx_top.lef`` obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes nothing across the block
 and reaches it only at its pins. The flow's placement blockages all lie inside the block. They cover the partitions
 with a 2 um halo and the channel between the partition columns (x 3,238.08 to 3,286.08 um, in both rows), and inside
 each partition a 20 um halo round each SRAM, 10 um on its pin edge. The project defines no halo outside the
-outline. The block carries no metal fill (``6_1_fill`` copies the routed database unchanged), and neither sign-off
-run checked density.
+outline. The block carries no metal fill (``6_1_fill`` copies the routed database unchanged), and neither of
+rel-11's sign-off runs checked density.
 
 SRAMs
 -----
@@ -274,31 +275,31 @@ macro pins                                                   tie    reason
 ===========================================================  =====  =========================================
 
 In the final netlist each tied pin has a tie cell of its own (sg13g2_tiehi or sg13g2_tielo), for instance
-``u_buffer.u_ring.u_sram.u_macro_4552`` on the ring's ``A_DLY``. No BIST pin reaches the block's edge and scan takes
-in flip-flops only, so the chip has no way to test the memories. The SRAM models ignore ``A_DLY`` and the sign-off
-command does not judge it (``signoff help closing``), so its tie rests on the RTL and the netlist alone.
+``u_buffer.u_ring.u_sram.u_macro_5630`` on the ring's ``A_DLY`` in rel-11. No BIST pin reaches the block's edge and
+scan takes in flip-flops only, so the chip has no way to test the memories. The SRAM models ignore ``A_DLY`` and the
+sign-off command does not judge it (``signoff help closing``), so its tie rests on the RTL and the netlist alone.
 
 Scan
 ----
 
-Every flip-flop is a scan flop, 56,451 in all. Each partition has two chains of 6,699 flops, stitched by location
+Every flip-flop is a scan flop, 65,228 in all. Each partition has two chains of 7,797 flops, stitched by location
 after global placement. At the top, ``scan_in[n]`` enters chain ``n mod 2`` of partition ``n / 2`` straight from the
 port, and the top's flip-flops follow that partition's ``scan_out`` on their way to ``scan_out[n]``:
 
 =====  =================================  ==============================  ======
 chain  path                               top flip-flops                  flops
 =====  =================================  ==============================  ======
-0      ``u_part0`` chain 0, then the top  392 on ``clk_smp``              7,091
-1      ``u_part0`` chain 1, then the top  353 on ``clk_core``             7,052
-2, 3   ``u_part1`` chains 0 and 1         353 on ``clk_core`` each        7,052
-4, 5   ``u_part2`` chains 0 and 1         353 on ``clk_core`` each        7,052
-6      ``u_part3`` chain 0                353 on ``clk_core``             7,052
-7      ``u_part3`` chain 1                349 on ``clk_core``             7,048
+0      ``u_part0`` chain 0, then the top  392 on ``clk_smp``              8,189
+1      ``u_part0`` chain 1, then the top  352 on ``clk_core``             8,149
+2, 3   ``u_part1`` chains 0 and 1         352 on ``clk_core`` each        8,149
+4, 5   ``u_part2`` chains 0 and 1         352 on ``clk_core`` each        8,149
+6      ``u_part3`` chain 0                352 on ``clk_core``             8,149
+7      ``u_part3`` chain 1                348 on ``clk_core``             8,145
 =====  =================================  ==============================  ======
 
-The counts are from the stitch step's log (``FLW-0021`` and ``FLW-0022``), and rel-7's scan check shifted a pattern
-of 384 bits through every chain of the final netlists (rel-6's partition and rel-7's top). That check is a zero-delay shift in Verilator, and no test
-patterns or fault coverage exist for the block.
+The counts are from rel-11's stitch step (``FLW-0021`` and ``FLW-0022``), and rel-11's scan check shifted a pattern
+of 384 bits through both chains of the partition's final netlist and all eight of the top's. That check is a
+zero-delay shift in Verilator, and no test patterns or fault coverage exist for the block.
 
 Shift mode holds ``scan_en`` and ``scan_mode`` at 1 by case analysis, and func holds both at 0. In shift both clocks
 run at 40 ns on the same rising edge. Chain 0 passes from ``clk_core`` flops in ``u_part0`` to ``clk_smp`` flops
@@ -313,20 +314,21 @@ Antennas
 
 OpenROAD's abstract of a hardened block carries no antenna areas, so the top's router cannot see the gates inside a
 partition that a top wire reaches. Before global routing the top therefore places a sg13g2_antennanp beside every
-signal input of every partition and beside every top gate that a partition output drives (``pre_route.tcl``), 1,132
-in all, 283 a partition (``FLW-0080``). Antenna repair after routing and after each ECO round added the rest, so the
-routed top holds 1,244 antennanp cells, and the partition 28 of its own (counted in the views' netlists). The sign-off
-antenna check found no net over the rule at either level, but at the top it notes that it could not check the
-partitions' inputs, for want of ANTENNAGATEAREA in their LEF.
+signal input of every partition and beside every top gate that a partition output drives (``pre_route.tcl``), 1,140
+in all, 285 a partition (``FLW-0080``, rel-11). Antenna repair after routing and after each ECO round added the rest.
+In rel-11 the routed top holds 1,201 antennanp cells and the partition 423 of its own, counted in the views'
+netlists. rel-11's sign-off antenna check found no net over the rule at either level, but at the top it notes that
+it could not check the partitions' inputs, for want of ANTENNAGATEAREA in their LEF.
 
 The sign-off command's notes on closing (``signoff help closing``) say that neither the sign-off check nor the kit's
 antenna deck sees most antennas across a hardened block's edge, and give a stricter copy of the deck
 (``make btrx_top-antenna-strict``). Its run on rel-4's top is recorded in run views-1. On rel-7b's top it found
 none of rel-4's places, but two gates inside bank 2's SRAM of the partition at a ratio of 228.4, over the 220 that
 the notes let stand (run rel-7b). The partition's ECO now puts one sg13g2_antennanp beside each SRAM input net with
-fewer than eight loads, just outside the macro's edge (``eco_edit.tcl``). A trial with one on every SRAM input net
-passed the strict deck on the partition (run rel-8). The committed version has not been through the strict deck or
-sign-off yet.
+fewer than eight loads, just outside the macro's edge (``eco_edit.tcl``), 372 of them in rel-11 (``FLW-0074``). With
+that step the deck passed on rel-9's partition (worst ratio 203.3) and on rel-10's top, whose worst place lies inside
+a partition at a ratio of 205.2, over the limit of 200 but within the 220 that may stand (runs rel-9 and rel-10).
+The deck has not been run to the end on rel-11's top, so rel-10's result is the latest for the whole block.
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
 inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.
@@ -378,8 +380,9 @@ A few points need care when the views are used:
   corner that made clock-to-output 14 ps later, which the top's sign-off would read as hold margin that flat timing
   does not have, and moved the input setup and hold requirements by 8 ps.
 * ``btrx_top_latency.txt`` holds the minimum, mean and maximum clock arrival at the slow corner over the top's
-  register pins, read with a sg13g2_buf_16 driving the clock pin. It is the figure the top's clock balance uses, not
-  a latency per corner.
+  register pins, read with a sg13g2_buf_16 driving the clock pin. It is the figure the top's clock balance uses,
+  not a latency per corner. The abstract stage writes it into the top's results folder, and ``make views`` does not
+  copy it.
 * ``make btrx_top-abstract-accuracy`` times the top through the partitions' Liberty views and again with the
   partition's netlist and SPEF linked into every ``u_partN``, and gives the difference in worst slack and on the
   paths through each partition's pins.
@@ -387,23 +390,25 @@ A few points need care when the views are used:
 What was not run or rests on an estimate
 ----------------------------------------
 
-* The runs quoted here did not use the sign-off command's ``--release`` bars (``release`` is false in their
-  reports), and the top's drc check has not run on rel-7b's layout (it passed on rel-4's). The release build runs
-  every check of both levels with those bars.
+* rel-11's sign-off runs did not use the sign-off command's ``--release`` bars (``release`` is false in both
+  reports). The release build runs every check of both levels with those bars.
+* The top's rtl check failed in rel-11, with 1,009 of 2,913 registers not proved against the RTL and the cause not
+  found. The other checks of the top, drc and lvs among them, passed on rel-11's layout.
+* The partition's utilization of 56.8% is over the 53% of the specification and is listed as open.
 * The kit's extra DRC decks were left out at both levels (``[decks]`` of each configuration), as the command leaves
   them out above 10,000 cells. Density was not checked, and the block has no metal fill.
 * The SRAMs' insides are black boxes to DRC and LVS, and so is the partition at the top, whose passing run the top's
   check takes as clean.
 * The partitions' inputs were not antenna-checked at the top, and the stricter antenna deck is no part of sign-off
-  (see Antennas and run views-1).
+  and has no result on rel-11's top yet (see Antennas).
 * Parasitics come from one nominal extraction, with the slow and fast corners made by scaling capacitance by 1.12 and
   0.88. Resistance is not scaled.
-* The top's sign-off timing reads the partitions as Liberty views. The flat run reads both netlists, and in rel-7b
+* The top's sign-off timing reads the partitions as Liberty views. The flat run reads both netlists, and in rel-11
   it found no loaded driver without parasitics and printed no partly annotated one (rel-4's had 67).
 * The fast corner pairs the cells at -40 C with SRAM views at -55 C. No part of the block has only a typical view.
 * IR drop is static, fed at every TopMetal2 pin shape as an ideal source, and no current-density limit was checked.
 * Power comes from a zero-delay workload run, so glitch power is left out, and the top counts each partition at the
-  67.17 mW of the partition's run.
+  78.31 mW of the partition's run (rel-11).
 * Scan was checked by a zero-delay shift only. The capture setting is not a sign-off mode, the crossing check did not
   search shift mode, and the reset bypass in shift is listed with a reason and not verified.
 * ``A_DLY`` of the SRAMs is judged by no check.

@@ -34,7 +34,13 @@ export REMOVE_ABC_BUFFERS = 1
 # State machines keep the RTL's encoding. In rel-9 synthesis recoded the allocator's two-bit
 # job state into four bits, and sign-off's rtl check, which pairs each register with its RTL
 # register, failed on the 107 registers of that machine while equiv passed.
-export SYNTH_ARGS = -nofsm
+#
+# Read ports keep their registers where the RTL has them (-nordff). In rel-11 Yosys turned the
+# merger's rate decode of the packet type into a 16-entry ROM and merged it with the header
+# checker's output registers, which left two flip-flops without an RTL partner, and the top's
+# rtl check failed on the merger's rate register. Synthesized with -nordff, the top passes it,
+# and the partition's netlist comes out the same, byte for byte.
+export SYNTH_ARGS = -nofsm -nordff
 
 # FLOORPLAN
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/common/tracks.tcl
