@@ -107,7 +107,24 @@ in a scratch folder with the flow's default synthesis arguments (no ``-nofsm``):
 ``-nofsm`` is not the cause. After Yosys's coarse steps the header checker still has only its four named output
 registers; the two flip-flops appear in the fine steps. The top's rtl check passed in rel-4 and rel-7b, before the
 header checker's rate evidence and the ingest's row clocks changed in rel-9. gatesim and equiv pass on this netlist.
-The cause is not found, and the miss stands in ``signoff/pending``.
+
+The two flip-flops come from the merger's rate decode. After Yosys's coarse steps the top holds a 16-entry, 2-bit ROM
+(``proc_rom`` of the ``case (packet_type)`` in the merger) whose read port is clocked by the header checker's output
+clock and addressed by the next state of ``out_header[6:3]``: the memory step had merged the ROM with the output
+registers, so the decode moved ahead of them. Two tries with the rtl check alone (``--only rtl``, on a scratch copy
+of the top's configuration whose ``files`` name a synthesized netlist and its floorplan database):
+
+===============================================  ========================================================
+netlist                                          rtl check
+===============================================  ========================================================
+rel-11's synthesis (``-nofsm``)                  FAIL, 2 of 2,941 registers differ: ``u_merger.rate[0]``,
+                                                 ``u_merger.rate[1]``
+synthesized again with ``-nofsm -nordff``        PASS, 6 of 6 items, 12 s
+===============================================  ========================================================
+
+Synthesis now runs with ``-nordff`` at both levels (``flow/common/kit.mk``, 0c8d889), so that read ports keep their
+registers where the RTL has them. The partition's netlist synthesized with it is byte for byte the same as rel-11's.
+The top has not been built to GDS with it, so the miss stays in ``signoff/pending`` until the next run.
 
 Own checks
 ----------

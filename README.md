@@ -23,13 +23,17 @@ before it and passes now.
 
 * The partition passes its whole sign-off run: SIGNOFF PASS btrx_part, 29 checks, with the figures recorded in
   `runs/signoff.csv`.
-* The top's sign-off run fails one check, `rtl`: 1,009 of 2,913 registers are not proved against the RTL. The merger's
-  rate register reads two flip-flops that synthesis made without names in the header checker, and the ingest's read
-  side sits behind the counters' top bits that synthesis merges. Gate-level simulation (24 of 24 runs) and `equiv`
-  pass. The other 29 checks pass, among them slack (setup +0.542 ns, hold +0.021 ns), DRC, LVS, coverage and mutants. The cause is not found yet; it stands in `signoff/pending`.
+* The top's sign-off run fails one check, `rtl`: 1,009 of 2,913 registers are not proved against the RTL. Yosys made
+  a ROM of the merger's rate decode and merged it with the header checker's output registers, which left two
+  flip-flops without an RTL partner behind the merger's rate register. Gate-level simulation (24 of 24 runs) and
+  `equiv` pass. The other 29 checks pass, among them slack (setup +0.542 ns, hold +0.021 ns), DRC, LVS, coverage and
+  mutants. Synthesis now keeps read-port registers (`-nordff`, 0c8d889). The top synthesized so passes the rtl check
+  at floorplan, and the partition's netlist does not change. The top has not been rebuilt with it, so the miss stands
+  in `signoff/pending`.
 * Every own check passes but partition utilization: 56.8% after placement against 53%, in the outline frozen with the
-  RTL and the locked die area (listed in `signoff/pending`). The flat clock spread is 0.494 ns (0.7 ns), after the top's
-  ECO gained a round that re-centres its clock window on the partitions' (rel-10 missed at 0.732 ns).
+  RTL and the locked die area (listed in `signoff/pending`). The flat clock spread is 0.494 ns (0.7 ns). rel-10 missed
+  it at 0.732 ns because the top's clock window moved after the first ECO round. The ECO now reads the window again
+  after its last round and re-centres it when it is off; in rel-11 it was centred, so no such round ran.
 * STRICTLINE
 * The bench gained three cases after rel-11's sign-off runs (`case_limit`, `case_lower`, `case_lone`, run mutants-4),
   and the partition's sign-off bench now runs the top's twelve run lines. They change no RTL. Together they kill the
@@ -66,7 +70,7 @@ Figures are from run rel-11 (`runs/rel-11.rst`), which built both levels from th
 | routing, antennas | no DRC, no antenna violation | no router violation, open or short, and no antenna violation, at both levels in sign-off | rel-11 | met |
 | DRC, LVS | clean, no waiver | clean at both levels in sign-off (the kit's decks; the extra decks left out, as at a release) | rel-11 | met |
 | strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | STRICT | rel-11 | STRICTSTATUS |
-| register comparison with the RTL (sign-off `rtl`) | every register proved | partition: passes; top: 1,009 of 2,913 registers not proved (Status) | rel-11 | missed |
+| register comparison with the RTL (sign-off `rtl`) | every register proved | partition: passes; top: 1,009 of 2,913 registers not proved (Status); with `-nordff` the top's synthesized netlist passes at floorplan | rel-11 | missed |
 | scan | every chain shifts | partition's two chains (7,797 flip-flops each) and the top's eight through the partitions (own check) | rel-11 | met |
 | control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-11 | met |
 | coverage (lines, branches) | 90% | partition 99.24%, 98.78%; top 99.58%, 98.76% | rel-11 | met |
