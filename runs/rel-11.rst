@@ -187,3 +187,12 @@ The same netlist without a mutant passes both lines. Survivors 4 and 90 are ther
 the edge of the correlator's distance. 100 needs descriptors 0 and 2 to be compared in an order that decides a
 give-way or a list place. 101 has the written argument of mutants-1. These four are listed as weaknesses of the
 bench; no case for them was written in this run.
+
+Run mutants-4 then wrote ``case_limit``, ``case_lower`` and ``case_lone`` for those four, and the partition's
+configuration took the top's twelve run lines. With them, partial runs of the partition's sign-off on rel-11's
+netlist gave::
+
+    signoff run -j 3 signoff/btrx_part.toml --only bench --out ...     PASS  bench  15 of 15 items passed (354 s of runs)
+    signoff run -j 4 signoff/btrx_part.toml --only mutants --out ...   PASS  mutants  30 of 30 and 20 of 20 caught (1,622 s)
+
+These are partial runs; the partition's whole run of rel-11 is the one with nine lines.

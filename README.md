@@ -38,7 +38,8 @@ before it and passes now.
 * The bench gained three cases after rel-11's sign-off runs (`case_limit`, `case_lower`, `case_lone`, run mutants-4),
   and the partition's sign-off bench now runs the top's twelve run lines. They change no RTL. Together they kill the
   six partition mutants that survived rel-11's partition run, on the sign-off command's own mutated netlist. A partial
-  partition run of `bench` with the new lines passed (15 of 15 items); PMUTLINE
+  partition run of `bench` with the new lines passed (15 of 15 items, 354 s of runs), and a partial run of `mutants`
+  caught 30 of 30 and 20 of 20 (1,622 s at four cores), against rel-11's 27 of 30 and 17 of 20.
 
 The RTL was frozen at ec530b4 with the outline that 53% partition utilization gives (partition 3,218.88 x 1,512.00 um,
 die 6,524.16 x 3,262.14 um). Seven changes followed, each listed in `doc/plan.rst` with its reason, then the mends of
@@ -74,7 +75,7 @@ Figures are from run rel-11 (`runs/rel-11.rst`), which built both levels from th
 | scan | every chain shifts | partition's two chains (7,797 flip-flops each) and the top's eight through the partitions (own check) | rel-11 | met |
 | control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-11 | met |
 | coverage (lines, branches) | 90% | partition 99.24%, 98.78%; top 99.58%, 98.76% | rel-11 | met |
-| mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 27 of 30 and 17 of 20; top 30 of 30 and 16 of 20 (two more proved equivalent; survivors 98, 99, 108 and 109). The partition's six survivors are killed by cases added after the run (Status) | rel-11 | met on the bars |
+| mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 27 of 30 and 17 of 20; top 30 of 30 and 16 of 20 (two more proved equivalent; survivors 98, 99, 108 and 109). The partition's six survivors are caught with the bench lines added after the run: 30 of 30 and 20 of 20 in a partial run (Status) | rel-11 | met on the bars |
 
 
 ## Use
