@@ -1985,6 +1985,17 @@ def close_time(capture, channel):
     return min(int(stream[0][i]) for i, e in capture.events[channel].items() if e["closed"])
 
 
+def gives_way(name, capture, partition, opens, last, older, younger):
+    """The last burst finds every descriptor taken, the older spent burst gives way and the younger confirms later."""
+    entry = only_entry(name, capture.trace[partition])
+    assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", last, 12), \
+        f"{name}: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
+    assert entry["outcome"] == ("expired", older), f"{name}: {last} opens with {entry['outcome']}"
+    spent = sorted(c for c, b in entry["bursts"].items() if b["spent"])
+    assert spent == [older, younger], f"{name}: spent bursts {spent} when {last} opens"
+    assert hit_time(capture, younger) > opens[last], f"{name}: B1 confirms before {last} opens"
+
+
 def case_order():
     s = Scenario("case_order", 540, 52)
     s.configure(2, partitions=(1,))
@@ -2021,13 +2032,7 @@ def case_order():
         order = sorted(opens, key=lambda c: opens[c])
         assert order == [20, 21, 22, 23, 24, 25, 26, 27, 32, 33, 34, 35, 36, 37], f"case_order: opens {opens}"
         assert opens[27] < close_time(capture, 20) < opens[32], "case_order: B0 does not end between A and B1"
-        entry = only_entry("case_order", capture.trace[1])
-        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 37, 12), \
-            f"case_order: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
-        assert entry["outcome"] == ("expired", 27), f"case_order: 37 opens with {entry['outcome']}"
-        spent = sorted(c for c, b in entry["bursts"].items() if b["spent"])
-        assert spent == [27, 32], f"case_order: spent bursts {spent} when 37 opens"
-        assert hit_time(capture, 32) > opens[37], "case_order: B1 confirms before 37 opens"
+        gives_way("case_order", capture, 1, opens, last=37, older=27, younger=32)
 
     def from_air(records, responses):
         model_errors("case_order", records, ((32, late),))
@@ -2223,13 +2228,7 @@ def case_lower():
         closes = {c: close_time(capture, c) for c in opens if any(e["closed"] for e in capture.events[c].values())}
         assert all(closes[c] > opens[17] for c in closes if c not in (0, 8)), \
             f"case_lower: a burst other than B0 and Y ends before 17 opens, closes {closes}"
-        entry = only_entry("case_lower", capture.trace[0])
-        assert (entry["kind"], entry["channel"], entry["descriptors"]) == ("open", 17, 12), \
-            f"case_lower: {entry['kind']} of channel {entry['channel']} found {entry['descriptors']} descriptors"
-        assert entry["outcome"] == ("expired", 7), f"case_lower: 17 opens with {entry['outcome']}"
-        spent = sorted(c for c, b in entry["bursts"].items() if b["spent"])
-        assert spent == [7, 12], f"case_lower: spent bursts {spent} when 17 opens"
-        assert hit_time(capture, 12) > opens[17], "case_lower: B1 confirms before 17 opens"
+        gives_way("case_lower", capture, 0, opens, last=17, older=7, younger=12)
 
     def from_air(records, responses):
         model_errors("case_lower", records, ((12, late),))
