@@ -7,8 +7,8 @@ out on TopMetal2. The behaviour of the ports is in the interface note (Roach-BTR
 
 The figures in these notes are from run rel-11, which built both levels at e102b51. That RTL holds the six port mends
 of rel-9 and takes c* from the DPSK sync tone (edr-1). Figures are taken from rel-11's build folder, its two sign-off
-reports and its own checks, unless another run is named. The supply straps and the strict antenna deck were not
-measured again in rel-11, and their figures keep the run that made them.
+reports and its own checks, unless another run is named. The supply straps were not measured again in rel-11, and
+their figures keep the run that made them.
 
 These notes are not yet those of a release. In rel-11 the partition passed its sign-off run (29 checks). The top
 passed 29 checks and failed rtl, which could not prove the next state of 1,009 of the top's 2,913 registers against
@@ -328,7 +328,10 @@ the notes let stand (run rel-7b). The partition's ECO now puts one sg13g2_antenn
 fewer than eight loads, just outside the macro's edge (``eco_edit.tcl``), 372 of them in rel-11 (``FLW-0074``). With
 that step the deck passed on rel-9's partition (worst ratio 203.3) and on rel-10's top, whose worst place lies inside
 a partition at a ratio of 205.2, over the limit of 200 but within the 220 that may stand (runs rel-9 and rel-10).
-The deck has not been run to the end on rel-11's top, so rel-10's result is the latest for the whole block.
+On rel-11's top the deck found 8 markers at 2 places, both at a ratio of 378.0, beyond the 220 that may stand. Both
+are on the input of ``wire8403`` (sg13g2_buf_1), a long-wire buffer that the ECO placed in the spine on
+``cfg_rdata[26]``, the net from a partition output. This is not mended yet, and the block should not be taken as
+free of antenna faults until it is.
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
 inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.
@@ -400,7 +403,7 @@ What was not run or rests on an estimate
 * The SRAMs' insides are black boxes to DRC and LVS, and so is the partition at the top, whose passing run the top's
   check takes as clean.
 * The partitions' inputs were not antenna-checked at the top, and the stricter antenna deck is no part of sign-off
-  and has no result on rel-11's top yet (see Antennas).
+  and fails on rel-11's top at one buffer input (see Antennas).
 * Parasitics come from one nominal extraction, with the slow and fast corners made by scaling capacitance by 1.12 and
   0.88. Resistance is not scaled.
 * The top's sign-off timing reads the partitions as Liberty views. The flat run reads both netlists, and in rel-11

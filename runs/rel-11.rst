@@ -156,6 +156,21 @@ Flat timing's per-level table at the slow corner::
     u_part2 flops    15594    3.429    3.863
     u_part3 flops    15594    3.488    3.922
 
+Strict antenna deck
+-------------------
+
+``make btrx_top-antenna-strict`` on rel-11's top GDS (one thread, 07:44 to 08:35, 5.3 GB)::
+
+    Ant.b_Metal4: 2 markers, worst ratio 378.0, limit 200.0
+    ...
+         378.0  btrx_top (2701.02,1705.54)-(2701.15,1706.09)  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2  over
+         378.0  btrx_top (2701.02,1707.12)-(2701.15,1707.96)  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2  over
+    ANTENNA_STRICT FAIL: 8 markers at 2 places, 2 beyond what may stand (metal ratio 220 against the limit of 200)
+
+Both places lie in ``wire8403``, an ``sg13g2_buf_1`` in the spine whose input is ``cfg_rdata[26]``, driven from a
+partition output; the ECO's repair put that buffer on the long wire. rel-10's top passed the deck at 205.2. The
+sign-off antenna check passes on rel-11. We have not mended it; it is listed in ``signoff/pending``.
+
 Partition mutant survivors
 --------------------------
 

@@ -34,7 +34,9 @@ before it and passes now.
   RTL and the locked die area (listed in `signoff/pending`). The flat clock spread is 0.494 ns (0.7 ns). rel-10 missed
   it at 0.732 ns because the top's clock window moved after the first ECO round. The ECO now reads the window again
   after its last round and re-centres it when it is off; in rel-11 it was centred, so no such round ran.
-* STRICTLINE
+* The strict antenna deck on rel-11's top GDS finds 2 places at a ratio of 378.0, beyond the 220 that may stand
+  (limit 200). Both are on the input of `wire8403`, a `buf_1` that the ECO put in the spine on `cfg_rdata[26]`, a
+  partition output. The sign-off antenna check passes. The miss is listed in `signoff/pending` and not mended yet.
 * The bench gained three cases after rel-11's sign-off runs (`case_limit`, `case_lower`, `case_lone`, run mutants-4),
   and the partition's sign-off bench now runs the top's twelve run lines. They change no RTL. Together they kill the
   six partition mutants that survived rel-11's partition run, on the sign-off command's own mutated netlist. A partial
@@ -70,7 +72,7 @@ Figures are from run rel-11 (`runs/rel-11.rst`), which built both levels from th
 | static IR drop per rail | 2% partition, 1% top | partition VDD 0.36%, VSS 0.38%; top VDD 0.23%, VSS 0.40% (own check); partition 0.071% in sign-off | rel-11 | met |
 | routing, antennas | no DRC, no antenna violation | no router violation, open or short, and no antenna violation, at both levels in sign-off | rel-11 | met |
 | DRC, LVS | clean, no waiver | clean at both levels in sign-off (the kit's decks; the extra decks left out, as at a release) | rel-11 | met |
-| strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | STRICT | rel-11 | STRICTSTATUS |
+| strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | 2 places at 378.0 (8 markers), both at the input of `wire8403` on `cfg_rdata[26]` in the spine; rel-10's top passed at 205.2 | rel-11 | missed |
 | register comparison with the RTL (sign-off `rtl`) | every register proved | partition: passes; top: 1,009 of 2,913 registers not proved (Status); with `-nordff` the top's synthesized netlist passes at floorplan | rel-11 | missed |
 | scan | every chain shifts | partition's two chains (7,797 flip-flops each) and the top's eight through the partitions (own check) | rel-11 | met |
 | control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-11 | met |
