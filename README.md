@@ -30,9 +30,9 @@ before it and passes now.
   mutants. Synthesis now keeps read-port registers (`-nordff`, 0c8d889). The top synthesized so passes the rtl check
   at floorplan, and the partition's netlist does not change. The top has not been rebuilt with it, so the miss stands
   in `signoff/pending`.
-* Every own check passes but partition utilization: 56.8% after placement against 53%, in the outline frozen with the
-  RTL and the locked die area (listed in `signoff/pending`). The flat clock spread is 0.494 ns (0.7 ns). rel-10 missed
-  it at 0.732 ns because the top's clock window moved after the first ECO round. The ECO now reads the window again
+* Every own check that `make signoff` runs passes but partition utilization: 56.8% after placement against 53%, in the
+  outline frozen with the RTL and the locked die area (listed in `signoff/pending`). The flat clock spread is 0.494 ns
+  (0.7 ns). rel-10 missed it at 0.732 ns because the top's clock window moved after the first ECO round. The ECO now reads the window again
   after its last round and re-centres it when it is off; in rel-11 it was centred, so no such round ran.
 * The strict antenna deck on rel-11's top GDS finds 2 places at a ratio of 378.0, beyond the 220 that may stand
   (limit 200). Both are on the input of `wire8403`, a `buf_1` that the ECO put in the spine on `cfg_rdata[26]`, a
