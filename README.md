@@ -95,6 +95,8 @@ aims at, because the workload run needs 8 ms of traffic. A clean-clone run with 
 1,575 s (26 minutes, no target failed, beside other runs on the machine), most of it the top's mutants (1,571 s, 30 of
 30 and 16 of 20); the floorplan check reports the listed utilization miss as open. Later commits change documents,
 the pending list, the flow's synthesis arguments and the case generator's checks (the cases regenerate unchanged).
+After the synthesis change, the partition through global placement with its checks and the early sign-off of both
+levels passed again on a clean clone at e138ea3.
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
