@@ -52,32 +52,33 @@ the mends.
 ## Targets
 
 Figures are from run rel-11 (`runs/rel-11.rst`), which built both levels from the RTL at e102b51 with
-`SIGNOFF_RECORD=--record make -j2 signoff`, unless the row names another run.
+`SIGNOFF_RECORD=--record make -j2 signoff`, unless the row names another run. The status column says what is met and what is open; every open item
+stands in `signoff/pending` with its figure and cause.
 
-| target | specification | measured | run | status |
-|---|---|---|---|---|
-| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV; at least 0.2 ns at the top (closure) | partition +0.708 ns, top +0.542 ns in sign-off; flat +0.515 ns at the record output's clock gate | rel-11 | met |
-| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-11 | met |
-| hold, slow and fast corners | 50 ps uncertainty | partition +0.046 ns, top +0.021 ns in sign-off; flat +0.203 ns slow, +0.021 ns fast | rel-11 | met |
-| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run of both sign-off benches, counted to the last corrected phase | rel-11 | met |
-| sustained workload | no burst lost | 0 lost in the workload run (320 energy-only bursts of 20 to 170 us over the other channels); a packet beside four young energy-only bursts is stored (`case_young`) | rel-11 | met |
-| EDR symbols at any sample timing | every symbol of a clean packet | model sweep of 41 timings and three seeds: no wrong step, rate, seed or TYPE at either rate (worst 8DPSK step 13.7 degrees, worst 2 Mb/s step 36.6); `case_eighth` passes on the RTL | model-3, edr-1 | met |
-| slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | no pin over its limits at either level in sign-off; the top's worst load 164.7 fF against 300 fF | rel-11 | met |
-| partition utilization | 53% after placement | 56.8% (own check; cells 1.595 mm2, macros 1.149 mm2, core 4.831 mm2) | rel-11 | missed |
-| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,573 | rel-11 | met |
-| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 8,007 of the top's own (sign-off size check) | rel-11 | met |
-| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-11 | met |
-| core clock insertion, flat with derates | 5.1 ns | 3.922 ns at the slow corner | rel-11 | met |
-| core clock skew over every flip-flop, flat | 0.7 ns | 0.494 ns at the slow corner (0.273 ns fast) | rel-11 | met |
-| static IR drop per rail | 2% partition, 1% top | partition VDD 0.36%, VSS 0.38%; top VDD 0.23%, VSS 0.40% (own check); partition 0.071% in sign-off | rel-11 | met |
-| routing, antennas | no DRC, no antenna violation | no router violation, open or short, and no antenna violation, at both levels in sign-off | rel-11 | met |
-| DRC, LVS | clean, no waiver | clean at both levels in sign-off (the kit's decks; the extra decks left out, as at a release) | rel-11 | met |
-| strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | 2 places at 378.0 (8 markers), both at the input of `wire8403` on `cfg_rdata[26]` in the spine; rel-10's top passed at 205.2 | rel-11 | missed |
-| register comparison with the RTL (sign-off `rtl`) | every register proved | partition: passes; top: 1,009 of 2,913 registers not proved (Status); with `-nordff` the top's synthesized netlist passes at floorplan | rel-11 | missed |
-| scan | every chain shifts | partition's two chains (7,797 flip-flops each) and the top's eight through the partitions (own check) | rel-11 | met |
-| control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-11 | met |
-| coverage (lines, branches) | 90% | partition 99.24%, 98.78%; top 99.58%, 98.76% | rel-11 | met |
-| mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 27 of 30 and 17 of 20; top 30 of 30 and 16 of 20 (two more proved equivalent; survivors 98, 99, 108 and 109). The partition's six survivors are caught with the bench lines added after the run: 30 of 30 and 20 of 20 in a partial run (Status) | rel-11 | met on the bars |
+| target | specification | measured | run | commit | status |
+|---|---|---|---|---|---|
+| core clock, setup at the slow corner | 9.708 ns, 0.3 ns uncertainty, 5% OCV; at least 0.2 ns at the top (closure) | partition +0.708 ns, top +0.542 ns in sign-off; flat +0.515 ns at the record output's clock gate | rel-11 | e102b51 | met |
+| ingest clock | 12.5 ns, asynchronous | met in the top's sign-off | rel-11 | e102b51 | met |
+| hold, slow and fast corners | 50 ps uncertainty | partition +0.046 ns, top +0.021 ns in sign-off; flat +0.203 ns slow, +0.021 ns fast | rel-11 | e102b51 | met |
+| re-read of a 5,742-sample packet | at most 5,800 cycles | 5,781 in the workload run of both sign-off benches, counted to the last corrected phase | rel-11 | e102b51 | met |
+| sustained workload | no burst lost | 0 lost in the workload run (320 energy-only bursts of 20 to 170 us over the other channels); a packet beside four young energy-only bursts is stored (`case_young`) | rel-11 | e102b51 | met |
+| EDR symbols at any sample timing | every symbol of a clean packet | model sweep of 41 timings and three seeds: no wrong step, rate, seed or TYPE at either rate (worst 8DPSK step 13.7 degrees, worst 2 Mb/s step 36.6); `case_eighth` passes on the RTL | model-3, edr-1 | 0f1b175, cb70dbb | met |
+| slew, capacitance, clock slew | the kit's limits, clock slew 150 ps | no pin over its limits at either level in sign-off; the top's worst load 164.7 fF against 300 fF | rel-11 | e102b51 | met |
+| partition utilization | 53% after placement | 56.8% (own check; cells 1.595 mm2, macros 1.149 mm2, core 4.831 mm2) | rel-11 | e102b51 | missed |
+| partition size (synthesized, buffers and ties aside) | 36,000 planned, at most 54,000 | 52,573 | rel-11 | e102b51 | met |
+| top size (synthesized, buffers and ties aside) | 28,000 planned, at most 42,000 | 8,007 of the top's own (sign-off size check) | rel-11 | e102b51 | met |
+| channel between partitions | at most 50 um | 48.00 um north and south (own check) | rel-11 | e102b51 | met |
+| core clock insertion, flat with derates | 5.1 ns | 3.922 ns at the slow corner | rel-11 | e102b51 | met |
+| core clock skew over every flip-flop, flat | 0.7 ns | 0.494 ns at the slow corner (0.273 ns fast) | rel-11 | e102b51 | met |
+| static IR drop per rail | 2% partition, 1% top | partition VDD 0.36%, VSS 0.38%; top VDD 0.23%, VSS 0.40% (own check); partition 0.071% in sign-off | rel-11 | e102b51 | met |
+| routing, antennas | no DRC, no antenna violation | no router violation, open or short, and no antenna violation, at both levels in sign-off | rel-11 | e102b51 | met |
+| DRC, LVS | clean, no waiver | clean at both levels in sign-off (the kit's decks; the extra decks left out, as at a release) | rel-11 | e102b51 | met |
+| strict antenna deck on the top's GDS | ratio at most 220 (the sign-off command's closing notes) | 2 places at 378.0 (8 markers), both at the input of `wire8403` on `cfg_rdata[26]` in the spine; rel-10's top passed at 205.2 | rel-11 | e102b51 | missed |
+| register comparison with the RTL (sign-off `rtl`) | every register proved | partition: passes; top: 1,009 of 2,913 registers not proved (Status); with `-nordff` the top's synthesized netlist passes at floorplan | rel-11 | e102b51 | missed |
+| scan | every chain shifts | partition's two chains (7,797 flip-flops each) and the top's eight through the partitions (own check) | rel-11 | e102b51 | met |
+| control outputs after reset, four-state | never unknown | RTL and the top's netlist (601 cycles, own check) | rel-11 | e102b51 | met |
+| coverage (lines, branches) | 90% | partition 99.24%, 98.78%; top 99.58%, 98.76% | rel-11 | e102b51 | met |
+| mutants | the sign-off command's bars, 85% of all and 70% of control mutants | partition 27 of 30 and 17 of 20; top 30 of 30 and 16 of 20 (two more proved equivalent; survivors 98, 99, 108 and 109). The partition's six survivors are caught with the bench lines added after the run (ff32a33): 30 of 30 and 20 of 20 in a partial run (Status) | rel-11 | e102b51 | met on the bars |
 
 
 ## Use
