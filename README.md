@@ -92,12 +92,9 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
 time. The bench runs take about 430 s of processor time together at the top, over the 40 s that the sign-off command
-aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 7098e4a passed in
-1,575 s (26 minutes, no target failed, beside other runs on the machine), most of it the top's mutants (1,571 s, 30 of
-30 and 16 of 20); the floorplan check reports the listed utilization miss as open. Later commits change documents,
-the pending list, the flow's synthesis arguments and the case generator's checks (the cases regenerate unchanged).
-After the synthesis change, the partition through global placement with its checks and the early sign-off of both
-levels passed again on a clean clone at e138ea3.
+aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 6e4801c passed in
+1,312 s (22 minutes, no target failed), most of it the top's mutants; the floorplan check reports the listed
+utilization miss as open. Later commits change only the README.
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
