@@ -66,7 +66,7 @@ stage_inputs.place =
 stage_inputs.cts = flow/common/cts.mk flow/common/clock_wires.tcl flow/common/clock_fanout.tcl flow/$(1)/clock.tcl flow/$(1)/$(1).sdc $(wildcard flow/$(1)/trunk.tcl)
 stage_inputs.route = $(wildcard flow/$(1)/pre_route.tcl)
 stage_inputs.eco = flow/$(1)/eco.tcl flow/common/eco_round.tcl flow/common/eco_check_rounds.tcl flow/common/reset_tree.tcl flow/common/extract.tcl $(wildcard flow/$(1)/clock_balance.tcl) \
-  $(wildcard flow/$(1)/clock_window.tcl)   $(wildcard flow/$(1)/eco_edit.tcl)
+  $(wildcard flow/$(1)/clock_window.tcl) $(wildcard flow/$(1)/eco_edit.tcl) $(wildcard flow/$(1)/edge_diodes.tcl)
 stage_inputs.finish =
 stage_inputs.abstract = flow/common/abstract.tcl flow/common/clock_latency.tcl
 

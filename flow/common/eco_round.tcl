@@ -76,6 +76,11 @@ if {[info exists reset_port]} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.02
+# A level can add cells of its own after repair and before placement, such as the top's
+# diodes beside loads that repair gave to partition outputs (flow/btrx_top/edge_diodes.tcl).
+if {[info exists repair_edit]} {
+  eval $repair_edit
+}
 detailed_placement
 
 # Nets whose pins changed lose their wires and are routed again.
