@@ -13,6 +13,9 @@ set ::env(CAP_MARGIN) 30
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
+# Every round gives a diode to each load that its repair adds on a partition output's net.
+source [file join [file dirname [info script]] edge_diodes.tcl]
+set repair_edit edge_diodes
 source [file join [file dirname [info script]] .. common eco_round.tcl]
 
 # LATER ROUNDS
