@@ -201,6 +201,43 @@ formal-cfg-dec:
 	$(if $(FORMAL_FAULT),patch -d $(FORMAL_DIR) -p1 < $(FORMAL_FAULT))
 	cd $(FORMAL_DIR) && timeout 600 sby -f tests/formal/cfg_dec_select.sby
 
+# SURVIVOR PROOFS
+# Each proof holds the RTL against a copy that carries one mutant of the top's sign-off draw
+# (tests/formal/surv_*.patch), with the copy's modules renamed gate_btrx_*. FORMAL_FAULT names
+# another patch for the copy, to see the proof fail. surv_jobs and surv_99_reads prove on the
+# RTL alone the rules that surv_98, surv_108 and surv_99 take as given. The single-clock
+# proofs read the allocator with its clock gates rewritten as enables (gate_enables.py). An
+# undecided proof fails here, and so does one that runs out of time.
+SURV_PROOFS = surv_jobs surv_98 surv_108 surv_109 surv_99_reads surv_99
+SURV_TIMEOUT ?= 3000
+surv_sby.surv_jobs = alloc_jobs
+surv_sby.surv_98 = alloc_pair
+surv_sby.surv_108 = alloc_pair
+surv_sby.surv_109 = alloc_miter
+surv_sby.surv_99_reads = demod_reads
+surv_sby.surv_99 = estimator_miter
+surv_patch.surv_98 = tests/formal/surv_98_job_chan.patch
+surv_patch.surv_108 = tests/formal/surv_108_beat_gate.patch
+surv_patch.surv_109 = tests/formal/surv_109_no_burst_reset.patch
+surv_patch.surv_99 = tests/formal/surv_99_last_phase.patch
+surv_enables = surv_jobs surv_98 surv_108
+surv_gated = rtl/btrx_alloc.sv rtl/btrx_next_table.sv
+
+.PHONY: formal-survivors $(addprefix formal-,$(SURV_PROOFS))
+formal-survivors: $(addprefix formal-,$(SURV_PROOFS))
+
+$(addprefix formal-,$(SURV_PROOFS)): formal-%:
+	rm -rf $(BUILD)/formal/$* && mkdir -p $(BUILD)/formal/$*/gate
+	cp -r rtl tests $(BUILD)/formal/$*/
+	$(if $(surv_patch.$*),,$(if $(FORMAL_FAULT),patch -d $(BUILD)/formal/$* -p1 < $(FORMAL_FAULT)))
+	$(if $(surv_patch.$*),cp -r rtl $(BUILD)/formal/$*/gate/ && \
+	  patch -d $(BUILD)/formal/$*/gate -p1 < $(or $(FORMAL_FAULT),$(surv_patch.$*)))
+	$(if $(filter $*,$(surv_enables)),cd $(BUILD)/formal/$* && $(PYTHON_EXE) tests/formal/gate_enables.py $(surv_gated) \
+	  $(if $(surv_patch.$*),$(addprefix gate/,$(surv_gated))))
+	$(if $(surv_patch.$*),cd $(BUILD)/formal/$*/gate && \
+	  for file in rtl/*.sv; do sed 's/\bbtrx_/gate_btrx_/g' $$file > gate_$$(basename $$file); done)
+	cd $(BUILD)/formal/$* && timeout $(SURV_TIMEOUT) sby -f tests/formal/$(surv_sby.$*).sby
+
 # CONTINUOUS INTEGRATION
 # The checks are independent and run side by side under make -j. The top's mutants take most
 # of the time, so they get most of the cores (CI_TOP_CORES), and the partition's checks, its
