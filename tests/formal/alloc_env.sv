@@ -4,6 +4,8 @@ module alloc_env (
   input  logic       rst_n,
   input  logic       fe_valid,
   input  logic [4:0] fe_chan,
+  input  logic       fe_open,
+  input  logic       fe_close,
   input  logic       demod_ready,
   input  logic       demod_sent,
   input  logic       job_valid,
@@ -41,6 +43,25 @@ module alloc_env (
   always_comb begin
     assume (!(fe_valid && last_valid && fe_chan == last_chan));
     assume (!(fe_valid && older_valid && fe_chan == older_chan));
+  end
+
+  // QUIET AFTER A GAP
+  // The front end opens no burst for 24 us after a gap marker. The sweep needs only its 20
+  // cycles and the pipeline ahead of it, so 32 cycles are asked for here.
+  logic [5:0] since_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_gap <= 6'd63;
+    end else if (!fe_valid && fe_close) begin
+      since_gap <= 6'd0;
+    end else if (since_gap != 6'd63) begin
+      since_gap <= since_gap + 6'd1;
+    end
+  end
+
+  always_comb begin
+    assume (!(fe_valid && fe_open && since_gap < 6'd32));
   end
 
   // DEMODULATOR'S SIDE OF THE JOB INTERFACE

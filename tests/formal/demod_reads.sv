@@ -1,4 +1,4 @@
-// Pass-1 samples at the demodulator's estimator, with the buffer's fixed read latency.
+// Pass-1 samples at the demodulator's estimator, with the partition's bank reads.
 module demod_reads (
   input  logic        clk,
   input  logic        rst_in_n,
@@ -18,7 +18,15 @@ module demod_reads (
   input  logic        fetch,
   input  logic [7:0]  fetch_index,
   input  logic        sent,
-  input  logic [7:0]  store_index
+  input  logic [7:0]  store_index,
+  input  logic        push_valid,
+  input  logic [11:0] push_addr,
+  input  logic        push_half,
+  input  logic [31:0] push_data,
+  input  logic        store_valid,
+  input  logic [11:0] store_addr,
+  input  logic        store_half,
+  input  logic [31:0] store_data
 );
 
   logic rst_n;
@@ -31,21 +39,42 @@ module demod_reads (
   );
 
   // BANK READS
-  // Every bank read is issued in the cycle after the request and takes priority over the
-  // bank's write queue, so the word is valid at the partition's read select four cycles on.
-  logic       rd_valid;
-  logic [3:0] read_delay;
-  logic       rd_data_valid;
+  // The partition's four banks, with their SRAM data left free, and the read select's valid
+  // register as in btrx_buffer.
+  logic        rd_valid;
+  logic [11:0] rd_addr;
+  logic [3:0]  bank_done;
+  logic        rd_data_valid;
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    btrx_bank #(
+      .BANK (2'(k))
+    ) u_bank (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .read_valid  (rd_valid),
+      .read_addr   (rd_addr),
+      .push_valid  (push_valid),
+      .push_addr   (push_addr),
+      .push_half   (push_half),
+      .push_data   (push_data),
+      .store_valid (store_valid),
+      .store_addr  (store_addr),
+      .store_half  (store_half),
+      .store_data  (store_data),
+      .store_take  (),
+      .read_data   (),
+      .read_done   (bank_done[k])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_delay <= '0;
+      rd_data_valid <= 1'b0;
     end else begin
-      read_delay <= {read_delay[2:0], rd_valid};
+      rd_data_valid <= |bank_done;
     end
   end
-
-  assign rd_data_valid = read_delay[3];
 
   btrx_demod #(
     .LANES (2)
@@ -67,7 +96,7 @@ module demod_reads (
     .done_valid    (),
     .done_desc     (),
     .rd_valid      (rd_valid),
-    .rd_addr       (),
+    .rd_addr       (rd_addr),
     .rd_data       (rd_data),
     .rd_data_valid (rd_data_valid),
     .np_page       (),
