@@ -204,7 +204,8 @@ formal-cfg-dec:
 # SURVIVOR PROOFS
 # Each proof holds the RTL against a copy that carries one mutant of the top's sign-off draw
 # (tests/formal/surv_*.patch), with the copy's modules renamed gate_btrx_*. FORMAL_FAULT names
-# another patch for the copy, to see the proof fail. surv_jobs and surv_99_reads prove on the
+# another patch for the copy, to see the proof fail, and SURV_TASK=bmc runs alloc_pair as a
+# bounded check from reset, which finds a deep fault sooner than the proof. surv_jobs and surv_99_reads prove on the
 # RTL alone the rules that surv_98, surv_108 and surv_99 take as given. The single-clock
 # proofs read the allocator with its clock gates rewritten as enables (gate_enables.py). An
 # undecided proof fails here, and so does one that runs out of time.
@@ -236,7 +237,8 @@ $(addprefix formal-,$(SURV_PROOFS)): formal-%:
 	  $(if $(surv_patch.$*),$(addprefix gate/,$(surv_gated))))
 	$(if $(surv_patch.$*),cd $(BUILD)/formal/$*/gate && \
 	  for file in rtl/*.sv; do sed 's/\bbtrx_/gate_btrx_/g' $$file > gate_$$(basename $$file); done)
-	cd $(BUILD)/formal/$* && timeout $(SURV_TIMEOUT) sby -f tests/formal/$(surv_sby.$*).sby
+	cd $(BUILD)/formal/$* && timeout $(SURV_TIMEOUT) sby -f tests/formal/$(surv_sby.$*).sby \
+	  $(if $(filter alloc_pair,$(surv_sby.$*)),$(or $(SURV_TASK),prove))
 
 # CONTINUOUS INTEGRATION
 # The checks are independent and run side by side under make -j. The top's mutants take most

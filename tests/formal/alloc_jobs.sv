@@ -121,4 +121,70 @@ module alloc_jobs (
     .done_desc   (done_desc)
   );
 
+  // INDUCTION HELPERS
+  // The rules need these facts of the allocator, each proved with them: a pending job is not
+  // yet valid, the opening order is transitive among unconfirmed bursts, a channel has at most
+  // one live burst and at most one stopped one waiting for the sweep, the sweep runs with no
+  // live burst, and the release walk holds a released descriptor.
+  localparam logic [2:0] UNCONF = 3'd1;
+  localparam logic [2:0] CONF = 3'd2;
+  localparam logic [2:0] RELEASE = 3'd4;
+  localparam logic [2:0] GAP_CONF = 3'd5;
+  localparam logic [2:0] GAP_UNCONF = 3'd6;
+
+  logic [11:0] live;
+  logic [11:0] stopped;
+  logic [11:0] unconf;
+  logic        order_ok;
+  logic        channels_ok;
+  logic        sweep_ok;
+
+  always_comb begin
+    for (int d = 0; d < 12; d++) begin
+      unconf[d] = u_alloc.desc_state[d] == UNCONF;
+      live[d] = unconf[d] || u_alloc.desc_state[d] == CONF;
+      stopped[d] = (u_alloc.desc_state[d] == GAP_CONF || u_alloc.desc_state[d] == GAP_UNCONF)
+                && u_alloc.desc_chan[d] < 5'd20;
+    end
+    order_ok = 1'b1;
+    channels_ok = 1'b1;
+    sweep_ok = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      if (u_alloc.desc_state[i] == 3'd7) begin
+        order_ok = 1'b0;
+      end
+      if (stopped[i] && (!u_alloc.sweep_active || u_alloc.desc_chan[i] < u_alloc.sweep_chan)) begin
+        sweep_ok = 1'b0;
+      end
+      if (live[i] && u_alloc.sweep_active) begin
+        sweep_ok = 1'b0;
+      end
+      for (int j = 0; j < 12; j++) begin
+        if (i != j && live[i] && live[j] && u_alloc.desc_chan[i] == u_alloc.desc_chan[j]) begin
+          channels_ok = 1'b0;
+        end
+        if (i != j && stopped[i] && stopped[j] && u_alloc.desc_chan[i] == u_alloc.desc_chan[j]) begin
+          channels_ok = 1'b0;
+        end
+        for (int k = 0; k < 12; k++) begin
+          if (unconf[i] && unconf[j] && unconf[k] && i != j && j != k && i != k
+              && u_alloc.older[i][j] && u_alloc.older[j][k] && !u_alloc.older[i][k]) begin
+            order_ok = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    assert (u_alloc.job_state == 2'd0 || !job_valid);
+    assert (!(busy && done_valid));
+    assert (order_ok);
+    assert (channels_ok);
+    assert (sweep_ok);
+    assert (!u_alloc.sweep_active || u_env.since_gap <= 6'(u_alloc.sweep_chan) + 6'd2);
+    assert (!u_alloc.sweep_active || u_alloc.sweep_chan <= 5'd19);
+    assert (u_alloc.walk_state == 2'd0 || u_alloc.desc_state[u_alloc.walk_desc] == RELEASE);
+  end
+
 endmodule
