@@ -10,12 +10,15 @@ of rel-9 and takes c* from the DPSK sync tone (edr-1). Figures are taken from re
 reports and its own checks, unless another run is named. The supply straps were not measured again in rel-11, and
 their figures keep the run that made them.
 
-These notes are not yet those of a release. In rel-11 the partition passed its sign-off run (29 checks). The top
-passed 29 checks and failed rtl, which could not prove the next state of 1,009 of the top's 2,913 registers against
-the RTL. The cause has not been found. Gate-level simulation (24 of 24 runs) and the equivalence check of the final
-netlist against the synthesized one pass. Neither run used the release bars. The partition's utilization is 56.8%,
-over the 53% of the specification, and stands as an open point. The release build of this RTL replaces these
-figures.
+These notes are not yet those of a release. Run rel-12 rebuilt both levels from an empty build folder at 5b99f98,
+with synthesis keeping read-port registers and with diodes beside the loads that the top's ECO rounds add to
+partition outputs. The partition's layout and figures came out the same as rel-11's, and it passed its sign-off run
+again (29 checks). The top's layout changed, and its figures in these notes are still rel-11's unless rel-12 is
+named. Its main figures in rel-12's sign-off are setup +0.411 ns, hold +0.021 ns, 323.4 mW and 8,060 cells of its
+own (run rel-12). Every register of rel-12's top netlist is proved against the RTL, but the whole run failed that
+check on a stale pending row, so the top has no passing whole run yet. The strict antenna deck passed on rel-12's
+top. Neither run used the release bars. The partition's utilization is 56.8%, over the 53% of the specification,
+and stands as an open point. The release build of this RTL replaces these figures.
 
 Outline and pins
 ----------------
@@ -328,10 +331,12 @@ the notes let stand (run rel-7b). The partition's ECO now puts one sg13g2_antenn
 fewer than eight loads, just outside the macro's edge (``eco_edit.tcl``), 372 of them in rel-11 (``FLW-0074``). With
 that step the deck passed on rel-9's partition (worst ratio 203.3) and on rel-10's top, whose worst place lies inside
 a partition at a ratio of 205.2, over the limit of 200 but within the 220 that may stand (runs rel-9 and rel-10).
-On rel-11's top the deck found 8 markers at 2 places, both at a ratio of 378.0, beyond the 220 that may stand. Both
-are on the input of ``wire8403`` (sg13g2_buf_1), a long-wire buffer that the ECO placed in the spine on
-``cfg_rdata[26]``, the net from a partition output. This is not mended yet, and the block should not be taken as
-free of antenna faults until it is.
+On rel-11's top the deck found 8 markers at 2 places, both at a ratio of 378.0, on the input of ``wire8403``
+(sg13g2_buf_1). The ECO's third round had placed that long-wire buffer in the spine on ``cfg_rdata[26]``, the net
+from a partition output, so the diode beside the net's first load was left behind the buffer. Every top ECO round
+now places a diode beside each top gate on a partition output's net that has no diode on the net within 40 um
+(``edge_diodes.tcl``). In rel-12 the rounds placed 11 such diodes, all beside long-wire buffers on ``cfg_rdata``,
+and the deck passed on rel-12's top with no marker (run rel-12).
 
 ``btrx_top.lef`` has no antenna areas either. The chip's router will not see the gates behind the block's 88
 inputs, and we suggest one sg13g2_antennanp beside each of them, as the top does for its partitions.
@@ -395,15 +400,17 @@ What was not run or rests on an estimate
 
 * rel-11's sign-off runs did not use the sign-off command's ``--release`` bars (``release`` is false in both
   reports). The release build runs every check of both levels with those bars.
-* The top's rtl check failed in rel-11, with 1,009 of 2,913 registers not proved against the RTL and the cause not
-  found. The other checks of the top, drc and lvs among them, passed on rel-11's layout.
+* The top's rtl check failed in rel-11, with 1,009 of 2,913 registers not proved against the RTL. Yosys had merged
+  a ROM of the merger's rate decode with the header checker's output registers. In rel-12, synthesized with
+  ``-nordff``, every register is proved, and the check alone passes. The top's whole run failed only on the stale
+  pending row and has not been repeated.
 * The partition's utilization of 56.8% is over the 53% of the specification and is listed as open.
 * The kit's extra DRC decks were left out at both levels (``[decks]`` of each configuration), as the command leaves
   them out above 10,000 cells. Density was not checked, and the block has no metal fill.
 * The SRAMs' insides are black boxes to DRC and LVS, and so is the partition at the top, whose passing run the top's
   check takes as clean.
-* The partitions' inputs were not antenna-checked at the top, and the stricter antenna deck is no part of sign-off
-  and fails on rel-11's top at one buffer input (see Antennas).
+* The partitions' inputs were not antenna-checked at the top, and the stricter antenna deck is no part of sign-off.
+  It failed on rel-11's top at one buffer input and passed on rel-12's (see Antennas).
 * Parasitics come from one nominal extraction, with the slow and fast corners made by scaling capacitance by 1.12 and
   0.88. Resistance is not scaled.
 * The top's sign-off timing reads the partitions as Liberty views. The flat run reads both netlists, and in rel-11

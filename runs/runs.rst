@@ -19,7 +19,9 @@ partition's reset tree, clock-gate enables and state encodings mended, and its p
 but record. rel-11 builds the RTL of edr-1 at both levels with the top's clock window round; the partition passes
 sign-off and the top fails only rtl (its row gives sign-off's figures). mutants-4 adds the bench cases that kill the
 partition's survivors of rel-11. survivors-1 proves the top's survivors 109 and 99 of rel-11 equivalent to the RTL,
-and 98 only with a rule of the job queue that is not proved yet. 108 is undecided.
+and 98 only with a rule of the job queue that is not proved yet. 108 is undecided. rel-12 rebuilds both levels from an
+empty folder with read-port registers kept and diodes beside the top ECO's new loads; the partition passes sign-off,
+and the top fails only on the stale pending row of rel-11's rtl miss, whose check passes alone once the row is out.
 
 ============  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
 run           commit   level      stage reached          WNS     TNS      hold    overflow  DRC    area
@@ -71,4 +73,6 @@ rel-11        e102b51  btrx_part  GDS, sign-off          +0.708  0.00     +0.046
 rel-11        e102b51  btrx_top   GDS, sign-off          +0.542  0.00     +0.021  0         0      --
 mutants-4     8abcc99  bench      mutant kills           --      --       --      --        --     --
 survivors-1   1ebeb66  btrx_top   mutant proofs          --      --       --      --        --     --
+rel-12        5b99f98  btrx_part  GDS, SIGNOFF PASS      +0.708  0.00     +0.046  0         0      56.8% of 4.83 mm2
+rel-12        5b99f98  btrx_top   GDS, sign-off          +0.411  0.00     +0.021  0         0      --
 ============  =======  =========  =====================  ======  =======  ======  ========  =====  ==================
