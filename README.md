@@ -87,9 +87,9 @@ It checks the sources and the bench at both levels with the sign-off command, wi
 checks and the floorplan check, runs the early sign-off on both levels, the decoder's select proof and the bench's
 internal assertions. These run side by side under `make -j6`, with 12 cores for the top's mutants, which take most of the
 time. The bench runs take about 430 s of processor time together at the top, over the 40 s that the sign-off command
-aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 6e4801c passed in
-1,312 s (22 minutes, no target failed), most of it the top's mutants; the floorplan check reports the listed
-utilization miss as open. Later commits change only the README.
+aims at, because the workload run needs 8 ms of traffic. A clean-clone run with an empty HOME at 17b62d2 passed in
+1,447 s (24 minutes, no target failed), most of it the top's mutants; the floorplan check reports the listed
+utilization miss as open. Later commits change only the run record and this README.
 
 `make btrx_part-finish` and `make btrx_top-finish` build the layouts, `make views` the hand-off views (GDS, LEF,
 Liberty, netlist with its antenna diodes, a SPEF for each corner, and an SDC for each mode and corner that stands alone),
