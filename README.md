@@ -47,8 +47,9 @@ the mends.
 ## Targets
 
 Figures are from run rel-12 (`runs/rel-12.rst`), which built both levels from an empty build folder at 5b99f98 with
-`SIGNOFF_RECORD=--record make -j2 signoff`, unless the row names another run. The status column says what is met and what is open; every open item
-stands in `signoff/pending` with its figure and cause.
+`SIGNOFF_RECORD=--record make -j2 signoff`, unless the row names another run. The status column says what is met and what is open. Every missed target
+stands in `signoff/pending` with its figure and cause. The rtl row is the exception: its check passes, and the
+top only lacks a whole run since its stale pending row came out, so a row there would fail the next run.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
